@@ -8,8 +8,10 @@ rtl/qm_sram_128x64.sv
 rtl/slice_free_list.sv
 rtl/slice_counters.sv
 rtl/slice_registers.sv
+rtl/slice_queue_state.sv
 rtl/slice_enqueue.sv
 rtl/slice_dequeue.sv
+rtl/slice_refill.sv
 rtl/qm_slice.sv
 rtl/top_reset.sv
 rtl/top_skid_fifo.sv
