@@ -1,0 +1,21 @@
+# tools of this flow, their versions are in tools/README.rst
+
+THREADS ?= 8
+SIDE_THREADS ?= 4
+
+SYNTH ?= gatesyn
+SYNTH_SCRIPT := $(abspath tools/synth.tcl)
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+SYNTH_COUNTS = $(SYNTH) counts
+
+PNR ?= laypnr
+PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+SIM ?= poppy
+SIM_RUN = $(SIM) sim
+
+EQUIV ?= eqcheck
+EQUIV_SCRIPT := $(abspath tools/equiv.sh)
+EQUIV_RUN = $(EQUIV) --config
+
+LAYOUT_VIEWER ?= openroad
