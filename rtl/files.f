@@ -16,6 +16,8 @@ rtl/qm_slice.sv
 rtl/top_reset.sv
 rtl/top_skid_fifo.sv
 rtl/top_enqueue_distributor.sv
+rtl/top_dequeue_station.sv
+rtl/top_response_buffer.sv
 rtl/top_dequeue_router.sv
 rtl/top_occupancy.sv
 rtl/top_ecc_log.sv

@@ -1,0 +1,93 @@
+module top_occupancy (
+  input  logic         core_clk,
+  input  logic         reset_early,
+  input  logic         core_ready,
+
+  input  logic [7:0]   enq_event_valid,
+  input  logic [15:0]  enq_event_port,
+  input  logic [111:0] enq_event_bytes,
+  input  logic [7:0]   deq_event_valid,
+  input  logic [15:0]  deq_event_port,
+  input  logic [111:0] deq_event_bytes,
+  input  logic [31:0]  poisoned_ports,
+
+  output logic [7:0]   occ_valid,
+  input  logic [7:0]   occ_ready,
+  output logic [319:0] occ_data
+);
+
+  localparam logic [7:0] FAR_SLICES = 8'b1100_1100;
+
+  logic        reset;
+  logic [13:0] packets [32];
+  logic [23:0] bytes [32];
+  logic [1:0]  report_port [8];
+  logic [39:0] report [8];
+  logic [39:0] lane_word [8];
+
+  always_ff @(posedge core_clk)
+    reset <= reset_early;
+
+  // per port sums beside each slice
+  for (genvar index = 0; index < 32; index++) begin : gen_port
+    localparam int SLICE = index / 4;
+    localparam int PORT = index % 4;
+
+    logic        add;
+    logic        remove;
+    logic [13:0] add_bytes;
+    logic [13:0] remove_bytes;
+
+    assign add = enq_event_valid[SLICE] & (enq_event_port[2*SLICE +: 2] == 2'(PORT));
+    assign remove = deq_event_valid[SLICE] & (deq_event_port[2*SLICE +: 2] == 2'(PORT));
+    assign add_bytes = add ? enq_event_bytes[14*SLICE +: 14] : 14'd0;
+    assign remove_bytes = remove ? deq_event_bytes[14*SLICE +: 14] : 14'd0;
+
+    always_ff @(posedge core_clk)
+      if (reset) begin
+        packets[index] <= '0;
+        bytes[index] <= '0;
+      end else begin
+        if (add && !remove && packets[index] != '1)
+          packets[index] <= packets[index] + 1'b1;
+        else if (remove && !add && packets[index] != '0)
+          packets[index] <= packets[index] - 1'b1;
+        bytes[index] <= bytes[index] + 24'(add_bytes) - 24'(remove_bytes);
+      end
+  end
+
+  // report one port per cycle, all ones in packets while the port is poisoned
+  for (genvar slice = 0; slice < 8; slice++) begin : gen_lane
+    always_ff @(posedge core_clk) begin
+      if (reset)
+        report_port[slice] <= '0;
+      else
+        report_port[slice] <= report_port[slice] + 1'b1;
+      report[slice] <= {report_port[slice],
+                        poisoned_ports[4*slice + report_port[slice]] ? 14'h3fff
+                                                                     : packets[4*slice + report_port[slice]],
+                        bytes[4*slice + report_port[slice]]};
+    end
+
+    // east half lanes pass a station at the spine centre
+    if (FAR_SLICES[slice]) begin : gen_station
+      logic [39:0] station;
+
+      always_ff @(posedge core_clk)
+        station <= report[slice];
+
+      assign lane_word[slice] = station;
+    end else begin : gen_direct
+      assign lane_word[slice] = report[slice];
+    end
+  end
+
+  // west port registers, a lane holds its word until taken
+  always_ff @(posedge core_clk)
+    for (int slice = 0; slice < 8; slice++) begin
+      occ_valid[slice] <= ~reset_early & ~reset & core_ready;
+      if (!occ_valid[slice] || occ_ready[slice])
+        occ_data[40*slice +: 40] <= lane_word[slice];
+    end
+
+endmodule

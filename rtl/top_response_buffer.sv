@@ -1,0 +1,69 @@
+module top_response_buffer #(
+  parameter int DEPTH = 9
+) (
+  input  logic        clk,
+  input  logic        reset_early,
+
+  input  logic        in_valid,
+  input  logic [39:0] in_data,
+
+  output logic        out_valid,
+  output logic [39:0] out_data,
+  input  logic        out_ready,
+  output logic        consumed
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic                    reset;
+  logic [39:0]             storage [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
+  logic                    out_free;
+  logic                    buffer_empty;
+  logic                    load;
+  logic                    bypass;
+  logic                    push;
+
+  always_ff @(posedge clk)
+    reset <= reset_early;
+
+  // the output register is the head, the buffer holds what arrives behind it
+  assign out_free = ~out_valid | out_ready;
+  assign buffer_empty = count == '0;
+  assign load = out_free & ~buffer_empty;
+  assign bypass = out_free & buffer_empty & in_valid;
+  assign push = in_valid & ~bypass;
+
+  always_ff @(posedge clk) begin
+    if (load)
+      out_data <= storage[read_pointer];
+    else if (bypass)
+      out_data <= in_data;
+    if (push)
+      storage[write_pointer] <= in_data;
+  end
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      out_valid <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      consumed <= 1'b0;
+    end else begin
+      out_valid <= ~reset_early & (load | bypass | (out_valid & ~out_ready));
+      if (push)
+        write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+      if (load)
+        read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
+      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(load);
+      consumed <= out_valid & out_ready;
+    end
+
+  // request credits at the router keep the buffer from overflowing
+  assert property (@(posedge clk) disable iff (reset)
+    !(push && !load && count == (POINTER_BITS+1)'(DEPTH)));
+
+endmodule

@@ -1,0 +1,80 @@
+module top_skid_fifo #(
+  parameter int WIDTH = 45,
+  parameter int DEPTH = 16
+) (
+  input  logic               clk,
+  input  logic               reset_early,
+  input  logic [3:0]         write_valid,
+  input  logic [4*WIDTH-1:0] write_data,
+  output logic               read_valid,
+  output logic [WIDTH-1:0]   read_data,
+  input  logic               read_ready,
+  output logic               pop
+);
+
+  localparam int POINTER_BITS = $clog2(DEPTH);
+
+  logic                    reset;
+  logic [WIDTH-1:0]        storage [DEPTH];
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
+  logic [2:0]              rank [4];
+  logic [2:0]              write_count;
+  logic [WIDTH-1:0]        bank_data [4];
+  logic [DEPTH-1:0]        entry_enable;
+  logic                    read_taken;
+
+  always_ff @(posedge clk)
+    reset <= reset_early;
+
+  // position of each lane among this cycle's writes
+  always_comb begin
+    rank[0] = 3'd0;
+    for (int lane = 1; lane < 4; lane++)
+      rank[lane] = rank[lane-1] + {2'b00, write_valid[lane-1]};
+    write_count = rank[3] + {2'b00, write_valid[3]};
+  end
+
+  // entry e only ever takes bank e mod 4, because four consecutive positions cover every bank once
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_data[bank] = '0;
+      for (int lane = 0; lane < 4; lane++)
+        if (write_valid[lane] && 2'(write_pointer[1:0] + rank[lane][1:0]) == 2'(bank))
+          bank_data[bank] = bank_data[bank] | write_data[WIDTH*lane +: WIDTH];
+    end
+  end
+
+  always_comb
+    for (int entry = 0; entry < DEPTH; entry++)
+      entry_enable[entry] = POINTER_BITS'(entry - int'(write_pointer)) < POINTER_BITS'(write_count);
+
+  always_ff @(posedge clk)
+    for (int entry = 0; entry < DEPTH; entry++)
+      if (entry_enable[entry])
+        storage[entry] <= bank_data[entry % 4];
+
+  // read side
+  assign read_valid = count != '0;
+  assign read_data = storage[read_pointer];
+  assign read_taken = read_valid & read_ready;
+
+  always_ff @(posedge clk)
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+      pop <= 1'b0;
+    end else begin
+      write_pointer <= write_pointer + POINTER_BITS'(write_count);
+      read_pointer <= read_pointer + POINTER_BITS'(read_taken);
+      count <= count + (POINTER_BITS+1)'(write_count) - (POINTER_BITS+1)'(read_taken);
+      pop <= read_taken;
+    end
+
+  // credits at the distributor keep the writes within the free entries
+  assert property (@(posedge clk) disable iff (reset)
+    int'(count) + int'(write_count) - int'(read_taken) <= DEPTH);
+
+endmodule
