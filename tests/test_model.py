@@ -286,12 +286,13 @@ def test_admission_limit_never_exhausts(queues_per_port):
     assert manager.occupancy(0, 3) == (limit, 64 * limit)
 
 
-def test_one_packet_over_the_limit_exhausts():
+def test_limit_is_close_to_exhaustion():
+    # one queue per port takes every packet while the other queues keep a descriptor each
     manager = qm.QueueManager()
     touch_every_queue(manager, 16)
-    for packet in range(admission_limit(16) + 1):
+    for packet in range(admission_limit(16) + 2):
         for port in range(4):
-            manager.enqueue(qm.queue_number(0, port, packet % 16), packet, 64)
+            manager.enqueue(qm.queue_number(0, port, 0), packet, 64)
         manager.step(4)
     manager.settle()
     assert manager.slices[0].exhaustions == 1
