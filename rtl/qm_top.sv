@@ -142,6 +142,7 @@ module qm_top (
     ) u_skid_fifo (
       .clk         (core_clk),
       .reset_early (core_reset_early),
+      .scan_en     (scan_en),
       .write_valid (fifo_write_valid[4*slice +: 4]),
       .write_data  (FAR ? far_write_data : near_write_data),
       .read_valid  (slice_enq_valid[slice]),
@@ -156,6 +157,7 @@ module qm_top (
     .core_clk             (core_clk),
     .reset_early          (core_reset_early),
     .core_ready           (core_ready),
+    .scan_en              (scan_en),
     .deq_req_valid        (deq_req_valid),
     .deq_req_ready        (deq_req_ready),
     .deq_req_queue        (deq_req_queue),

@@ -7,6 +7,7 @@ module top_dequeue_router
   input  logic         core_clk,
   input  logic         reset_early,
   input  logic         core_ready,
+  input  logic         scan_en,
 
   input  logic [7:0]   deq_req_valid,
   output logic [7:0]   deq_req_ready,
@@ -109,6 +110,7 @@ module top_dequeue_router
     ) u_response_buffer (
       .clk         (core_clk),
       .reset_early (reset_early),
+      .scan_en     (scan_en),
       .in_valid    (response_valid[lane]),
       .in_data     (response_data[lane]),
       .out_valid   (deq_rsp_valid[lane]),

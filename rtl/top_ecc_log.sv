@@ -27,6 +27,8 @@ module top_ecc_log (
   logic [7:0]  sample_uncorrectable;
   logic [2:0]  sample_memory [8];
   logic [7:0]  sample_address [8];
+  logic [3:0]  corrected_sum;
+  logic [3:0]  uncorrected_sum;
   logic [3:0]  corrected_count;
   logic [3:0]  uncorrected_count;
   logic [31:0] corrected_base;
@@ -50,15 +52,24 @@ module top_ecc_log (
     end
   end
 
-  // saturating counts
+  // saturating counts, the events of a cycle are summed a cycle ahead
   always_comb begin
-    corrected_count = '0;
-    uncorrected_count = '0;
+    corrected_sum = '0;
+    uncorrected_sum = '0;
     for (int slice = 0; slice < 8; slice++) begin
-      corrected_count = corrected_count + 4'(sample_valid[slice] & ~sample_uncorrectable[slice]);
-      uncorrected_count = uncorrected_count + 4'(sample_valid[slice] & sample_uncorrectable[slice]);
+      corrected_sum = corrected_sum + 4'(sample_valid[slice] & ~sample_uncorrectable[slice]);
+      uncorrected_sum = uncorrected_sum + 4'(sample_valid[slice] & sample_uncorrectable[slice]);
     end
   end
+
+  always_ff @(posedge core_clk)
+    if (reset) begin
+      corrected_count <= '0;
+      uncorrected_count <= '0;
+    end else begin
+      corrected_count <= corrected_sum;
+      uncorrected_count <= uncorrected_sum;
+    end
 
   assign corrected_base = corrected_clear ? '0 : corrected;
   assign uncorrected_base = uncorrected_clear ? '0 : uncorrected;

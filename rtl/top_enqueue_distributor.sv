@@ -30,6 +30,8 @@ module top_enqueue_distributor
   logic [3:0]             lane_drop;
   logic [31:0]            take;
   logic [179:0]           slice_data;
+  logic [31:0]            west_valid;
+  logic [179:0]           west_data;
   logic [31:0]            station_valid;
   logic [179:0]           station_data;
   logic [7:0]             credit_return;
@@ -64,27 +66,30 @@ module top_enqueue_distributor
                              & (lane_data[lane][8:6] == 3'(slice));
     end
 
-  // broadcast, with one station at the spine centre for the east half
+  // broadcast from the west end, with one station at the spine centre for the east half
   always_ff @(posedge core_clk) begin
     if (reset) begin
+      west_valid <= '0;
       station_valid <= '0;
       station_return <= '0;
     end else begin
+      west_valid <= take;
       for (int slice = 0; slice < 8; slice++)
-        station_valid[4*slice +: 4] <= FAR_SLICES[slice] ? take[4*slice +: 4] : 4'b0000;
+        station_valid[4*slice +: 4] <= FAR_SLICES[slice] ? west_valid[4*slice +: 4] : 4'b0000;
       station_return <= fifo_pop & FAR_SLICES;
     end
-    station_data <= slice_data;
+    west_data <= slice_data;
+    station_data <= west_data;
   end
 
   always_comb
     for (int slice = 0; slice < 8; slice++) begin
       fifo_write_valid[4*slice +: 4] = FAR_SLICES[slice] ? station_valid[4*slice +: 4]
-                                                         : take[4*slice +: 4];
+                                                         : west_valid[4*slice +: 4];
       credit_return[slice] = FAR_SLICES[slice] ? station_return[slice] : fifo_pop[slice];
     end
 
-  assign near_write_data = slice_data;
+  assign near_write_data = west_data;
   assign far_write_data = station_data;
 
   // credits per skid fifo

@@ -3,6 +3,7 @@ module top_response_buffer #(
 ) (
   input  logic        clk,
   input  logic        reset_early,
+  input  logic        scan_en,
 
   input  logic        in_valid,
   input  logic [39:0] in_data,
@@ -25,6 +26,7 @@ module top_response_buffer #(
   logic                    load;
   logic                    bypass;
   logic                    push;
+  logic [39:0]             head_data;
 
   always_ff @(posedge clk)
     reset <= reset_early;
@@ -36,13 +38,39 @@ module top_response_buffer #(
   assign bypass = out_free & buffer_empty & in_valid;
   assign push = in_valid & ~bypass;
 
-  always_ff @(posedge clk) begin
-    if (load)
-      out_data <= storage[read_pointer];
-    else if (bypass)
-      out_data <= in_data;
-    if (push)
-      storage[write_pointer] <= in_data;
+  // clock gates on the output register and on every entry
+  logic out_clk;
+
+  qm_clock_gate u_out_clock_gate (
+    .clk         (clk),
+    .enable      (load | bypass),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  // the data select does not wait for out_ready, only the gate enable does
+  always_comb begin
+    head_data = '0;
+    for (int entry = 0; entry < DEPTH; entry++)
+      if (read_pointer == POINTER_BITS'(entry))
+        head_data = storage[entry];
+  end
+
+  always_ff @(posedge out_clk)
+    out_data <= buffer_empty ? in_data : head_data;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+    logic entry_clk;
+
+    qm_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (push && write_pointer == POINTER_BITS'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      storage[entry] <= in_data;
   end
 
   always_ff @(posedge clk)

@@ -4,6 +4,7 @@ module top_skid_fifo #(
 ) (
   input  logic               clk,
   input  logic               reset_early,
+  input  logic               scan_en,
   input  logic [3:0]         write_valid,
   input  logic [4*WIDTH-1:0] write_data,
   output logic               read_valid,
@@ -50,10 +51,20 @@ module top_skid_fifo #(
     for (int entry = 0; entry < DEPTH; entry++)
       entry_enable[entry] = POINTER_BITS'(entry - int'(write_pointer)) < POINTER_BITS'(write_count);
 
-  always_ff @(posedge clk)
-    for (int entry = 0; entry < DEPTH; entry++)
-      if (entry_enable[entry])
-        storage[entry] <= bank_data[entry % 4];
+  // one clock gate per entry instead of a hold mux on every bit
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+    logic entry_clk;
+
+    qm_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_enable[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk)
+      storage[entry] <= bank_data[entry % 4];
+  end
 
   // read side
   assign read_valid = count != '0;
