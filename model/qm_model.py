@@ -412,10 +412,10 @@ class QueueManager:
         while self.cycle < end:
             for slice_ in self.slices:
                 slice_.advance(self.cycle)
-                slice_.update_ready()
                 if slice_.skid and slice_.ready:
                     local_queue, page, length, color = slice_.skid.popleft()
                     slice_.enqueue(local_queue, page, length, color, self.cycle)
+                slice_.update_ready()
                 self.collect_events(slice_)
             self.update_enq_ready()
             self.cycle += 1
