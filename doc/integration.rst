@@ -1,0 +1,132 @@
+===============================
+Indigobird-QM integration notes
+===============================
+
+Indigobird-QM is delivered as the hard block ``qm_top`` with the eight slices ``qm_slice`` placed inside it.
+The chip places one copy per pipe, 16 in all.
+The ports, registers and their timing in cycles are given in the Indigobird-QM interface manual, and the function in the Indigobird-QM specification.
+These notes list what the chip must provide and what it can expect.
+
+Clocks
+======
+
+``core_clk`` (909 ps, 1.1 GHz) and ``cfg_clk`` (1818 ps) must come from one source.
+``cfg_clk`` is made by the chip's divider from ``core_clk``, and its rising edges must coincide with every second rising edge of ``core_clk`` at the block boundary.
+The block needs no particular one of the two phases.
+
+The skew between the ``core_clk`` and ``cfg_clk`` ports must stay within 20 ps in either direction, at every corner.
+This is a requirement on chip clock distribution, because the block times the paths between the two clocks as synchronous paths with 20 ps added to their setup and hold uncertainty, and has no synchronizer on them.
+
+The interface budgets assume that the chip's logic on the other side of each port uses the external delays below, measured from the clock edge at the block port.
+
+.. list-table:: External delays
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Clock
+     - External delay
+   * - Enqueue in
+     - west edge
+     - ``core_clk``
+     - 450 ps
+   * - Occupancy out
+     - west edge
+     - ``core_clk``
+     - 450 ps
+   * - Dequeue request in
+     - east edge
+     - ``core_clk``
+     - 350 ps
+   * - Dequeue response out
+     - east edge
+     - ``core_clk``
+     - 400 ps
+   * - AXI4-Lite in and out
+     - south edge
+     - ``cfg_clk``
+     - 800 ps
+
+Scan shift runs at 100 MHz on every clock with ``scan_en`` high.
+The block has 112 scan input and output pairs on its south edge, 16 for the chains of the top and 12 for each slice, with at most 500 flops per chain.
+``scan_en`` must be low in functional operation.
+
+Resets
+======
+
+``core_rst_n`` and ``cfg_rst_n`` are active low, can be asserted asynchronously and are synchronized inside the block, so the chip needs no synchronizer of its own for them.
+``core_rst_n`` must be held low for at least 16 ``core_clk`` cycles and ``cfg_rst_n`` for at least 8 ``cfg_clk`` cycles, with both clocks running.
+A shorter pulse leaves the state of the domain undefined.
+
+The two domains can be reset alone or together.
+A core reset discards every packet, request and response in flight, empties every queue and clears every poisoned flag, while the register interface goes on answering.
+Core registers then complete with SLVERR until bit 0 of ``STATUS`` (``core_ready``) is set, so software should poll that bit after a core reset.
+The core ports take their first transfer at the eleventh ``core_clk`` edge after the first edge that samples ``core_rst_n`` high.
+A ``cfg_clk`` reset alone stops only the register interface, and the core state and traffic are not affected.
+
+Because a core reset discards stored packets, the chip must return the buffer pages of every packet that was enqueued and not yet answered when it resets the core domain.
+
+Admission contract
+==================
+
+Every slice has 256 descriptors, and a queue that runs empty keeps its last descriptor until a new packet is linked behind it.
+A slice stops taking enqueues while fewer than five descriptors are free.
+Its skid FIFO then fills and ``enq_ready`` falls on all four enqueue lanes of the block, so one slice out of descriptors stalls the enqueues of every slice.
+Nothing is dropped, because the block has no path to return a page, and the stall ends when dequeues free descriptors.
+
+Admission avoids this by keeping the packets of each port within
+
+   P = floor((251 - 4 x QUEUES_PER_PORT) / 4)
+
+which is 46 packets per port at 16 queues per port and 54 at 8.
+A port stays within ``P`` in every case, including one-packet runs and every queue of the slice holding a kept descriptor.
+Admission counts a packet against its port from the cycle it is offered until its response, so it adds the packets sent since the last occupancy word of the port to the packets field of that word.
+The ``EXHAUSTION`` register of each slice counts the times that the slice stopped taking enqueues, so a count above zero shows a breach of the contract.
+
+Enqueues with a queue field at or above ``QUEUES_PER_PORT`` are dropped and counted in ``ENQ_RANGE_DROPS``, and their pages are not returned either.
+Admission must never send them.
+
+Poisoned ports
+==============
+
+An uncorrectable memory error poisons the queue that it belongs to.
+A poisoned queue answers every request with length 0 and drops every enqueue, and its stored packets are never answered, so their pages are lost to the buffer.
+While a port has a poisoned queue the packets field of its occupancy word reads all ones (14'h3FFF), and admission must stop sending to that port until the next core reset.
+``POISONED_LO`` and ``POISONED_HI`` of each slice name the poisoned queues, and ``ECC_FIRST`` gives the slice, memory and address of the first error.
+Only a core reset clears a poisoned queue.
+
+Floorplan and power
+===================
+
+The block is about 602 um wide and 210 um high (an estimate from the first slice outline of 138 x 86 um, fixed at RTL freeze).
+The enqueue and occupancy pins lie on the west edge, the dequeue request and response pins on the east edge, and the AXI4-Lite, clock, reset and scan pins on the south edge.
+The block routes signals on M1 to M7 and uses M8 and M9 for power only, and it is fed from a bump pattern on M9.
+Chip routing over the block must stay off M1 to M9.
+
+Static IR drop inside the block is limited to 3% per rail, shared as 1.0% in the slice and 2.0% in the top grid.
+The macro power used for that analysis is 1.5 mW per 128x64 macro and 1.0 mW per 64x64 macro, 11 mW per slice, which is an estimate from a typical-only SRAM model.
+
+Hand-off views
+==============
+
+The Makefile builds these views of ``qm_top`` and of ``qm_slice``, for the design as frozen and after the ECO that adds the color to the merge compare:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - layout, with the slices merged into the top
+   * - LEF
+     - abstract with pins and obstructions
+   * - Liberty
+     - timing model at the SS, TT and FF corners
+   * - Verilog netlist
+     - routed netlist
+   * - SPEF
+     - extracted parasitics
+   * - SDC
+     - constraints of the modes ``func`` and ``shift``
+
+Timing that rests on the SRAM macros uses a typical-only macro model, so every figure that includes a macro path is an estimate.
