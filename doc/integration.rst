@@ -101,7 +101,7 @@ Floorplan and power
 The block is about 602 um wide and 210 um high (an estimate from the first slice outline of 138 x 86 um, fixed at RTL freeze).
 The enqueue and occupancy pins lie on the west edge, the dequeue request and response pins on the east edge, and the AXI4-Lite, clock, reset and scan pins on the south edge.
 The block routes signals on M1 to M7 and uses M8 and M9 for power only, and it is fed from a bump pattern on M9.
-Chip routing over the block must stay off M1 to M9.
+The block uses every routing layer, so no chip wire crosses it.
 
 Static IR drop inside the block is limited to 3% per rail, shared as 1.0% in the slice and 2.0% in the top grid.
 The macro power used for that analysis is 1.5 mW per 128x64 macro and 1.0 mW per 64x64 macro, 11 mW per slice, which is an estimate from a typical-only SRAM model.

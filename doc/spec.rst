@@ -210,12 +210,13 @@ As an example, 1 ms is 68,757 units and 0.5 ms is 34,378 units, so a packet held
 Descriptor accounting and exhaustion
 ------------------------------------
 
-Every descriptor in use belongs to exactly one queue.
-A queue that holds packets owns the descriptors from its head to its tail, and each of them holds at least one packet that has not been popped, except the kept descriptor of a drained queue, which holds none until the refill after the next link frees it.
-A drained queue keeps one descriptor, so up to ``4 x QUEUES_PER_PORT`` descriptors of a slice (64 at 16 queues per port) can be held by queues that are empty.
+Every descriptor in use belongs to one queue.
+A queue owns the descriptors from its head to its tail, and each of them holds at least one packet that has not been popped, with one exception per queue.
+That exception is either the kept descriptor of a drained queue or an exhausted head whose refill has not yet freed it.
+Up to ``4 x QUEUES_PER_PORT`` descriptors of a slice (64 at 16 queues per port) can therefore be held without a packet.
 
 A slice that runs out of descriptors stops taking enqueues.
-It lowers its ``enq_ready`` while the free descriptors fall below a reserve that covers the enqueues already in its pipeline.
+It lowers its ``enq_ready`` while fewer than five descriptors are free, because five enqueues already taken into its pipeline can still take one each.
 Its skid FIFO then fills, and ``enq_ready`` falls on all four lanes of the block, because the ready of a lane must not depend on its data within the 450 ps input budget.
 Nothing is dropped, because the interfaces have no path to return a page to the buffer.
 Every fall of the slice's ready for lack of descriptors is counted in its ``EXHAUSTION`` register.
@@ -224,15 +225,15 @@ Traffic resumes without loss once dequeues have freed descriptors.
 Admission contract
 ------------------
 
-Admission keeps every port within a number of stored packets for which the slice can never run out of descriptors, so exhaustion never stalls the other lanes.
-In the worst case every packet takes its own descriptor, and every queue slot of the slice holds one kept descriptor.
-With ``R`` the exhaustion reserve of the slice, every port can always hold
+Admission keeps every port within a number of packets for which its slice never runs out of descriptors, so exhaustion never stalls the other lanes.
+In the worst case every packet takes its own descriptor and every queue slot holds one descriptor without a packet.
+The slice must keep five descriptors free, so every port can hold
 
-   P = floor((256 - 4 x QUEUES_PER_PORT - R) / 4)
+   P = floor((256 - 5 - 4 x QUEUES_PER_PORT) / 4)
 
-stored packets without exhaustion.
-The occupancy reported to admission counts stored packets, so admission compares the reported packets field of a port against ``P``.
-A port whose queues are poisoned reports all ones in its packets field, so admission stops sending to it (see Errors and poisoning).
+packets without exhaustion, which is 46 at 16 queues per port and 54 at 8.
+A packet counts against its port from the cycle it is offered until its response, so admission adds the packets sent since the last occupancy word of the port to the packets field of that word.
+A port that has a poisoned queue reports all ones in its packets field, so admission stops sending to it (see Errors and poisoning).
 
 Errors and poisoning
 --------------------
