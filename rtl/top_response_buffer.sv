@@ -91,7 +91,7 @@ module top_response_buffer #(
     end
 
   // request credits at the router keep the buffer from overflowing
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(push && !load && count == (POINTER_BITS+1)'(DEPTH)));
 
 endmodule
