@@ -57,7 +57,7 @@ module top_ecc_log (
     corrected_sum = '0;
     uncorrected_sum = '0;
     for (int slice = 0; slice < 8; slice++) begin
-      corrected_sum = corrected_sum + 4'(sample_valid[slice] & ~sample_uncorrectable[slice]);
+      corrected_sum = corrected_sum + 4'({sample_valid[slice] & ~sample_uncorrectable[slice]});
       uncorrected_sum = uncorrected_sum + 4'(sample_valid[slice] & sample_uncorrectable[slice]);
     end
   end
