@@ -178,6 +178,7 @@ module qm_top (
     .core_clk        (core_clk),
     .reset_early     (core_reset_early),
     .core_ready      (core_ready),
+    .scan_en         (scan_en),
     .enq_event_valid (occ_enq_valid),
     .enq_event_port  (occ_enq_port),
     .enq_event_bytes (occ_enq_bytes),

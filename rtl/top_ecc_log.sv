@@ -31,8 +31,8 @@ module top_ecc_log (
   logic [3:0]  uncorrected_sum;
   logic [3:0]  corrected_count;
   logic [3:0]  uncorrected_count;
-  logic [31:0] corrected_base;
-  logic [31:0] uncorrected_base;
+  logic [32:0] corrected_sum_full;
+  logic [32:0] uncorrected_sum_full;
   logic        first_valid;
   logic [31:0] first_capture;
 
@@ -71,17 +71,23 @@ module top_ecc_log (
       uncorrected_count <= uncorrected_sum;
     end
 
-  assign corrected_base = corrected_clear ? '0 : corrected;
-  assign uncorrected_base = uncorrected_clear ? '0 : uncorrected;
+  // a carry out saturates, a clear restarts from this cycle's events
+  assign corrected_sum_full = {1'b0, corrected} + 33'(corrected_count);
+  assign uncorrected_sum_full = {1'b0, uncorrected} + 33'(uncorrected_count);
 
   always_ff @(posedge core_clk)
     if (reset) begin
       corrected <= '0;
       uncorrected <= '0;
     end else begin
-      corrected <= (corrected_base > ~32'(corrected_count)) ? '1 : corrected_base + 32'(corrected_count);
-      uncorrected <= (uncorrected_base > ~32'(uncorrected_count)) ? '1
-                                                                  : uncorrected_base + 32'(uncorrected_count);
+      if (corrected_clear)
+        corrected <= 32'(corrected_count);
+      else
+        corrected <= corrected_sum_full[32] ? '1 : corrected_sum_full[31:0];
+      if (uncorrected_clear)
+        uncorrected <= 32'(uncorrected_count);
+      else
+        uncorrected <= uncorrected_sum_full[32] ? '1 : uncorrected_sum_full[31:0];
     end
 
   // first error, lowest slice wins within a cycle

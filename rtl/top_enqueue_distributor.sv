@@ -40,7 +40,7 @@ module top_enqueue_distributor
   logic [CREDIT_BITS-1:0] credit_next [8];
   logic [7:0]             credit_enough;
   logic [2:0]             drop_count;
-  logic [31:0]            drops_base;
+  logic [32:0]            drops_sum;
 
   always_ff @(posedge core_clk)
     reset <= reset_early;
@@ -117,14 +117,14 @@ module top_enqueue_distributor
 
   // range drops
   assign drop_count = 3'(lane_drop[0]) + 3'(lane_drop[1]) + 3'(lane_drop[2]) + 3'(lane_drop[3]);
-  assign drops_base = range_drops_clear ? '0 : range_drops;
+  assign drops_sum = {1'b0, range_drops} + 33'(drop_count);
 
   always_ff @(posedge core_clk)
     if (reset)
       range_drops <= '0;
-    else if (drops_base > ~32'(drop_count))
-      range_drops <= '1;
+    else if (range_drops_clear)
+      range_drops <= 32'(drop_count);
     else
-      range_drops <= drops_base + 32'(drop_count);
+      range_drops <= drops_sum[32] ? '1 : drops_sum[31:0];
 
 endmodule

@@ -2,6 +2,7 @@ module top_occupancy (
   input  logic         core_clk,
   input  logic         reset_early,
   input  logic         core_ready,
+  input  logic         scan_en,
 
   input  logic [7:0]   enq_event_valid,
   input  logic [15:0]  enq_event_port,
@@ -84,10 +85,21 @@ module top_occupancy (
 
   // west port registers, a lane holds its word until taken
   always_ff @(posedge core_clk)
-    for (int slice = 0; slice < 8; slice++) begin
-      occ_valid[slice] <= ~reset_early & ~reset & core_ready;
-      if (!occ_valid[slice] || occ_ready[slice])
-        occ_data[40*slice +: 40] <= lane_word[slice];
-    end
+    occ_valid <= {8{~reset_early & ~reset & core_ready}};
+
+  // occ_ready reaches only the gate enable, not the 40 data bits
+  for (genvar slice = 0; slice < 8; slice++) begin : gen_output
+    logic output_clk;
+
+    qm_clock_gate u_clock_gate (
+      .clk         (core_clk),
+      .enable      (~occ_valid[slice] | occ_ready[slice]),
+      .test_enable (scan_en),
+      .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk)
+      occ_data[40*slice +: 40] <= lane_word[slice];
+  end
 
 endmodule
