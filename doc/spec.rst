@@ -152,7 +152,9 @@ A run is therefore closed for one of three reasons: it is full, the next packet 
 Note that the color is not compared, so a packet of another color joins the open run and is reported with the color of the run.
 
 Every enqueue writes the open run through to the descriptor and length-pack memories, so the stored descriptor always holds every packet merged so far.
-When a new descriptor is opened behind an existing tail, the index of the new descriptor is written into the next-pointer field of the old tail (the link), and the tail index moves to the new descriptor in the cycle in which the link write becomes readable.
+When a new descriptor is opened behind an existing tail, the index of the new descriptor is written into the next-pointer field of the old tail (the link).
+The flops ``tail_index``, ``tail_valid`` and ``open`` take the new descriptor at the end of the cycle in which the enqueue decides to allocate, which is before the link write lands.
+A refill that reads the old tail's next pointer in the cycle in which the link is written meets that write on the same word and is repeated (see Loops and hazards).
 An enqueue to a queue that holds no descriptor opens one without a link and posts a refill that loads it as the head.
 
 Dequeue
@@ -168,7 +170,13 @@ If the exhausted head is the tail, the queue is drained.
 A drained queue keeps its last descriptor until a successor is linked behind it.
 The enqueue that makes this link posts the refill, which follows the next pointer and frees the old descriptor.
 A queue that was never used since reset holds no descriptor.
-The compare between the exhausted head and the tail index includes a link that commits in the same cycle, so for every exhausted head exactly one refill is posted, either by the pop or by the link.
+When the last pop of a queue and an allocating enqueue to it fall in one cycle, the pop compares its head index with the tail index as the enqueue writes it in that cycle.
+The indices then differ, so the pop posts the refill, and the enqueue posts one only if ``drained`` was already set in an earlier cycle.
+For every exhausted head exactly one refill is therefore posted.
+The request gets the last packet of the old run, and the new packet goes to a later request.
+A merge cannot meet a last pop, because a head descriptor is sealed when it is loaded.
+
+A descriptor is taken for an enqueue only if one is free after the allocations of the cycle, and the slice stops taking enqueues while fewer than five are free (see Descriptor accounting and exhaustion), so no enqueue ever finds the free list empty.
 
 Seal
 ----
@@ -178,7 +186,11 @@ When a refill is about to load descriptor D of a queue whose ``tail_index`` equa
 This is the seal.
 The next packet of that queue opens a new descriptor linked behind D.
 A seal and a merge to the same queue in one cycle are resolved in favour of the seal, and that enqueue opens a new descriptor.
-The refill reads D only after every merge write issued before the seal has landed, or takes it by forwarding.
+If an enqueue opens a new descriptor for the queue in the seal cycle, the new descriptor is open.
+
+The last merge that can pass decides in the cycle before the seal and issues its write-through in the seal cycle.
+The refill therefore reads D two cycles after the seal, after that write has landed.
+The same wait covers the first write of a descriptor opened for an empty queue.
 
 A seal happens only when the head has caught up with the tail.
 In a deep queue every descriptor of a same-page burst is closed by a full run, so a burst takes one descriptor per four packets.
@@ -446,7 +458,10 @@ A split writes in that slot.
 An exhausting pop writes nothing and clears ``head_valid``, and a refill waits in a small queue until it finds a cycle whose slot is unused, which it then takes and sets ``head_valid``.
 Slots are unused in cycles with no request, with a length-0 answer or with an exhausting pop.
 With one-packet runs every pop exhausts its head, so the refill of one pop takes the slot left by the next and the dequeue rate stays at one per slice per cycle.
-A request to a queue that holds packets but has no valid head (its refill is pending) is held back through ``deq_req_ready``, and so is every request while the refill queue is full.
+A request is held in the slice input register while its queue has ``head_valid`` clear, ``tail_valid`` set and ``drained`` clear, which means that a refill of its head is pending.
+The next request then waits in a skid entry, ``deq_req_ready`` falls while that entry is full, and it also falls while the queue of refills posted by dequeues holds more than two entries.
+A request that is held is answered once the refill has written the head, so it never receives length 0 for a queue that holds packets.
+Behind two refills at two queues a request waits about 10 cycles, and the wait grows with the refills queued ahead of its own.
 
 A next-pointer field is written alone by byte mask, but the macro returns X for the whole word when any part of it is written in the cycle it is read.
 Forwarding cannot serve such a read, because the written field is not the one read.
@@ -664,13 +679,115 @@ The top has about 7,000 flops and 16 scan ports.
 Verification plan
 =================
 
-The descriptor protocol was model-checked in Murphi before the slice pipelines were written, with two queues and three descriptors.
-One model holds the messages (enqueue, merge, seal, link, pop, split, refill, free) and the other the two pipelines cycle by cycle with their tables.
-Both check that every descriptor has one owner, that packets leave each queue in order with their own lengths and that nothing deadlocks.
-Their decisions are those stated in the sections above.
+Protocol models
+---------------
 
-A transaction-level reference model in Python (``model/qm_model.py``) gives the packets, occupancy, counters and registers that the testbench expects.
-Its own tests cover every case of the design review.
+The descriptor protocol was model-checked in Murphi before the slice pipelines were written.
+The message model (``model/murphi/descriptor_messages.m``) holds enqueue, merge, seal, link, pop, split, refill and free as messages in flight, and a message that a state does not expect is an error.
+The pipeline model (``model/murphi/slice_pipelines.m``) holds the enqueue, dequeue and refill pipelines cycle by cycle, with their forwarding entries, the head-state write slot, the next-pointer retry and only the stalls stated in this specification.
+Both check that every descriptor has one owner, that packets leave each queue in order with their own lengths, and that no enqueue finds the free list empty.
+The message model also proves that every queue can be emptied, and the pipeline model checks that every held request is answered within 12 cycles.
+``make model`` runs both models, and ``make -C model model-faults`` runs the faulty variants, each of which must end in an error.
+
+.. list-table:: Model results (4 threads)
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - Messages, tags modulo 4, liveness
+     - 2,502,289
+     - 16,135,876
+     - 57 s
+     - no error
+   * - Pipelines, tags modulo 2, wait bound 12
+     - 3,190,853
+     - 47,862,795
+     - 146 s
+     - no error
+
+The pipeline model also passed with tags modulo 3 (5,663,769 states in 247 s), and it was cut to modulo 2 to stay well within five minutes.
+With a wait bound of 7 it fails, because a request can wait behind the refill of another queue and then its own.
+
+.. list-table:: Faulty variants
+   :header-rows: 1
+
+   * - Variant
+     - Model
+     - First error
+   * - drained descriptor freed at once
+     - messages
+     - link behind a descriptor the queue does not hold (9 steps)
+   * - descriptor read before the last write lands
+     - messages
+     - read of an undefined descriptor (5 steps)
+   * - no next-pointer retry
+     - pipelines
+     - next-pointer read returns undefined data (9 cycles)
+   * - last pop ignores a link of the same cycle
+     - pipelines
+     - descriptor without an owner (7 cycles)
+   * - merge wins over seal
+     - pipelines
+     - descriptor read returns undefined data (9 cycles)
+   * - descriptor read in the seal cycle
+     - pipelines
+     - descriptor read returns undefined data (5 cycles)
+   * - drained descriptor freed at once
+     - pipelines
+     - descriptor without an owner (11 cycles)
+
+Freeing a drained descriptor at once fails for two separate reasons.
+The link of the next enqueue lands behind a free descriptor, and the free of the drained descriptor can fall in the cycle of a refill's free while the free list has one free port.
+
+Every counterexample is a directed case of the ``hazards`` run, swept over offsets of -3 to +3 cycles, and a test of the reference model.
+
+.. list-table:: Counterexamples
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Expected outcome
+   * - A takes p1 on page 0 and p2 on page 1, and a request pops p1 before the link lands
+     - p1, then p2
+   * - A takes two descriptors and B one, and A's follow refill frees in the cycle of B's last pop
+     - ``FREE_DESCRIPTORS`` returns to 256 less the kept descriptors after every queue drains
+   * - The last pop of A and an allocating enqueue to A in one cycle
+     - the request gets p1, the next request gets p2, and no descriptor leaks
+   * - An enqueue of the same page decides in the cycle of the seal of its queue
+     - it opens a new descriptor, and both packets leave in order
+   * - A request shortly after the first enqueue to an empty queue
+     - the packet is delivered
+   * - One queue opens three descriptors in one next-pointer word, and a follow refill reads the word while a link is written to another field
+     - p1, p2 and p3 in order
+   * - A stream to A with one enqueue to B and requests to A every cycle
+     - every held request is answered, after the refills ahead of it
+
+The models leave out the following:
+
+- runs of three and four packets (runs hold two), more than two fields in a next-pointer word, and more than two queues and three descriptors,
+- swaps of two runs with equal tag parity in the pipeline model, which checks tags modulo 2,
+- a liveness proof of the pipeline model, whose progress rests on the wait bound and the length-0 check,
+- timestamps, colors, marks, counters, occupancy, lengths in bytes, ECC, poisoning, AXI, resets, range checks, the skid FIFO and credits,
+- more than one enqueue and one request per cycle, and back-pressure of responses,
+- the split of head and tail state over two macros, which are written together at one address,
+- more than one link in flight per queue in the message model, and refill queues deeper than one entry per queue, so the stall on a full refill queue and the rate gain of ``head_valid`` are not shown there.
+
+The color does not take part in the protocol, because comparing it only adds a reason to close a run.
+
+Reference model
+---------------
+
+The transaction-level reference model ``model/qm_model.py`` gives the packets, marks, occupancy, counters and register values that the testbench expects.
+It times only what changes an outcome, which is the seal three cycles after a refill is posted and the load of the head six cycles after it.
+A request made while a refill of its queue is pending is handled at once in the model, while the block holds it, so the run boundaries and the free count can differ from the block for a few cycles after such a request.
+The packet order and content never differ.
+Its own tests in ``tests/test_model.py`` cover every case of the design review and every counterexample of the protocol models.
+
+Testbench
+---------
 
 The self-checking top-level testbench is written from this specification by an engineer other than the RTL author.
 Its runs are listed below.

@@ -525,3 +525,85 @@ def test_cfg_reset_alone_keeps_core_state():
     manager.reset_cfg()
     assert manager.read(slice_register(1, 0x000)) == (qm.OKAY, 77)
     assert manager.dequeue(1, 0x01).length == 64
+
+
+# counterexamples of the protocol models
+
+def test_pop_before_link_lands():
+    manager = qm.QueueManager()
+    manager.enqueue(0x001, 0, 100)
+    manager.step()
+    manager.enqueue(0x001, 1, 101)
+    manager.step()
+    assert manager.dequeue(0, 0x001).length == 100
+    manager.step()
+    assert manager.dequeue(0, 0x001).length == 101
+
+
+def test_frees_of_two_queues_meet():
+    manager = qm.QueueManager()
+    manager.enqueue(0x001, 0, 100)
+    manager.step()
+    manager.enqueue(0x001, 1, 101)
+    manager.step()
+    manager.enqueue(0x002, 0, 200)
+    manager.step()
+    for cycle in range(12):
+        manager.dequeue(0, 0x001)
+        if cycle == 8:
+            manager.dequeue(0, 0x002)
+        manager.step()
+    manager.settle()
+    assert free_descriptors(manager, 0) == 256 - 2
+    check_ownership(manager.slices[0])
+
+
+def test_merge_in_seal_cycle_opens_new_descriptor():
+    manager = qm.QueueManager()
+    queue = 0x003
+    manager.enqueue(queue, 1, 100)
+    manager.step(qm.SEAL_DELAY)
+    manager.enqueue(queue, 1, 101)
+    manager.settle()
+    assert [len(run.lengths) for run in manager.slices[0].queues[queue].runs] == [1, 1]
+    assert [r.length for r in drain(manager, 0, queue)] == [100, 101]
+
+
+def test_request_right_after_first_enqueue():
+    manager = qm.QueueManager()
+    manager.enqueue(0x004, 1, 100)
+    manager.step()
+    assert manager.dequeue(0, 0x004).length == 100
+
+
+def test_follow_refill_meets_link_in_same_word():
+    manager = qm.QueueManager()
+    queue = 0x005
+    manager.enqueue(queue, 0, 100)
+    manager.step(8)
+    manager.enqueue(queue, 0, 101)
+    manager.step(2)
+    manager.enqueue(queue, 1, 102)
+    runs = manager.slices[0].queues[queue].runs
+    manager.step()
+    assert len({run.index // 4 for run in runs}) == 1
+    assert [r.length for r in drain(manager, 0, queue)] == [100, 101, 102]
+
+
+def test_requests_held_behind_refills_are_answered():
+    manager = qm.QueueManager()
+    expected = []
+    for cycle in range(40):
+        manager.enqueue(0x006, 0, 100 + cycle)
+        expected.append(100 + cycle)
+        if cycle == 5:
+            manager.enqueue(0x007, 1, 500)
+        if cycle == 8:
+            assert manager.dequeue(0, 0x007).length == 500
+        else:
+            response = manager.dequeue(0, 0x006)
+            if response.length:
+                assert response.length == expected.pop(0)
+        manager.step()
+    manager.settle()
+    assert [r.length for r in drain(manager, 0, 0x006)] == expected
