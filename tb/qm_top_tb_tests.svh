@@ -1,0 +1,872 @@
+  // packets known to be stored once the slice is seen to have taken them
+  function automatic void settle_all_now();
+    for (int q = 0; q < QUEUE_IDS; q++)
+      for (int k = 0; k < model_queue[q].size(); k++)
+        if (model_queue[q][k].visible_by > cycle)
+          model_queue[q][k].visible_by = cycle;
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < visible_time[p].size(); k++)
+        if (visible_time[p][k] > cycle)
+          visible_time[p][k] = cycle;
+    last_visible = cycle;
+  endfunction
+
+  task automatic check_all_descriptors();
+    for (int s = 0; s < SLICES; s++)
+      check_descriptors(s);
+  endtask
+
+  task automatic print_rate(string figure, int count, int cycles);
+    $display("FIGURE %s %0.3f", figure, real'(count) / real'(cycles));
+  endtask
+
+  task automatic test_workload();
+    int start;
+    int enqueues;
+    int answers;
+    int window = 1600;
+
+    choose_active(16);
+
+    // fill, then enqueue and dequeue together
+    enqueue_mode = MODE_RUNS;
+    step(300);
+    request_mode = MODE_RUNS;
+    step(200);
+    start = cycle;
+    enqueues = enqueue_handshakes;
+    answers = dequeue_answers;
+    step(window);
+    enqueues = enqueue_handshakes - enqueues;
+    answers = dequeue_answers - answers;
+    print_rate("enqueues_per_cycle", enqueues, cycle - start);
+    print_rate("dequeues_per_cycle", answers, cycle - start);
+    enqueue_mode = MODE_OFF;
+    request_mode = MODE_OFF;
+    drain();
+    check_all_descriptors();
+
+    // one-packet runs on four slices, so every pop needs a refill
+    for (int l = 0; l < 4; l++)
+      lane_block[l] = 0;
+    enqueue_mode = MODE_SINGLE;
+    step(120);
+    enqueue_mode = MODE_OFF;
+    wait_idle();
+    request_mode = MODE_SINGLE;
+    step(10);
+    start = cycle;
+    answers = dequeue_answers;
+    step(100);
+    print_rate("single_run_dequeues_per_cycle", dequeue_answers - answers, cycle - start);
+    request_mode = MODE_OFF;
+    drain();
+    check_all_descriptors();
+  endtask
+
+  task automatic test_latency();
+    int base;
+
+    for (int s = 0; s < SLICES; s++) begin
+      fill_queue(s % 4, queue_id(s, 0, 2), 8, 4);
+      fill_queue(s % 4, queue_id(s, 3, QUEUES - 1), 8, 1);
+    end
+    wait_idle();
+
+    largest_latency = 0;
+    check_latency = 1'b1;
+    base = cycle + 4;
+    for (int k = 0; k < 96; k++) begin
+      int s = k % SLICES;
+      case ((k / SLICES) % 3)
+        0: request(queue_id(s, 0, 2), base + 3 * k);
+        1: request(queue_id(s, 3, QUEUES - 1), base + 3 * k);
+        2: request(queue_id(s, 1, 0), base + 3 * k);
+      endcase
+    end
+    wait_idle();
+    check_latency = 1'b0;
+    $display("FIGURE dequeue_latency_cycles %0d", largest_latency);
+    if (largest_latency > LATENCY_LIMIT)
+      mismatch($sformatf("dequeue latency %0d cycles, limit %0d", largest_latency, LATENCY_LIMIT));
+    drain();
+    check_all_descriptors();
+  endtask
+
+  // hazards of the two state pipelines and of the descriptor lists
+  task automatic hazard_enqueue_order();
+    logic [8:0]  a = queue_id(2, 0, 1);
+    logic [8:0]  b = queue_id(2, 1, 2);
+    logic [8:0]  c = queue_id(2, 2, 3);
+    logic [22:0] pa;
+    logic [22:0] pb;
+    logic [22:0] pc;
+    int          t;
+
+    for (int deep = 0; deep < 2; deep++) begin
+      if (deep == 1) begin
+        fill_queue(0, a, 1, 1);
+        fill_queue(0, b, 1, 1);
+        fill_queue(0, c, 1, 1);
+        wait_idle();
+      end
+      pa = new_page();
+      pb = new_page();
+      pc = new_page();
+      t = cycle + 4;
+
+      // A B A and A B C A, back to back on one lane
+      enqueue(0, a, pa, new_length(), t);
+      enqueue(0, b, pb, new_length(), t + 1);
+      enqueue(0, a, pa, new_length(), t + 2);
+      enqueue(0, a, pa, new_length(), t + 3);
+      enqueue(0, b, pb, new_length(), t + 4);
+      enqueue(0, c, pc, new_length(), t + 5);
+      enqueue(0, a, pa, new_length(), t + 6);
+      enqueue(0, a, pa, new_length(), t + 7);
+      enqueue(0, b, pb, new_length(), t + 8);
+      enqueue(0, a, new_page(), new_length(), t + 9);
+      enqueue(0, c, pc, new_length(), t + 10);
+      enqueue(0, b, pb, new_length(), t + 11);
+      enqueue(0, c, pc, new_length(), t + 12);
+
+      // the same orders from lanes in turn
+      enqueue(1, a, pa, new_length(), t + 14);
+      enqueue(2, b, pb, new_length(), t + 15);
+      enqueue(3, a, pa, new_length(), t + 16);
+      enqueue(0, c, pc, new_length(), t + 17);
+      enqueue(1, a, pa, new_length(), t + 18);
+      wait_idle();
+      check_counters(a);
+      check_counters(b);
+      check_counters(c);
+    end
+    drain();
+    check_descriptors(2);
+  endtask
+
+  task automatic hazard_dequeue_order();
+    logic [8:0] a = queue_id(3, 0, 0);
+    logic [8:0] b = queue_id(3, 1, 0);
+    logic [8:0] c = queue_id(3, 2, 0);
+    logic [8:0] order [$];
+    int         t;
+
+    fill_queue(0, a, 16, 4);
+    fill_queue(1, b, 16, 4);
+    fill_queue(2, c, 16, 2);
+    wait_idle();
+    order = '{a, b, a, a, b, c, a, a, a, b, a, b, c, c, a, b, b, a, c, a, b, c, a, b};
+    t = cycle + 4;
+    foreach (order[k])
+      request(order[k], t + k);
+    wait_idle();
+    drain();
+    check_descriptors(3);
+  endtask
+
+  task automatic hazard_interleave();
+    logic [8:0]  queues [2];
+    logic [22:0] pages [2];
+    int          t = cycle + 4;
+
+    queues[0] = queue_id(4, 0, 4);
+    queues[1] = queue_id(4, 1, 4);
+    pages[0] = new_page();
+    pages[1] = new_page();
+    for (int k = 0; k < 300; k++) begin
+      int which = random_below(2);
+      if (chance(70)) begin
+        if (chance(25))
+          pages[which] = new_page();
+        enqueue(0, queues[which], pages[which], new_length(), t + k);
+      end
+      if (chance(60))
+        request(queues[random_below(2)], t + k);
+    end
+    wait_idle();
+    drain();
+    check_descriptors(4);
+  endtask
+
+  // the last pop of a queue meets a new enqueue at offsets around it
+  task automatic hazard_last_pop();
+    for (int depth = 1; depth <= 2; depth++)
+      for (int offset = -6; offset <= 6; offset++) begin
+        logic [8:0] q = queue_id(5, (offset + 6) % 4, (offset + 6) / 4 + 4 * (depth - 1));
+        int         t;
+
+        if ((offset + 6) / 4 + 4 * (depth - 1) >= QUEUES)
+          continue;
+        fill_queue(0, q, depth, 1);
+        wait_idle();
+        t = cycle + 4;
+        for (int k = 0; k < depth; k++)
+          request(q, t + k);
+        enqueue(1, q, new_page(), new_length(), t + depth - 1 + offset);
+        wait_idle();
+        request(q, 0);
+        wait_idle();
+        enqueue(1, q, new_page(), new_length(), 0);
+        enqueue(1, q, new_page(), new_length(), 0);
+        wait_idle();
+        request(q, 0);
+        request(q, 0);
+        wait_idle();
+      end
+    drain();
+    check_descriptors(5);
+  endtask
+
+  // descriptors freed by one queue and taken by another
+  task automatic hazard_reuse();
+    logic [8:0] a = queue_id(6, 0, 0);
+    logic [8:0] b = queue_id(6, 1, 0);
+    logic [8:0] c = queue_id(6, 2, 0);
+
+    for (int round = 0; round < 3; round++) begin
+      fill_queue(0, b, 6, 1);
+      wait_idle();
+      for (int k = 0; k < 6; k++)
+        request(b, 0);
+      fill_queue(1, a, 6, 1);
+      wait_idle();
+      for (int k = 0; k < 3; k++)
+        request(a, 0);
+      fill_queue(2, b, 3, 1);
+      fill_queue(3, c, 4, 2);
+      wait_idle();
+      drain();
+    end
+    check_descriptors(6);
+  endtask
+
+  // two queues whose descriptors share next-pointer words, linked and followed together
+  task automatic hazard_pointer_words();
+    logic [8:0] a = queue_id(7, 0, 1);
+    logic [8:0] b = queue_id(7, 2, 1);
+    int         t;
+
+    for (int k = 0; k < 16; k++) begin
+      enqueue(0, a, new_page(), new_length(), 0);
+      enqueue(0, b, new_page(), new_length(), 0);
+    end
+    wait_idle();
+    t = cycle + 4;
+    for (int k = 0; k < 120; k++) begin
+      enqueue(1, b, new_page(), new_length(), t + k);
+      if (k % 2 == 0)
+        enqueue(2, a, new_page(), new_length(), t + k);
+      request(k % 3 == 0 ? b : a, t + k);
+    end
+    wait_idle();
+    drain();
+    check_descriptors(7);
+  endtask
+
+  // back-to-back requests of one queue wait for each refill
+  task automatic hazard_refill_stall();
+    logic [8:0] a = queue_id(1, 3, 2);
+    logic [8:0] b = queue_id(1, 3, 3);
+    int         t;
+
+    fill_queue(0, a, 8, 1);
+    fill_queue(0, b, 8, 3);
+    wait_idle();
+    t = cycle + 4;
+    for (int k = 0; k < 8; k++)
+      request(a, t + k);
+    for (int k = 0; k < 8; k++)
+      request(k % 2 == 0 ? a : b, t + 8 + k);
+    wait_idle();
+    drain();
+    check_descriptors(1);
+  endtask
+
+  task automatic read_free(int slice, output int count);
+    logic [31:0] data;
+
+    read_register(slice_address(slice, FREE_DESCRIPTORS), data);
+    count = int'(data);
+  endtask
+
+  // one descriptor per four packets in a deep queue, one or two in a shallow one
+  task automatic hazard_burst_descriptors();
+    logic [8:0]  deep = queue_id(0, 0, 5);
+    logic [8:0]  shallow = queue_id(0, 1, 5);
+    logic [22:0] page;
+    int          earlier;
+    int          later;
+    int          t;
+
+    fill_queue(0, deep, 3, 1);
+    wait_idle();
+    read_free(0, earlier);
+    page = new_page();
+    t = cycle + 4;
+    for (int k = 0; k < 4; k++)
+      enqueue(0, deep, page, new_length(), t + k);
+    wait_idle();
+    read_free(0, later);
+    if (earlier - later != 1)
+      mismatch($sformatf("burst of four into a deep queue took %0d descriptors, expected 1", earlier - later));
+    earlier = later;
+    page = new_page();
+    t = cycle + 4;
+    for (int k = 0; k < 8; k++)
+      enqueue(0, deep, page, new_length(), t + k);
+    wait_idle();
+    read_free(0, later);
+    if (earlier - later != 2)
+      mismatch($sformatf("burst of eight into a deep queue took %0d descriptors, expected 2", earlier - later));
+
+    earlier = later;
+    page = new_page();
+    t = cycle + 4;
+    for (int k = 0; k < 4; k++)
+      enqueue(0, shallow, page, new_length(), t + k);
+    wait_idle();
+    read_free(0, later);
+    if (earlier - later < 1 || earlier - later > 2)
+      mismatch($sformatf("burst of four into an empty queue took %0d descriptors, expected 1 or 2", earlier - later));
+    drain();
+    check_descriptors(0);
+  endtask
+
+  task automatic test_hazards();
+    hazard_enqueue_order();
+    hazard_dequeue_order();
+    hazard_interleave();
+    hazard_last_pop();
+    hazard_reuse();
+    hazard_pointer_words();
+    hazard_refill_stall();
+    hazard_burst_descriptors();
+  endtask
+
+  // error injection
+  function automatic logic [31:0] inject_word(int slice, int memory, bit double);
+    return {1'b1, 24'b0, 3'(slice), double, 3'(memory)};
+  endfunction
+
+  task automatic clear_ecc_log();
+    write_register(ECC_CORRECTED, 32'h0);
+    write_register(ECC_UNCORRECTED, 32'h0);
+    write_register(ECC_FIRST, 32'h0);
+  endtask
+
+  // cycles taken by a fixed set of requests spread over four queues of a slice
+  task automatic measure_rate(int slice, int round, output int cycles);
+    int start;
+
+    for (int k = 0; k < 4; k++)
+      fill_queue(k, queue_id(slice, k, 10 + round), 12, 4);
+    wait_idle();
+    start = cycle;
+    for (int n = 0; n < 12; n++)
+      for (int k = 0; k < 4; k++)
+        request(queue_id(slice, k, 10 + round), 0);
+    while (traffic_busy())
+      step(1);
+    cycles = cycle - start;
+  endtask
+
+  task automatic ecc_case(int memory, bit double);
+    int          slice = memory;
+    logic [8:0]  q = queue_id(slice, 1, 3);
+    int          port = port_of(q);
+    logic [22:0] page = new_page();
+    logic [31:0] data;
+    int          earlier;
+    int          later;
+    int          drops;
+    string       what = $sformatf("%s error in memory %0d of slice %0d", double ? "double" : "single", memory, slice);
+
+    if (double)
+      measure_rate(slice, 0, earlier);
+    clear_ecc_log();
+
+    // a stored packet ahead of the corrupted write where the read needs one
+    if (memory == 2 || memory == 4) begin
+      enqueue(0, q, new_page(), new_length(), 0);
+      wait_idle();
+    end
+
+    if (double)
+      poison_state[q] = 1;
+    write_register(ECC_INJECT, inject_word(slice, memory, double));
+    step(24);
+
+    case (memory)
+      0, 1: begin
+        enqueue(0, q, page, new_length(), 0);
+        wait_idle();
+      end
+      2: begin
+        enqueue(0, q, page, new_length(), 0);
+        wait_idle();
+        request(q, 0);
+        wait_idle();
+      end
+      3: begin
+        enqueue(0, q, page, new_length(), 0);
+        wait_idle();
+        request(q, 0);
+        wait_idle();
+      end
+      4: begin
+        enqueue(0, q, page, new_length(), 0);
+        wait_idle();
+        enqueue(0, q, page, new_length(), 0);
+        wait_idle();
+      end
+    endcase
+
+    // the log
+    expect_register(ECC_CORRECTED, double ? 32'd0 : 32'd1, 32'hFFFF_FFFF, {what, ": corrected count"});
+    expect_register(ECC_UNCORRECTED, double ? 32'd1 : 32'd0, 32'hFFFF_FFFF, {what, ": uncorrected count"});
+    read_register(ECC_FIRST, data);
+    if (data[31] !== 1'b1 || data[30] !== double || data[26:24] !== 3'(slice) || data[18:16] !== 3'(memory))
+      mismatch($sformatf("%s: first error %h, expected valid, uncorrectable %0d, slice %0d, memory %0d", what, data, double, slice, memory));
+    if ((memory == 3 || memory == 4) && data[7:0] !== 8'(q[5:0]))
+      mismatch($sformatf("%s: first error address %0d, expected queue %0d", what, data[7:0], q[5:0]));
+
+    if (!double) begin
+      drain();
+      check_descriptors(slice);
+      return;
+    end
+
+    // the poisoned queue
+    poison_state[q] = 2;
+    slice_leaks[slice] = 1'b1;
+    poisoned_since[port] = cycle;
+    expect_register(slice_address(slice, q[5] ? POISONED_HI : POISONED_LO), 32'(1) << q[4:0], 32'hFFFF_FFFF,
+                    {what, ": poisoned flags"});
+    expect_register(slice_address(slice, q[5] ? POISONED_LO : POISONED_HI), 32'h0, 32'hFFFF_FFFF,
+                    {what, ": poisoned flags of the other half"});
+    request(q, 0);
+    request(q, 0);
+    enqueue(0, q, new_page(), new_length(), 0);
+    enqueue(0, q, page, new_length(), 0);
+    wait_idle();
+    read_register(slice_address(slice, POISON_DROPS), data);
+    drops = poison_drops[slice];
+    if (int'(data) < drops || int'(data) > drops + (memory == 4 ? 1 : 0))
+      mismatch($sformatf("%s: %0d poison drops counted, expected %0d", what, data, drops));
+    step(2 * REPORT_DELAY);
+
+    // the rest of the slice keeps its rate
+    measure_rate(slice, 1, later);
+    if (later > earlier + 2)
+      mismatch($sformatf("%s: requests of other queues took %0d cycles, %0d before the error", what, later, earlier));
+    drain();
+  endtask
+
+  task automatic test_ecc();
+    for (int memory = 0; memory < 5; memory++)
+      ecc_case(memory, 1'b0);
+    for (int memory = 0; memory < 5; memory++)
+      ecc_case(memory, 1'b1);
+
+    // a core reset clears the poison and the log
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_core_open();
+    step(4);
+    expect_register(ECC_UNCORRECTED, 32'h0, 32'hFFFF_FFFF, "uncorrected count after the core reset");
+    expect_register(ECC_FIRST, 32'h0, 32'h8000_0000, "first error after the core reset");
+    for (int s = 0; s < 5; s++) begin
+      expect_register(slice_address(s, POISONED_LO), 32'h0, 32'hFFFF_FFFF, "poisoned flags after the core reset");
+      expect_register(slice_address(s, POISON_DROPS), 32'h0, 32'hFFFF_FFFF, "poison drops after the core reset");
+      fill_queue(0, queue_id(s, 1, 3), 5, 2);
+    end
+    drain();
+    check_all_descriptors();
+  endtask
+
+  // one slice runs out of descriptors and recovers
+  int enqueue_stall = 0;
+  int longest_enqueue_stall = 0;
+
+  always @(posedge core_clk)
+    if (core_open && enq_ready === 4'h0) begin
+      enqueue_stall++;
+      if (enqueue_stall > longest_enqueue_stall)
+        longest_enqueue_stall = enqueue_stall;
+    end else begin
+      enqueue_stall = 0;
+    end
+
+  task automatic test_exhaust();
+    logic [31:0] data;
+    int          waited = 0;
+
+    settle_cycles = 100000;
+    for (int k = 0; k < 320; k++)
+      enqueue(k % 4, {3'd0, active[0][k % active[0].size()]}, new_page(), new_length(), 0);
+    for (int k = 0; k < 16; k++)
+      enqueue(k % 4, queue_id(3, k % 4, 1), new_page(), new_length(), 0);
+    step(600);
+    if (longest_enqueue_stall < 100)
+      mismatch($sformatf("enq_ready fell for at most %0d cycles, expected a stall for lack of descriptors", longest_enqueue_stall));
+    read_register(slice_address(0, EXHAUSTION), data);
+    if (data == 0)
+      mismatch("no exhaustion counted in slice 0");
+    read_register(slice_address(0, FREE_DESCRIPTORS), data);
+    $display("bench exhaust: %0d free descriptors in slice 0 while stalled", data);
+
+    // pops free descriptors and the stalled enqueues go on
+    settle_cycles = SETTLE_CYCLES;
+    for (int k = 0; k < 160; k++)
+      request({3'd0, active[0][k % active[0].size()]}, 0);
+    while ((enqueue_items[0].size() > 0 || enqueue_items[1].size() > 0 || enqueue_items[2].size() > 0 ||
+            enqueue_items[3].size() > 0 || enqueue_busy[0] || enqueue_busy[1] || enqueue_busy[2] || enqueue_busy[3]) &&
+           waited < 4000) begin
+      step(1);
+      waited++;
+    end
+    if (waited >= 4000)
+      mismatch("enqueues still stalled after requests freed descriptors");
+    step(200);
+    settle_all_now();
+    drain();
+    check_all_descriptors();
+  endtask
+
+  task automatic test_range();
+    int t = cycle + 4;
+
+    if (QUEUES == 16)
+      $display("bench range: QUEUES_PER_PORT is 16, so no queue field is out of range");
+    for (int f = QUEUES; f < 16; f++)
+      for (int l = 0; l < 4; l++) begin
+        enqueue(l, queue_id((f + l) % SLICES, l, f), new_page(), new_length(), t);
+        enqueue(l, queue_id((f + l + 4) % SLICES, 3 - l, f), new_page(), new_length(), t + 1);
+        t += 2;
+      end
+    for (int s = 0; s < SLICES; s++)
+      for (int p = 0; p < 4; p++) begin
+        fill_queue(s % 4, queue_id(s, p, QUEUES - 1), 2, 1);
+        for (int f = QUEUES; f < 16; f++)
+          request(queue_id(s, p, f), 0);
+      end
+    wait_idle();
+    for (int s = 0; s < SLICES; s++)
+      for (int p = 0; p < 4; p++) begin
+        for (int f = QUEUES; f < 16; f++)
+          request(queue_id(s, p, f), 0);
+        request(queue_id(s, p, QUEUES - 1), 0);
+      end
+    wait_idle();
+    expect_register(ENQ_RANGE_DROPS, 32'(range_drops), 32'hFFFF_FFFF, "out-of-range enqueues dropped");
+    expect_register(DEQ_RANGE_REQUESTS, 32'(range_requests), 32'hFFFF_FFFF, "out-of-range requests answered");
+    write_register(ENQ_RANGE_DROPS, 32'h0);
+    write_register(DEQ_RANGE_REQUESTS, 32'h0);
+    expect_register(ENQ_RANGE_DROPS, 32'h0, 32'hFFFF_FFFF, "out-of-range drops after clear");
+    expect_register(DEQ_RANGE_REQUESTS, 32'h0, 32'hFFFF_FFFF, "out-of-range requests after clear");
+    drain();
+    check_all_descriptors();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    logic [8:0]  q;
+    logic [8:0]  deep;
+    logic [22:0] page;
+
+    expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    expect_register(STATUS, {19'b0, 5'(QUEUES), 7'b0, 1'b1}, 32'h0000_1F01, "STATUS");
+
+    // thresholds
+    for (int s = 0; s < SLICES; s++)
+      for (int p = 0; p < 4; p++)
+        expect_register(slice_address(s, THRESHOLD + 16'(4 * p)), 32'h000F_FFFF, 32'hFFFF_FFFF, "threshold reset value");
+    for (int p = 0; p < 4; p++) begin
+      write_register(slice_address(0, THRESHOLD + 16'(4 * p)), 32'h0001_2340 + 32'(p));
+      write_register(slice_address(7, THRESHOLD + 16'(4 * p)), 32'h000A_BC00 + 32'(p));
+    end
+    for (int p = 0; p < 4; p++) begin
+      expect_register(slice_address(0, THRESHOLD + 16'(4 * p)), 32'h0001_2340 + 32'(p), 32'hFFFF_FFFF, "threshold slice 0");
+      expect_register(slice_address(7, THRESHOLD + 16'(4 * p)), 32'h000A_BC00 + 32'(p), 32'hFFFF_FFFF, "threshold slice 7");
+    end
+
+    // partial writes and unmapped addresses
+    axi_write(slice_address(0, THRESHOLD), 32'h0000_0005, 4'h3, response, done);
+    if (response !== SLVERR)
+      mismatch($sformatf("partial write: response %b, expected SLVERR", response));
+    expect_register(slice_address(0, THRESHOLD), 32'h0001_2340, 32'hFFFF_FFFF, "threshold after a partial write");
+    expect_error(16'h0008, 1'b0, "unmapped top register");
+    expect_error(16'h0028, 1'b0, "unmapped top register");
+    expect_error(16'h0FFC, 1'b0, "unmapped top register");
+    expect_error(slice_address(3, 16'h01C), 1'b0, "unmapped slice register");
+    expect_error(slice_address(3, 16'h028), 1'b0, "unmapped slice register");
+    expect_error(slice_address(5, 16'h0FC), 1'b0, "unmapped slice register");
+    expect_error(slice_address(5, 16'h300), 1'b0, "unmapped slice register");
+    expect_error(16'h3000, 1'b0, "address past the slices");
+    expect_error(16'hFFFC, 1'b0, "address past the slices");
+    expect_error(16'h0008, 1'b1, "write to an unmapped top register");
+    expect_error(slice_address(2, 16'h3FC), 1'b1, "write to an unmapped slice register");
+    for (int p = 0; p < 4; p++) begin
+      write_register(slice_address(0, THRESHOLD + 16'(4 * p)), 32'h000F_FFFF);
+      write_register(slice_address(7, THRESHOLD + 16'(4 * p)), 32'h000F_FFFF);
+    end
+
+    // counters of stored packets
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 3; k++)
+        fill_queue(s % 4, queue_id(s, k, 2 * k + 1), 3 + k, 2);
+    wait_idle();
+    for (int s = 0; s < SLICES; s += 3)
+      for (int k = 0; k < 3; k++)
+        check_counters(queue_id(s, k, 2 * k + 1));
+    check_counters(queue_id(7, 3, 0));
+    for (int s = 0; s < SLICES; s++) begin
+      expect_register(slice_address(s, POISON_DROPS), 32'h0, 32'hFFFF_FFFF, "poison drops");
+      expect_register(slice_address(s, EXHAUSTION), 32'h0, 32'hFFFF_FFFF, "exhaustion count");
+      expect_register(slice_address(s, POISONED_LO), 32'h0, 32'hFFFF_FFFF, "poisoned flags");
+      expect_register(slice_address(s, POISONED_HI), 32'h0, 32'hFFFF_FFFF, "poisoned flags");
+    end
+    expect_register(ECC_CORRECTED, 32'h0, 32'hFFFF_FFFF, "corrected count");
+    expect_register(ECC_FIRST, 32'h0, 32'h8000_0000, "first error valid");
+    drain();
+    check_all_descriptors();
+    for (int s = 0; s < SLICES; s += 3)
+      check_counters(queue_id(s, 1, 3));
+
+    // the mark against a short threshold, counted from the first packet of the run
+    write_threshold(2, 1, 20'd8);
+    write_threshold(2, 2, 20'd0);
+    q = queue_id(2, 1, 0);
+    deep = queue_id(2, 1, 1);
+    enqueue(0, q, new_page(), new_length(), 0);
+    enqueue(0, deep, new_page(), new_length(), 0);
+    wait_idle();
+    page = new_page();
+    enqueue_color(0, deep, page, new_length(), 2'd1, 0);
+    step(400);
+    enqueue(0, q, new_page(), new_length(), 0);
+    enqueue_color(0, deep, page, new_length(), 2'd3, 0);
+    wait_idle();
+    request(q, 0);
+    request(q, 0);
+    request(deep, 0);
+    request(deep, 0);
+    request(deep, 0);
+    enqueue(1, queue_id(2, 2, 0), new_page(), new_length(), 0);
+    wait_idle();
+    step(40);
+    request(queue_id(2, 2, 0), 0);
+    wait_idle();
+    write_threshold(2, 1, 20'hFFFFF);
+    write_threshold(2, 2, 20'hFFFFF);
+
+    // every counter register clears on a write
+    write_register(ECC_CORRECTED, 32'h0);
+    expect_register(ECC_CORRECTED, 32'h0, 32'hFFFF_FFFF, "corrected count after clear");
+    drain();
+    check_all_descriptors();
+  endtask
+
+  // resets
+  task automatic start_random_traffic();
+    enqueue_percent = 60;
+    request_percent = 40;
+    enqueue_mode = MODE_RANDOM;
+    request_mode = MODE_RANDOM;
+  endtask
+
+  task automatic stop_traffic();
+    enqueue_mode = MODE_OFF;
+    request_mode = MODE_OFF;
+  endtask
+
+  // valid on every port while the reset ends, so each is taken in the first open cycle
+  function automatic void offer_every_port();
+    for (int l = 0; l < 4; l++)
+      enqueue(l, queue_id(l * 2, l, 0), new_page(), new_length(), 0);
+    for (int s = 0; s < SLICES; s++)
+      request(queue_id(s, 2, 1), 0);
+  endfunction
+
+  task automatic read_slice_after_release(int slice);
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+
+    axi_read(slice_address(slice, THRESHOLD), data, response, done);
+    if (!done)
+      mismatch($sformatf("AXI read of slice %0d right after the core reset: no response", slice));
+    else if (response === OKAY && data !== 32'h000F_FFFF)
+      mismatch($sformatf("AXI read of slice %0d right after the core reset: %h with OKAY, expected the reset value", slice, data));
+    else if (response !== OKAY && response !== SLVERR)
+      mismatch($sformatf("AXI read of slice %0d right after the core reset: response %b", slice, response));
+  endtask
+
+  task automatic test_reset_core();
+    for (int round = 0; round < 3; round++) begin
+      start_random_traffic();
+      step(250 + 37 * round);
+      stop_traffic();
+      assert_core_reset();
+      step(CORE_ENTRY_CYCLES + 1);
+      offer_every_port();
+      step(CORE_RESET_CYCLES - CORE_ENTRY_CYCLES - 2);
+      fork
+        release_core_reset();
+        begin
+          wait (core_rst_n === 1'b1);
+          read_slice_after_release(round == 1 ? 7 : 0);
+          read_slice_after_release(round == 1 ? 0 : 7);
+        end
+      join
+      wait_core_open();
+      expect_register(slice_address(0, THRESHOLD), 32'h000F_FFFF, 32'hFFFF_FFFF, "slice 0 after the core reset");
+      expect_register(slice_address(7, THRESHOLD), 32'h000F_FFFF, 32'hFFFF_FFFF, "slice 7 after the core reset");
+      expect_register(STATUS, 32'h1, 32'h1, "core ready after the core reset");
+      start_random_traffic();
+      step(200);
+      stop_traffic();
+      drain();
+      check_all_descriptors();
+    end
+  endtask
+
+  task automatic test_reset_cfg();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+
+    old_value = 32'h000F_FFFF;
+    start_random_traffic();
+    for (int round = 0; round < 6; round++) begin
+      new_value = 32'h0000_1000 + 32'(round);
+      fork
+        axi_write(slice_address(1, THRESHOLD), new_value, 4'hF, response, done);
+        begin
+          step(3 * round + 1);
+          assert_cfg_reset();
+          fork
+            begin
+              repeat (CFG_RESET_CYCLES - 1) @(posedge cfg_clk);
+              release_cfg_reset();
+            end
+            begin
+              // a read held through the reset must be taken only after the release
+              repeat (CFG_READY_ENTRY + 1) @(posedge cfg_clk);
+              axi_read(ID, data, response, done, 1'b1);
+              if (!done || response !== OKAY || data !== ID_VALUE)
+                mismatch($sformatf("ID read held through the cfg reset: %h response %b", data, response));
+            end
+          join
+        end
+      join
+      axi_read(ID, data, response, done);
+      if (!done || response !== OKAY || data !== ID_VALUE)
+        mismatch($sformatf("ID read after the cfg reset: %h response %b", data, response));
+      read_register(slice_address(1, THRESHOLD), data);
+      if (data !== old_value && data !== new_value)
+        mismatch($sformatf("threshold after a cfg reset during its write: %h, expected %h or %h", data, old_value, new_value));
+      old_value = data;
+      threshold[1][0] = data[19:0];
+      step(20);
+    end
+    write_register(slice_address(1, THRESHOLD), 32'h000F_FFFF);
+    threshold[1][0] = 20'hFFFFF;
+    stop_traffic();
+    drain();
+    check_all_descriptors();
+  endtask
+
+  task automatic test_reset_both();
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          done;
+    int          start;
+    int          span;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [8:0]  q;
+
+    // length of one slice register write, in core cycles
+    start = cycle;
+    write_register(slice_address(7, THRESHOLD + 16'h8), 32'h0000_0077);
+    span = cycle - start + 2;
+    old_value = 32'h0000_0077;
+    threshold[7][2] = 20'h77;
+
+    for (int which = 0; which < 3; which++)
+      for (int offset = 0; offset < span; offset++) begin
+        new_value = 32'h0000_2000 + 32'(which * 256 + offset);
+        fork
+          axi_write(slice_address(7, THRESHOLD + 16'h8), new_value, 4'hF, response, done);
+          begin
+            step(offset);
+            fork
+              if (which != 1) core_reset_pulse(CORE_RESET_CYCLES);
+              if (which != 0) cfg_reset_pulse(CFG_RESET_CYCLES);
+            join
+          end
+        join
+        if (which != 1)
+          wait_core_open();
+        step(4);
+        read_register(slice_address(7, THRESHOLD + 16'h8), data);
+        if (which != 1) begin
+          if (data !== 32'h000F_FFFF && !(done && response === OKAY && data === new_value))
+            mismatch($sformatf("threshold after a core reset at offset %0d: %h, expected the reset value", offset, data));
+        end else if (data !== old_value && data !== new_value) begin
+          mismatch($sformatf("threshold after a cfg reset at offset %0d: %h, expected %h or %h", offset, data, old_value, new_value));
+        end
+        old_value = data;
+        threshold[7][2] = data[19:0];
+
+        // the block works again
+        q = queue_id(offset % SLICES, which, offset % QUEUES);
+        enqueue(offset % 4, q, new_page(), new_length(), 0);
+        wait_idle();
+        request(q, 0);
+        wait_idle();
+      end
+    drain();
+    check_all_descriptors();
+  endtask
+
+  task automatic test_backpressure();
+    ready_percent = 50;
+    start_random_traffic();
+    request_percent = 60;
+    step(1500);
+    stop_traffic();
+    wait_idle();
+    drain();
+    ready_percent = 100;
+    step(REPORT_DELAY * 4);
+    check_all_descriptors();
+  endtask
+
+  task automatic test_random();
+    logic [31:0] data;
+
+    choose_active(6);
+    enqueue_percent = 40 + random_below(50);
+    request_percent = 30 + random_below(50);
+    enqueue_mode = MODE_RANDOM;
+    request_mode = MODE_RANDOM;
+    fork
+      step(1500);
+      for (int k = 0; k < 20; k++) begin
+        read_register(STATUS, data);
+        read_register(slice_address(random_below(SLICES), FREE_DESCRIPTORS), data);
+      end
+    join
+    stop_traffic();
+    wait_idle();
+    for (int s = 0; s < SLICES; s++)
+      check_counters({3'(s), active[s][random_below(active[s].size())]});
+    drain();
+    check_all_descriptors();
+  endtask
