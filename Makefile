@@ -10,7 +10,7 @@ RTL_FILES = $(shell cat rtl/files.f)
 
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS PNR_DONT_USE THREADS
 
-.PHONY: all synth floorplan pdn place abstract picture model bench early equiv checks ci signoff FORCE
+.PHONY: all synth floorplan pdn place abstract picture model bench early equiv checks flow ci signoff FORCE
 all: place
 
 # slice
@@ -61,3 +61,66 @@ pdn: $(SLICE)/pdn.odb
 place: $(SLICE)/place.odb
 
 FORCE:
+
+# slice abstract for the top, from the latest stage that the slice has reached
+ABSTRACT_STAGE ?= place
+VIEWS := $(SLICE)/views
+CLOCK_TREE_BUILT = $(if $(filter place floorplan pdn,$(ABSTRACT_STAGE)),0,1)
+
+$(SLICE)/abstract.sha: $(SLICE)/$(ABSTRACT_STAGE).odb FORCE
+	@$(STAMP) $@ $< flow/slice/abstract.tcl $(SLICE_SDC)
+
+$(VIEWS)/qm_slice.lef: $(SLICE)/abstract.sha
+	mkdir -p $(VIEWS)
+	IN=$(SLICE)/$(ABSTRACT_STAGE) VIEW=lef OUT=$@ LIBS="$(LIBS_SS)" \
+	$(PNR_RUN) flow/slice/abstract.tcl > $(VIEWS)/lef.log 2>&1
+
+$(VIEWS)/qm_slice_%.lib: $(SLICE)/abstract.sha
+	mkdir -p $(VIEWS)
+	IN=$(SLICE)/$(ABSTRACT_STAGE) VIEW=$* OUT=$@ SDC=$(SLICE_SDC) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
+	LIBS="$(LIBS_$(shell echo $* | tr a-z A-Z))" \
+	$(PNR_RUN) flow/slice/abstract.tcl > $(VIEWS)/$*.log 2>&1
+
+abstract: $(VIEWS)/qm_slice.lef $(VIEWS)/qm_slice_ss.lib $(VIEWS)/qm_slice_tt.lib $(VIEWS)/qm_slice_ff.lib
+
+$(SLICE)/place.png: $(SLICE)/place.odb flow/slice/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/place.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" OUT=$@ \
+	$(LAYOUT_VIEWER) -no_init -no_splash -exit flow/slice/picture.tcl > $(SLICE)/picture.log 2>&1
+
+picture: $(SLICE)/place.png
+
+# equivalence of the placed, scan-stitched netlist with the rtl
+$(SLICE)/equiv/report.json: $(SLICE)/place.odb $(EQUIV_SCRIPT)
+	LIBS="$(LIBS_SS)" THREADS=$(SIDE_THREADS) $(EQUIV_SCRIPT) qm_slice $(SLICE)/place.v $(SLICE)/stages $(SLICE)/equiv rtl/files.f
+
+equiv: $(SLICE)/equiv/report.json
+
+# protocol models, outside ci
+model:
+	$(MAKE) -C model
+
+# sign-off checks, one configuration at a time
+SIGNOFF := signoff run
+LEVELS := qm_slice qm_top
+
+bench:
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) signoff/$$level.toml --only lock,design,bench -j $(SIDE_THREADS) --out $(BUILD)/signoff/$$level.bench || exit 1; \
+	done
+
+early: place top-place
+	$(SIGNOFF) signoff/qm_slice.toml --early $(SLICE)/place.def -j $(SIDE_THREADS) --out $(SLICE)/early
+	$(SIGNOFF) signoff/qm_top.toml --early $(TOP)/place.def -j $(SIDE_THREADS) --out $(TOP)/early
+
+checks: place top-place
+	ls checks/*.py > /dev/null
+	for script in checks/*.py; do python3 $$script || exit 1; done
+
+flow: place top-place
+
+ci: bench flow early equiv checks
+
+signoff: place top-place
+	for level in $(LEVELS); do $(SIGNOFF) signoff/$$level.toml || exit 1; done
+
+-include flow/top/top.mk
