@@ -1,0 +1,57 @@
+#!/bin/bash
+# usage: equiv.sh TOP NETLIST STAGES FOLDER FILELIST
+# proves a layout netlist against the rtl with scan held off; env LIBS names the liberty files
+set -euo pipefail
+top=$1
+netlist=$2
+stages=$3
+folder=$(realpath -m "$4")
+filelist=$5
+root=$(pwd)
+
+# the checker refuses symbolic links and inputs in its own folder, so it runs in the real folder with inputs below it
+rm -rf "$folder"
+mkdir -p "$folder/in"
+cp -r "$(realpath "$stages")" "$folder/in/stages"
+
+lib_flags=()
+for lib in $LIBS; do
+  lib_flags+=(--lib "$lib")
+done
+sources=$(grep -v '^\s*#' "$filelist" | sed "s#^#$root/#")
+gatesyn ref --top "$top" "${lib_flags[@]}" --remove-port scan_out -o "$folder/in/ref.v" \
+  --findings "$folder/in/ref.findings" $sources > "$folder/ref.log" 2>&1
+
+# scan outputs leave the netlist's ports too; tap and filler cells carry no logic
+python3 - "$(realpath "$netlist")" "$folder/in/netlist.v" "$top" <<'PY'
+import re, sys
+source, target, top = sys.argv[1:]
+text = open(source).read()
+start = text.index(f"module {top}")
+header_end = text.index(";", start)
+header = re.sub(r",\s*scan_out\b", "", text[start:header_end])
+body = re.sub(r"\boutput\s+(\[\d+:\d+\]\s*)?scan_out\s*;", r"wire \1scan_out;", text[header_end:])
+body = re.sub(r"\n\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(.*?\);", "\n", body, flags=re.S)
+open(target, "w").write(text[:start] + header + body)
+PY
+
+boxes=""
+[ -f "$folder/in/ref.v.boxes" ] && boxes=", 'in/ref.v.boxes'"
+libs=$(for lib in $LIBS; do printf "'%s', " "$lib"; done)
+cat > "$folder/job.yaml" <<YAML
+input_paths: [['in/ref.v'$boxes], ['in/netlist.v'$boxes]]
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${libs%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['core_clk']
+constants: {scan_en: 0}
+hints: ['in/stages']
+budget_wall_s: ${EQUIV_WALL:-1500}
+threads: ${THREADS:-4}
+report_json: 'report.json'
+YAML
+cd "$folder"
+eqcheck --config job.yaml > equiv.log 2>&1
