@@ -1,0 +1,16 @@
+source /opt/signoff/sdc.tcl
+
+# clocks
+create_clock -name core_clk -period 909 [get_ports core_clk]
+
+# cfg_clk is core_clk divided by two outside the block, so its rising edges
+# coincide with every second core_clk rising edge and both are timed together
+create_clock -name cfg_clk -period 1818 -waveform {0 909} [get_ports cfg_clk]
+
+# scan shift is off in functional operation; the layout flow leaves scan_en free
+# so that shift paths get hold repair
+if {![info exists ::flow_scan_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+source constraints/qm_top_interfaces.sdc
