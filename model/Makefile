@@ -17,7 +17,7 @@ FAULTS := \
 	slice_pipelines:READ_IN_SEAL_CYCLE \
 	slice_pipelines:FREE_DRAINED_AT_ONCE
 
-.PHONY: model model-faults clean
+.PHONY: model model-faults clean FORCE
 
 model: $(MODELS:%=$(OUT)/%.pass)
 
@@ -34,14 +34,14 @@ $(OUT)/%.checker: $(OUT)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
 
 # a time-out, a crash or any error fails the target
-$(OUT)/%.pass: $(OUT)/%.checker
+$(OUT)/%.pass: $(OUT)/%.checker FORCE
 	timeout $(TIME_LIMIT) $< > $(OUT)/$*.log 2>&1 || { tail -n 60 $(OUT)/$*.log; exit 1; }
 	grep -q 'No error found' $(OUT)/$*.log
 	tail -n 3 $(OUT)/$*.log
 	touch $@
 
 # a fault variant has its constant set to true and must end in an error
-$(OUT)/%.caught: | $(OUT)
+$(OUT)/%.caught: FORCE | $(OUT)
 	sed 's/^\(  $(lastword $(subst -, ,$*)): \)false;/\1true;/' murphi/$(firstword $(subst -, ,$*)).m > $(OUT)/$*.m
 	grep -q '^  $(lastword $(subst -, ,$*)): true;' $(OUT)/$*.m
 	$(RUMUR) --threads $(THREADS) --output $(OUT)/$*.c $(OUT)/$*.m
@@ -50,6 +50,8 @@ $(OUT)/%.caught: | $(OUT)
 	grep -q 'error(s) found' $(OUT)/$*.log
 	grep -A 2 'error trace for' $(OUT)/$*.log
 	touch $@
+
+FORCE:
 
 clean:
 	rm -rf $(OUT)
