@@ -1,0 +1,58 @@
+TOP := $(BUILD)/qm_top
+TOP_SDC := constraints/qm_top_func.sdc
+TOP_SHIFT_SDC := constraints/qm_top_shift.sdc
+TOP_SDC_FILES := $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/qm_top_interfaces.sdc
+SLICE_VIEWS ?= $(SLICE)/views
+TOP_MACRO_LEFS = $(SLICE_VIEWS)/qm_slice.lef
+TOP_LIBS_SS = $(LIBS_SS) $(SLICE_VIEWS)/qm_slice_ss.lib
+TOP_PLACE_DENSITY = 0.45
+TOP_SYNTH_FILES ?= rtl/files.f
+
+.PHONY: top-synth top-floorplan top-pdn top-place top-picture
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn: $(TOP)/pdn.odb
+top-place: $(TOP)/place.odb
+top-picture: $(TOP)/place.png
+
+$(TOP)/synth.sha: FORCE
+	@$(STAMP) $@ $(TOP_SYNTH_FILES) $(shell cat $(TOP_SYNTH_FILES)) $(SYNTH_SCRIPT) $(TOP_SDC_FILES) $(SLICE_VIEWS)/qm_slice_ss.lib \
+	  flow/common/platform.mk
+
+$(TOP)/synth.v: $(TOP)/synth.sha
+	rm -rf $(TOP)/stages
+	SYNTH_TOP=qm_top SYNTH_FILES=$(TOP_SYNTH_FILES) SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$@ \
+	SYNTH_REPORT=$(TOP)/synth.counts.txt SYNTH_STAGES=$(TOP)/stages SYNTH_BLACKBOX=qm_slice \
+	SYNTH_LIBS="$(TOP_LIBS_SS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	$(SYNTH_RUN) > $(TOP)/synth.log 2>&1
+
+$(TOP)/floorplan.sha: $(TOP)/synth.v FORCE
+	@$(STAMP) $@ $< $(TOP_MACRO_LEFS) $(SLICE_VIEWS)/qm_slice_ss.lib flow/top/floorplan.py flow/top/floorplan.tcl \
+	  flow/top/top.mk flow/common/load.tcl flow/common/timing.tcl flow/common/scan_swap.tcl $(TOP_SDC_FILES)
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sha
+	python3 flow/top/floorplan.py $(TOP_MACRO_LEFS) $(TECH_LEF) $(TOP)/synth.v $(TOP)/floorplan_plan.tcl \
+	  $(TOP)/floorplan_sizes.tcl $(TOP)/floorplan.txt
+	NETLIST=$(TOP)/synth.v SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	PLAN=$(TOP)/floorplan_plan.tcl SIZES=$(TOP)/floorplan_sizes.tcl OUT=$(TOP)/floorplan \
+	$(PNR_RUN) flow/top/floorplan.tcl > $(TOP)/floorplan.log 2>&1
+
+$(TOP)/pdn.sha: $(TOP)/floorplan.odb FORCE
+	@$(STAMP) $@ $< flow/top/pdn.tcl
+
+$(TOP)/pdn.odb: $(TOP)/pdn.sha
+	IN=$(TOP)/floorplan OUT=$(TOP)/pdn LIBS="$(TOP_LIBS_SS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	SIZES=$(TOP)/floorplan_sizes.tcl \
+	$(PNR_RUN) flow/top/pdn.tcl > $(TOP)/pdn.log 2>&1
+
+$(TOP)/place.sha: $(TOP)/pdn.odb FORCE
+	@$(STAMP) $@ $< flow/top/place.tcl flow/top/top.mk $(TOP_SDC_FILES)
+
+$(TOP)/place.odb: $(TOP)/place.sha
+	IN=$(TOP)/pdn OUT=$(TOP)/place SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	SIZES=$(TOP)/floorplan_sizes.tcl PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	$(PNR_RUN) flow/top/place.tcl > $(TOP)/place.log 2>&1
+
+$(TOP)/place.png: $(TOP)/place.odb flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/place.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" OUT=$@ \
+	$(LAYOUT_VIEWER) -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1
