@@ -1,0 +1,38 @@
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+PLATFORM = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
+
+
+def run_check(case):
+    command = [sys.executable, os.path.join(ROOT, "checks", "floorplan_check.py"), "--root", ROOT,
+               "--level", "qm_top", "--def", os.path.join(CASES, case),
+               "--lef", os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_R_1x_220121a.lef"),
+               "--lef", os.path.join(CASES, "floorplan_slice_outline.lef")]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_planned_top_passes():
+    result = run_check("floorplan_top_good.def")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "qm_top: PASS" in result.stdout
+
+
+def test_broken_top_fails_on_each_fault():
+    result = run_check("floorplan_top_bad.def")
+    assert result.returncode == 1
+    for fault in ("u_slice_5 is placed R0, planned MX",
+                  "channel between u_slice_6 and u_slice_7 is 12.000 um wide",
+                  "stray_buffer (BUFx2_ASAP7_75t_R) lies in a channel",
+                  "pin enq_valid[0] is on the south edge, planned west",
+                  "scan chain 3 ends on the synchronizer stage"):
+        assert fault in result.stdout, result.stdout
+
+
+def test_missing_design_fails():
+    result = run_check("no_such_design.def")
+    assert result.returncode == 1
+    assert "is missing" in result.stdout
