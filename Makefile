@@ -10,7 +10,7 @@ RTL_FILES = $(shell cat rtl/files.f)
 
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS PNR_DONT_USE THREADS
 
-.PHONY: all synth floorplan pdn place abstract picture model bench early equiv checks flow ci signoff FORCE
+.PHONY: all synth floorplan pdn place cts abstract picture model bench early equiv checks flow ci signoff FORCE
 all: place
 
 # slice
@@ -55,10 +55,18 @@ $(SLICE)/place.odb: $(SLICE)/place.sha
 	SCAN_CHAINS=$(SCAN_CHAINS) PLACE_DENSITY=$(PLACE_DENSITY) \
 	$(PNR_RUN) flow/slice/place.tcl > $(SLICE)/place.log 2>&1
 
+$(SLICE)/cts.sha: $(SLICE)/place.odb FORCE
+	@$(STAMP) $@ $< flow/slice/cts.tcl flow/slice/slice.mk $(SLICE_SDC)
+
+$(SLICE)/cts.odb: $(SLICE)/cts.sha
+	IN=$(SLICE)/place OUT=$(SLICE)/cts SDC=$(SLICE_SDC) LIBS="$(LIBS_SS)" HOLD_MARGIN=$(HOLD_MARGIN) \
+	$(PNR_RUN) flow/slice/cts.tcl > $(SLICE)/cts.log 2>&1
+
 synth: $(SLICE)/synth.v
 floorplan: $(SLICE)/floorplan.odb
 pdn: $(SLICE)/pdn.odb
 place: $(SLICE)/place.odb
+cts: $(SLICE)/cts.odb
 
 FORCE:
 

@@ -2,6 +2,7 @@ source flow/common/load.tcl
 read_db $::env(IN).odb
 source flow/common/timing.tcl
 set density $::env(PLACE_DENSITY)
+set_routing_layers -signal M2-M6 -clock M2-M6
 
 # a first placement, only to give the scan flops their neighbours
 global_placement -density $density -skip_io
