@@ -40,4 +40,4 @@ report_self_check
 
 write_netlist $out
 report_cell_usage -flat > $report
-report_checks -path_count 20 > [file rootname $report].paths.txt
+report_estimate -path_count 20 > [file rootname $report].paths.txt
