@@ -35,11 +35,17 @@ body = re.sub(r"\n\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(.*?\);", "\n", body, fl
 open(target, "w").write(text[:start] + header + body)
 PY
 
-boxes=""
-[ -f "$folder/in/ref.v.boxes" ] && boxes=", 'in/ref.v.boxes'"
+golden="'in/ref.v'"
+candidate="'in/netlist.v'"
+if [ -f "$folder/in/ref.v.boxes" ]; then
+  golden="['in/ref.v', 'in/ref.v.boxes']"
+  candidate="['in/netlist.v', 'in/ref.v.boxes']"
+fi
 libs=$(for lib in $LIBS; do printf "'%s', " "$lib"; done)
 cat > "$folder/job.yaml" <<YAML
-input_paths: [['in/ref.v'$boxes], ['in/netlist.v'$boxes]]
+input_paths:
+  - $golden
+  - $candidate
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${libs%, }]
