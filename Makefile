@@ -71,7 +71,7 @@ cts: $(SLICE)/cts.odb
 FORCE:
 
 # slice abstract for the top, from the latest stage that the slice has reached
-ABSTRACT_STAGE ?= place
+ABSTRACT_STAGE ?= cts
 VIEWS := $(SLICE)/views
 CLOCK_TREE_BUILT = $(if $(filter place floorplan pdn,$(ABSTRACT_STAGE)),0,1)
 
@@ -98,8 +98,8 @@ $(SLICE)/place.png: $(SLICE)/place.odb flow/slice/picture.tcl
 picture: $(SLICE)/place.png
 
 # equivalence of the placed, scan-stitched netlist with the rtl
-$(SLICE)/equiv/report.json: $(SLICE)/place.odb $(EQUIV_SCRIPT)
-	LIBS="$(LIBS_SS)" THREADS=$(SIDE_THREADS) $(EQUIV_SCRIPT) qm_slice $(SLICE)/place.v $(SLICE)/stages $(SLICE)/equiv rtl/files.f
+$(SLICE)/equiv/report.json: $(SLICE)/cts.odb $(EQUIV_SCRIPT)
+	LIBS="$(LIBS_SS)" THREADS=$(SIDE_THREADS) $(EQUIV_SCRIPT) qm_slice $(SLICE)/cts.v $(SLICE)/stages $(SLICE)/equiv rtl/files.f
 
 equiv: $(SLICE)/equiv/report.json
 
