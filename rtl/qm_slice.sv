@@ -80,7 +80,6 @@ module qm_slice
   logic [QUEUE_SLOTS-1:0][INDEX_BITS-1:0] tail_index;
   logic [QUEUE_SLOTS-1:0]                 drained;
   logic [QUEUE_SLOTS-1:0][2:0]            head_remaining;
-  logic [QUEUE_SLOTS-1:0]                 refill_pending;
   logic [QUEUE_SLOTS-1:0]                 poisoned;
 
   logic                  enqueue_open;
@@ -108,14 +107,15 @@ module qm_slice
   logic                  refill_done;
   logic [QUEUE_BITS-1:0] refill_done_queue;
   logic [2:0]            refill_done_remaining;
-  logic                  refill_drop;
-  logic [QUEUE_BITS-1:0] refill_drop_queue;
+  logic                  next_poison;
+  logic [QUEUE_BITS-1:0] next_poison_queue;
+  logic                  load_poison;
+  logic [QUEUE_BITS-1:0] load_poison_queue;
 
   slice_queue_state u_queue_state (
     .clk                   (clk),
     .rst                   (rst),
     .enqueue_open          (enqueue_open),
-    .enqueue_post          (enqueue_post),
     .enqueue_poison        (enqueue_poison),
     .enqueue_queue         (enqueue_queue),
     .enqueue_index         (enqueue_index),
@@ -132,14 +132,15 @@ module qm_slice
     .refill_done           (refill_done),
     .refill_done_queue     (refill_done_queue),
     .refill_done_remaining (refill_done_remaining),
-    .refill_drop           (refill_drop),
-    .refill_drop_queue     (refill_drop_queue),
+    .next_poison           (next_poison),
+    .next_poison_queue     (next_poison_queue),
+    .load_poison           (load_poison),
+    .load_poison_queue     (load_poison_queue),
     .open                  (open),
     .tail_valid            (tail_valid),
     .tail_index            (tail_index),
     .drained               (drained),
     .head_remaining        (head_remaining),
-    .refill_pending        (refill_pending),
     .poisoned              (poisoned)
   );
 
@@ -290,7 +291,8 @@ module qm_slice
     .time_base            (time_base),
     .thresholds           (thresholds),
     .head_remaining       (head_remaining),
-    .refill_pending       (refill_pending),
+    .tail_valid           (tail_valid),
+    .drained              (drained),
     .poisoned             (poisoned),
     .tail_index           (tail_index),
     .enqueue_open         (enqueue_open),
@@ -370,8 +372,10 @@ module qm_slice
     .refill_done              (refill_done),
     .refill_done_queue        (refill_done_queue),
     .refill_done_remaining    (refill_done_remaining),
-    .refill_drop              (refill_drop),
-    .refill_drop_queue        (refill_drop_queue),
+    .next_poison              (next_poison),
+    .next_poison_queue        (next_poison_queue),
+    .load_poison              (load_poison),
+    .load_poison_queue        (load_poison_queue),
     .next_error_valid         (next_error_valid),
     .next_error_double        (next_error_double),
     .next_error_address       (next_error_address),
@@ -548,7 +552,8 @@ module qm_slice
     .deq_bytes     (dequeue_sent_bytes),
     .read_queue    (counter_queue),
     .read_packets  (counter_packets),
-    .read_bytes    (counter_bytes)
+    .read_bytes    (counter_bytes),
+    .scan_en       (scan_en)
   );
 
   slice_registers u_registers (

@@ -1,0 +1,317 @@
+module slice_refill
+  import qm_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+
+  input  logic                  enqueue_post,
+  input  logic [QUEUE_BITS-1:0] enqueue_queue,
+  input  logic                  enqueue_post_follow,
+  input  logic [INDEX_BITS-1:0] enqueue_post_index,
+  output logic                  enqueue_room,
+  input  logic                  dequeue_post,
+  input  logic [QUEUE_BITS-1:0] dequeue_queue,
+  input  logic [INDEX_BITS-1:0] dequeue_post_index,
+  output logic                  dequeue_room,
+  input  logic [QUEUE_SLOTS-1:0] poisoned,
+
+  output logic                  next_read_enable,
+  output logic [5:0]            next_read_address,
+  input  logic [WORD_BITS-1:0]  next_read_data,
+  input  logic                  next_write_enable,
+  input  logic [5:0]            next_write_address,
+  output logic                  free_valid,
+  output logic [INDEX_BITS-1:0] free_index,
+
+  output logic                  seal_valid,
+  output logic [QUEUE_BITS-1:0] seal_queue,
+  output logic [INDEX_BITS-1:0] seal_index,
+
+  output logic                  descriptor_read_enable,
+  output logic [INDEX_BITS-1:0] descriptor_read_index,
+  input  logic [WORD_BITS-1:0]  descriptor_read_data_lo,
+  input  logic [WORD_BITS-1:0]  descriptor_read_data_hi,
+  input  logic [WORD_BITS-1:0]  length_read_data_lo,
+  input  logic [WORD_BITS-1:0]  length_read_data_hi,
+
+  output logic                  head_refill_valid,
+  output logic [QUEUE_BITS-1:0] head_refill_queue,
+  output head_t                 head_refill_state,
+  input  logic                  head_refill_accept,
+  output logic                  refill_done,
+  output logic [QUEUE_BITS-1:0] refill_done_queue,
+  output logic [2:0]            refill_done_remaining,
+
+  output logic                  next_poison,
+  output logic [QUEUE_BITS-1:0] next_poison_queue,
+  output logic                  load_poison,
+  output logic [QUEUE_BITS-1:0] load_poison_queue,
+  output logic                  next_error_valid,
+  output logic                  next_error_double,
+  output logic [7:0]            next_error_address,
+  output logic                  descriptor_error_valid,
+  output logic                  descriptor_error_double,
+  output logic                  length_error_valid,
+  output logic                  length_error_double,
+  output logic [7:0]            descriptor_error_address
+);
+
+  localparam int DEPTH = 8;
+
+  typedef struct packed {
+    logic [QUEUE_BITS-1:0] queue;
+    logic                  follow;
+    logic [INDEX_BITS-1:0] index;
+  } refill_t;
+
+  // posted refills, one FIFO per pipeline
+  refill_t    enqueue_fifo [DEPTH];
+  logic [2:0] enqueue_write;
+  logic [2:0] enqueue_read;
+  logic [3:0] enqueue_count;
+  refill_t    dequeue_fifo [DEPTH];
+  logic [2:0] dequeue_write;
+  logic [2:0] dequeue_read;
+  logic [3:0] dequeue_count;
+
+  logic       take;
+  logic       take_dequeue;
+  logic       take_enqueue_fifo;
+  logic       take_dequeue_fifo;
+  logic       prefer_dequeue;
+  refill_t    head;
+
+  // five posts can follow the cycle that lowers enq_ready, six after deq_req_ready
+  assign enqueue_room = enqueue_count <= 4'(DEPTH - 5);
+  assign dequeue_room = dequeue_count <= 4'(DEPTH - 6);
+
+  always_ff @(posedge clk) begin
+    if (enqueue_post)
+      enqueue_fifo[enqueue_write] <= '{enqueue_queue, enqueue_post_follow, enqueue_post_index};
+    if (dequeue_post)
+      dequeue_fifo[dequeue_write] <= '{dequeue_queue, 1'b1, dequeue_post_index};
+  end
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      enqueue_write <= '0;
+      enqueue_read <= '0;
+      enqueue_count <= '0;
+      dequeue_write <= '0;
+      dequeue_read <= '0;
+      dequeue_count <= '0;
+      prefer_dequeue <= 1'b0;
+    end else begin
+      enqueue_write <= enqueue_write + 3'(enqueue_post);
+      enqueue_read <= enqueue_read + 3'(take_enqueue_fifo);
+      enqueue_count <= enqueue_count + 4'(enqueue_post) - 4'(take_enqueue_fifo);
+      dequeue_write <= dequeue_write + 3'(dequeue_post);
+      dequeue_read <= dequeue_read + 3'(take_dequeue_fifo);
+      dequeue_count <= dequeue_count + 4'(dequeue_post) - 4'(take_dequeue_fifo);
+      if (take)
+        prefer_dequeue <= ~take_dequeue;
+    end
+
+  // stage A: next-pointer read of the FIFO head, round robin between the FIFOs
+  logic                  a_valid;
+  logic                  b_valid;
+  logic                  b_follow;
+  logic                  b_collided;
+  logic [QUEUE_BITS-1:0] b_queue;
+  logic [INDEX_BITS-1:0] b_index;
+  logic                  b_leave;
+  logic                  b_reissue;
+  logic                  collided;
+
+  assign a_valid = enqueue_count != 0 || dequeue_count != 0;
+  assign take_dequeue = dequeue_count != 0 && (prefer_dequeue || enqueue_count == 0);
+  assign head = take_dequeue ? dequeue_fifo[dequeue_read] : enqueue_fifo[enqueue_read];
+  assign take = a_valid & (~b_valid | b_leave);
+  assign take_enqueue_fifo = take & ~take_dequeue;
+  assign take_dequeue_fifo = take & take_dequeue;
+
+  // a read that meets a link write to its word returns nothing and is repeated
+  assign next_read_enable = b_reissue | (take & head.follow);
+  assign next_read_address = b_reissue ? b_index[7:2] : head.index[7:2];
+  assign collided = next_write_enable && next_write_address == next_read_address;
+
+  always_ff @(posedge clk)
+    if (rst)
+      b_valid <= 1'b0;
+    else if (take)
+      b_valid <= 1'b1;
+    else if (b_leave)
+      b_valid <= 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      b_queue <= head.queue;
+      b_follow <= head.follow;
+      b_index <= head.index;
+    end
+    b_collided <= collided;
+  end
+
+  // stage B: next-pointer field, old head freed on leaving
+  logic [POINTER_DATA_BITS-1:0] pointer;
+  logic                         pointer_single;
+  logic                         pointer_double;
+  logic                         b_data;
+  logic                         b_drop;
+  logic                         c_valid;
+  logic                         c_accept;
+  logic [QUEUE_BITS-1:0]        c_queue;
+  logic [INDEX_BITS-1:0]        c_index;
+
+  slice_ecc_decode #(.DATA_BITS(POINTER_DATA_BITS)) u_pointer_decode (
+    .codeword     (next_read_data[16*b_index[1:0] +: POINTER_BITS]),
+    .data_out     (pointer),
+    .error_single (pointer_single),
+    .error_double (pointer_double)
+  );
+
+  assign b_data = b_valid & (~b_follow | ~b_collided);
+  assign b_drop = poisoned[b_queue] | (b_follow & pointer_double);
+  assign b_leave = b_data & (b_drop | c_accept);
+  assign b_reissue = b_valid & b_follow & ~b_leave;
+
+  assign free_valid = b_leave & ~b_drop & b_follow;
+  assign free_index = b_index;
+  assign next_poison = b_leave & b_follow & pointer_double;
+  assign next_poison_queue = b_queue;
+  assign next_error_valid = b_leave & b_follow & (pointer_single | pointer_double);
+  assign next_error_double = pointer_double;
+  assign next_error_address = {2'b0, b_index[7:2]};
+
+  // stage C: seal, a cycle before the descriptor read
+  logic d_valid;
+  logic d_accept;
+
+  assign c_accept = ~c_valid | d_accept;
+
+  always_ff @(posedge clk)
+    if (rst)
+      c_valid <= 1'b0;
+    else if (c_accept)
+      c_valid <= b_leave & ~b_drop;
+
+  always_ff @(posedge clk)
+    if (c_accept) begin
+      c_queue <= b_queue;
+      c_index <= b_follow ? pointer : b_index;
+    end
+
+  assign seal_valid = c_valid;
+  assign seal_queue = c_queue;
+  assign seal_index = c_index;
+
+  // stage D: descriptor and length-pack read
+  logic [QUEUE_BITS-1:0] d_queue;
+  logic [INDEX_BITS-1:0] d_index;
+  logic                  e_valid;
+  logic                  e_leave;
+  logic [QUEUE_BITS-1:0] e_queue;
+  logic [INDEX_BITS-1:0] e_index;
+  logic                  d_issue;
+
+  assign d_issue = d_valid & (~e_valid | e_leave);
+  assign d_accept = ~d_valid | d_issue;
+  assign descriptor_read_enable = d_issue | (e_valid & ~e_leave);
+  assign descriptor_read_index = (e_valid & ~e_leave) ? e_index : d_index;
+
+  always_ff @(posedge clk)
+    if (rst)
+      d_valid <= 1'b0;
+    else if (d_accept)
+      d_valid <= c_valid;
+
+  always_ff @(posedge clk)
+    if (d_accept) begin
+      d_queue <= c_queue;
+      d_index <= c_index;
+    end
+
+  // stage E: correction and the new head word
+  logic [WORD_DATA_BITS-1:0] descriptor_word_read;
+  logic [WORD_DATA_BITS-1:0] length_word_read;
+  logic                      descriptor_single;
+  logic                      descriptor_double;
+  logic                      length_single;
+  logic                      length_double;
+  logic                      e_drop;
+  logic                      f_valid;
+  logic                      f_accept;
+  head_t                     loaded;
+
+  slice_ecc_decode #(.DATA_BITS(WORD_DATA_BITS)) u_descriptor_decode (
+    .codeword     (e_index[7] ? descriptor_read_data_hi : descriptor_read_data_lo),
+    .data_out     (descriptor_word_read),
+    .error_single (descriptor_single),
+    .error_double (descriptor_double)
+  );
+
+  slice_ecc_decode #(.DATA_BITS(WORD_DATA_BITS)) u_length_decode (
+    .codeword     (e_index[7] ? length_read_data_hi : length_read_data_lo),
+    .data_out     (length_word_read),
+    .error_single (length_single),
+    .error_double (length_double)
+  );
+
+  always_comb begin
+    loaded.index = e_index;
+    loaded.popped = '0;
+    loaded.run = run_from_words(descriptor_word_read, length_word_read);
+  end
+
+  assign e_drop = poisoned[e_queue] | descriptor_double | length_double;
+  assign e_leave = e_valid & (e_drop | f_accept);
+
+  assign load_poison = e_leave & (descriptor_double | length_double);
+  assign load_poison_queue = e_queue;
+  assign descriptor_error_valid = e_leave & (descriptor_single | descriptor_double);
+  assign descriptor_error_double = descriptor_double;
+  assign length_error_valid = e_leave & (length_single | length_double);
+  assign length_error_double = length_double;
+  assign descriptor_error_address = e_index;
+
+  always_ff @(posedge clk)
+    if (rst)
+      e_valid <= 1'b0;
+    else if (d_issue)
+      e_valid <= 1'b1;
+    else if (e_leave)
+      e_valid <= 1'b0;
+
+  always_ff @(posedge clk)
+    if (d_issue) begin
+      e_queue <= d_queue;
+      e_index <= d_index;
+    end
+
+  // stage F: head-state write in a free slot
+  assign f_accept = ~f_valid | head_refill_accept;
+
+  always_ff @(posedge clk)
+    if (rst)
+      f_valid <= 1'b0;
+    else if (f_accept)
+      f_valid <= e_leave & ~e_drop;
+
+  always_ff @(posedge clk)
+    if (f_accept) begin
+      head_refill_queue <= e_queue;
+      head_refill_state <= loaded;
+    end
+
+  assign head_refill_valid = f_valid;
+  assign refill_done = f_valid & head_refill_accept;
+  assign refill_done_queue = head_refill_queue;
+  assign refill_done_remaining = 3'(head_refill_state.run.count) + 3'd1;
+
+  always_ff @(posedge clk)
+    if (!rst) begin
+      assert (!(enqueue_post && enqueue_count == 4'(DEPTH)));
+      assert (!(dequeue_post && dequeue_count == 4'(DEPTH)));
+    end
+
+endmodule
