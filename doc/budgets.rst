@@ -1,0 +1,36 @@
+Slice port budgets
+==================
+
+Every port of ``qm_slice`` is timed against ``core_clk`` from the mean clock arrival at the slice's own
+registers. The slice boundary is registered on both sides, except for the two ready outputs, so each budget
+is the time that the top level spends between its spine station register and the slice pin. The budgets
+below are written into the slice constraints and into the slice's sign-off configuration.
+
+Derivation
+----------
+
+The spine station of each slice column lies in the spine directly below the slice's south edge, so a port
+wire crosses at most the 6 um channel and about 30 um of spine. At 20 ohm/um and 0.19 fF/um on M4 and M5
+such a wire adds about 6 fF and 3 ps, and the BUFx4 station driver adds about 35 ps into the 10 fF load.
+Figures are at SS with the 5% derate.
+
+=====================================  ==========  ==========  =================
+Term                                    Inputs      Outputs     Ready outputs
+=====================================  ==========  ==========  =================
+Station clock to output (SDFHx2)        95 ps
+Station driver and wire                 40 ps       40 ps       40 ps
+Station setup                                       30 ps
+Credit and skid logic at the top                                200 ps
+Clock arrival mismatch between levels   60 ps       60 ps       60 ps
+Margin                                  55 ps       120 ps      150 ps
+**Budget (external delay)**             **250 ps**  **250 ps**  **450 ps**
+=====================================  ==========  ==========  =================
+
+The ready outputs (``enq_ready``, ``deq_req_ready``) leave a slice register, but at the top they meet the
+credit counters and skid FIFO logic before a register, so they carry the larger budget. The clock arrival
+mismatch is the difference between the top's tree latency at a spine station and the slice's insertion
+delay plus the top's latency to the slice clock pin, which the top balances to within that figure.
+
+All hold budgets are 0 ps. Every port has a BUFx4_ASAP7_75t_R driver and a 10 fF load.
+
+In the shift mode every clock runs at 10 ns and every port has a budget of 2 ns, a fifth of the period.
