@@ -15,8 +15,8 @@ module qm_top_tb;
   localparam int CFG_VALID_ENTRY = 5;
   localparam int CFG_RELEASE = 5;
 
-  // a response valid from edge n + 8 is taken at edge n + 9
-  localparam int LATENCY = 9;
+  // request transfer to response transfer without contention
+  localparam int LATENCY = 8;
   localparam int LATENCY_LIMIT = 9;
   localparam int REPORT_DELAY = 8;
   localparam int SETTLE_CYCLES = 24;
@@ -1178,9 +1178,17 @@ module qm_top_tb;
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
-    for (int s = 0; s < SLICES; s++)
+    // gate-level runs fill every variable without an initial value
+    for (int s = 0; s < SLICES; s++) begin
+      request_busy[s] = 1'b0;
+      request_credit[s] = 0;
+      request_turn[s] = 0;
       for (int p = 0; p < 4; p++)
         threshold[s][p] = 20'hFFFFF;
+    end
+    for (int l = 0; l < 4; l++)
+      enqueue_busy[l] = 1'b0;
+    clear_model();
     choose_active(16);
 
     // both resets from time zero

@@ -333,7 +333,88 @@
     check_descriptors(0);
   endtask
 
+  // counterexamples of the protocol models, with the marked cycle swept over three cycles either way
+  task automatic hazard_protocol_cases();
+    for (int scenario = 1; scenario <= 8; scenario++) begin
+      int slice = (scenario == 6) ? 6 : (scenario == 7) ? 7 : (scenario == 8) ? 5 : scenario;
+
+      for (int offset = -3; offset <= 3; offset++) begin
+        logic [8:0]  a = queue_id(slice, 0, offset + 3);
+        logic [8:0]  b = queue_id(slice, 1, offset + 3);
+        logic [22:0] first = new_page();
+        logic [22:0] second = new_page();
+        int          t = cycle + 6;
+
+        case (scenario)
+          // free of a drained descriptor against a link in flight
+          1: begin
+            enqueue(0, a, first, new_length(), t);
+            enqueue(0, a, second, new_length(), t + 1);
+            request(a, t + 2 + offset);
+            request(a, t + 3 + offset);
+          end
+          // two frees in one cycle
+          2: begin
+            enqueue(0, a, first, new_length(), t);
+            enqueue(0, a, second, new_length(), t + 1);
+            enqueue(0, b, first, new_length(), t + 2);
+            request(a, t + 2);
+            request(b, t + 8 + offset);
+          end
+          // last pop against an allocating enqueue
+          3: begin
+            enqueue(0, a, first, new_length(), t);
+            request(a, t + 2);
+            enqueue(0, a, first, new_length(), t + 4 + offset);
+          end
+          // merge against seal, then a read in the seal cycle
+          4: begin
+            enqueue(0, a, first, new_length(), t);
+            enqueue(0, a, first, new_length(), t + 4 + offset);
+          end
+          5: begin
+            enqueue(0, a, first, new_length(), t);
+            request(a, t + 3 + offset);
+          end
+          // next-pointer read against a link to a neighbouring field
+          6: begin
+            enqueue(0, a, first, new_length(), t);
+            enqueue(0, a, first, new_length(), t + 2);
+            enqueue(0, a, second, new_length(), t + 4);
+            for (int k = 0; k < 3; k++)
+              request(a, t + 2 + offset + k);
+          end
+          // next-pointer read against the link of a drained queue
+          7: begin
+            enqueue(0, a, first, new_length(), t);
+            enqueue(0, b, first, new_length(), t + 1);
+            enqueue(0, b, first, new_length(), t + 2);
+            request(a, t + 2);
+            enqueue(0, a, first, new_length(), t + 6 + offset);
+          end
+          // the longest stall, behind the refills of two queues
+          8: begin
+            for (int k = 0; k < 12; k++) begin
+              enqueue(0, a, first, new_length(), t + k);
+              if (k != 5)
+                request(a, t + k + offset + 3);
+            end
+            enqueue(1, b, second, new_length(), t + 4);
+            request(b, t + 8 + offset);
+          end
+        endcase
+        wait_idle();
+        for (int k = 0; k < model_queue[a].size(); k++)
+          request(a, 0);
+        wait_idle();
+      end
+      drain();
+      check_descriptors(slice);
+    end
+  endtask
+
   task automatic test_hazards();
+    hazard_protocol_cases();
     hazard_enqueue_order();
     hazard_dequeue_order();
     hazard_interleave();
@@ -576,8 +657,31 @@
     logic [8:0]  deep;
     logic [22:0] page;
 
+    // response latencies, one cfg edge more from transfer to transfer than the response table gives
     expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
-    expect_register(STATUS, {19'b0, 5'(QUEUES), 7'b0, 1'b1}, 32'h0000_1F01, "STATUS");
+    check_axi_latency(1, "ID read");
+    expect_register(ECC_CORRECTED, 32'h0, 32'hFFFF_FFFF, "corrected count");
+    check_axi_latency(2, "top register read");
+    write_register(ENQ_RANGE_DROPS, 32'h0);
+    check_axi_latency(2, "top register write");
+    expect_register(slice_address(3, THRESHOLD), 32'h000F_FFFF, 32'hFFFF_FFFF, "threshold reset value");
+    check_axi_latency(4, "slice register read");
+    write_register(slice_address(3, THRESHOLD), 32'h000F_FFFF);
+    check_axi_latency(4, "slice register write");
+    expect_error(16'h0008, 1'b0, "unmapped top register");
+    check_axi_latency(1, "unmapped read");
+
+    // read-only registers ignore writes, the low address bits are ignored
+    write_register(ID, 32'h0);
+    expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    write_register(slice_address(2, FREE_DESCRIPTORS), 32'h0);
+    expect_register(slice_address(2, FREE_DESCRIPTORS), 32'd256, 32'hFFFF_FFFF, "free descriptors after a write");
+    expect_register(ID + 16'h3, ID_VALUE, 32'hFFFF_FFFF, "ID at an unaligned address");
+    write_register(ECC_INJECT, 32'h0000_0075);
+    expect_register(ECC_INJECT, 32'h0000_0075, 32'hFFFF_FFFF, "injection setting");
+    write_register(ECC_INJECT, 32'h0000_0000);
+    for (int f = QUEUES; f < 16; f++)
+      expect_register(slice_address(4, QUEUE_PACKETS + 16'(4 * f)), 32'h0, 32'hFFFF_FFFF, "counter of an out-of-range queue");
 
     // thresholds
     for (int s = 0; s < SLICES; s++)
@@ -667,6 +771,11 @@
     expect_register(ECC_CORRECTED, 32'h0, 32'hFFFF_FFFF, "corrected count after clear");
     drain();
     check_all_descriptors();
+  endtask
+
+  task automatic check_axi_latency(int cycles, string what);
+    if (axi_latency != cycles + 1)
+      mismatch($sformatf("%s: response taken %0d cfg cycles after the request, expected %0d", what, axi_latency, cycles + 1));
   endtask
 
   // resets
