@@ -11,7 +11,7 @@ RTL_FILES = $(shell cat rtl/files.f)
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS PNR_DONT_USE THREADS
 
 .PHONY: all synth floorplan pdn place cts abstract picture model bench early equiv checks flow ci signoff FORCE
-all: place
+all: cts
 
 # slice
 SLICE := $(BUILD)/qm_slice
@@ -116,19 +116,19 @@ bench:
 	  $(SIGNOFF) signoff/$$level.toml --only lock,design,bench -j $(SIDE_THREADS) --out $(BUILD)/signoff/$$level.bench || exit 1; \
 	done
 
-early: place top-place
-	$(SIGNOFF) signoff/qm_slice.toml --early $(SLICE)/place.def -j $(SIDE_THREADS) --out $(SLICE)/early
+early: cts top-place
+	$(SIGNOFF) signoff/qm_slice.toml --early $(SLICE)/cts.def -j $(SIDE_THREADS) --out $(SLICE)/early
 	$(SIGNOFF) signoff/qm_top.toml --early $(TOP)/place.def -j $(SIDE_THREADS) --out $(TOP)/early
 
-checks: place top-place
+checks: cts top-place
 	ls checks/*.py > /dev/null
 	for script in checks/*.py; do python3 $$script || exit 1; done
 
-flow: place top-place
+flow: cts top-place
 
 ci: bench flow early equiv checks
 
-signoff: place top-place
+signoff: cts top-place
 	for level in $(LEVELS); do $(SIGNOFF) signoff/$$level.toml || exit 1; done
 
 -include flow/top/top.mk
