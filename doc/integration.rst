@@ -98,7 +98,7 @@ Only a core reset clears a poisoned queue.
 Floorplan and power
 ===================
 
-The block is about 602 um wide and 210 um high (an estimate from the first slice outline of 138 x 86 um, fixed at RTL freeze).
+The block is about 574 um wide and 210.5 um high, from a slice outline of 130.8 x 81.75 um and a spine of 46.98 um, and the outline is fixed at RTL freeze.
 The enqueue and occupancy pins lie on the west edge, the dequeue request and response pins on the east edge, and the AXI4-Lite, clock, reset and scan pins on the south edge.
 The block routes signals on M1 to M7 and uses M8 and M9 for power only, and it is fed from a bump pattern on M9.
 The block uses every routing layer, so no chip wire crosses it.

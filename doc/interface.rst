@@ -137,7 +137,9 @@ Enqueue lanes
 
 Every lane can carry an enqueue to any queue of the block.
 The four ``enq_ready`` outputs are registered, always equal, and never depend on ``enq_valid`` or ``enq_data``.
-They are high while every skid FIFO of the eight slices has room for the enqueues that can still arrive, and they fall on all four lanes together when one FIFO fills, for example while its slice is out of descriptors.
+Every slice has a skid FIFO of 16 entries at the top, which takes up to four enqueues per cycle and gives the slice one.
+Counting the enqueues accepted for it and not yet written, every FIFO must have at least eight free entries for ``enq_ready`` to stay high, and at least four for it to rise again.
+``enq_ready`` therefore falls on all four lanes together when one FIFO fills, for example while its slice is out of descriptors, and no accepted enqueue ever finds its FIFO full.
 A lane may raise or drop ``enq_valid`` and change its data in any cycle without a transfer.
 
 Enqueues of one cycle to one slice are stored in lane order, lane 0 first, so packets of one queue presented in one cycle on several lanes leave that queue in lane order.
@@ -176,8 +178,14 @@ Requests of the last kind are counted in ``DEQ_RANGE_REQUESTS``.
 ``deq_rsp_valid`` stays high with its data unchanged until ``deq_rsp_ready`` is high.
 A lane whose ``deq_rsp_ready`` is held low stops taking requests once its ten response slots are taken, and no response is lost.
 
-Without contention the response of a request accepted at edge ``n`` is valid from edge ``n + 8``, and a response lane that is ready takes it at edge ``n + 9``.
-This holds for requests that meet no pending refill, at any ``deq_rsp_ready`` pattern that leaves the lane room.
+Without contention the response of a request accepted at edge ``n`` is valid after edge ``n + 7``, and a response lane that is ready takes it at edge ``n + 8``.
+This holds for requests that meet no pending refill.
+A request that meets the refill posted by the first enqueue to an empty queue can be held for up to six more cycles.
+
+An enqueue and a request to one queue are ordered by their handshakes.
+A request accepted at edge ``h + 4`` or later, where ``h`` is the edge of the enqueue handshake, sees the packet of that enqueue, and for slices 2, 3, 6 and 7 from edge ``h + 5``, because their enqueues pass one more spine station.
+A request accepted earlier, including one in the cycle of the enqueue, sees the queue as it was before the enqueue.
+These figures hold when the enqueue finds no other enqueue of its slice waiting in the skid FIFO and the slice ready, and every enqueue waiting ahead of it adds a cycle.
 
 Occupancy lanes
 ===============
@@ -199,6 +207,7 @@ Lane ``i`` reports the four ports of slice ``i`` in turn.
 While ``occ_ready`` is high a lane gives a new word every cycle, so every port is reported at least once in every four cycles.
 
 The sums count packets that were stored and not yet answered, and their bytes.
+With ``occ_ready`` high, the word of a port includes a stored packet at most 14 cycles after its enqueue handshake and drops an answered packet at most 12 cycles after its request handshake.
 Dropped enqueues and responses with length 0 change no sum.
 A slice holds at most 1,024 packets of at most 16,383 bytes, so neither field can overflow, and the packets field reads 14'h3FFF only for a port with a poisoned queue.
 
@@ -289,7 +298,7 @@ For the head and tail state the injection goes into the word that holds the head
      - descriptor index
    * - 2
      - next pointers
-     - descriptor index whose field was read
+     - next-pointer word (descriptor index divided by four)
    * - 3
      - head state
      - local queue number
@@ -464,8 +473,8 @@ Every output of the slice comes from a register.
 
 The slice takes an enqueue or a request at an edge where its valid and its registered ready are both high.
 The top holds only one register access to a slice at a time and keeps room for every response, so ``deq_rsp_valid`` and ``reg_rsp_valid`` have no ready.
-The slice lowers ``enq_ready`` while fewer than five descriptors are free, because five enqueues can still take one each, and while its queue of refills posted by enqueues holds more than three entries.
-It lowers ``deq_req_ready`` while a request waits in its skid entry, which happens while a request is held for a pending refill, and while its queue of refills posted by dequeues holds more than two entries.
+The slice keeps ``enq_ready`` high only while the free descriptors cover every enqueue in its pipeline and one more, which is at most five, and while its queue of eight refills posted by enqueues holds at most three entries.
+It lowers ``deq_req_ready`` while a request waits in its skid entry, which happens while a request is held for a pending refill, and while its queue of eight refills posted by dequeues holds more than two entries.
 
 Requests that meet
 ==================
@@ -478,6 +487,8 @@ Requests that meet
      - Outcome
    * - Enqueues of one cycle to one slice
      - stored in lane order, lane 0 first
+   * - An enqueue and a request to one queue
+     - the request sees the packet from the fourth edge after the enqueue handshake (fifth for slices 2, 3, 6 and 7), see Dequeue lanes
    * - A merge and a seal of one queue in one cycle
      - the seal wins and the packet opens a new descriptor, which is not visible at the ports
    * - The last pop of a queue and an enqueue to it in one cycle

@@ -228,7 +228,7 @@ That exception is either the kept descriptor of a drained queue or an exhausted 
 Up to ``4 x QUEUES_PER_PORT`` descriptors of a slice (64 at 16 queues per port) can therefore be held without a packet.
 
 A slice that runs out of descriptors stops taking enqueues.
-It lowers its ``enq_ready`` while fewer than five descriptors are free, because five enqueues already taken into its pipeline can still take one each.
+It keeps its ``enq_ready`` high only while the free descriptors cover every enqueue already in its pipeline and one more, which is at most five, so the slice lowers it at the latest when fewer than five are free.
 Its skid FIFO then fills, and ``enq_ready`` falls on all four lanes of the block, because the ready of a lane must not depend on its data within the 450 ps input budget.
 Nothing is dropped, because the interfaces have no path to return a page to the buffer.
 Every fall of the slice's ready for lack of descriptors is counted in its ``EXHAUSTION`` register.
@@ -239,7 +239,7 @@ Admission contract
 
 Admission keeps every port within a number of packets for which its slice never runs out of descriptors, so exhaustion never stalls the other lanes.
 In the worst case every packet takes its own descriptor and every queue slot holds one descriptor without a packet.
-The slice must keep five descriptors free, so every port can hold
+Up to five descriptors must stay free for the enqueues in the slice pipeline, so every port can hold
 
    P = floor((256 - 5 - 4 x QUEUES_PER_PORT) / 4)
 
@@ -571,6 +571,7 @@ The first estimate is derived as follows.
 
 At 1.6:1 this gives a width of 138 um and a height of 86 um.
 The outline is set again from the first placement with clock tree and repair, and it is fixed at RTL freeze.
+That placement gave 130.8 x 81.75 um (10,693 um2) at 66%, because the synthesized slice came out below the 36,000 cells of the estimate.
 
 The macros stand in columns against the north edge, with their pin edges facing the logic that uses them.
 The tail-state pair stands against the west edge beside the enqueue pipeline, mirrored so its pins face east.
@@ -588,29 +589,36 @@ The lower row uses it mirrored about the x axis (MX), so every slice faces the s
 Channels between slices are 6 um wide and hold no slice logic.
 
 The slices block M1 to M6 and M7 runs north to south, so every east-west wire of the top runs in the spine on M2, M4 and M6.
-About 580 wires cross the spine between the middle columns.
+The plan estimated about 580 wires across the centre of the spine, which needed a spine of about 36 um rather than 24 um.
+The spine is sized from the wire count of the RTL, which is 803 wires across its centre.
 
-.. list-table:: Wires across the middle of the spine
+.. list-table:: Wires across the centre of the spine
    :header-rows: 1
 
    * - Signals
      - Wires
-   * - Responses of the four western slices to the east cap
-     - 164
-   * - Requests of the four western slices
+   * - Enqueue broadcast, write enables and credits of the eastern slices
+     - 200
+   * - Occupancy events of the eastern slices
+     - 152
+   * - Dequeue requests to the western slices
      - 32
-   * - Occupancy of the four eastern slices to the west cap
-     - 168
-   * - Enqueue broadcast of four lanes to the eastern FIFOs
-     - 196
-   * - Credits of the eastern FIFOs
-     - about 20
+   * - Dequeue responses of the western slices
+     - 164
+   * - Register requests and responses of one half
+     - 187
+   * - Error events and injection of one half
+     - 60
+   * - Reset and reset done of one half
+     - 8
+   * - Total
+     - 803
 
-A spine of 24 um holds 875 tracks of M4 and M6 (48 nm and 64 nm pitch), which must also serve local wiring, slice pin access and repeaters.
-The spine is therefore about 36 um high, which gives 1,312 tracks of M4 and M6, and it is sized again from the wire count of the RTL.
+After the power straps, M4 and M6 give 34.33 tracks per um of spine height, and the crossing wires may take half of them, because the rest serves local wiring, slice pin access and repeaters.
+803 wires at 17.2 tracks per um need 46.8 um, so the spine is 46.98 um high (174 placement rows).
 It ends in a west cap and an east cap of about 16 um, which hold the port registers, so the west and east pins lie along the caps.
 The AXI, clock, reset and scan pins lie on the south edge and reach the spine through the channels or over the lower slices on M7.
-With four slices of 138 um, three channels and two caps the die is about 602 um wide, and two rows of 86 um around the spine make it about 210 um high.
+With four slices of 130.8 um, three channels and two caps the die is about 574 um wide, and two rows of 81.75 um around the spine make it about 210.5 um high.
 
 Layers and power
 ----------------

@@ -201,7 +201,7 @@ class Slice:
         queue.refill = None
         if refill.old is not None:
             result = self.read_memory(MEMORY_NEXT, refill.old.index, cycle)
-            if self.report([(MEMORY_NEXT, refill.old.index, result)]):
+            if self.report([(MEMORY_NEXT, refill.old.index >> 2, result)]):
                 self.poison(local_queue)
                 return
             self.free.add(refill.old.index)

@@ -607,3 +607,19 @@ def test_requests_held_behind_refills_are_answered():
         manager.step()
     manager.settle()
     assert [r.length for r in drain(manager, 0, 0x006)] == expected
+
+
+def test_next_pointer_error_reports_its_word():
+    manager = qm.QueueManager()
+    queue = 0x016
+    for page in range(6):
+        manager.enqueue(queue, page, 100 + page)
+        manager.step(8)
+    manager.settle()
+    arm(manager, 0, qm.MEMORY_NEXT, double=False)
+    manager.enqueue(queue, 6, 106)
+    manager.settle()
+    tail_before = manager.slices[0].queues[queue].runs[-2].index
+    assert len(drain(manager, 0, queue)) == 7
+    status, first = manager.read(0x001C)
+    assert first & 0xFF == tail_before >> 2
