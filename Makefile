@@ -112,13 +112,15 @@ SIGNOFF := signoff run
 LEVELS := qm_slice qm_top
 
 bench:
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) signoff/$$level.toml --only lock,design,bench -j $(SIDE_THREADS) --out $(BUILD)/signoff/$$level.bench || exit 1; \
-	done
+	status=0; for level in $(LEVELS); do \
+	  $(SIGNOFF) signoff/$$level.toml --only lock,design,bench -j $(SIDE_THREADS) --out $(BUILD)/signoff/$$level.bench || status=1; \
+	done; exit $$status
 
 early: cts top-place
-	$(SIGNOFF) signoff/qm_slice.toml --early $(SLICE)/cts.def -j $(SIDE_THREADS) --out $(SLICE)/early
-	$(SIGNOFF) signoff/qm_top.toml --early $(TOP)/place.def -j $(SIDE_THREADS) --out $(TOP)/early
+	status=0; \
+	$(SIGNOFF) signoff/qm_slice.toml --early $(SLICE)/cts.def -j $(SIDE_THREADS) --out $(SLICE)/early || status=1; \
+	$(SIGNOFF) signoff/qm_top.toml --early $(TOP)/place.def -j $(SIDE_THREADS) --out $(TOP)/early || status=1; \
+	exit $$status
 
 checks: cts top-place
 	ls checks/*.py > /dev/null
@@ -126,7 +128,9 @@ checks: cts top-place
 
 flow: cts top-place
 
-ci: bench flow early equiv checks
+# every part runs, and ci fails if any failed
+ci:
+	status=0; for part in bench flow early equiv checks; do $(MAKE) $$part || status=1; done; exit $$status
 
 signoff: cts top-place
 	for level in $(LEVELS); do $(SIGNOFF) signoff/$$level.toml || exit 1; done
