@@ -163,17 +163,35 @@ def check_flow_layers(flow, top_layer, problems):
         problems.append(f"{flow} sets no signal routing layers")
 
 
-def check_scan(design, lef, chains_expected, problems, figures):
+def next_scan_flops(net, loads, net_of, components):
+    # repair may put buffers and inverters between two scan flops, so the search passes through them
+    found = []
+    frontier = [net]
+    visited = set()
+    for _ in range(8):
+        following = []
+        for current in frontier:
+            if current in visited:
+                continue
+            visited.add(current)
+            for inst, pin in loads.get(current, []):
+                master = components[inst]["master"]
+                if pin == "SI" and master.startswith("SDFH"):
+                    found.append(inst)
+                elif pin == "A" and master.startswith(("BUF", "INV", "HB")) and (inst, "Y") in net_of:
+                    following.append(net_of[(inst, "Y")])
+        if found or not following:
+            return found
+        frontier = following
+    return found
+
+
+def check_scan(design, chains_expected, problems, figures):
     components, nets = design["components"], design["nets"]
-    drivers = {}
     loads = {}
     for net, terms in nets.items():
         for inst, pin in terms:
-            if inst == "PIN":
-                drivers.setdefault(net, []).append(("PIN", pin))
-            elif inst in components and pin in ("QN", "Q", "Y"):
-                drivers.setdefault(net, []).append((inst, pin))
-            elif inst in components:
+            if inst in components:
                 loads.setdefault(net, []).append((inst, pin))
     net_of = {}
     for net, terms in nets.items():
@@ -193,11 +211,10 @@ def check_scan(design, lef, chains_expected, problems, figures):
         last = None
         seen = set()
         while True:
-            following = [(inst, pin) for inst, pin in loads.get(net, []) if pin == "SI"
-                         and components[inst]["master"].startswith("SDFH")]
+            following = next_scan_flops(net, loads, net_of, components)
             if not following:
                 break
-            inst = following[0][0]
+            inst = following[0]
             if inst in seen:
                 problems.append(f"scan chain {index} loops at {inst}")
                 break
@@ -364,7 +381,7 @@ def check_level(level, def_path, lef_paths, root):
         if high and (level != "qm_top" or net not in ("VDD", "VSS")):
             problems.append(f"net {net} has wires on {', '.join(sorted(high))}")
 
-    check_scan(design, lef, target["top_chains"], problems, figures)
+    check_scan(design, target["top_chains"], problems, figures)
     return problems, figures
 
 

@@ -104,8 +104,8 @@ sources.VDD = [
   ["M9", 420.0, 75.0], ["M9", 430.0, 75.0], ["M9", 420.0, 125.0], ["M9", 430.0, 125.0], ["M9", 420.0, 175.0], ["M9", 430.0, 175.0],
   ["M9", 470.0, 25.0], ["M9", 480.0, 25.0], ["M9", 470.0, 75.0], ["M9", 480.0, 75.0], ["M9", 470.0, 125.0], ["M9", 480.0, 125.0],
   ["M9", 470.0, 175.0], ["M9", 480.0, 175.0], ["M9", 520.0, 25.0], ["M9", 530.0, 25.0], ["M9", 520.0, 75.0], ["M9", 530.0, 75.0],
-  ["M9", 520.0, 125.0], ["M9", 530.0, 125.0], ["M9", 520.0, 175.0], ["M9", 530.0, 175.0], ["M9", 570.0, 25.0], ["M9", 580.0, 25.0],
-  ["M9", 570.0, 75.0], ["M9", 580.0, 75.0], ["M9", 570.0, 125.0], ["M9", 580.0, 125.0], ["M9", 570.0, 175.0], ["M9", 580.0, 175.0],
+  ["M9", 520.0, 125.0], ["M9", 530.0, 125.0], ["M9", 520.0, 175.0], ["M9", 530.0, 175.0], ["M9", 570.0, 25.0], ["M9", 570.0, 75.0],
+  ["M9", 570.0, 125.0], ["M9", 570.0, 175.0],
 ]
 sources.VSS = [
   ["M9", 45.0, 50.0], ["M9", 55.0, 50.0], ["M9", 45.0, 100.0], ["M9", 55.0, 100.0], ["M9", 45.0, 150.0], ["M9", 55.0, 150.0],

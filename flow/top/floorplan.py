@@ -5,9 +5,9 @@ import sys
 
 ROW = 0.27
 SITE = 0.054
-# slice origins on the M5 pin pitch and on the site grid
 GRID = 0.432
 CHANNEL = 6.0
+CHANNEL_MAX = 10.0
 CAP = 16.416
 HALO = 2.0
 # crossing wires may take half the M4 and M6 tracks of the spine, the rest serves local
@@ -115,9 +115,12 @@ def main():
     slice_rows = round(slice_height / ROW)
     if abs(slice_rows * ROW - slice_height) > 1e-3:
         raise SystemExit(f"slice height {slice_height} is no whole number of rows")
-    step = slice_width + CHANNEL
-    if abs(step / GRID * GRID - step) > 1e-6 or abs(round(step / 0.048) * 0.048 - step) > 1e-4:
-        raise SystemExit(f"slice pitch {step} is off the M5 track grid")
+    # slice origins on the M5 track pitch, so that every slice pin lies on a track of the top
+    track = pitches["M5"]
+    step = round(math.ceil(round((slice_width + CHANNEL) / track, 6)) * track, 4)
+    channel = round(step - slice_width, 4)
+    if channel > CHANNEL_MAX:
+        raise SystemExit(f"channel {channel} um is over {CHANNEL_MAX} um")
     slice_x = [round(CAP + column * step, 4) for column in range(SLICES_PER_ROW)]
     east = slice_x[-1] + slice_width
     die_width = snap(math.ceil((east + CAP) / GRID) * GRID, 0.001)
@@ -126,7 +129,7 @@ def main():
     spine_high = round(slice_height + spine, 4)
     die_height = round(2 * slice_height + spine, 4)
     report.append(f"die {die_width:.3f} x {die_height:.3f} um, slices {slice_width:.3f} x {slice_height:.3f} um")
-    report.append(f"west cap {slice_x[0]:.3f} um, east cap {die_width - east:.3f} um, channels {CHANNEL:.3f} um")
+    report.append(f"west cap {slice_x[0]:.3f} um, east cap {die_width - east:.3f} um, channels {channel:.3f} um")
 
     tcl = []
     tcl.append(f"initialize_floorplan -die_area {{0 0 {die_width} {die_height}}} -core_area {{0 0 {die_width} {die_height}}} -site asap7sc7p5t")
@@ -244,7 +247,7 @@ def main():
     tcl = []
     tcl.append(f"set ::spine_box {{0 {spine_low:.3f} {die_width:.3f} {spine_high:.3f}}}")
     tcl.append(f"set ::slice_halo {HALO}")
-    tcl.append(f"set ::channel_halo {CHANNEL / 2:.3f}")
+    tcl.append(f"set ::channel_halo {channel / 2:.3f}")
     tcl.append(f"set ::m6_strap {{{' '.join(str(value) for value in M6_STRAP)}}}")
     tcl.append(f"set ::m7_strap {{{' '.join(str(value) for value in M7_STRAP)}}}")
     open(out_sizes, "w").write("\n".join(tcl) + "\n")
