@@ -43,7 +43,6 @@ module top_dequeue_router
   logic [7:0]              lane_open;
   logic [7:0]              out_of_range;
   logic [3:0]              range_count;
-  logic [32:0]             range_sum;
 
   always_ff @(posedge core_clk)
     reset <= reset_early;
@@ -130,14 +129,12 @@ module top_dequeue_router
     end
   end
 
-  assign range_sum = {1'b0, range_requests} + 33'(range_count);
-
-  always_ff @(posedge core_clk)
-    if (reset)
-      range_requests <= '0;
-    else if (range_requests_clear)
-      range_requests <= 32'(range_count);
-    else
-      range_requests <= range_sum[32] ? '1 : range_sum[31:0];
+  top_event_counter u_range_requests (
+    .clk   (core_clk),
+    .reset (reset),
+    .clear (range_requests_clear),
+    .count (range_count),
+    .value (range_requests)
+  );
 
 endmodule

@@ -31,8 +31,6 @@ module top_ecc_log (
   logic [3:0]  uncorrected_sum;
   logic [3:0]  corrected_count;
   logic [3:0]  uncorrected_count;
-  logic [32:0] corrected_sum_full;
-  logic [32:0] uncorrected_sum_full;
   logic        first_valid;
   logic [31:0] first_capture;
 
@@ -71,24 +69,21 @@ module top_ecc_log (
       uncorrected_count <= uncorrected_sum;
     end
 
-  // a carry out saturates, a clear restarts from this cycle's events
-  assign corrected_sum_full = {1'b0, corrected} + 33'(corrected_count);
-  assign uncorrected_sum_full = {1'b0, uncorrected} + 33'(uncorrected_count);
+  top_event_counter u_corrected (
+    .clk   (core_clk),
+    .reset (reset),
+    .clear (corrected_clear),
+    .count (corrected_count),
+    .value (corrected)
+  );
 
-  always_ff @(posedge core_clk)
-    if (reset) begin
-      corrected <= '0;
-      uncorrected <= '0;
-    end else begin
-      if (corrected_clear)
-        corrected <= 32'(corrected_count);
-      else
-        corrected <= corrected_sum_full[32] ? '1 : corrected_sum_full[31:0];
-      if (uncorrected_clear)
-        uncorrected <= 32'(uncorrected_count);
-      else
-        uncorrected <= uncorrected_sum_full[32] ? '1 : uncorrected_sum_full[31:0];
-    end
+  top_event_counter u_uncorrected (
+    .clk   (core_clk),
+    .reset (reset),
+    .clear (uncorrected_clear),
+    .count (uncorrected_count),
+    .value (uncorrected)
+  );
 
   // first error, lowest slice wins within a cycle
   always_comb begin

@@ -32,15 +32,23 @@ module top_enqueue_distributor
   logic [179:0]           slice_data;
   logic [31:0]            west_valid;
   logic [179:0]           west_data;
-  logic [31:0]            station_valid;
+  logic [15:0]            station_valid;
   logic [179:0]           station_data;
   logic [7:0]             credit_return;
-  logic [7:0]             station_return;
+  logic [3:0]             station_return;
   logic [CREDIT_BITS-1:0] credit [8];
   logic [CREDIT_BITS-1:0] credit_next [8];
   logic [7:0]             credit_enough;
   logic [2:0]             drop_count;
-  logic [32:0]            drops_sum;
+
+  // east half slices 2, 3, 6 and 7 as station entries 0 to 3
+  function automatic int far_slice(input int far);
+    return 4 * (far / 2) + 2 + far % 2;
+  endfunction
+
+  function automatic int far_index(input int slice);
+    return 2 * (slice / 4) + slice % 2;
+  endfunction
 
   always_ff @(posedge core_clk)
     reset <= reset_early;
@@ -74,9 +82,10 @@ module top_enqueue_distributor
       station_return <= '0;
     end else begin
       west_valid <= take;
-      for (int slice = 0; slice < 8; slice++)
-        station_valid[4*slice +: 4] <= FAR_SLICES[slice] ? west_valid[4*slice +: 4] : 4'b0000;
-      station_return <= fifo_pop & FAR_SLICES;
+      for (int far = 0; far < 4; far++) begin
+        station_valid[4*far +: 4] <= west_valid[4*far_slice(far) +: 4];
+        station_return[far] <= fifo_pop[far_slice(far)];
+      end
     end
     west_data <= slice_data;
     station_data <= west_data;
@@ -84,9 +93,9 @@ module top_enqueue_distributor
 
   always_comb
     for (int slice = 0; slice < 8; slice++) begin
-      fifo_write_valid[4*slice +: 4] = FAR_SLICES[slice] ? station_valid[4*slice +: 4]
+      fifo_write_valid[4*slice +: 4] = FAR_SLICES[slice] ? station_valid[4*far_index(slice) +: 4]
                                                          : west_valid[4*slice +: 4];
-      credit_return[slice] = FAR_SLICES[slice] ? station_return[slice] : fifo_pop[slice];
+      credit_return[slice] = FAR_SLICES[slice] ? station_return[far_index(slice)] : fifo_pop[slice];
     end
 
   assign near_write_data = west_data;
@@ -117,14 +126,13 @@ module top_enqueue_distributor
 
   // range drops
   assign drop_count = 3'(lane_drop[0]) + 3'(lane_drop[1]) + 3'(lane_drop[2]) + 3'(lane_drop[3]);
-  assign drops_sum = {1'b0, range_drops} + 33'(drop_count);
 
-  always_ff @(posedge core_clk)
-    if (reset)
-      range_drops <= '0;
-    else if (range_drops_clear)
-      range_drops <= 32'(drop_count);
-    else
-      range_drops <= drops_sum[32] ? '1 : drops_sum[31:0];
+  top_event_counter u_range_drops (
+    .clk   (core_clk),
+    .reset (reset),
+    .clear (range_drops_clear),
+    .count ({1'b0, drop_count}),
+    .value (range_drops)
+  );
 
 endmodule

@@ -38,20 +38,24 @@ module top_occupancy (
     logic        remove;
     logic [13:0] add_bytes;
     logic [13:0] remove_bytes;
+    logic        step_up;
+    logic        step_down;
 
     assign add = enq_event_valid[SLICE] & (enq_event_port[2*SLICE +: 2] == 2'(PORT));
     assign remove = deq_event_valid[SLICE] & (deq_event_port[2*SLICE +: 2] == 2'(PORT));
     assign add_bytes = add ? enq_event_bytes[14*SLICE +: 14] : 14'd0;
     assign remove_bytes = remove ? deq_event_bytes[14*SLICE +: 14] : 14'd0;
+    assign step_up = add & ~remove & (packets[index] != '1);
+    assign step_down = remove & ~add & (packets[index] != '0);
 
     always_ff @(posedge core_clk)
       if (reset) begin
         packets[index] <= '0;
         bytes[index] <= '0;
       end else begin
-        if (add && !remove && packets[index] != '1)
+        if (step_up)
           packets[index] <= packets[index] + 1'b1;
-        else if (remove && !add && packets[index] != '0)
+        else if (step_down)
           packets[index] <= packets[index] - 1'b1;
         bytes[index] <= bytes[index] + 24'(add_bytes) - 24'(remove_bytes);
       end
