@@ -152,7 +152,7 @@ Every other accepted enqueue is stored and is never lost.
 Dequeue lanes
 =============
 
-Request lane ``i`` carries {port[5:4], queue[3:0]} of a queue of slice ``i``.
+Request lane ``i`` carries {port[1:0], queue[3:0]} of a queue of slice ``i``.
 ``deq_req_ready`` is registered and never depends on ``deq_req_valid`` or ``deq_req_queue``.
 It falls when the lane has no room for another request in its spine station or no free slot for its response at the east edge, and it may fall for some cycles when the slice holds requests back while a refill of the head of a requested queue is pending.
 

@@ -176,6 +176,9 @@ For every exhausted head exactly one refill is therefore posted.
 The request gets the last packet of the old run, and the new packet goes to a later request.
 A merge cannot meet a last pop, because a head descriptor is sealed when it is loaded.
 
+An enqueue becomes visible to requests in the cycle after it decides, so a request sees the packet only if it reaches the slice after that cycle.
+The edges, counted from the enqueue handshake at the block ports, are given in the Indigobird-QM interface manual, Dequeue lanes.
+
 A descriptor is taken for an enqueue only if one is free after the allocations of the cycle, and the slice stops taking enqueues while fewer than five are free (see Descriptor accounting and exhaustion), so no enqueue ever finds the free list empty.
 
 Seal
