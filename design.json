@@ -17,6 +17,7 @@
     "rtl/slice_refill.sv",
     "rtl/qm_slice.sv",
     "rtl/top_reset.sv",
+    "rtl/top_event_counter.sv",
     "rtl/top_skid_fifo.sv",
     "rtl/top_enqueue_distributor.sv",
     "rtl/top_dequeue_station.sv",

@@ -36,6 +36,7 @@
     "top": "qm_top_tb",
     "files": [
       "rtl/top_reset.sv",
+      "rtl/top_event_counter.sv",
       "rtl/top_skid_fifo.sv",
       "rtl/top_enqueue_distributor.sv",
       "rtl/top_dequeue_station.sv",

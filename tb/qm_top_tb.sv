@@ -814,6 +814,7 @@ module qm_top_tb;
 
   // AXI4-Lite master; the latency counts cfg edges from the complete request to the response transfer
   int axi_latency = 0;
+  bit axi_slow_ready = 1'b1;
 
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response, output bit done);
@@ -821,6 +822,9 @@ module qm_top_tb;
     bit data_done = 1'b0;
     int waited = 0;
     int complete = 0;
+
+    // bready may come late and rready may idle high, as another master's would
+    int delay = axi_slow_ready ? random_below(3) : 0;
 
     done = 1'b0;
     response = 2'bxx;
@@ -831,7 +835,8 @@ module qm_top_tb;
     s_axi_wvalid = 1'b1;
     s_axi_wdata = data;
     s_axi_wstrb = strobe;
-    s_axi_bready = 1'b1;
+    s_axi_bready = delay == 0;
+    s_axi_rready = axi_slow_ready && chance(50);
     while (!done) begin
       @(posedge cfg_clk);
       if (!cfg_rst_n) begin
@@ -839,12 +844,17 @@ module qm_top_tb;
         s_axi_awvalid = 1'b0;
         s_axi_wvalid = 1'b0;
         s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
         return;
       end
       if (address_done && data_done && s_axi_bvalid === 1'b1) begin
-        response = s_axi_bresp;
-        done = 1'b1;
-        axi_latency = cfg_cycle - complete;
+        if (s_axi_bready) begin
+          response = s_axi_bresp;
+          done = 1'b1;
+          axi_latency = cfg_cycle - complete;
+        end else begin
+          delay--;
+        end
       end
       if (s_axi_awvalid && s_axi_awready === 1'b1)
         address_done = 1'b1;
@@ -861,12 +871,12 @@ module qm_top_tb;
         s_axi_awvalid = 1'b0;
       if (data_done)
         s_axi_wvalid = 1'b0;
-      if (done)
-        s_axi_bready = 1'b0;
+      s_axi_bready = !done && delay <= 0;
     end
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
   endtask
 
   // hold keeps the request up through a cfg reset instead of dropping it
@@ -875,6 +885,7 @@ module qm_top_tb;
     bit address_done = 1'b0;
     int waited = 0;
     int complete = 0;
+    int delay = axi_slow_ready ? random_below(3) : 0;
 
     done = 1'b0;
     data = 'x;
@@ -883,20 +894,26 @@ module qm_top_tb;
     #(drive_ns);
     s_axi_arvalid = 1'b1;
     s_axi_araddr = address;
-    s_axi_rready = 1'b1;
+    s_axi_rready = delay == 0;
+    s_axi_bready = axi_slow_ready && chance(50);
     while (!done) begin
       @(posedge cfg_clk);
       if (!cfg_rst_n && !hold) begin
         #(drive_ns);
         s_axi_arvalid = 1'b0;
         s_axi_rready = 1'b0;
+        s_axi_bready = 1'b0;
         return;
       end
       if (address_done && s_axi_rvalid === 1'b1) begin
-        data = s_axi_rdata;
-        response = s_axi_rresp;
-        done = 1'b1;
-        axi_latency = cfg_cycle - complete;
+        if (s_axi_rready) begin
+          data = s_axi_rdata;
+          response = s_axi_rresp;
+          done = 1'b1;
+          axi_latency = cfg_cycle - complete;
+        end else begin
+          delay--;
+        end
       end
       if (s_axi_arvalid && s_axi_arready === 1'b1 && !address_done) begin
         address_done = 1'b1;
@@ -909,11 +926,11 @@ module qm_top_tb;
       #(drive_ns);
       if (address_done)
         s_axi_arvalid = 1'b0;
-      if (done)
-        s_axi_rready = 1'b0;
+      s_axi_rready = !done && delay <= 0;
     end
     s_axi_arvalid = 1'b0;
     s_axi_rready = 1'b0;
+    s_axi_bready = 1'b0;
   endtask
 
   task automatic write_register(logic [15:0] address, logic [31:0] data);
@@ -1021,8 +1038,8 @@ module qm_top_tb;
 
     while (traffic_busy()) begin
       step(1);
-      if (++waited > 20000) begin
-        mismatch("traffic did not finish within 20000 cycles");
+      if (++waited > 5000) begin
+        mismatch("traffic did not finish within 5000 cycles");
         return;
       end
     end
@@ -1160,8 +1177,8 @@ module qm_top_tb;
 
   `include "qm_top_tb_tests.svh"
 
-  // watchdog
-  int watchdog_cycles = 60000;
+  // watchdog, about twice the length of each run
+  int watchdog_cycles = 8000;
 
   initial begin
     step(1);
@@ -1202,6 +1219,14 @@ module qm_top_tb;
     step(4);
 
     case (test_name)
+      "hazards":      watchdog_cycles = 36000;
+      "ecc":          watchdog_cycles = 12000;
+      "reset_both":   watchdog_cycles = 16000;
+      "registers":    watchdog_cycles = 60000;
+      default:        watchdog_cycles = 8000;
+    endcase
+
+    case (test_name)
       "workload":     test_workload();
       "latency":      test_latency();
       "hazards":      test_hazards();
@@ -1218,6 +1243,11 @@ module qm_top_tb;
     endcase
 
     wait_idle();
+    if (test_name != "ecc" && core_open) begin
+      expect_register(ECC_CORRECTED, 32'h0, 32'hFFFF_FFFF, "corrected errors without injection");
+      expect_register(ECC_UNCORRECTED, 32'h0, 32'hFFFF_FFFF, "uncorrectable errors without injection");
+      expect_register(ECC_FIRST, 32'h0, 32'h8000_0000, "first error without injection");
+    end
     $display("bench %s: %0d cycles, %0d enqueues, %0d packets answered, %0d length-0 answers (%0d before the packet was stored)",
              test_name, cycle, enqueue_handshakes, dequeue_answers, zero_answers, unsettled_zero_answers);
     if (mismatches == 0) begin

@@ -452,8 +452,7 @@
     cycles = cycle - start;
   endtask
 
-  task automatic ecc_case(int memory, bit double);
-    int          slice = memory;
+  task automatic ecc_case(int slice, int memory, bit double);
     logic [8:0]  q = queue_id(slice, 1, 3);
     int          port = port_of(q);
     logic [22:0] page = new_page();
@@ -545,10 +544,11 @@
   endtask
 
   task automatic test_ecc();
+    // singles in slices 0 to 4, doubles in slices 3 to 7
     for (int memory = 0; memory < 5; memory++)
-      ecc_case(memory, 1'b0);
+      ecc_case(memory, memory, 1'b0);
     for (int memory = 0; memory < 5; memory++)
-      ecc_case(memory, 1'b1);
+      ecc_case(memory + 3, memory, 1'b1);
 
     // a core reset clears the poison and the log
     core_reset_pulse(CORE_RESET_CYCLES);
@@ -556,7 +556,7 @@
     step(4);
     expect_register(ECC_UNCORRECTED, 32'h0, 32'hFFFF_FFFF, "uncorrected count after the core reset");
     expect_register(ECC_FIRST, 32'h0, 32'h8000_0000, "first error after the core reset");
-    for (int s = 0; s < 5; s++) begin
+    for (int s = 3; s < SLICES; s++) begin
       expect_register(slice_address(s, POISONED_LO), 32'h0, 32'hFFFF_FFFF, "poisoned flags after the core reset");
       expect_register(slice_address(s, POISON_DROPS), 32'h0, 32'hFFFF_FFFF, "poison drops after the core reset");
       fill_queue(0, queue_id(s, 1, 3), 5, 2);
@@ -656,8 +656,10 @@
     logic [8:0]  q;
     logic [8:0]  deep;
     logic [22:0] page;
+    int          start;
 
     // response latencies, one cfg edge more from transfer to transfer than the response table gives
+    axi_slow_ready = 1'b0;
     expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
     check_axi_latency(1, "ID read");
     expect_register(ECC_CORRECTED, 32'h0, 32'hFFFF_FFFF, "corrected count");
@@ -670,6 +672,7 @@
     check_axi_latency(4, "slice register write");
     expect_error(16'h0008, 1'b0, "unmapped top register");
     check_axi_latency(1, "unmapped read");
+    axi_slow_ready = 1'b1;
 
     // read-only registers ignore writes, the low address bits are ignored
     write_register(ID, 32'h0);
@@ -687,14 +690,15 @@
     for (int s = 0; s < SLICES; s++)
       for (int p = 0; p < 4; p++)
         expect_register(slice_address(s, THRESHOLD + 16'(4 * p)), 32'h000F_FFFF, 32'hFFFF_FFFF, "threshold reset value");
-    for (int p = 0; p < 4; p++) begin
-      write_register(slice_address(0, THRESHOLD + 16'(4 * p)), 32'h0001_2340 + 32'(p));
-      write_register(slice_address(7, THRESHOLD + 16'(4 * p)), 32'h000A_BC00 + 32'(p));
-    end
-    for (int p = 0; p < 4; p++) begin
-      expect_register(slice_address(0, THRESHOLD + 16'(4 * p)), 32'h0001_2340 + 32'(p), 32'hFFFF_FFFF, "threshold slice 0");
-      expect_register(slice_address(7, THRESHOLD + 16'(4 * p)), 32'h000A_BC00 + 32'(p), 32'hFFFF_FFFF, "threshold slice 7");
-    end
+    for (int s = 0; s < SLICES; s++)
+      for (int p = 0; p < 4; p++)
+        write_register(slice_address(s, THRESHOLD + 16'(4 * p)), 32'h0001_2340 + 32'(s * 16 + p));
+    for (int s = 0; s < SLICES; s++)
+      for (int p = 0; p < 4; p++)
+        expect_register(slice_address(s, THRESHOLD + 16'(4 * p)), 32'h0001_2340 + 32'(s * 16 + p), 32'hFFFF_FFFF,
+                        $sformatf("threshold of slice %0d port %0d", s, p));
+    write_register(slice_address(7, THRESHOLD + 16'h4), 32'hFFFF_FFFF);
+    expect_register(slice_address(7, THRESHOLD + 16'h4), 32'h000F_FFFF, 32'hFFFF_FFFF, "threshold holds 20 bits");
 
     // partial writes and unmapped addresses
     axi_write(slice_address(0, THRESHOLD), 32'h0000_0005, 4'h3, response, done);
@@ -712,10 +716,9 @@
     expect_error(16'hFFFC, 1'b0, "address past the slices");
     expect_error(16'h0008, 1'b1, "write to an unmapped top register");
     expect_error(slice_address(2, 16'h3FC), 1'b1, "write to an unmapped slice register");
-    for (int p = 0; p < 4; p++) begin
-      write_register(slice_address(0, THRESHOLD + 16'(4 * p)), 32'h000F_FFFF);
-      write_register(slice_address(7, THRESHOLD + 16'(4 * p)), 32'h000F_FFFF);
-    end
+    for (int s = 0; s < SLICES; s++)
+      for (int p = 0; p < 4; p++)
+        write_register(slice_address(s, THRESHOLD + 16'(4 * p)), 32'h000F_FFFF);
 
     // counters of stored packets
     for (int s = 0; s < SLICES; s++)
@@ -765,6 +768,34 @@
     wait_idle();
     write_threshold(2, 1, 20'hFFFFF);
     write_threshold(2, 2, 20'hFFFFF);
+
+    // a window around the threshold in every slice, so each time base is checked
+    for (int s = 0; s < SLICES; s++)
+      write_threshold(s, 3, 20'd20);
+    start = cycle + 4;
+    for (int s = 0; s < SLICES; s++) begin
+      enqueue(s % 4, queue_id(s, 3, 4), new_page(), new_length(), start + s / 4);
+      enqueue(s % 4, queue_id(s, 3, 5), new_page(), new_length(), start + 2 + s / 4);
+      request(queue_id(s, 3, 4), start + 14 * 16);
+      request(queue_id(s, 3, 5), start + 30 * 16);
+    end
+    wait_idle();
+    for (int s = 0; s < SLICES; s++)
+      write_threshold(s, 3, 20'hFFFFF);
+
+    // every queue counter, holding packets and after the drain
+    for (int q = 0; q < QUEUE_IDS; q++)
+      if (int'(q % 16) < QUEUES)
+        fill_queue(q % 4, 9'(q), 1 + q % 3, 2);
+    wait_idle();
+    for (int q = 0; q < QUEUE_IDS; q++)
+      if (int'(q % 16) < QUEUES)
+        check_counters(9'(q));
+    drain();
+    for (int q = 0; q < QUEUE_IDS; q++)
+      if (int'(q % 16) < QUEUES)
+        expect_register(slice_address(q / 64, QUEUE_BYTES + 16'(4 * (q % 64))), 32'h0, 32'hFFFF_FFFF,
+                        $sformatf("queue %0d byte counter after the drain", q));
 
     // every counter register clears on a write
     write_register(ECC_CORRECTED, 32'h0);
