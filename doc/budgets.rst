@@ -1,5 +1,30 @@
-Slice port budgets
-==================
+Slice outline and port budgets
+==============================
+
+Outline
+-------
+
+The slice outline is 1.6:1 and is sized so that placed cells after the clock tree and repair, taps and
+the nine register files fill 66% of the core. The first placement with clock tree and repair, at the first
+estimate of 138 x 86 um, filled 59% with 6,757 um2. The core therefore needs 6,757 / 0.66 = 10,238 um2. With
+a margin of 1.08 um between die and core on every side, a die of 1.6 H by H has that core at H = 81.75 um.
+
+==========================  ======================================
+Item                        Value
+==========================  ======================================
+Die                         130.842 x 81.810 um
+Core                        1.080 to 129.762 um, 1.080 to 80.730 um
+Register files              2,247 um2, in seven columns against the north edge
+Pin channels                17.5 um, four of them
+Utilization after the tree  66%
+==========================  ======================================
+
+The die is snapped to the placement site (0.054 um) and the row (0.270 um). The register files stand with
+their tops at the core's north edge and their origins on the 0.048 um M4 pitch, so that their pins lie on
+tracks. The sliver above each one is thinner than a row, so no row is left there without a tap.
+
+Port budgets
+------------
 
 Every port of ``qm_slice`` is timed against ``core_clk`` from the mean clock arrival at the slice's own
 registers. The slice boundary is registered on both sides, except for the two ready outputs, so each budget

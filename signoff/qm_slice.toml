@@ -14,7 +14,7 @@ sdc = ["constraints/qm_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/qm_slice_shift.sdc"]
 
-# port budgets from the spine stations, derived in Slice port budgets
+# port budgets from the spine stations, derived in Slice outline and port budgets
 [[timing.port]]
 name = "enq_ready"
 modes = ["func"]
