@@ -14,3 +14,12 @@ if {![info exists ::flow_scan_free]} {
 }
 
 source constraints/qm_top_interfaces.sdc
+
+# with scan_en free in the layout flow, its setup is held to the 10 ns shift clock,
+# since the tester changes it only between shift and capture
+if {[info exists ::flow_scan_free]} {
+  set_multicycle_path -setup 11 -from [get_ports scan_en] -to [get_clocks core_clk]
+  set_multicycle_path -hold -end 10 -from [get_ports scan_en] -to [get_clocks core_clk]
+  set_multicycle_path -setup 6 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+  set_multicycle_path -hold -end 5 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+}
