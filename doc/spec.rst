@@ -592,7 +592,7 @@ The lower row uses it mirrored about the x axis (MX), so every slice faces the s
 Channels between slices are 6 um wide and hold no slice logic.
 
 The slices block M1 to M6 and M7 runs north to south, so every east-west wire of the top runs in the spine on M2, M4 and M6.
-The plan estimated about 580 wires across the centre of the spine, which needed a spine of about 36 um rather than 24 um.
+A first estimate of about 580 wires across the centre of the spine needed a spine of about 36 um rather than 24 um.
 The spine is sized from the wire count of the RTL, which is 803 wires across its centre.
 
 .. list-table:: Wires across the centre of the spine
