@@ -87,8 +87,8 @@ module qm_slice
   logic                  enqueue_poison;
   logic [QUEUE_BITS-1:0] enqueue_queue;
   logic [INDEX_BITS-1:0] enqueue_index;
-  logic                  enqueue_post_follow;
-  logic [INDEX_BITS-1:0] enqueue_post_index;
+  logic                  enqueue_post_free;
+  logic [INDEX_BITS-1:0] enqueue_post_old;
   logic                  enqueue_room;
 
   logic                  pop_valid;
@@ -237,8 +237,8 @@ module qm_slice
     .enqueue_poison          (enqueue_poison),
     .enqueue_queue           (enqueue_queue),
     .enqueue_index           (enqueue_index),
-    .enqueue_post_follow     (enqueue_post_follow),
-    .enqueue_post_index      (enqueue_post_index),
+    .enqueue_post_free    (enqueue_post_free),
+    .enqueue_post_old        (enqueue_post_old),
     .enqueue_room            (enqueue_room),
     .alloc_available         (alloc_available),
     .alloc_index             (alloc_index),
@@ -341,8 +341,9 @@ module qm_slice
     .rst                      (rst),
     .enqueue_post             (enqueue_post),
     .enqueue_queue            (enqueue_queue),
-    .enqueue_post_follow      (enqueue_post_follow),
-    .enqueue_post_index       (enqueue_post_index),
+    .enqueue_index            (enqueue_index),
+    .enqueue_post_free     (enqueue_post_free),
+    .enqueue_post_old         (enqueue_post_old),
     .enqueue_room             (enqueue_room),
     .dequeue_post             (exhaust_valid & exhaust_successor),
     .dequeue_queue            (exhaust_queue),
@@ -601,7 +602,25 @@ module qm_slice
       for (int p = 0; p < PORTS; p++)
         poisoned_ports[p] <= |poisoned[16*p +: 16];
 
-  // error events, first by memory order
+  // error events, one register per memory, then the first by memory order
+  logic [4:0]      event_valid;
+  logic [4:0]      event_double;
+  logic [4:0][7:0] event_address;
+
+  always_ff @(posedge clk)
+    if (rst)
+      event_valid <= '0;
+    else
+      event_valid <= {tail_error_valid, head_error_valid, next_error_valid, length_error_valid,
+                      descriptor_error_valid};
+
+  always_ff @(posedge clk) begin
+    event_double <= {tail_error_double, head_error_double, next_error_double, length_error_double,
+                     descriptor_error_double};
+    event_address <= {tail_error_address, head_error_address, next_error_address,
+                      descriptor_error_address, descriptor_error_address};
+  end
+
   always_ff @(posedge clk)
     if (rst) begin
       ecc_event_valid <= 1'b0;
@@ -609,29 +628,13 @@ module qm_slice
       ecc_event_memory <= '0;
       ecc_event_address <= '0;
     end else begin
-      ecc_event_valid <= descriptor_error_valid | length_error_valid | next_error_valid
-                         | head_error_valid | tail_error_valid;
-      if (descriptor_error_valid) begin
-        ecc_event_uncorrectable <= descriptor_error_double;
-        ecc_event_memory <= MEMORY_DESCRIPTOR;
-        ecc_event_address <= descriptor_error_address;
-      end else if (length_error_valid) begin
-        ecc_event_uncorrectable <= length_error_double;
-        ecc_event_memory <= MEMORY_LENGTH;
-        ecc_event_address <= descriptor_error_address;
-      end else if (next_error_valid) begin
-        ecc_event_uncorrectable <= next_error_double;
-        ecc_event_memory <= MEMORY_NEXT;
-        ecc_event_address <= next_error_address;
-      end else if (head_error_valid) begin
-        ecc_event_uncorrectable <= head_error_double;
-        ecc_event_memory <= MEMORY_HEAD;
-        ecc_event_address <= head_error_address;
-      end else if (tail_error_valid) begin
-        ecc_event_uncorrectable <= tail_error_double;
-        ecc_event_memory <= MEMORY_TAIL;
-        ecc_event_address <= tail_error_address;
-      end
+      ecc_event_valid <= |event_valid;
+      for (int m = 4; m >= 0; m--)
+        if (event_valid[m]) begin
+          ecc_event_uncorrectable <= event_double[m];
+          ecc_event_memory <= 3'(m);
+          ecc_event_address <= event_address[m];
+        end
     end
 
   // chains are stitched in the layout

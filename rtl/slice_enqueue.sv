@@ -24,8 +24,8 @@ module slice_enqueue
   output logic                                  enqueue_poison,
   output logic [QUEUE_BITS-1:0]                 enqueue_queue,
   output logic [INDEX_BITS-1:0]                 enqueue_index,
-  output logic                                  enqueue_post_follow,
-  output logic [INDEX_BITS-1:0]                 enqueue_post_index,
+  output logic                                  enqueue_post_free,
+  output logic [INDEX_BITS-1:0]                 enqueue_post_old,
   input  logic                                  enqueue_room,
 
   input  logic                                  alloc_available,
@@ -99,8 +99,7 @@ module slice_enqueue
       e0_valid <= accept;
 
   always_ff @(posedge clk)
-    if (accept)
-      e0 <= enq_data;
+    e0 <= enq_data;
 
   // the tail word is read only where the queue may be open, so no unwritten word is read
   assign tail_read_enable = e0_valid & open[e0.queue];
@@ -199,7 +198,11 @@ module slice_enqueue
   logic seal_hit;
   logic merge_match;
 
-  assign page_equal = source.page == e2.page;
+  // each source is compared on its own, so the select follows the compare
+  assign page_equal = (select_e3 & (e3_run.page == e2.page))
+                      | (select_f1 & (f1_run.page == e2.page))
+                      | (select_f2 & (f2_run.page == e2.page))
+                      | (select_memory & (e2_memory.run.page == e2.page));
   assign run_full = source.count == 2'(RUN_PACKETS - 1);
   assign seal_hit = seal_valid && seal_queue == e2.queue && seal_index == tail_now;
   assign merge_match = page_equal & ~run_full & open_now & ~seal_hit;
@@ -243,8 +246,8 @@ module slice_enqueue
   assign enqueue_index = alloc_index;
   assign enqueue_poison = memory_used & e2_double & ~poisoned_now;
   assign enqueue_post = allocate & (~tail_valid_now | drained_now);
-  assign enqueue_post_follow = tail_valid_now;
-  assign enqueue_post_index = tail_valid_now ? tail_now : alloc_index;
+  assign enqueue_post_free = tail_valid_now;
+  assign enqueue_post_old = tail_now;
 
   // events
   assign stored_valid = store;
@@ -329,11 +332,12 @@ module slice_enqueue
   assign next_write_data = {4{3'b0, pointer_code}};
   assign next_write_byte_mask = 8'b11 << (2 * e3_link_old[1:0]);
 
-  // ready: every enqueue in flight and the next one must find a descriptor
+  // ready: every enqueue in flight and the next one must find a descriptor; an open ready
+  // counts as an accepted enqueue to keep enq_valid off this path
   logic [2:0] descriptors_needed;
   logic       descriptors_ok;
 
-  assign descriptors_needed = 3'(e0_valid) + 3'(e1_valid) + 3'(e2_valid) + 3'(accept) + 3'd1;
+  assign descriptors_needed = 3'(e0_valid) + 3'(e1_valid) + 3'(e2_valid) + 3'(enq_ready) + 3'd1;
   assign descriptors_ok = free_count >= 9'(descriptors_needed);
   assign exhaustion_event = enq_ready & ready_allowed & ~descriptors_ok;
 

@@ -6,8 +6,9 @@ module slice_refill
 
   input  logic                  enqueue_post,
   input  logic [QUEUE_BITS-1:0] enqueue_queue,
-  input  logic                  enqueue_post_follow,
-  input  logic [INDEX_BITS-1:0] enqueue_post_index,
+  input  logic [INDEX_BITS-1:0] enqueue_index,
+  input  logic                  enqueue_post_free,
+  input  logic [INDEX_BITS-1:0] enqueue_post_old,
   output logic                  enqueue_room,
   input  logic                  dequeue_post,
   input  logic [QUEUE_BITS-1:0] dequeue_queue,
@@ -61,7 +62,9 @@ module slice_refill
   typedef struct packed {
     logic [QUEUE_BITS-1:0] queue;
     logic                  follow;
+    logic                  free_old;
     logic [INDEX_BITS-1:0] index;
+    logic [INDEX_BITS-1:0] old;
   } refill_t;
 
   // posted refills, one FIFO per pipeline
@@ -87,9 +90,9 @@ module slice_refill
 
   always_ff @(posedge clk) begin
     if (enqueue_post)
-      enqueue_fifo[enqueue_write] <= '{enqueue_queue, enqueue_post_follow, enqueue_post_index};
+      enqueue_fifo[enqueue_write] <= '{enqueue_queue, 1'b0, enqueue_post_free, enqueue_index, enqueue_post_old};
     if (dequeue_post)
-      dequeue_fifo[dequeue_write] <= '{dequeue_queue, 1'b1, dequeue_post_index};
+      dequeue_fifo[dequeue_write] <= '{dequeue_queue, 1'b1, 1'b1, dequeue_post_index, dequeue_post_index};
   end
 
   always_ff @(posedge clk)
@@ -116,6 +119,8 @@ module slice_refill
   logic                  a_valid;
   logic                  b_valid;
   logic                  b_follow;
+  logic                  b_free_old;
+  logic [INDEX_BITS-1:0] b_old;
   logic                  b_collided;
   logic [QUEUE_BITS-1:0] b_queue;
   logic [INDEX_BITS-1:0] b_index;
@@ -147,21 +152,29 @@ module slice_refill
     if (take) begin
       b_queue <= head.queue;
       b_follow <= head.follow;
+      b_free_old <= head.free_old;
       b_index <= head.index;
+      b_old <= head.old;
     end
     b_collided <= collided;
   end
 
-  // stage B: next-pointer field, old head freed on leaving
+  // stage B: next-pointer field; errors and poison act a stage later, off the read path
   logic [POINTER_DATA_BITS-1:0] pointer;
   logic                         pointer_single;
   logic                         pointer_double;
   logic                         b_data;
-  logic                         b_drop;
   logic                         c_valid;
   logic                         c_accept;
+  logic                         c_leave;
+  logic                         c_drop;
+  logic                         c_free_old;
+  logic                         c_single;
+  logic                         c_double;
+  logic                         c_poisoned;
   logic [QUEUE_BITS-1:0]        c_queue;
   logic [INDEX_BITS-1:0]        c_index;
+  logic [INDEX_BITS-1:0]        c_old;
 
   slice_ecc_decode #(.DATA_BITS(POINTER_DATA_BITS)) u_pointer_decode (
     .codeword     (next_read_data[16*b_index[1:0] +: POINTER_BITS]),
@@ -171,39 +184,45 @@ module slice_refill
   );
 
   assign b_data = b_valid & (~b_follow | ~b_collided);
-  assign b_drop = poisoned[b_queue] | (b_follow & pointer_double);
-  assign b_leave = b_data & (b_drop | c_accept);
+  assign b_leave = b_data & c_accept;
   assign b_reissue = b_valid & b_follow & ~b_leave;
 
-  assign free_valid = b_leave & ~b_drop & b_follow;
-  assign free_index = b_index;
-  assign next_poison = b_leave & b_follow & pointer_double;
-  assign next_poison_queue = b_queue;
-  assign next_error_valid = b_leave & b_follow & (pointer_single | pointer_double);
-  assign next_error_double = pointer_double;
-  assign next_error_address = {2'b0, b_index[7:2]};
-
-  // stage C: seal, a cycle before the descriptor read
+  // stage C: seal, a cycle before the descriptor read; the old head is freed on leaving
   logic d_valid;
   logic d_accept;
 
-  assign c_accept = ~c_valid | d_accept;
+  assign c_drop = c_poisoned | c_double;
+  assign c_leave = c_valid & (c_drop | d_accept);
+  assign c_accept = ~c_valid | c_leave;
 
   always_ff @(posedge clk)
     if (rst)
       c_valid <= 1'b0;
     else if (c_accept)
-      c_valid <= b_leave & ~b_drop;
+      c_valid <= b_leave;
 
   always_ff @(posedge clk)
     if (c_accept) begin
       c_queue <= b_queue;
+      c_free_old <= b_free_old;
       c_index <= b_follow ? pointer : b_index;
+      c_old <= b_old;
+      c_single <= b_follow & pointer_single;
+      c_double <= b_follow & pointer_double;
+      c_poisoned <= poisoned[b_queue];
     end
 
-  assign seal_valid = c_valid;
+  assign seal_valid = c_valid & ~c_drop;
   assign seal_queue = c_queue;
   assign seal_index = c_index;
+
+  assign free_valid = c_leave & ~c_drop & c_free_old;
+  assign free_index = c_old;
+  assign next_poison = c_leave & c_double;
+  assign next_poison_queue = c_queue;
+  assign next_error_valid = c_leave & (c_single | c_double);
+  assign next_error_double = c_double;
+  assign next_error_address = {2'b0, c_old[7:2]};
 
   // stage D: descriptor and length-pack read
   logic [QUEUE_BITS-1:0] d_queue;
@@ -223,7 +242,7 @@ module slice_refill
     if (rst)
       d_valid <= 1'b0;
     else if (d_accept)
-      d_valid <= c_valid;
+      d_valid <= c_leave & ~c_drop;
 
   always_ff @(posedge clk)
     if (d_accept) begin
@@ -238,9 +257,12 @@ module slice_refill
   logic                      descriptor_double;
   logic                      length_single;
   logic                      length_double;
-  logic                      e_drop;
   logic                      f_valid;
   logic                      f_accept;
+  logic                      f_leave;
+  logic                      f_drop;
+  logic [3:0]                f_errors;
+  logic                      f_poisoned;
   head_t                     loaded;
 
   slice_ecc_decode #(.DATA_BITS(WORD_DATA_BITS)) u_descriptor_decode (
@@ -263,16 +285,7 @@ module slice_refill
     loaded.run = run_from_words(descriptor_word_read, length_word_read);
   end
 
-  assign e_drop = poisoned[e_queue] | descriptor_double | length_double;
-  assign e_leave = e_valid & (e_drop | f_accept);
-
-  assign load_poison = e_leave & (descriptor_double | length_double);
-  assign load_poison_queue = e_queue;
-  assign descriptor_error_valid = e_leave & (descriptor_single | descriptor_double);
-  assign descriptor_error_double = descriptor_double;
-  assign length_error_valid = e_leave & (length_single | length_double);
-  assign length_error_double = length_double;
-  assign descriptor_error_address = e_index;
+  assign e_leave = e_valid & f_accept;
 
   always_ff @(posedge clk)
     if (rst)
@@ -289,24 +302,36 @@ module slice_refill
     end
 
   // stage F: head-state write in a free slot
-  assign f_accept = ~f_valid | head_refill_accept;
+  assign f_drop = f_poisoned | f_errors[1] | f_errors[3];
+  assign f_leave = f_valid & (f_drop | head_refill_accept);
+  assign f_accept = ~f_valid | f_leave;
 
   always_ff @(posedge clk)
     if (rst)
       f_valid <= 1'b0;
     else if (f_accept)
-      f_valid <= e_leave & ~e_drop;
+      f_valid <= e_leave;
 
   always_ff @(posedge clk)
     if (f_accept) begin
       head_refill_queue <= e_queue;
       head_refill_state <= loaded;
+      f_errors <= {length_double, length_single, descriptor_double, descriptor_single};
+      f_poisoned <= poisoned[e_queue];
     end
 
-  assign head_refill_valid = f_valid;
-  assign refill_done = f_valid & head_refill_accept;
+  assign head_refill_valid = f_valid & ~f_drop;
+  assign refill_done = head_refill_valid & head_refill_accept;
   assign refill_done_queue = head_refill_queue;
   assign refill_done_remaining = 3'(head_refill_state.run.count) + 3'd1;
+
+  assign load_poison = f_leave & (f_errors[1] | f_errors[3]);
+  assign load_poison_queue = head_refill_queue;
+  assign descriptor_error_valid = f_leave & (f_errors[0] | f_errors[1]);
+  assign descriptor_error_double = f_errors[1];
+  assign length_error_valid = f_leave & (f_errors[2] | f_errors[3]);
+  assign length_error_double = f_errors[3];
+  assign descriptor_error_address = head_refill_state.index;
 
   always_ff @(posedge clk)
     if (!rst) begin

@@ -123,8 +123,13 @@ module slice_smoke_tb;
     return {data[44:43], data[42:29], data[28:6]};
   endfunction
 
-  // acceptance and checks
+  // acceptance and checks, then the drivers, so that drivers see the model after this edge
   always @(posedge core_clk) begin
+    observe();
+    drive();
+  end
+
+  task automatic observe();
     if (enq_valid && enq_ready) begin
       model_packet[enq_data[5:0]].push_back(packet_of(enq_data));
       model_time[enq_data[5:0]].push_back(cycle);
@@ -154,6 +159,8 @@ module slice_smoke_tb;
 
     if (deq_req_valid && !deq_req_ready && checking)
       stall_cycles++;
+    if (enq_valid && !enq_ready && checking)
+      enqueue_wait++;
 
     if (trace && deq_rsp_valid)
       $display("cycle %0d response %h", cycle, deq_rsp_data);
@@ -186,7 +193,7 @@ module slice_smoke_tb;
 
     if (occ_enq_valid && checking) occ_enq_events++;
     if (occ_deq_valid && checking) occ_deq_events++;
-  end
+  endtask
 
   // drivers
   function automatic int pick_queue();
@@ -211,7 +218,7 @@ module slice_smoke_tb;
     return cycle - model_time[q][0] > MARGIN;
   endfunction
 
-  always @(posedge core_clk) begin
+  task automatic drive();
     int chosen;
     chosen = -1;
     if (checking) begin
@@ -221,7 +228,8 @@ module slice_smoke_tb;
           int q;
           q = pick_queue();
           // a request held behind a refill sees enqueues that follow it, so none are sent then
-          if ((q != pending_request && empty_outstanding[q] == 0) || model_packet[q].size() != 0) begin
+          if (queue_in_range(6'(q))
+              && ((q != pending_request && empty_outstanding[q] == 0) || model_packet[q].size() != 0)) begin
             chosen = q;
             enq_valid <= 1'b1;
             enq_data <= {2'($urandom), 14'(1 + $urandom % 16383), 23'($urandom % page_span), 6'(q)};
@@ -243,7 +251,29 @@ module slice_smoke_tb;
         end
       end
     end
-  end
+  endtask
+
+  int window_start;
+  int window_enqueued;
+  int window_dequeued;
+  int window_empty;
+  int window_stall;
+  int window_enqueue_wait;
+  int enqueue_wait = 0;
+
+  task automatic measure(string name, int cycles);
+    window_start = cycle;
+    window_enqueued = enqueued;
+    window_dequeued = dequeued;
+    window_empty = empty_answers;
+    window_stall = stall_cycles;
+    window_enqueue_wait = enqueue_wait;
+    idle(cycles);
+    $display("%s: %0.2f enqueues and %0.2f packets out per cycle, %0.2f empty answers, %0.2f request stalls, %0.2f enqueue waits",
+             name, real'(enqueued - window_enqueued) / cycles, real'(dequeued - window_dequeued) / cycles,
+             real'(empty_answers - window_empty) / cycles, real'(stall_cycles - window_stall) / cycles,
+             real'(enqueue_wait - window_enqueue_wait) / cycles);
+  endtask
 
   task automatic idle(int cycles);
     repeat (cycles) @(posedge core_clk);
@@ -341,7 +371,18 @@ module slice_smoke_tb;
     page_span = 1;
     enqueue_percent = 100;
     dequeue_percent = 100;
-    idle(400);
+    idle(50);
+    measure("one queue", 350);
+    drain();
+
+    // full runs spread over queues
+    fixed_queue = -1;
+    queue_span = 16;
+    page_span = 1;
+    enqueue_percent = 100;
+    dequeue_percent = 100;
+    idle(100);
+    measure("spread runs", 1400);
     drain();
 
     // one-packet runs spread over queues
@@ -350,7 +391,8 @@ module slice_smoke_tb;
     page_span = 1000;
     enqueue_percent = 100;
     dequeue_percent = 100;
-    idle(1500);
+    idle(100);
+    measure("one-packet runs", 1400);
     drain();
 
     // random mix on few queues
