@@ -98,6 +98,7 @@ module slice_smoke_tb;
   int          occ_enq_events = 0;
   int          occ_deq_events = 0;
   int          pending_request = -1;
+  int          corrected [8];
   logic        checking = 1'b0;
   logic        trace;
 
@@ -189,6 +190,14 @@ module slice_smoke_tb;
         else
           dequeued++;
       end
+    end
+
+    if (ecc_event_valid && checking) begin
+      if (ecc_event_uncorrectable) begin
+        $display("MISMATCH uncorrectable event in memory %0d", ecc_event_memory);
+        errors++;
+      end else
+        corrected[ecc_event_memory]++;
     end
 
     if (occ_enq_valid && checking) occ_enq_events++;
@@ -338,6 +347,8 @@ module slice_smoke_tb;
   int queues_with_tail;
 
   initial begin
+    for (int m = 0; m < 8; m++)
+      corrected[m] = 0;
     for (int q = 0; q < 64; q++) begin
       last_enqueue[q] = -100;
       empty_outstanding[q] = 0;
@@ -403,13 +414,28 @@ module slice_smoke_tb;
     idle(3000);
     drain();
 
-    // random mix, out-of-range queues offered too
+    // random mix, out-of-range queues offered too, with single-bit errors in every memory
     queue_span = 16;
     page_span = 3;
     enqueue_percent = 60;
     dequeue_percent = 80;
-    idle(3000);
+    for (int round = 0; round < 15; round++) begin
+      @(posedge core_clk);
+      ecc_inject_valid <= 1'b1;
+      ecc_inject_memory <= 3'(round % 5);
+      ecc_inject_double <= 1'b0;
+      @(posedge core_clk);
+      ecc_inject_valid <= 1'b0;
+      idle(200);
+    end
     drain();
+    for (int m = 0; m < 5; m++) begin
+      $display("corrected errors in memory %0d: %0d", m, corrected[m]);
+      if (corrected[m] == 0) begin
+        $display("MISMATCH no corrected error seen in memory %0d", m);
+        errors++;
+      end
+    end
 
     // leak check: only drained queues keep a descriptor
     read_register(10'h006, free_descriptors);
