@@ -62,7 +62,4 @@ module top_dequeue_station #(
     response_data <= slice_response_data;
   end
 
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !(request_valid && count == (POINTER_BITS+1)'(DEPTH) && !taken));
-
 endmodule

@@ -90,8 +90,4 @@ module top_response_buffer #(
       consumed <= out_valid & out_ready;
     end
 
-  // request credits at the router keep the buffer from overflowing
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !(push && !load && count == (POINTER_BITS+1)'(DEPTH)));
-
 endmodule

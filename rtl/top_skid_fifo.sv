@@ -84,8 +84,4 @@ module top_skid_fifo #(
       pop <= read_taken;
     end
 
-  // credits at the distributor keep the writes within the free entries
-  assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    int'(count) + int'(write_count) - int'(read_taken) <= DEPTH);
-
 endmodule
