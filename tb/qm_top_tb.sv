@@ -57,8 +57,8 @@ module qm_top_tb;
   logic [31:0]   s_axi_rdata;
   logic [1:0]    s_axi_rresp;
   logic          scan_en = 1'b0;
-  logic [111:0]  scan_in = '0;
-  logic [111:0]  scan_out;
+  logic [127:0]  scan_in = '0;
+  logic [127:0]  scan_out;
 
   qm_top dut (
     .core_clk(core_clk),
@@ -552,9 +552,10 @@ module qm_top_tb;
   localparam int MODE_SINGLE = 2;
   localparam int MODE_RANDOM = 3;
 
+  // a fresh serial number in the low bits keeps consecutive pages apart, random high bits exercise every stored bit
   function automatic logic [22:0] new_page();
     page_serial = page_serial + 23'd1;
-    return page_serial;
+    return {12'(random_word()), page_serial[10:0]};
   endfunction
 
   function automatic logic [13:0] new_length();
@@ -814,7 +815,16 @@ module qm_top_tb;
 
   // AXI4-Lite master; the latency counts cfg edges from the complete request to the response transfer
   int axi_latency = 0;
-  bit axi_slow_ready = 1'b1;
+  int axi_slow_ready = 1;
+
+  // 0 ready at once, 1 random, 2 late by two cycles with the other channel's ready high
+  function automatic int ready_delay();
+    return axi_slow_ready == 2 ? 2 : axi_slow_ready == 1 ? random_below(3) : 0;
+  endfunction
+
+  function automatic bit other_ready();
+    return axi_slow_ready == 2 || (axi_slow_ready == 1 && chance(50));
+  endfunction
 
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response, output bit done);
@@ -822,9 +832,10 @@ module qm_top_tb;
     bit data_done = 1'b0;
     int waited = 0;
     int complete = 0;
+    int held = 0;
 
     // bready may come late and rready may idle high, as another master's would
-    int delay = axi_slow_ready ? random_below(3) : 0;
+    int delay = ready_delay();
 
     done = 1'b0;
     response = 2'bxx;
@@ -836,7 +847,7 @@ module qm_top_tb;
     s_axi_wdata = data;
     s_axi_wstrb = strobe;
     s_axi_bready = delay == 0;
-    s_axi_rready = axi_slow_ready && chance(50);
+    s_axi_rready = other_ready();
     while (!done) begin
       @(posedge cfg_clk);
       if (!cfg_rst_n) begin
@@ -851,9 +862,10 @@ module qm_top_tb;
         if (s_axi_bready) begin
           response = s_axi_bresp;
           done = 1'b1;
-          axi_latency = cfg_cycle - complete;
+          axi_latency = cfg_cycle - complete - held;
         end else begin
           delay--;
+          held++;
         end
       end
       if (s_axi_awvalid && s_axi_awready === 1'b1)
@@ -885,7 +897,8 @@ module qm_top_tb;
     bit address_done = 1'b0;
     int waited = 0;
     int complete = 0;
-    int delay = axi_slow_ready ? random_below(3) : 0;
+    int held = 0;
+    int delay = ready_delay();
 
     done = 1'b0;
     data = 'x;
@@ -895,7 +908,7 @@ module qm_top_tb;
     s_axi_arvalid = 1'b1;
     s_axi_araddr = address;
     s_axi_rready = delay == 0;
-    s_axi_bready = axi_slow_ready && chance(50);
+    s_axi_bready = other_ready();
     while (!done) begin
       @(posedge cfg_clk);
       if (!cfg_rst_n && !hold) begin
@@ -910,9 +923,10 @@ module qm_top_tb;
           data = s_axi_rdata;
           response = s_axi_rresp;
           done = 1'b1;
-          axi_latency = cfg_cycle - complete;
+          axi_latency = cfg_cycle - complete - held;
         end else begin
           delay--;
+          held++;
         end
       end
       if (s_axi_arvalid && s_axi_arready === 1'b1 && !address_done) begin

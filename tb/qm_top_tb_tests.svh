@@ -658,21 +658,26 @@
     logic [22:0] page;
     int          start;
 
-    // response latencies, one cfg edge more from transfer to transfer than the response table gives
-    axi_slow_ready = 1'b0;
-    expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
-    check_axi_latency(1, "ID read");
-    expect_register(ECC_CORRECTED, 32'h0, 32'hFFFF_FFFF, "corrected count");
-    check_axi_latency(2, "top register read");
-    write_register(ENQ_RANGE_DROPS, 32'h0);
-    check_axi_latency(2, "top register write");
-    expect_register(slice_address(3, THRESHOLD), 32'h000F_FFFF, 32'hFFFF_FFFF, "threshold reset value");
-    check_axi_latency(4, "slice register read");
-    write_register(slice_address(3, THRESHOLD), 32'h000F_FFFF);
-    check_axi_latency(4, "slice register write");
-    expect_error(16'h0008, 1'b0, "unmapped top register");
-    check_axi_latency(1, "unmapped read");
-    axi_slow_ready = 1'b1;
+    // response latencies, one cfg edge more from transfer to transfer than the response table gives,
+    // not counting the edges at which the bench held its ready low
+    for (int mode = 0; mode <= 2; mode += 2) begin
+      axi_slow_ready = mode;
+      expect_register(ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+      check_axi_latency(1, "ID read");
+      expect_register(ECC_CORRECTED, 32'h0, 32'hFFFF_FFFF, "corrected count");
+      check_axi_latency(2, "top register read");
+      write_register(ENQ_RANGE_DROPS, 32'h0);
+      check_axi_latency(2, "top register write");
+      expect_register(slice_address(3, THRESHOLD), 32'h000F_FFFF, 32'hFFFF_FFFF, "threshold reset value");
+      check_axi_latency(4, "slice register read");
+      write_register(slice_address(3, THRESHOLD), 32'h000F_FFFF);
+      check_axi_latency(4, "slice register write");
+      expect_error(16'h0008, 1'b0, "unmapped top register");
+      check_axi_latency(1, "unmapped read");
+      expect_error(16'h0008, 1'b1, "unmapped top register");
+      check_axi_latency(1, "unmapped write");
+    end
+    axi_slow_ready = 1;
 
     // read-only registers ignore writes, the low address bits are ignored
     write_register(ID, 32'h0);
@@ -783,10 +788,10 @@
     for (int s = 0; s < SLICES; s++)
       write_threshold(s, 3, 20'hFFFFF);
 
-    // every queue counter, holding packets and after the drain
+    // every queue counter, holding packets and after the drain, with one descriptor a packet so the upper macros fill too
     for (int q = 0; q < QUEUE_IDS; q++)
       if (int'(q % 16) < QUEUES)
-        fill_queue(q % 4, 9'(q), 1 + q % 3, 2);
+        fill_queue(q % 4, 9'(q), 1 + q % 4, 1);
     wait_idle();
     for (int q = 0; q < QUEUE_IDS; q++)
       if (int'(q % 16) < QUEUES)
