@@ -8,7 +8,9 @@ BUILD := build
 STAMP := flow/common/stamp.sh
 RTL_FILES = $(shell cat rtl/files.f)
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS PNR_DONT_USE THREADS
+export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS PNR_DONT_USE THREADS SYNTH_DONT_USE
+export LIBS = $(LIBS_SS)
+export SYNTH_LIBS = $(LIBS_SS)
 
 .PHONY: all synth floorplan pdn place cts abstract picture model bench early equiv checks flow ci signoff FORCE
 all: cts
@@ -26,7 +28,6 @@ $(SLICE)/synth.v: $(SLICE)/synth.sha
 	rm -rf $(SLICE)/stages
 	SYNTH_TOP=qm_slice SYNTH_FILES=rtl/files.f SYNTH_SDC=$(SLICE_SDC) SYNTH_OUT=$@ \
 	SYNTH_REPORT=$(SLICE)/synth.counts.txt SYNTH_STAGES=$(SLICE)/stages \
-	SYNTH_LIBS="$(LIBS_SS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	$(SYNTH_RUN) > $(SLICE)/synth.log 2>&1
 
 $(SLICE)/floorplan.sha: $(SLICE)/synth.v FORCE
@@ -36,7 +37,7 @@ $(SLICE)/floorplan.sha: $(SLICE)/synth.v FORCE
 $(SLICE)/floorplan.odb: $(SLICE)/floorplan.sha
 	python3 flow/slice/floorplan.py --die $(SLICE_DIE) --lef $(MACRO_LEFS) --netlist $(SLICE)/synth.v \
 	  --outline $(SLICE)/outline.tcl --macros $(SLICE)/macros.tcl --pins $(SLICE)/pins.tcl
-	NETLIST=$(SLICE)/synth.v SDC=$(SLICE_SDC) LIBS="$(LIBS_SS)" OUT=$(SLICE)/floorplan \
+	NETLIST=$(SLICE)/synth.v SDC=$(SLICE_SDC) OUT=$(SLICE)/floorplan \
 	FLOORPLAN_TCL=$(SLICE)/outline.tcl MACRO_TCL=$(SLICE)/macros.tcl PIN_TCL=$(SLICE)/pins.tcl \
 	$(PNR_RUN) flow/slice/floorplan.tcl > $(SLICE)/floorplan.log 2>&1
 
@@ -44,14 +45,14 @@ $(SLICE)/pdn.sha: $(SLICE)/floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/slice/pdn.tcl
 
 $(SLICE)/pdn.odb: $(SLICE)/pdn.sha
-	IN=$(SLICE)/floorplan OUT=$(SLICE)/pdn LIBS="$(LIBS_SS)" \
+	IN=$(SLICE)/floorplan OUT=$(SLICE)/pdn \
 	$(PNR_RUN) flow/slice/pdn.tcl > $(SLICE)/pdn.log 2>&1
 
 $(SLICE)/place.sha: $(SLICE)/pdn.odb FORCE
 	@$(STAMP) $@ $< flow/slice/place.tcl flow/slice/slice.mk flow/common/scan_stitch.tcl $(SLICE_SDC)
 
 $(SLICE)/place.odb: $(SLICE)/place.sha
-	IN=$(SLICE)/pdn OUT=$(SLICE)/place SDC=$(SLICE_SDC) LIBS="$(LIBS_SS)" \
+	IN=$(SLICE)/pdn OUT=$(SLICE)/place SDC=$(SLICE_SDC) \
 	SCAN_CHAINS=$(SCAN_CHAINS) PLACE_DENSITY=$(PLACE_DENSITY) \
 	$(PNR_RUN) flow/slice/place.tcl > $(SLICE)/place.log 2>&1
 
@@ -59,7 +60,7 @@ $(SLICE)/cts.sha: $(SLICE)/place.odb FORCE
 	@$(STAMP) $@ $< flow/slice/cts.tcl flow/slice/slice.mk $(SLICE_SDC)
 
 $(SLICE)/cts.odb: $(SLICE)/cts.sha
-	IN=$(SLICE)/place OUT=$(SLICE)/cts SDC=$(SLICE_SDC) LIBS="$(LIBS_SS)" HOLD_MARGIN=$(HOLD_MARGIN) \
+	IN=$(SLICE)/place OUT=$(SLICE)/cts SDC=$(SLICE_SDC) HOLD_MARGIN=$(HOLD_MARGIN) \
 	$(PNR_RUN) flow/slice/cts.tcl > $(SLICE)/cts.log 2>&1
 
 synth: $(SLICE)/synth.v
@@ -80,14 +81,16 @@ $(SLICE)/abstract.sha: $(SLICE)/$(ABSTRACT_STAGE).odb FORCE
 
 $(VIEWS)/qm_slice.lef: $(SLICE)/abstract.sha
 	mkdir -p $(VIEWS)
-	IN=$(SLICE)/$(ABSTRACT_STAGE) VIEW=lef OUT=$@ LIBS="$(LIBS_SS)" \
+	IN=$(SLICE)/$(ABSTRACT_STAGE) VIEW=lef OUT=$@ \
 	$(PNR_RUN) flow/slice/abstract.tcl > $(VIEWS)/lef.log 2>&1
 
 $(VIEWS)/qm_slice_%.lib: $(SLICE)/abstract.sha
 	mkdir -p $(VIEWS)
 	IN=$(SLICE)/$(ABSTRACT_STAGE) VIEW=$* OUT=$@ SDC=$(SLICE_SDC) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
-	LIBS="$(LIBS_$(shell echo $* | tr a-z A-Z))" \
 	$(PNR_RUN) flow/slice/abstract.tcl > $(VIEWS)/$*.log 2>&1
+
+$(VIEWS)/qm_slice_tt.lib: export LIBS = $(LIBS_TT)
+$(VIEWS)/qm_slice_ff.lib: export LIBS = $(LIBS_FF)
 
 abstract: $(VIEWS)/qm_slice.lef $(VIEWS)/qm_slice_ss.lib $(VIEWS)/qm_slice_tt.lib $(VIEWS)/qm_slice_ff.lib
 
@@ -99,7 +102,7 @@ picture: $(SLICE)/place.png
 
 # equivalence of the placed, scan-stitched netlist with the rtl
 $(SLICE)/equiv/report.json: $(SLICE)/cts.odb $(EQUIV_SCRIPT)
-	LIBS="$(LIBS_SS)" THREADS=$(SIDE_THREADS) $(EQUIV_SCRIPT) qm_slice $(SLICE)/cts.v $(SLICE)/stages $(SLICE)/equiv rtl/files.f
+	THREADS=$(SIDE_THREADS) $(EQUIV_SCRIPT) qm_slice $(SLICE)/cts.v $(SLICE)/stages $(SLICE)/equiv rtl/files.f
 
 equiv: $(SLICE)/equiv/report.json
 
