@@ -20,7 +20,7 @@ cells=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}/verilog/stdc
 libraries=(-v "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v")
 if [[ $netlist -eq 1 ]]; then
   libraries=()
-  for model in "$cells"/asap7sc7p5t_*.v; do
+  for model in "$cells"/asap7sc7p5t_*.v "$cells/empty.v"; do
     libraries+=(-v "$model")
   done
   libraries+=(-nospecify)
@@ -36,7 +36,7 @@ if [[ $status -eq 124 ]]; then
 fi
 
 # an error report that left the exit code at 0 still fails the run
-if [[ $status -eq 0 ]] && grep -q -i -E '^(poppy: )?(error|fatal)' "$log"; then
+if [[ $status -eq 0 ]] && grep -q -i -E '^(error|fatal)|: (error|fatal):' "$log"; then
   echo "sim_run: simulator reported an error" >> "$log"
   exit 3
 fi
