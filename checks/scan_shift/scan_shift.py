@@ -47,6 +47,7 @@ class Netlist:
         self.ports = {}
         for direction, msb, lsb, name in PORT.findall(body):
             self.ports[name] = (direction, int(msb) if msb else None, int(lsb) if lsb else None)
+        self.outputs = set(self.port_bits("output"))
 
         self.cells = {}
         self.pins = {}
@@ -280,7 +281,6 @@ def main():
         sys.exit(1)
     start = time.monotonic()
     netlist = Netlist(args.netlist, args.top)
-    netlist.outputs = set(netlist.port_bits("output"))
     out = (args.out or ROOT / "build/checks/scan_shift" / netlist.top).resolve()
     out.mkdir(parents=True, exist_ok=True)
     sources = [path.resolve() for path in args.sources]
