@@ -44,10 +44,8 @@ module xcheck_slice_tb;
   logic [2:0]  ecc_event_memory;
   logic [7:0]  ecc_event_address;
   logic        scan_en = 1'b0;
-  logic [11:0] scan_in = '0;
-  logic [11:0] scan_out;
 
-  qm_slice u_slice (.*);
+  qm_slice u_slice (.*, .scan_in('0), .scan_out());
 
   always #455 core_clk = ~core_clk;
 

@@ -43,10 +43,8 @@ module xcheck_top_tb;
   logic [31:0]   s_axi_rdata;
   logic [1:0]    s_axi_rresp;
   logic          scan_en = 1'b0;
-  logic [111:0]  scan_in = '0;
-  logic [111:0]  scan_out;
 
-  qm_top u_top (.*);
+  qm_top u_top (.*, .scan_in('0), .scan_out());
 
   // cfg_clk rises on every second rising edge of core_clk
   initial begin
