@@ -48,7 +48,7 @@ The interface budgets assume that the chip's logic on the other side of each por
      - 800 ps
 
 Scan shift runs at 100 MHz on every clock with ``scan_en`` high.
-The block has 112 scan input and output pairs on its south edge, 16 for the chains of the top and 12 for each slice, with at most 500 flops per chain.
+The block has 128 scan input and output pairs on its south edge, 32 for the chains of the top and 12 for each slice, with at most 500 flops per chain.
 ``scan_en`` must be low in functional operation.
 
 Resets

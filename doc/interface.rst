@@ -39,8 +39,8 @@ Top-level ports
      - shift enable, low in mode ``func``
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 112
-     - chain ports, bits 15:0 for the top chains and bits ``16 + 12s + 11`` to ``16 + 12s`` for the chains of slice ``s``
+     - 128
+     - chain ports, bits 31:0 for the top chains and bits ``32 + 12s + 11`` to ``32 + 12s`` for the chains of slice ``s``
 
 .. list-table:: Datapath ports
    :header-rows: 1

@@ -684,8 +684,9 @@ Scan plan
 
 Both levels use full scan with chains of at most 500 flops, shifted at 100 MHz in mode ``shift``.
 No chain ends on the first stage of a synchronizer.
-The slice has about 4,500 flops and 12 scan ports, and each slice chain leaves the block through its own top-level scan port pair.
-The top has about 7,000 flops and 16 scan ports.
+The slice has 5,197 flops in 12 chains of at most 434, and each slice chain leaves the block through its own top-level scan port pair.
+The top has 13,183 flops, about twice the first estimate of 7,000 because of the skid FIFOs and response buffers, in 32 chains of at most 412 (scan ports 31 to 0).
+The slice chains take top scan ports 32 and up.
 
 Verification plan
 =================

@@ -38,8 +38,8 @@ module qm_top (
   output logic [1:0]   s_axi_rresp,
 
   input  logic         scan_en,
-  input  logic [111:0] scan_in,
-  output logic [111:0] scan_out
+  input  logic [127:0] scan_in,
+  output logic [127:0] scan_out
 );
 
   localparam int FIFO_DEPTH = 16;
@@ -293,8 +293,8 @@ module qm_top (
     .ecc_event_memory        (ecc_event_memory[2:0]),
     .ecc_event_address       (ecc_event_address[7:0]),
     .scan_en                 (scan_en),
-    .scan_in                 (scan_in[27:16]),
-    .scan_out                (scan_out[27:16])
+    .scan_in                 (scan_in[43:32]),
+    .scan_out                (scan_out[43:32])
   );
 
   qm_slice u_slice_1 (
@@ -331,8 +331,8 @@ module qm_top (
     .ecc_event_memory        (ecc_event_memory[5:3]),
     .ecc_event_address       (ecc_event_address[15:8]),
     .scan_en                 (scan_en),
-    .scan_in                 (scan_in[39:28]),
-    .scan_out                (scan_out[39:28])
+    .scan_in                 (scan_in[55:44]),
+    .scan_out                (scan_out[55:44])
   );
 
   qm_slice u_slice_2 (
@@ -369,8 +369,8 @@ module qm_top (
     .ecc_event_memory        (ecc_event_memory[8:6]),
     .ecc_event_address       (ecc_event_address[23:16]),
     .scan_en                 (scan_en),
-    .scan_in                 (scan_in[51:40]),
-    .scan_out                (scan_out[51:40])
+    .scan_in                 (scan_in[67:56]),
+    .scan_out                (scan_out[67:56])
   );
 
   qm_slice u_slice_3 (
@@ -407,8 +407,8 @@ module qm_top (
     .ecc_event_memory        (ecc_event_memory[11:9]),
     .ecc_event_address       (ecc_event_address[31:24]),
     .scan_en                 (scan_en),
-    .scan_in                 (scan_in[63:52]),
-    .scan_out                (scan_out[63:52])
+    .scan_in                 (scan_in[79:68]),
+    .scan_out                (scan_out[79:68])
   );
 
   qm_slice u_slice_4 (
@@ -445,8 +445,8 @@ module qm_top (
     .ecc_event_memory        (ecc_event_memory[14:12]),
     .ecc_event_address       (ecc_event_address[39:32]),
     .scan_en                 (scan_en),
-    .scan_in                 (scan_in[75:64]),
-    .scan_out                (scan_out[75:64])
+    .scan_in                 (scan_in[91:80]),
+    .scan_out                (scan_out[91:80])
   );
 
   qm_slice u_slice_5 (
@@ -483,8 +483,8 @@ module qm_top (
     .ecc_event_memory        (ecc_event_memory[17:15]),
     .ecc_event_address       (ecc_event_address[47:40]),
     .scan_en                 (scan_en),
-    .scan_in                 (scan_in[87:76]),
-    .scan_out                (scan_out[87:76])
+    .scan_in                 (scan_in[103:92]),
+    .scan_out                (scan_out[103:92])
   );
 
   qm_slice u_slice_6 (
@@ -521,8 +521,8 @@ module qm_top (
     .ecc_event_memory        (ecc_event_memory[20:18]),
     .ecc_event_address       (ecc_event_address[55:48]),
     .scan_en                 (scan_en),
-    .scan_in                 (scan_in[99:88]),
-    .scan_out                (scan_out[99:88])
+    .scan_in                 (scan_in[115:104]),
+    .scan_out                (scan_out[115:104])
   );
 
   qm_slice u_slice_7 (
@@ -559,11 +559,11 @@ module qm_top (
     .ecc_event_memory        (ecc_event_memory[23:21]),
     .ecc_event_address       (ecc_event_address[63:56]),
     .scan_en                 (scan_en),
-    .scan_in                 (scan_in[111:100]),
-    .scan_out                (scan_out[111:100])
+    .scan_in                 (scan_in[127:116]),
+    .scan_out                (scan_out[127:116])
   );
 
   // top chains are stitched in the layout
-  assign scan_out[15:0] = '0;
+  assign scan_out[31:0] = '0;
 
 endmodule
