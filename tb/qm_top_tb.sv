@@ -1237,6 +1237,7 @@ module qm_top_tb;
       "ecc":          watchdog_cycles = 12000;
       "reset_both":   watchdog_cycles = 16000;
       "registers":    watchdog_cycles = 60000;
+      "mark_long":    watchdog_cycles = 1200000;
       default:        watchdog_cycles = 8000;
     endcase
 
@@ -1253,6 +1254,7 @@ module qm_top_tb;
       "reset_both":   test_reset_both();
       "backpressure": test_backpressure();
       "random":       test_random();
+      "mark_long":    test_mark_long();
       default:        mismatch($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1015,3 +1015,20 @@
     drain();
     check_all_descriptors();
   endtask
+
+  // outside the sign-off runs: 1 ms is 68,757 time units and 0.5 ms is 34,378
+  task automatic test_mark_long();
+    logic [8:0] held = queue_id(2, 1, 0);
+    logic [8:0] shorter = queue_id(2, 1, 1);
+
+    write_threshold(2, 1, 20'd34378);
+    enqueue(0, held, new_page(), new_length(), 0);
+    wait_idle();
+    step(16 * (68757 - 27500));
+    enqueue(0, shorter, new_page(), new_length(), 0);
+    step(16 * 27500);
+    request(held, 0);
+    request(shorter, 0);
+    wait_idle();
+    write_threshold(2, 1, 20'hFFFFF);
+  endtask
