@@ -4,7 +4,57 @@ source $::env(SIZES)
 source flow/common/timing.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# timing-driven placement; the slice pins hold every unit of the spine near its slice
+# skid fifos, occupancy sums and dequeue stations beside their slices, each against the third of the
+# slice edge that holds its pins. Left free, the placer pulled the east fifos 170 um west towards the
+# enqueue broadcast and the stations to the east end. Each band is sized for its cells at about 60%,
+# since the detailed placer keeps every other cell out of it.
+set block [ord::get_db_block]
+set micron [[$block getTech] getDbUnitsPerMicron]
+set halo [expr {round($::slice_halo * $micron)}]
+foreach slice [get_cells -filter "ref_name == qm_slice"] {
+  set name [get_full_name $slice]
+  regexp {(\d+)$} $name -> index
+  set outline [[$block findInst $name] getBBox]
+  set third [expr {[$outline getDX] / 3}]
+
+  set occupancy [list "u_occupancy.report\\\[$index\\\]" "u_occupancy.report_port\\\[$index\\\]"]
+  for {set port [expr {4 * $index}]} {$port < 4 * $index + 4} {incr port} {
+    lappend occupancy "u_occupancy.bytes\\\[$port\\\]" "u_occupancy.packets\\\[$port\\\]"
+  }
+  set bands [list \
+    fifo 0 10.5 [list "gen_fifo\\\[$index\\\]."] \
+    occupancy 1 6.0 $occupancy \
+    station 2 4.0 [list "u_dequeue_router.gen_lane\\\[$index\\\].u_station."]]
+
+  foreach {unit column depth prefixes} $bands {
+    set left [expr {[$outline xMin] + $column * $third}]
+    set right [expr {$left + $third}]
+    set depth [expr {round($depth * $micron)}]
+    if {[$outline yMin] > [[$block getDieArea] dy] / 2} {
+      set top [expr {[$outline yMin] - $halo}]
+      set bottom [expr {$top - $depth}]
+    } else {
+      set bottom [expr {[$outline yMax] + $halo}]
+      set top [expr {$bottom + $depth}]
+    }
+    set region [odb::dbRegion_create $block ${unit}_$index]
+    odb::dbBox_create $region $left $bottom $right $top
+    set group [odb::dbGroup_create $region ${unit}_$index]
+    set members 0
+    foreach inst [$block getInsts] {
+      foreach prefix $prefixes {
+        if {[string first $prefix [$inst getName]] == 0} {
+          $group addInst $inst
+          incr members
+          break
+        }
+      }
+    }
+    puts "region ${unit}_$index: $members cells"
+  }
+}
+
+# timing-driven placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
