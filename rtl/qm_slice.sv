@@ -81,6 +81,9 @@ module qm_slice
   logic [QUEUE_SLOTS-1:0]                 drained;
   logic [QUEUE_SLOTS-1:0][2:0]            head_remaining;
   logic [QUEUE_SLOTS-1:0]                 poisoned;
+  logic [QUEUE_SLOTS-1:0]                 seal_clear;
+  logic [QUEUE_SLOTS-1:0]                 drain_set;
+  logic [QUEUE_SLOTS-1:0]                 poison_set;
 
   logic                  enqueue_open;
   logic                  enqueue_post;
@@ -141,7 +144,10 @@ module qm_slice
     .tail_index            (tail_index),
     .drained               (drained),
     .head_remaining        (head_remaining),
-    .poisoned              (poisoned)
+    .poisoned              (poisoned),
+    .seal_clear            (seal_clear),
+    .drain_set             (drain_set),
+    .poison_set            (poison_set)
   );
 
   // free list
@@ -229,6 +235,9 @@ module qm_slice
     .tail_index              (tail_index),
     .drained                 (drained),
     .poisoned                (poisoned),
+    .seal_clear              (seal_clear),
+    .drain_set               (drain_set),
+    .poison_set              (poison_set),
     .seal_valid              (seal_valid),
     .seal_queue              (seal_queue),
     .seal_index              (seal_index),
@@ -294,9 +303,11 @@ module qm_slice
     .tail_valid           (tail_valid),
     .drained              (drained),
     .poisoned             (poisoned),
+    .poison_set           (poison_set),
     .tail_index           (tail_index),
     .enqueue_open         (enqueue_open),
     .enqueue_queue        (enqueue_queue),
+    .enqueue_index        (enqueue_index),
     .pop_valid            (pop_valid),
     .pop_queue            (pop_queue),
     .exhaust_valid        (exhaust_valid),

@@ -17,9 +17,11 @@ module slice_dequeue
   input  logic [QUEUE_SLOTS-1:0]                tail_valid,
   input  logic [QUEUE_SLOTS-1:0]                drained,
   input  logic [QUEUE_SLOTS-1:0]                poisoned,
+  input  logic [QUEUE_SLOTS-1:0]                poison_set,
   input  logic [QUEUE_SLOTS-1:0][INDEX_BITS-1:0] tail_index,
   input  logic                                  enqueue_open,
   input  logic [QUEUE_BITS-1:0]                 enqueue_queue,
+  input  logic [INDEX_BITS-1:0]                 enqueue_index,
 
   output logic                                  pop_valid,
   output logic [QUEUE_BITS-1:0]                 pop_queue,
@@ -52,6 +54,13 @@ module slice_dequeue
   output logic                                  error_double,
   output logic [7:0]                            error_address
 );
+
+  // checks start after the first reset, since a random power-up state is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
 
   logic                  accept;
   logic                  skid_valid;
@@ -193,6 +202,15 @@ module slice_dequeue
     d2_head <= popped;
   end
 
+  // poison and tail of the queue, read in D1 with the updates of that cycle
+  logic                  d2_poisoned;
+  logic [INDEX_BITS-1:0] d2_tail;
+
+  always_ff @(posedge clk) begin
+    d2_poisoned <= poisoned[d1_queue] | poison_set[d1_queue];
+    d2_tail <= (enqueue_open && enqueue_queue == d1_queue) ? enqueue_index : tail_index[d1_queue];
+  end
+
   // response
   logic                   answer;
   logic [LENGTH_BITS-1:0] length;
@@ -200,7 +218,7 @@ module slice_dequeue
   logic [TIME_BITS-1:0]   threshold;
   logic                   mark;
 
-  assign answer = d2_valid & d2_pop & ~d2_bad & ~poisoned[d2_queue];
+  assign answer = d2_valid & d2_pop & ~d2_bad & ~d2_poisoned;
   assign length = d2_head.run.lengths[d2_slot];
   assign delay = time_base - d2_head.run.timestamp;
   assign threshold = thresholds[20*d2_queue[5:4] +: 20];
@@ -225,7 +243,7 @@ module slice_dequeue
   // exhausted head: a descriptor allocated for the queue in this cycle counts as successor
   logic successor;
 
-  assign successor = d2_head.index != tail_index[d2_queue] | (enqueue_open & enqueue_queue == d2_queue);
+  assign successor = d2_head.index != d2_tail | (enqueue_open & enqueue_queue == d2_queue);
   assign exhaust_valid = answer & d2_exhausting;
   assign exhaust_successor = successor;
   assign exhaust_queue = d2_queue;
@@ -256,8 +274,10 @@ module slice_dequeue
     f1_head <= d2_head;
 
   always_ff @(posedge clk)
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(accept && skid_valid));
+      assert (!d2_valid || d2_poisoned == poisoned[d2_queue]);
+      assert (!(d2_valid && d2_pop && !d2_poisoned) || d2_tail == tail_index[d2_queue]);
       assert (!(d2_valid && d2_pop && !d2_bad && d2_head.popped == 2'd0 && !d2_exhausting));
       assert (!(answer && d2_exhausting && d2_slot != d2_head.run.count));
     end

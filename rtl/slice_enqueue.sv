@@ -15,6 +15,9 @@ module slice_enqueue
   input  logic [QUEUE_SLOTS-1:0][INDEX_BITS-1:0] tail_index,
   input  logic [QUEUE_SLOTS-1:0]                drained,
   input  logic [QUEUE_SLOTS-1:0]                poisoned,
+  input  logic [QUEUE_SLOTS-1:0]                seal_clear,
+  input  logic [QUEUE_SLOTS-1:0]                drain_set,
+  input  logic [QUEUE_SLOTS-1:0]                poison_set,
   input  logic                                  seal_valid,
   input  logic [QUEUE_BITS-1:0]                 seal_queue,
   input  logic [INDEX_BITS-1:0]                 seal_index,
@@ -59,6 +62,13 @@ module slice_enqueue
   output logic                                  error_double,
   output logic [7:0]                            error_address
 );
+
+  // checks start after the first reset, since a random power-up state is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
 
   typedef struct packed {
     logic [COLOR_BITS-1:0]  color;
@@ -179,18 +189,24 @@ module slice_enqueue
                 : select_f2 ? f2_run
                 : e2_memory.run;
 
-  // per-queue flags, current in this cycle
+  // per-queue flags, read in E1 with the updates of that cycle, so they are current in E2
   logic                  open_now;
   logic                  tail_valid_now;
   logic [INDEX_BITS-1:0] tail_now;
   logic                  drained_now;
   logic                  poisoned_now;
+  logic                  allocate;
+  logic                  same_allocate;
 
-  assign open_now = open[e2.queue];
-  assign tail_valid_now = tail_valid[e2.queue];
-  assign tail_now = tail_index[e2.queue];
-  assign drained_now = drained[e2.queue];
-  assign poisoned_now = poisoned[e2.queue];
+  assign same_allocate = match_e2 & allocate;
+
+  always_ff @(posedge clk) begin
+    open_now <= same_allocate | (open[e1.queue] & ~seal_clear[e1.queue]);
+    tail_valid_now <= same_allocate | tail_valid[e1.queue];
+    tail_now <= same_allocate ? alloc_index : tail_index[e1.queue];
+    drained_now <= ~same_allocate & (drained[e1.queue] | drain_set[e1.queue]);
+    poisoned_now <= poisoned[e1.queue] | poison_set[e1.queue];
+  end
 
   // merge compare
   logic page_equal;
@@ -211,7 +227,6 @@ module slice_enqueue
   logic memory_used;
   logic drop;
   logic store;
-  logic allocate;
   run_t merged;
   run_t fresh;
   run_t next_run;
@@ -348,7 +363,12 @@ module slice_enqueue
       enq_ready <= ready_allowed & descriptors_ok & enqueue_room;
 
   always_ff @(posedge clk)
-    if (!rst) begin
+    if (reset_seen && !rst) begin
+      assert (!e2_valid || open_now == open[e2.queue]);
+      assert (!e2_valid || tail_valid_now == tail_valid[e2.queue]);
+      assert (!e2_valid || !tail_valid_now || tail_now == tail_index[e2.queue]);
+      assert (!e2_valid || drained_now == drained[e2.queue]);
+      assert (!e2_valid || poisoned_now == poisoned[e2.queue]);
       assert (!allocate || alloc_available);
       assert (!memory_used || e2_read);
     end

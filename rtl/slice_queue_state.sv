@@ -33,8 +33,20 @@ module slice_queue_state
   output logic [QUEUE_SLOTS-1:0][INDEX_BITS-1:0] tail_index,
   output logic [QUEUE_SLOTS-1:0]                drained,
   output logic [QUEUE_SLOTS-1:0][2:0]           head_remaining,
-  output logic [QUEUE_SLOTS-1:0]                poisoned
+  output logic [QUEUE_SLOTS-1:0]                poisoned,
+
+  // updates of this cycle, for pipelines that read the flops a cycle ahead
+  output logic [QUEUE_SLOTS-1:0]                seal_clear,
+  output logic [QUEUE_SLOTS-1:0]                drain_set,
+  output logic [QUEUE_SLOTS-1:0]                poison_set
 );
+
+  // checks start after the first reset, since a random power-up state is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
 
   for (genvar slot = 0; slot < QUEUE_SLOTS; slot++) begin : g_queue
     if (slot % 16 < QUEUES_PER_PORT) begin : g_used
@@ -86,13 +98,17 @@ module slice_queue_state
             poisoned[slot] <= 1'b1;
         end
 
+      assign seal_clear[slot] = seal_hit;
+      assign drain_set[slot] = drain_hit;
+      assign poison_set[slot] = poison_hit;
+
       always_ff @(posedge clk)
         if (open_hit)
           tail_index[slot] <= enqueue_index;
 
       // one owner of each update
       always_ff @(posedge clk)
-        if (!rst) begin
+        if (reset_seen && !rst) begin
           assert (!(open_hit && drain_hit));
           assert (!(done_hit && pop_hit));
           assert (!(pop_hit && head_remaining[slot] == 3'd0));
@@ -104,6 +120,9 @@ module slice_queue_state
       assign drained[slot] = 1'b0;
       assign head_remaining[slot] = '0;
       assign poisoned[slot] = 1'b0;
+      assign seal_clear[slot] = 1'b0;
+      assign drain_set[slot] = 1'b0;
+      assign poison_set[slot] = 1'b0;
     end
   end
 

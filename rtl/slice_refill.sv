@@ -57,6 +57,13 @@ module slice_refill
   output logic [7:0]            descriptor_error_address
 );
 
+  // checks start after the first reset, since a random power-up state is not judged
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   localparam int DEPTH = 8;
 
   typedef struct packed {
@@ -265,19 +272,48 @@ module slice_refill
   logic                      f_poisoned;
   head_t                     loaded;
 
-  slice_ecc_decode #(.DATA_BITS(WORD_DATA_BITS)) u_descriptor_decode (
-    .codeword     (e_index[7] ? descriptor_read_data_hi : descriptor_read_data_lo),
-    .data_out     (descriptor_word_read),
-    .error_single (descriptor_single),
-    .error_double (descriptor_double)
+  // both macros of a pair are corrected and the select comes last, off the read path
+  logic [1:0][WORD_DATA_BITS-1:0] descriptor_corrected;
+  logic [1:0][WORD_DATA_BITS-1:0] length_corrected;
+  logic [1:0]                     descriptor_singles;
+  logic [1:0]                     descriptor_doubles;
+  logic [1:0]                     length_singles;
+  logic [1:0]                     length_doubles;
+
+  slice_ecc_decode #(.DATA_BITS(WORD_DATA_BITS)) u_descriptor_decode_lo (
+    .codeword     (descriptor_read_data_lo),
+    .data_out     (descriptor_corrected[0]),
+    .error_single (descriptor_singles[0]),
+    .error_double (descriptor_doubles[0])
   );
 
-  slice_ecc_decode #(.DATA_BITS(WORD_DATA_BITS)) u_length_decode (
-    .codeword     (e_index[7] ? length_read_data_hi : length_read_data_lo),
-    .data_out     (length_word_read),
-    .error_single (length_single),
-    .error_double (length_double)
+  slice_ecc_decode #(.DATA_BITS(WORD_DATA_BITS)) u_descriptor_decode_hi (
+    .codeword     (descriptor_read_data_hi),
+    .data_out     (descriptor_corrected[1]),
+    .error_single (descriptor_singles[1]),
+    .error_double (descriptor_doubles[1])
   );
+
+  slice_ecc_decode #(.DATA_BITS(WORD_DATA_BITS)) u_length_decode_lo (
+    .codeword     (length_read_data_lo),
+    .data_out     (length_corrected[0]),
+    .error_single (length_singles[0]),
+    .error_double (length_doubles[0])
+  );
+
+  slice_ecc_decode #(.DATA_BITS(WORD_DATA_BITS)) u_length_decode_hi (
+    .codeword     (length_read_data_hi),
+    .data_out     (length_corrected[1]),
+    .error_single (length_singles[1]),
+    .error_double (length_doubles[1])
+  );
+
+  assign descriptor_word_read = descriptor_corrected[e_index[7]];
+  assign length_word_read = length_corrected[e_index[7]];
+  assign descriptor_single = descriptor_singles[e_index[7]];
+  assign descriptor_double = descriptor_doubles[e_index[7]];
+  assign length_single = length_singles[e_index[7]];
+  assign length_double = length_doubles[e_index[7]];
 
   always_comb begin
     loaded.index = e_index;
@@ -334,7 +370,7 @@ module slice_refill
   assign descriptor_error_address = head_refill_state.index;
 
   always_ff @(posedge clk)
-    if (!rst) begin
+    if (reset_seen && !rst) begin
       assert (!(enqueue_post && enqueue_count == 4'(DEPTH)));
       assert (!(dequeue_post && dequeue_count == 4'(DEPTH)));
     end
