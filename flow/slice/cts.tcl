@@ -5,13 +5,13 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 set block [ord::get_db_block]
 
 # the register files leave the tree while it is built, or they get a macro tree of their own and clock far off the flops
-set macro_clocks {}
+set macros {}
 foreach inst [$block getInsts] {
-  if {![string match fakeregfile_* [[$inst getMaster] getName]]} continue
-  foreach pin {rclk wclk} {
-    set iterm [$inst findITerm $pin]
-    lappend macro_clocks $iterm
-    $iterm disconnect
+  if {[string match fakeregfile_* [[$inst getMaster] getName]]} {
+    lappend macros $inst
+    foreach pin {rclk wclk} {
+      [$inst findITerm $pin] disconnect
+    }
   }
 }
 
@@ -20,15 +20,18 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -max_skew 30
 
-# each register file hangs on the leaf net of its nearest flop
+# each register file gets its own buffer beside its clock pins, which load 25 fF each; it is fed from the net
+# above the leaf of its nearest flop, so that the read data, 240 ps after the clock, launches no later than the flops
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lappend flops $inst
   }
 }
-foreach iterm $macro_clocks {
-  lassign [$iterm getAvgXY] found x y
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+foreach macro $macros {
+  set clock_pin [$macro findITerm rclk]
+  lassign [$clock_pin getAvgXY] found x y
   set best ""
   set best_distance inf
   foreach flop $flops {
@@ -39,13 +42,38 @@ foreach iterm $macro_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect [[$best findITerm CLK] getNet]
+  set name [lindex [split [$macro getName] .] 0]
+  set net [odb::dbNet_create $block "${name}_clock"]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $buffer_master "${name}_clock_buffer"]
+  set leaf [[$best findITerm CLK] getNet]
+  set feed $leaf
+  foreach driver [$leaf getITerms] {
+    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pin {rclk wclk} {
+    [$macro findITerm $pin] connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
+global_connect
+detailed_placement
 
 # port budgets against the built tree, then repair
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the leaves that took a register file are buffered and evened out again
+repair_clock_nets
+estimate_parasitics -placement
+repair_clock_tree -judge_by worst_slack
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
 detailed_placement
