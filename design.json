@@ -65,7 +65,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 18,
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -53,7 +53,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 18,
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
