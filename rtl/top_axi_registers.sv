@@ -148,6 +148,8 @@ module top_axi_registers
       core_request <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
+      s_axi_bresp <= OKAY;
+      s_axi_rresp <= OKAY;
     end else begin
       case (cfg_state)
         CFG_IDLE:
