@@ -1178,7 +1178,7 @@ module qm_top_tb;
     release_cfg_reset();
   endtask
 
-  // the queue stores of one slice, spread over ports, with a page per run
+  // packets of one queue, a new page every run packets
   task automatic fill_queue(int lane, logic [8:0] queue, int packets, int run);
     logic [22:0] page = new_page();
 

@@ -788,7 +788,7 @@
     for (int s = 0; s < SLICES; s++)
       write_threshold(s, 3, 20'hFFFFF);
 
-    // every queue counter, holding packets and after the drain, with one descriptor a packet so the upper macros fill too
+    // every queue counter, full and drained, one descriptor a packet so the upper macros fill too
     for (int q = 0; q < QUEUE_IDS; q++)
       if (int'(q % 16) < QUEUES)
         fill_queue(q % 4, 9'(q), 1 + q % 4, 1);
@@ -802,7 +802,7 @@
         expect_register(slice_address(q / 64, QUEUE_BYTES + 16'(4 * (q % 64))), 32'h0, 32'hFFFF_FFFF,
                         $sformatf("queue %0d byte counter after the drain", q));
 
-    // every counter register clears on a write
+    // a write clears a count
     write_register(ECC_CORRECTED, 32'h0);
     expect_register(ECC_CORRECTED, 32'h0, 32'hFFFF_FFFF, "corrected count after clear");
     drain();
