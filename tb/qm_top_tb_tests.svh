@@ -534,6 +534,9 @@
     drops = poison_drops[slice];
     if (int'(data) < drops || int'(data) > drops + (memory == 4 ? 1 : 0))
       mismatch($sformatf("%s: %0d poison drops counted, expected %0d", what, data, drops));
+    write_register(slice_address(slice, POISON_DROPS), 32'h0);
+    expect_register(slice_address(slice, POISON_DROPS), 32'h0, 32'hFFFF_FFFF, {what, ": poison drops after clear"});
+    poison_drops[slice] = 0;
     step(2 * REPORT_DELAY);
 
     // the rest of the slice keeps its rate
@@ -593,6 +596,8 @@
     read_register(slice_address(0, EXHAUSTION), data);
     if (data == 0)
       mismatch("no exhaustion counted in slice 0");
+    write_register(slice_address(0, EXHAUSTION), 32'h0);
+    expect_register(slice_address(0, EXHAUSTION), 32'h0, 32'hFFFF_FFFF, "exhaustion count after clear");
     read_register(slice_address(0, FREE_DESCRIPTORS), data);
     $display("bench exhaust: %0d free descriptors in slice 0 while stalled", data);
 
