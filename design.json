@@ -65,7 +65,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 18,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=latency",

@@ -53,7 +53,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 18,
+    "seconds": 20,
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
