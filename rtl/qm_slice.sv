@@ -494,7 +494,7 @@ module qm_slice
     .inject_double   (inject_fire_double[2])
   );
 
-  // head state, one word half per macro; injection goes into word 0
+  // head state in word halves, errors injected into word 0
   qm_sram_64x64 u_head_state_0 (
     .clk             (clk),
     .read_enable     (head_read_enable),

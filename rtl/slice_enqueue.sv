@@ -347,8 +347,8 @@ module slice_enqueue
   assign next_write_data = {4{3'b0, pointer_code}};
   assign next_write_byte_mask = 8'b11 << (2 * e3_link_old[1:0]);
 
-  // ready: every enqueue in flight and the next one must find a descriptor; an open ready
-  // counts as an accepted enqueue to keep enq_valid off this path
+  // Every enqueue in flight and the next one must find a descriptor. An open ready counts as an
+  // accepted enqueue, which keeps enq_valid off this path.
   logic [2:0] descriptors_needed;
   logic       descriptors_ok;
 

@@ -166,7 +166,8 @@ module slice_refill
     b_collided <= collided;
   end
 
-  // stage B: next-pointer field; errors and poison act a stage later, off the read path
+  // stage B: next-pointer field
+  // Errors and poison of the field act in stage C, which keeps them off the read path.
   logic [POINTER_DATA_BITS-1:0] pointer;
   logic                         pointer_single;
   logic                         pointer_double;
@@ -194,7 +195,8 @@ module slice_refill
   assign b_leave = b_data & c_accept;
   assign b_reissue = b_valid & b_follow & ~b_leave;
 
-  // stage C: seal, a cycle before the descriptor read; the old head is freed on leaving
+  // stage C: seal and free of the old head
+  // The seal comes a cycle before the descriptor read, so the last merge write of the run has landed.
   logic d_valid;
   logic d_accept;
 
