@@ -44,11 +44,27 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # the rtl ties scan_out low; the tie goes and a buffer drives the port from the last flop
+  # the rtl ties scan_out low; its driver (a tie, or a port buffer behind one) goes, and a buffer drives the port from the last flop
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$port_net getITerms] {
-    if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-      odb::dbInst_destroy [$iterm getInst]
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    set feeds {}
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend feeds [$input getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach feed $feeds {
+      set loads [lmap other [$feed getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+      if {[llength $loads] == 0} {
+        foreach other [$feed getITerms] {
+          if {[string match TIE* [[[$other getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$other getInst]
+          }
+        }
+      }
     }
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
