@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: equiv.sh TOP NETLIST STAGES FOLDER FILELIST
-# proves a layout netlist against the rtl with scan held off; env LIBS names the liberty files
+# proves a layout netlist against the rtl with scan held off; env LIBS names the liberty files,
+# EQUIV_CLOCKS the clocks (default core_clk) and EQUIV_BLACKBOX the hardened blocks compared at their pins
 set -euo pipefail
 top=$1
 netlist=$2
@@ -19,7 +20,11 @@ for lib in $LIBS; do
   lib_flags+=(--lib "$lib")
 done
 sources=$(grep -v '^\s*#' "$filelist" | sed "s#^#$root/#")
-gatesyn ref --top "$top" "${lib_flags[@]}" --remove-port scan_out -o "$folder/in/ref.v" \
+box_flags=()
+for box in ${EQUIV_BLACKBOX:-}; do
+  box_flags+=(--blackbox "$box")
+done
+gatesyn ref --top "$top" "${lib_flags[@]}" "${box_flags[@]}" --remove-port scan_out -o "$folder/in/ref.v" \
   --findings "$folder/in/ref.findings" $sources > "$folder/ref.log" 2>&1
 
 # scan outputs leave the netlist's ports too; tap and filler cells carry no logic
@@ -52,12 +57,16 @@ liberty_files: [${libs%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['core_clk']
+clock: [$(for clock in ${EQUIV_CLOCKS:-core_clk}; do printf "'%s', " "$clock"; done | sed 's/, $//')]
 constants: {scan_en: 0}
 hints: ['in/stages']
 budget_wall_s: ${EQUIV_WALL:-1500}
 threads: ${THREADS:-4}
 report_json: 'report.json'
 YAML
+# with several clocks the guard against pulses and crossings is off; crossings are judged at sign-off
+if [ "$(echo ${EQUIV_CLOCKS:-core_clk} | wc -w)" -gt 1 ]; then
+  echo "control_rule: off" >> "$folder/job.yaml"
+fi
 cd "$folder"
 eqcheck --config job.yaml > equiv.log 2>&1
