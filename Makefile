@@ -104,7 +104,6 @@ picture: $(SLICE)/place.png
 $(SLICE)/equiv/report.json: $(SLICE)/cts.odb $(EQUIV_SCRIPT)
 	THREADS=$(SIDE_THREADS) $(EQUIV_SCRIPT) qm_slice $(SLICE)/cts.v $(SLICE)/stages $(SLICE)/equiv rtl/files.f
 
-equiv: $(SLICE)/equiv/report.json
 
 # protocol models, outside ci
 model:
@@ -139,3 +138,10 @@ signoff: cts top-place
 	for level in $(LEVELS); do $(SIGNOFF) signoff/$$level.toml || exit 1; done
 
 -include flow/top/top.mk
+
+# the top's netlist against its rtl, with the slices compared at their pins
+$(TOP)/equiv/report.json: $(TOP)/place.odb $(EQUIV_SCRIPT)
+	EQUIV_CLOCKS="core_clk cfg_clk" EQUIV_BLACKBOX=qm_slice THREADS=$(SIDE_THREADS) \
+	$(EQUIV_SCRIPT) qm_top $(TOP)/place.v $(TOP)/stages $(TOP)/equiv rtl/files.f
+
+equiv: $(SLICE)/equiv/report.json $(TOP)/equiv/report.json
