@@ -207,7 +207,7 @@ Lane ``i`` reports the four ports of slice ``i`` in turn.
 While ``occ_ready`` is high a lane gives a new word every cycle, so every port is reported at least once in every four cycles.
 
 The sums count packets that were stored and not yet answered, and their bytes.
-With ``occ_ready`` high, the word of a port includes a stored packet at most 14 cycles after its enqueue handshake and drops an answered packet at most 12 cycles after its request handshake.
+With ``occ_ready`` high, the word of a port includes a stored packet at most 15 cycles after its enqueue handshake and drops an answered packet at most 13 cycles after its request handshake.
 Dropped enqueues and responses with length 0 change no sum.
 A slice holds at most 1,024 packets of at most 16,383 bytes, so neither field can overflow, and the packets field reads 14'h3FFF only for a port with a poisoned queue.
 

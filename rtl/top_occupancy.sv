@@ -29,6 +29,28 @@ module top_occupancy (
   always_ff @(posedge core_clk)
     reset <= reset_early;
 
+  // slice events are taken into flops first, since a slice output reaches the spine late in the cycle
+  logic [7:0]   enq_valid;
+  logic [15:0]  enq_port;
+  logic [111:0] enq_bytes;
+  logic [7:0]   deq_valid;
+  logic [15:0]  deq_port;
+  logic [111:0] deq_bytes;
+
+  always_ff @(posedge core_clk) begin
+    if (reset) begin
+      enq_valid <= '0;
+      deq_valid <= '0;
+    end else begin
+      enq_valid <= enq_event_valid;
+      deq_valid <= deq_event_valid;
+    end
+    enq_port <= enq_event_port;
+    enq_bytes <= enq_event_bytes;
+    deq_port <= deq_event_port;
+    deq_bytes <= deq_event_bytes;
+  end
+
   // per port sums beside each slice
   for (genvar index = 0; index < 32; index++) begin : gen_port
     localparam int SLICE = index / 4;
@@ -41,10 +63,10 @@ module top_occupancy (
     logic        step_up;
     logic        step_down;
 
-    assign add = enq_event_valid[SLICE] & (enq_event_port[2*SLICE +: 2] == 2'(PORT));
-    assign remove = deq_event_valid[SLICE] & (deq_event_port[2*SLICE +: 2] == 2'(PORT));
-    assign add_bytes = add ? enq_event_bytes[14*SLICE +: 14] : 14'd0;
-    assign remove_bytes = remove ? deq_event_bytes[14*SLICE +: 14] : 14'd0;
+    assign add = enq_valid[SLICE] & (enq_port[2*SLICE +: 2] == 2'(PORT));
+    assign remove = deq_valid[SLICE] & (deq_port[2*SLICE +: 2] == 2'(PORT));
+    assign add_bytes = add ? enq_bytes[14*SLICE +: 14] : 14'd0;
+    assign remove_bytes = remove ? deq_bytes[14*SLICE +: 14] : 14'd0;
     assign step_up = add & ~remove & (packets[index] != '1);
     assign step_down = remove & ~add & (packets[index] != '0);
 
