@@ -181,8 +181,6 @@ module slice_dequeue
   end
 
   assign memory_used = d1_valid & d1_pop & ~select_d2 & ~select_f1;
-  assign dequeue_poison = memory_used & (|head_double);
-  assign dequeue_poison_queue = d1_queue;
   assign error_valid = memory_used & ((|head_single) | (|head_double));
   assign error_double = |head_double;
   assign error_address = {2'b0, d1_queue};
@@ -201,6 +199,10 @@ module slice_dequeue
     d2_slot <= source.popped;
     d2_head <= popped;
   end
+
+  // an uncorrectable head word poisons its queue from D2, off the read path
+  assign dequeue_poison = d2_valid & d2_bad;
+  assign dequeue_poison_queue = d2_queue;
 
   // poison and tail of the queue, read in D1 with the updates of that cycle
   logic                  d2_poisoned;

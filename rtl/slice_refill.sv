@@ -197,11 +197,13 @@ module slice_refill
 
   // stage C: seal and free of the old head
   // The seal comes a cycle before the descriptor read, so the last merge write of the run has landed.
-  logic d_valid;
-  logic d_accept;
+  logic       d_valid;
+  logic [1:0] d_count;
 
+  // stage D holds two entries, so C moves on by a registered count and no ready runs back
+  // through all stages in one cycle
   assign c_drop = c_poisoned | c_double;
-  assign c_leave = c_valid & (c_drop | d_accept);
+  assign c_leave = c_valid & (c_drop | d_count != 2'd2);
   assign c_accept = ~c_valid | c_leave;
 
   always_ff @(posedge clk)
@@ -234,6 +236,11 @@ module slice_refill
   assign next_error_address = {2'b0, c_old[7:2]};
 
   // stage D: descriptor and length-pack read
+  logic [QUEUE_BITS-1:0] d_queues [2];
+  logic [INDEX_BITS-1:0] d_indexes [2];
+  logic                  d_write;
+  logic                  d_read;
+  logic                  d_push;
   logic [QUEUE_BITS-1:0] d_queue;
   logic [INDEX_BITS-1:0] d_index;
   logic                  e_valid;
@@ -242,21 +249,29 @@ module slice_refill
   logic [INDEX_BITS-1:0] e_index;
   logic                  d_issue;
 
+  assign d_push = c_leave & ~c_drop;
+  assign d_valid = d_count != 2'd0;
+  assign d_queue = d_queues[d_read];
+  assign d_index = d_indexes[d_read];
   assign d_issue = d_valid & (~e_valid | e_leave);
-  assign d_accept = ~d_valid | d_issue;
   assign descriptor_read_enable = d_issue | (e_valid & ~e_leave);
   assign descriptor_read_index = (e_valid & ~e_leave) ? e_index : d_index;
 
   always_ff @(posedge clk)
-    if (rst)
-      d_valid <= 1'b0;
-    else if (d_accept)
-      d_valid <= c_leave & ~c_drop;
+    if (rst) begin
+      d_count <= '0;
+      d_write <= 1'b0;
+      d_read <= 1'b0;
+    end else begin
+      d_count <= d_count + 2'(d_push) - 2'(d_issue);
+      d_write <= d_write ^ d_push;
+      d_read <= d_read ^ d_issue;
+    end
 
   always_ff @(posedge clk)
-    if (d_accept) begin
-      d_queue <= c_queue;
-      d_index <= c_index;
+    if (d_push) begin
+      d_queues[d_write] <= c_queue;
+      d_indexes[d_write] <= c_index;
     end
 
   // stage E: correction and the new head word
