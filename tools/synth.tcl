@@ -34,6 +34,11 @@ if {[info exists ::env(SYNTH_BLACKBOX)]} {
 read_rtl -top $top {*}$boxes {*}$sources
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# a late derate above the layout's leaves room for the wires of a long spine
+if {[info exists ::env(SYNTH_LATE_DERATE)]} {
+  set_timing_derate -late $::env(SYNTH_LATE_DERATE)
+}
+
 synthesize -stages $::env(SYNTH_STAGES)
 report_results
 report_self_check
