@@ -54,8 +54,10 @@ foreach slice [get_cells -filter "ref_name == qm_slice"] {
   }
 }
 
-# timing-driven placement
+# timing-driven placement, then scan chains by location. Stitched after a placement without timing,
+# the chains held the spine-centre stations where that placement had left them, 150 um off their path.
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+source flow/common/scan_stitch.tcl
 estimate_parasitics -placement
 
 # electrical and setup repair with ideal clocks

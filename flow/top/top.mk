@@ -6,6 +6,9 @@ SLICE_VIEWS ?= $(SLICE)/views
 TOP_MACRO_LEFS = $(SLICE_VIEWS)/qm_slice.lef
 TOP_LIBS_SS = $(LIBS_SS) $(SLICE_VIEWS)/qm_slice_ss.lib
 TOP_PLACE_DENSITY = 0.45
+TOP_SCAN_CHAINS = 32
+# synthesis times late paths 5% above the layout's derate, for the spine's long wires
+TOP_SYNTH_LATE_DERATE = 1.10
 TOP_SYNTH_FILES ?= rtl/files.f
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-picture
@@ -17,13 +20,13 @@ top-picture: $(TOP)/place.png
 
 $(TOP)/synth.sha: FORCE
 	@$(STAMP) $@ $(TOP_SYNTH_FILES) $(shell cat $(TOP_SYNTH_FILES)) $(SYNTH_SCRIPT) $(TOP_SDC_FILES) $(SLICE_VIEWS)/qm_slice_ss.lib \
-	  flow/common/platform.mk
+	  flow/common/platform.mk flow/top/top.mk
 
 $(TOP)/synth.v: $(TOP)/synth.sha
 	rm -rf $(TOP)/stages
 	SYNTH_TOP=qm_top SYNTH_FILES=$(TOP_SYNTH_FILES) SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$@ \
 	SYNTH_REPORT=$(TOP)/synth.counts.txt SYNTH_STAGES=$(TOP)/stages SYNTH_BLACKBOX=qm_slice \
-	SYNTH_LIBS="$(TOP_LIBS_SS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_LIBS="$(TOP_LIBS_SS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_LATE_DERATE=$(TOP_SYNTH_LATE_DERATE) \
 	$(SYNTH_RUN) > $(TOP)/synth.log 2>&1
 
 $(TOP)/floorplan.sha: $(TOP)/synth.v FORCE
@@ -46,11 +49,11 @@ $(TOP)/pdn.odb: $(TOP)/pdn.sha
 	$(PNR_RUN) flow/top/pdn.tcl > $(TOP)/pdn.log 2>&1
 
 $(TOP)/place.sha: $(TOP)/pdn.odb FORCE
-	@$(STAMP) $@ $< flow/top/place.tcl flow/top/top.mk $(TOP_SDC_FILES)
+	@$(STAMP) $@ $< flow/top/place.tcl flow/top/top.mk flow/common/scan_stitch.tcl $(TOP_SDC_FILES)
 
 $(TOP)/place.odb: $(TOP)/place.sha
 	IN=$(TOP)/pdn OUT=$(TOP)/place SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
-	SIZES=$(TOP)/floorplan_sizes.tcl PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+	SIZES=$(TOP)/floorplan_sizes.tcl PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_CHAINS=$(TOP_SCAN_CHAINS) \
 	$(PNR_RUN) flow/top/place.tcl > $(TOP)/place.log 2>&1
 
 $(TOP)/place.png: $(TOP)/place.odb flow/top/picture.tcl
