@@ -14,7 +14,7 @@ LEVELS = {
         "max_utilization": 0.60,
         "channel_max": 10.0,
         "slices": 8,
-        "top_chains": 16,
+        "top_chains": 32,
         "pin_sides": [
             (r"(enq|occ)_", "west"),
             (r"deq_", "east"),
@@ -164,11 +164,12 @@ def check_flow_layers(flow, top_layer, problems):
 
 
 def next_scan_flops(net, loads, net_of, components):
-    # repair may put buffers and inverters between two scan flops, so the search passes through them
+    # repair may put buffers and inverters between two scan flops, and a chain of them from a far pin, so the
+    # search passes through them
     found = []
     frontier = [net]
     visited = set()
-    for _ in range(8):
+    for _ in range(64):
         following = []
         for current in frontier:
             if current in visited:

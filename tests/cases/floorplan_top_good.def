@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN qm_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 603072 219780 ) ;
-COMPONENTS 24 ;
+COMPONENTS 40 ;
 - u_slice_0 qm_slice + FIRM ( 16416 133380 ) N ;
 - u_slice_1 qm_slice + FIRM ( 160416 133380 ) N ;
 - u_slice_2 qm_slice + FIRM ( 304416 133380 ) N ;
@@ -29,8 +29,24 @@ COMPONENTS 24 ;
 - chain13_flop SDFHx1_ASAP7_75t_R + PLACED ( 410000 100000 ) N ;
 - chain14_flop SDFHx1_ASAP7_75t_R + PLACED ( 440000 100000 ) N ;
 - chain15_flop SDFHx1_ASAP7_75t_R + PLACED ( 470000 100000 ) N ;
+- chain16_flop SDFHx1_ASAP7_75t_R + PLACED ( 20000 110000 ) N ;
+- chain17_flop SDFHx1_ASAP7_75t_R + PLACED ( 50000 110000 ) N ;
+- chain18_flop SDFHx1_ASAP7_75t_R + PLACED ( 80000 110000 ) N ;
+- chain19_flop SDFHx1_ASAP7_75t_R + PLACED ( 110000 110000 ) N ;
+- chain20_flop SDFHx1_ASAP7_75t_R + PLACED ( 140000 110000 ) N ;
+- chain21_flop SDFHx1_ASAP7_75t_R + PLACED ( 170000 110000 ) N ;
+- chain22_flop SDFHx1_ASAP7_75t_R + PLACED ( 200000 110000 ) N ;
+- chain23_flop SDFHx1_ASAP7_75t_R + PLACED ( 230000 110000 ) N ;
+- chain24_flop SDFHx1_ASAP7_75t_R + PLACED ( 260000 110000 ) N ;
+- chain25_flop SDFHx1_ASAP7_75t_R + PLACED ( 290000 110000 ) N ;
+- chain26_flop SDFHx1_ASAP7_75t_R + PLACED ( 320000 110000 ) N ;
+- chain27_flop SDFHx1_ASAP7_75t_R + PLACED ( 350000 110000 ) N ;
+- chain28_flop SDFHx1_ASAP7_75t_R + PLACED ( 380000 110000 ) N ;
+- chain29_flop SDFHx1_ASAP7_75t_R + PLACED ( 410000 110000 ) N ;
+- chain30_flop SDFHx1_ASAP7_75t_R + PLACED ( 440000 110000 ) N ;
+- chain31_flop SDFHx1_ASAP7_75t_R + PLACED ( 470000 110000 ) N ;
 END COMPONENTS
-PINS 35 ;
+PINS 67 ;
 - enq_valid[0] + NET enq_valid[0] + DIRECTION INPUT + USE SIGNAL
   + PORT
     + LAYER M4 ( -16 -200 ) ( 16 200 )
@@ -171,8 +187,136 @@ PINS 35 ;
   + PORT
     + LAYER M7 ( -16 -200 ) ( 16 200 )
     + PLACED ( 283840 200 ) N ;
+- scan_in[16] + NET scan_in[16] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 254096 200 ) N ;
+- scan_out[16] + NET scan_out[16] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 284096 200 ) N ;
+- scan_in[17] + NET scan_in[17] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 254352 200 ) N ;
+- scan_out[17] + NET scan_out[17] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 284352 200 ) N ;
+- scan_in[18] + NET scan_in[18] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 254608 200 ) N ;
+- scan_out[18] + NET scan_out[18] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 284608 200 ) N ;
+- scan_in[19] + NET scan_in[19] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 254864 200 ) N ;
+- scan_out[19] + NET scan_out[19] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 284864 200 ) N ;
+- scan_in[20] + NET scan_in[20] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 255120 200 ) N ;
+- scan_out[20] + NET scan_out[20] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 285120 200 ) N ;
+- scan_in[21] + NET scan_in[21] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 255376 200 ) N ;
+- scan_out[21] + NET scan_out[21] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 285376 200 ) N ;
+- scan_in[22] + NET scan_in[22] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 255632 200 ) N ;
+- scan_out[22] + NET scan_out[22] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 285632 200 ) N ;
+- scan_in[23] + NET scan_in[23] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 255888 200 ) N ;
+- scan_out[23] + NET scan_out[23] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 285888 200 ) N ;
+- scan_in[24] + NET scan_in[24] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 256144 200 ) N ;
+- scan_out[24] + NET scan_out[24] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 286144 200 ) N ;
+- scan_in[25] + NET scan_in[25] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 256400 200 ) N ;
+- scan_out[25] + NET scan_out[25] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 286400 200 ) N ;
+- scan_in[26] + NET scan_in[26] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 256656 200 ) N ;
+- scan_out[26] + NET scan_out[26] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 286656 200 ) N ;
+- scan_in[27] + NET scan_in[27] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 256912 200 ) N ;
+- scan_out[27] + NET scan_out[27] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 286912 200 ) N ;
+- scan_in[28] + NET scan_in[28] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 257168 200 ) N ;
+- scan_out[28] + NET scan_out[28] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 287168 200 ) N ;
+- scan_in[29] + NET scan_in[29] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 257424 200 ) N ;
+- scan_out[29] + NET scan_out[29] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 287424 200 ) N ;
+- scan_in[30] + NET scan_in[30] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 257680 200 ) N ;
+- scan_out[30] + NET scan_out[30] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 287680 200 ) N ;
+- scan_in[31] + NET scan_in[31] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 257936 200 ) N ;
+- scan_out[31] + NET scan_out[31] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M7 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 287936 200 ) N ;
 END PINS
-NETS 32 ;
+NETS 64 ;
 - scan_in[0] ( PIN scan_in[0] ) ( chain0_flop SI ) ;
 - chain0_out ( chain0_flop QN ) ( PIN scan_out[0] ) ;
 - scan_in[1] ( PIN scan_in[1] ) ( chain1_flop SI ) ;
@@ -205,5 +349,37 @@ NETS 32 ;
 - chain14_out ( chain14_flop QN ) ( PIN scan_out[14] ) ;
 - scan_in[15] ( PIN scan_in[15] ) ( chain15_flop SI ) ;
 - chain15_out ( chain15_flop QN ) ( PIN scan_out[15] ) ;
+- scan_in[16] ( PIN scan_in[16] ) ( chain16_flop SI ) ;
+- chain16_out ( chain16_flop QN ) ( PIN scan_out[16] ) ;
+- scan_in[17] ( PIN scan_in[17] ) ( chain17_flop SI ) ;
+- chain17_out ( chain17_flop QN ) ( PIN scan_out[17] ) ;
+- scan_in[18] ( PIN scan_in[18] ) ( chain18_flop SI ) ;
+- chain18_out ( chain18_flop QN ) ( PIN scan_out[18] ) ;
+- scan_in[19] ( PIN scan_in[19] ) ( chain19_flop SI ) ;
+- chain19_out ( chain19_flop QN ) ( PIN scan_out[19] ) ;
+- scan_in[20] ( PIN scan_in[20] ) ( chain20_flop SI ) ;
+- chain20_out ( chain20_flop QN ) ( PIN scan_out[20] ) ;
+- scan_in[21] ( PIN scan_in[21] ) ( chain21_flop SI ) ;
+- chain21_out ( chain21_flop QN ) ( PIN scan_out[21] ) ;
+- scan_in[22] ( PIN scan_in[22] ) ( chain22_flop SI ) ;
+- chain22_out ( chain22_flop QN ) ( PIN scan_out[22] ) ;
+- scan_in[23] ( PIN scan_in[23] ) ( chain23_flop SI ) ;
+- chain23_out ( chain23_flop QN ) ( PIN scan_out[23] ) ;
+- scan_in[24] ( PIN scan_in[24] ) ( chain24_flop SI ) ;
+- chain24_out ( chain24_flop QN ) ( PIN scan_out[24] ) ;
+- scan_in[25] ( PIN scan_in[25] ) ( chain25_flop SI ) ;
+- chain25_out ( chain25_flop QN ) ( PIN scan_out[25] ) ;
+- scan_in[26] ( PIN scan_in[26] ) ( chain26_flop SI ) ;
+- chain26_out ( chain26_flop QN ) ( PIN scan_out[26] ) ;
+- scan_in[27] ( PIN scan_in[27] ) ( chain27_flop SI ) ;
+- chain27_out ( chain27_flop QN ) ( PIN scan_out[27] ) ;
+- scan_in[28] ( PIN scan_in[28] ) ( chain28_flop SI ) ;
+- chain28_out ( chain28_flop QN ) ( PIN scan_out[28] ) ;
+- scan_in[29] ( PIN scan_in[29] ) ( chain29_flop SI ) ;
+- chain29_out ( chain29_flop QN ) ( PIN scan_out[29] ) ;
+- scan_in[30] ( PIN scan_in[30] ) ( chain30_flop SI ) ;
+- chain30_out ( chain30_flop QN ) ( PIN scan_out[30] ) ;
+- scan_in[31] ( PIN scan_in[31] ) ( chain31_flop SI ) ;
+- chain31_out ( chain31_flop QN ) ( PIN scan_out[31] ) ;
 END NETS
 END DESIGN
