@@ -12,7 +12,7 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS PNR_DONT_USE THREADS SYNTH_DON
 export LIBS = $(LIBS_SS)
 export SYNTH_LIBS = $(LIBS_SS)
 
-.PHONY: all synth floorplan pdn place cts abstract picture model bench early equiv checks flow ci signoff FORCE
+.PHONY: all synth floorplan pdn place cts grt route abstract picture model bench early equiv checks xcheck scan-shift tests flow ci signoff FORCE
 all: cts
 
 # slice
@@ -63,11 +63,30 @@ $(SLICE)/cts.odb: $(SLICE)/cts.sha
 	IN=$(SLICE)/place OUT=$(SLICE)/cts SDC=$(SLICE_SDC) HOLD_MARGIN=$(HOLD_MARGIN) \
 	$(PNR_RUN) flow/slice/cts.tcl > $(SLICE)/cts.log 2>&1
 
+$(SLICE)/grt.sha: $(SLICE)/cts.odb FORCE
+	@$(STAMP) $@ $< flow/slice/global_route.tcl flow/slice/corners.tcl flow/slice/slice.mk $(SLICE_SDC)
+
+$(SLICE)/grt.odb: $(SLICE)/grt.sha
+	IN=$(SLICE)/cts OUT=$(SLICE)/grt SDC=$(SLICE_SDC) HOLD_MARGIN=$(HOLD_MARGIN) \
+	$(PNR_RUN) flow/slice/global_route.tcl > $(SLICE)/grt.log 2>&1
+
+$(SLICE)/route.sha: $(SLICE)/grt.odb FORCE
+	@$(STAMP) $@ $< flow/slice/route.tcl flow/slice/corners.tcl $(SLICE_SDC)
+
+$(SLICE)/route.odb: $(SLICE)/route.sha
+	IN=$(SLICE)/grt OUT=$(SLICE)/route SDC=$(SLICE_SDC) \
+	$(PNR_RUN) flow/slice/route.tcl > $(SLICE)/route.log 2>&1
+
+$(SLICE)/grt.odb $(SLICE)/route.odb: export LIBS_SLOW = $(LIBS_SS)
+$(SLICE)/grt.odb $(SLICE)/route.odb: export LIBS_FAST = $(LIBS_FF)
+
 synth: $(SLICE)/synth.v
 floorplan: $(SLICE)/floorplan.odb
 pdn: $(SLICE)/pdn.odb
 place: $(SLICE)/place.odb
 cts: $(SLICE)/cts.odb
+grt: $(SLICE)/grt.odb
+route: $(SLICE)/route.odb
 
 FORCE:
 
@@ -115,7 +134,7 @@ LEVELS := qm_slice qm_top
 
 bench:
 	status=0; for level in $(LEVELS); do \
-	  $(SIGNOFF) signoff/$$level.toml --only lock,design,bench -j $(SIDE_THREADS) --out $(BUILD)/signoff/$$level.bench || status=1; \
+	  $(SIGNOFF) signoff/$$level.toml --only lock,design,bench,mutants -j $(SIDE_THREADS) --out $(BUILD)/signoff/$$level.bench || status=1; \
 	done; exit $$status
 
 early: cts top-place
@@ -130,9 +149,22 @@ checks: cts top-place
 
 flow: cts top-place
 
+# own checks: reset states in four-state simulation, scan shift through every chain, python tests
+xcheck:
+	SIDE_THREADS=$(SIDE_THREADS) python3 checks/xcheck/xcheck.py qm_slice qm_top
+
+scan-shift: cts top-place
+	SIDE_THREADS=$(SIDE_THREADS) python3 checks/scan_shift/scan_shift.py $(SLICE)/cts.v \
+	  --sources rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeregfile_64x64.sv
+	SIDE_THREADS=$(SIDE_THREADS) python3 checks/scan_shift/scan_shift.py $(TOP)/place.v \
+	  --sources checks/scan_shift/qm_slice_stub.sv
+
+tests:
+	python3 -m pytest -q tests
+
 # every part runs, and ci fails if any failed
 ci:
-	status=0; for part in bench flow early equiv checks; do $(MAKE) $$part || status=1; done; exit $$status
+	status=0; for part in bench flow early equiv checks xcheck scan-shift tests; do $(MAKE) $$part || status=1; done; exit $$status
 
 signoff: cts top-place
 	for level in $(LEVELS); do $(SIGNOFF) signoff/$$level.toml || exit 1; done
