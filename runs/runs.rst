@@ -1,0 +1,112 @@
+Runs
+====
+
+Every figure is at SS with 5% OCV and 27 ps setup uncertainty, from placement parasitics.
+Hold at the placement stages is with ideal clocks and means little.
+No run has reached detailed routing, so the DRC column is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - qm_slice
+     - 1, outline 138.0 x 86.1 um
+     - clock tree and repair
+     - -30.2
+     - -230.9
+     - +10.2
+     - 1 track
+     - n/a
+     - 6,757
+     - outline-slice.rst
+   * - qm_slice
+     - 2, outline 130.842 x 81.81 um
+     - clock tree and repair
+     - -3.0
+     - -3.4
+     - +10.6
+     - 1 track
+     - n/a
+     - 6,727
+     - outline-slice.rst
+   * - qm_slice
+     - 3, refill pipeline wired
+     - clock tree and repair
+     - +15.3
+     - 0
+     - +12.7
+     - 2 tracks
+     - n/a
+     - 6,753
+     - outline-slice.rst
+   * - qm_slice
+     - 4, final RTL of this pass
+     - clock tree and repair
+     - +16.4
+     - 0
+     - +10.1
+     - 0
+     - n/a
+     - 6,926
+     - outline-slice.rst
+   * - qm_top
+     - T3, provisional slice abstract
+     - placement
+     - +22.1
+     - 0
+     - -7.0
+     - 0
+     - n/a
+     - 
+     - placement-top.rst
+   * - qm_top
+     - T4, first slice views
+     - placement
+     - -163.5
+     - -1,153
+     - -7.0
+     - 0
+     - n/a
+     - 
+     - placement-top.rst
+   * - qm_top
+     - T9, units in bands beside their slices
+     - placement
+     - +24.1
+     - 0
+     - -6.7
+     - 0
+     - n/a
+     - 
+     - placement-top.rst
+   * - qm_top
+     - T10, 32 chains stitched
+     - placement
+     - -49.0
+     - -2,410
+     - -6.9
+     - 
+     - n/a
+     - 94,387
+     - placement-top.rst
+   * - qm_top
+     - T12, stitched after timing-driven placement
+     - placement
+     - -5.3
+     - -5.6
+     - -6.8
+     - 
+     - n/a
+     - 94,507
+     - placement-top.rst
+
+The top's area is the die area counted by the layout tool's design-area report, slices included.
