@@ -18,7 +18,7 @@ top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
 top-picture: $(TOP)/place.png
 
-$(TOP)/synth.sha: FORCE
+$(TOP)/synth.sha: $(SLICE_VIEWS)/qm_slice.lef $(SLICE_VIEWS)/qm_slice_ss.lib FORCE
 	@$(STAMP) $@ $(TOP_SYNTH_FILES) $(shell cat $(TOP_SYNTH_FILES)) $(SYNTH_SCRIPT) $(TOP_SDC_FILES) $(SLICE_VIEWS)/qm_slice_ss.lib \
 	  flow/common/platform.mk flow/top/top.mk
 
