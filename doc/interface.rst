@@ -489,6 +489,8 @@ Requests that meet
      - stored in lane order, lane 0 first
    * - An enqueue and a request to one queue
      - the request sees the packet from the fourth edge after the enqueue handshake (fifth for slices 2, 3, 6 and 7), see Dequeue lanes
+   * - A request held behind a pending refill and an enqueue to the same queue
+     - the order is free, since the request is judged when it leaves the slice's input register and may return a packet that was enqueued after the request was accepted
    * - A merge and a seal of one queue in one cycle
      - the seal wins and the packet opens a new descriptor, which is not visible at the ports
    * - The last pop of a queue and an enqueue to it in one cycle
