@@ -1,0 +1,143 @@
+# one mode and one corner a session, as sign-off times them
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(NETLISTS) {
+  read_verilog $netlist
+}
+link_design qm_top
+
+# a slice or cell that no netlist or library defines is linked as an empty box, which times as nothing
+set boxes {}
+foreach instance $::env(SLICES) {
+  set cell [get_cells -quiet $instance]
+  if {[llength $cell] != 1 || ![get_property $cell is_hierarchical]} {
+    lappend boxes $instance
+  }
+}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical] || [get_property $cell liberty_cell] ne ""} continue
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [get_property $cell ref_name]]} continue
+  lappend boxes [get_full_name $cell]
+}
+set listing [open $::env(OUT).boxes.txt w]
+puts $listing [join $boxes "\n"]
+close $listing
+if {[llength $boxes]} {
+  error "[llength $boxes] instances linked as empty boxes"
+}
+
+# the sdc propagates every clock once the tree is built, and counts port budgets from it
+if {$::env(CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(SDC)
+
+read_spef $::env(TOP_SPEF)
+foreach instance $::env(SLICES) {
+  read_spef -path $instance $::env(SLICE_SPEF)
+}
+
+set out $::env(OUT)
+set summary [open $out.summary w]
+if {$::env(CHECK_SETUP)} {
+  puts $summary "setup_wns [worst_slack -max]"
+  puts $summary "setup_tns [total_negative_slack -max]"
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded > $out.setup.txt
+}
+puts $summary "hold_wns [worst_slack -min]"
+puts $summary "hold_tns [total_negative_slack -min]"
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $out.hold.txt
+
+# unannotated drivers count only where they have loads and are not tie cells, whose nets never switch
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set missing {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set driver [get_ports -quiet $name]
+  set port [llength $driver]
+  if {!$port} {
+    set driver [get_pins -quiet $name]
+  }
+  if {[llength $driver] != 1} {
+    lappend missing "$name (no such driver)"
+    continue
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {[llength $net] == 0 || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} continue
+  if {!$port && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} continue
+  lappend missing $name
+}
+regexp {Found (\d+) partially} $annotation -> partial
+puts $summary "unannotated [llength $missing]"
+puts $summary "partially_annotated $partial"
+set listing [open $out.unannotated.txt w]
+puts $listing [join $missing "\n"]
+close $listing
+
+# clock arrival at the registers of each level, and arrival and required times at every slice pin for the budgets
+if {$::env(BOUNDARY) ne ""} {
+  set boundary [open $::env(BOUNDARY) w]
+  puts $boundary "clocks $::env(CLOCKS)"
+  set levels [concat qm_top $::env(SLICES)]
+  foreach level $levels {
+    set clocked($level) {}
+  }
+  foreach pin [all_registers -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+    set level qm_top
+    regexp {^([^/]+)/} [get_full_name $pin] -> level
+    if {![info exists clocked($level)]} {
+      set level qm_top
+    }
+    if {$::env(CLOCKS) eq "propagated"} {
+      lappend clocked($level) [list [get_property $pin arrival_min] [get_property $pin arrival_max]]
+    } else {
+      lappend clocked($level) {0.0 0.0}
+    }
+  }
+  foreach level $levels {
+    set sum 0.0
+    set lates {}
+    foreach arrival $clocked($level) {
+      lassign $arrival early late
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      lappend lates $late
+    }
+    set count [llength $lates]
+    if {$count == 0} {
+      puts $boundary "clock $level 0"
+      continue
+    }
+    set lates [lsort -real $lates]
+    puts $boundary "clock $level $count [lindex $lates 0] [lindex $lates end] [expr {$sum / $count}]"
+  }
+
+  foreach instance $::env(SLICES) {
+    foreach port [get_pins $instance/*] {
+      set name [get_property $port name]
+      set direction [get_property $port direction]
+      set inside [get_pins -quiet -of_objects [get_nets -quiet $instance/$name]]
+      set leaves {}
+      foreach pin $inside {
+        if {[get_property $pin is_hierarchical]} continue
+        if {[get_property $pin direction] eq $direction} {
+          lappend leaves $pin
+        }
+      }
+      if {[llength $leaves] == 0} {
+        puts $boundary "pin $instance $name $direction none"
+        continue
+      }
+      foreach pin $leaves {
+        set arrival [get_property $pin arrival_max]
+        set required [get_property $pin required_max]
+        puts $boundary "pin $instance $name $direction [get_full_name $pin] $arrival $required"
+      }
+    }
+  }
+  close $boundary
+}
+close $summary

@@ -1,0 +1,7 @@
+create_clock -name core_clk -period 909 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+set_input_delay -clock core_clk -max 450 [get_ports d_in]
+set_input_delay -clock core_clk -min 100 [get_ports d_in]
+set_output_delay -clock core_clk -max 450 [get_ports q_out]
+set_output_delay -clock core_clk -min 0 [get_ports q_out]
