@@ -170,6 +170,7 @@ signoff: cts top-place
 	for level in $(LEVELS); do $(SIGNOFF) signoff/$$level.toml || exit 1; done
 
 -include flow/top/top.mk
+include checks/checks.mk
 
 # the top's netlist against its rtl, with the slices compared at their pins
 $(TOP)/equiv/report.json: $(TOP)/place.odb $(EQUIV_SCRIPT)
