@@ -12,7 +12,7 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS PNR_DONT_USE THREADS SYNTH_DON
 export LIBS = $(LIBS_SS)
 export SYNTH_LIBS = $(LIBS_SS)
 
-.PHONY: all synth floorplan pdn place cts grt route abstract picture model bench early equiv checks xcheck scan-shift tests flow ci signoff FORCE
+.PHONY: all synth floorplan pdn place cts grt route final abstract picture model bench early equiv checks xcheck scan-shift tests flow ci signoff FORCE
 all: cts
 
 # slice
@@ -77,8 +77,15 @@ $(SLICE)/route.odb: $(SLICE)/route.sha
 	IN=$(SLICE)/grt OUT=$(SLICE)/route SDC=$(SLICE_SDC) \
 	$(PNR_RUN) flow/slice/route.tcl > $(SLICE)/route.log 2>&1
 
-$(SLICE)/grt.odb $(SLICE)/route.odb: export LIBS_SLOW = $(LIBS_SS)
-$(SLICE)/grt.odb $(SLICE)/route.odb: export LIBS_FAST = $(LIBS_FF)
+$(SLICE)/final.sha: $(SLICE)/route.odb FORCE
+	@$(STAMP) $@ $< flow/slice/final.tcl flow/slice/corners.tcl flow/slice/slice.mk $(SLICE_SDC)
+
+$(SLICE)/final.odb: $(SLICE)/final.sha
+	IN=$(SLICE)/route OUT=$(SLICE)/final SDC=$(SLICE_SDC) HOLD_MARGIN=$(HOLD_MARGIN) \
+	$(PNR_RUN) flow/slice/final.tcl > $(SLICE)/final.log 2>&1
+
+$(SLICE)/grt.odb $(SLICE)/route.odb $(SLICE)/final.odb: export LIBS_SLOW = $(LIBS_SS)
+$(SLICE)/grt.odb $(SLICE)/route.odb $(SLICE)/final.odb: export LIBS_FAST = $(LIBS_FF)
 
 synth: $(SLICE)/synth.v
 floorplan: $(SLICE)/floorplan.odb
@@ -87,6 +94,7 @@ place: $(SLICE)/place.odb
 cts: $(SLICE)/cts.odb
 grt: $(SLICE)/grt.odb
 route: $(SLICE)/route.odb
+final: $(SLICE)/final.odb
 
 FORCE:
 
@@ -129,7 +137,8 @@ model:
 	$(MAKE) -C model
 
 # sign-off checks, one configuration at a time
-SIGNOFF := signoff run
+# the flow exports LIBS, which the simulator's own make would pass to the linker
+SIGNOFF := env -u LIBS -u SYNTH_LIBS signoff run
 LEVELS := qm_slice qm_top
 
 bench:
