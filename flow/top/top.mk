@@ -5,18 +5,29 @@ TOP_SDC_FILES := $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/qm_top_interfaces.sdc
 SLICE_VIEWS ?= $(SLICE)/views
 TOP_MACRO_LEFS = $(SLICE_VIEWS)/qm_slice.lef
 TOP_LIBS_SS = $(LIBS_SS) $(SLICE_VIEWS)/qm_slice_ss.lib
+TOP_LIBS_FF = $(LIBS_FF) $(SLICE_VIEWS)/qm_slice_ff.lib
 TOP_PLACE_DENSITY = 0.45
 TOP_SCAN_CHAINS = 32
 # synthesis times late paths 5% above the layout's derate, for the spine's long wires
 TOP_SYNTH_LATE_DERATE = 1.10
 TOP_SYNTH_FILES ?= rtl/files.f
+TOP_CLOCK_SKEW = 30
+TOP_HOLD_MARGIN = 10
+TOP_ROUTE_SECONDS = 3600
+SLICE_GDS = $(SLICE)/final.gds
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-picture
+.PHONY: top-synth top-floorplan top-pdn top-place top-picture top-cts top-route top-gds top-final-picture
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
 top-picture: $(TOP)/place.png
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
+top-final-picture: $(TOP)/final.png
 
 $(TOP)/synth.sha: $(SLICE_VIEWS)/qm_slice.lef $(SLICE_VIEWS)/qm_slice_ss.lib FORCE
 	@$(STAMP) $@ $(TOP_SYNTH_FILES) $(shell cat $(TOP_SYNTH_FILES)) $(SYNTH_SCRIPT) $(TOP_SDC_FILES) $(SLICE_VIEWS)/qm_slice_ss.lib \
@@ -59,3 +70,30 @@ $(TOP)/place.odb: $(TOP)/place.sha
 $(TOP)/place.png: $(TOP)/place.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/place.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" OUT=$@ \
 	$(LAYOUT_VIEWER) -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1
+
+$(TOP)/cts.sha: $(TOP)/place.odb FORCE
+	@$(STAMP) $@ $< flow/top/cts.tcl flow/top/corners.tcl flow/top/top.mk $(TOP_SDC_FILES) $(SLICE_VIEWS)/qm_slice_ff.lib
+
+$(TOP)/cts.odb: $(TOP)/cts.sha
+	IN=$(TOP)/place OUT=$(TOP)/cts SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" CLOCK_SKEW=$(TOP_CLOCK_SKEW) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	$(PNR_RUN) flow/top/cts.tcl > $(TOP)/cts.log 2>&1
+
+$(TOP)/final.sha: $(TOP)/cts.odb FORCE
+	@$(STAMP) $@ $< flow/top/route.tcl flow/top/corners.tcl flow/top/top.mk $(TOP_SDC_FILES)
+
+$(TOP)/final.odb: $(TOP)/final.sha
+	IN=$(TOP)/cts OUT=$(TOP)/final SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) \
+	$(PNR_RUN) flow/top/route.tcl > $(TOP)/route.log 2>&1
+
+# the slice is merged as drawn once it has a GDS, else it stays an empty cell and the run says so
+$(TOP)/final.gds: $(TOP)/final.odb flow/top/gds.py $(wildcard $(SLICE_GDS))
+	$(KLAYOUT_PYTHON) flow/top/gds.py --def $(TOP)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(abspath $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)) \
+	  --gds $(TOP_CELL_GDS) $(wildcard $(SLICE_GDS)) $(if $(wildcard $(SLICE_GDS)),,--abstract qm_slice) \
+	  --out $@ > $(TOP)/gds.log 2>&1
+
+$(TOP)/final.png: $(TOP)/final.odb flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" OUT=$@ \
+	$(LAYOUT_VIEWER) -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/final_picture.log 2>&1

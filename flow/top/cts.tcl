@@ -1,0 +1,111 @@
+source flow/top/corners.tcl
+set block [ord::get_db_block]
+
+# one tree per clock port. The slices' models carry their own tree (max_clock_tree_path, about 270 ps at SS),
+# so their clock pins are driven that much ahead of the spine registers.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -max_skew $::env(CLOCK_SKEW)
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the cfg_clk registers sit together in the spine centre, so their own tree is short. Crossings to core_clk
+# are ordinary single-cycle paths, so a buffer chain at the cfg_clk root brings its registers to the mean
+# latency of the core_clk registers, which wait for the slices' internal trees.
+set core_mean [mean_clock_arrival core_clk ss]
+set cfg_mean [mean_clock_arrival cfg_clk ss]
+puts "clock means at ss before balancing: core_clk $core_mean, cfg_clk $cfg_mean"
+set root [lindex [get_pins -of_objects [get_nets -of_objects [get_ports cfg_clk]] -filter "direction == input"] 0]
+set root_name [get_full_name $root]
+lassign [[$block findInst [get_full_name [get_cells -of_objects $root]]] getLocation] x y
+set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+set stages 0
+while {$cfg_mean < $core_mean - 15 && $stages < 60} {
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $root_name] -location $location \
+    -buffer_name cfg_clk_delay -net_name cfg_clk_delay]
+  set root_name [get_full_name $buffer]/A
+  incr stages
+  estimate_parasitics -placement
+  set cfg_mean [mean_clock_arrival cfg_clk ss]
+}
+puts "cfg_clk delayed by $stages buffers: mean latency $cfg_mean against $core_mean"
+
+# a clock gate sits one or two tree levels ahead of its registers, and the gates of the response buffers
+# take their enable from deq_rsp_ready late in the cycle. Each gate that misses its check gets buffers on its
+# clock pin, as far as the paths that its registers launch can give up the time.
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  set name [get_full_name $gate]
+  set enable [get_pins $name/ENA]
+  set need [expr {-[get_property $enable slack_max]}]
+  if {$need <= 0} continue
+
+  set outputs {}
+  set nets [list [[[$block findInst $name] findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[string match *DF* $master]} {
+        lappend outputs {*}[get_pins -of_objects [get_cells [$load getName]] -filter "direction == output"]
+      }
+    }
+  }
+  if {![llength $outputs]} continue
+  set spare [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
+
+  lassign [[$block findInst $name] getLocation] x y
+  set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  set stages 0
+  while {$need > 0 && $spare > 40 && $stages < 8} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/CLK] -location $location \
+      -buffer_name gate_clock_delay -net_name gate_clock_delay
+    incr stages
+    estimate_parasitics -placement
+    set need [expr {-[get_property $enable slack_max]}]
+    set spare [tcl::mathfunc::min {*}[lmap pin $outputs { get_property $pin slack_max }]]
+  }
+  if {$stages} {
+    puts "$name: $stages delay buffers, gating slack [expr {-$need}], launch slack $spare"
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+report_checks -path_delay min -group_path_count 40 -format end > $::env(OUT).hold_before.txt
+
+# setup at ss, hold at both corners
+set_opt_config -close_reachable 1
+repair_clock_nets
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+set report $::env(OUT).report.txt
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay min -scenes ss -format end >> $report
+report_checks -path_delay min -scenes ff -format end >> $report
+report_design_area >> $report
+report_clock_skew -scenes ss >> $report
+report_clock_skew -scenes ff >> $report
+report_clock_latency -scenes ss -include_internal_latency >> $report
+report_clock_latency -scenes ff -include_internal_latency >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -scenes ss -group_path_count 20 -format full_clock_expanded > $::env(OUT).paths.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $::env(OUT).hold.txt
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+write_verilog $::env(OUT).v

@@ -1,0 +1,63 @@
+set ::clock_tree_built 1
+source flow/top/corners.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# global route on m2 to m7; m7 runs north to south only, so over the slices it carries the south pins' nets
+set_global_routing_layer_adjustment M2-M7 0.15
+global_route -guide_file $::env(OUT).guide -congestion_report_file $::env(OUT).congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# repair on global routes
+set_opt_config -close_reachable 1
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_route -guide_file $::env(OUT).guide -congestion_report_file $::env(OUT).congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+set report $::env(OUT).report.txt
+puts "global route"
+report_worst_slack -max > $report.global
+report_tns >> $report.global
+report_worst_slack -min >> $report.global
+report_checks -path_delay min -scenes ff -format end >> $report.global
+
+# the kit has no antenna rules, so this only confirms that nothing is flagged
+check_antennas -report_file $::env(OUT).antenna.txt
+
+detailed_route -output_drc $::env(OUT).drc.rpt -droute_time_limit $::env(ROUTE_SECONDS) -verbose 1
+
+# fillers after routing; the decaps and fillers hold no metal beside the rails
+filler_placement {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL FILLER*_ASAP7_75t_R
+  FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $::env(OUT).drc_final.rpt
+
+# the database is written before extraction, which drops the router's patches
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+write_verilog $::env(OUT).v
+
+# timing on extracted wires; m8 and m9 have no resistance in the platform's values
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.1
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.1
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_worst_slack -max > $report
+report_tns >> $report
+report_worst_slack -min >> $report
+report_checks -path_delay max -scenes ss -format end >> $report
+report_checks -path_delay min -scenes ss -format end >> $report
+report_checks -path_delay min -scenes ff -format end >> $report
+report_design_area >> $report
+report_clock_skew -scenes ss >> $report
+report_clock_skew -scenes ff >> $report
+report_clock_latency -scenes ss -include_internal_latency >> $report
+report_clock_latency -scenes ff -include_internal_latency >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_checks -path_delay max -scenes ss -group_path_count 20 -format full_clock_expanded > $::env(OUT).paths.txt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded > $::env(OUT).hold.txt
