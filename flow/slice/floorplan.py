@@ -7,6 +7,7 @@ ROW_HEIGHT = 0.270
 M4_PITCH = 0.048
 M5_PITCH = 0.048
 M5_OFFSET = 0.012
+MACRO_SPACING = 0.1
 
 
 def snap_down(value, pitch, offset=0.0):
@@ -85,11 +86,11 @@ def main():
         (["u_length_hi"], "fakeregfile_128x64", "MY"),
         (["u_head_state_0", "u_head_state_1"], "fakeregfile_64x64", "R0"),
     ]
-    # back-to-back pairs abut; every other gap is a pin channel
+    # back-to-back and stacked macros stand apart by more than the m1 to m4 spacing; every other gap is a pin channel
     abutted = {(1, 2), (4, 5)}
     widths = [sizes[master][0] for _, master, _ in columns]
     gaps = len(columns) - 1 - len(abutted)
-    channel = (core_right - core_left - sum(widths)) / gaps
+    channel = (core_right - core_left - sum(widths) - len(abutted) * MACRO_SPACING) / gaps
     if channel < args.channel:
         raise SystemExit(f"pin channels of {channel:.2f} um are under {args.channel} um")
 
@@ -124,8 +125,8 @@ def main():
             bottom = snap_down(top - height, M4_PITCH)
             lines.append(f"place_macro -macro_name [macro_named {role}] -location {{{left} {bottom}}} "
                          f"-orientation {orientation}")
-            top = bottom
-        x = left + width + (0 if (number, number + 1) in abutted else channel)
+            top = bottom - MACRO_SPACING
+        x = left + width + (MACRO_SPACING if (number, number + 1) in abutted else channel)
     with open(args.macros, "w") as out:
         out.write("\n".join(lines) + "\n")
 
