@@ -12,7 +12,7 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS PNR_DONT_USE THREADS SYNTH_DON
 export LIBS = $(LIBS_SS)
 export SYNTH_LIBS = $(LIBS_SS)
 
-.PHONY: all synth floorplan pdn place cts grt route final abstract picture model bench early equiv checks xcheck scan-shift tests flow ci signoff FORCE
+.PHONY: all synth floorplan pdn place cts grt route final gds views abstract picture model bench early equiv checks xcheck scan-shift tests flow ci signoff FORCE
 all: cts
 
 # slice
@@ -121,11 +121,51 @@ $(VIEWS)/qm_slice_ff.lib: export LIBS = $(LIBS_FF)
 
 abstract: $(VIEWS)/qm_slice.lef $(VIEWS)/qm_slice_ss.lib $(VIEWS)/qm_slice_tt.lib $(VIEWS)/qm_slice_ff.lib
 
+# views of the routed slice with extracted wires; they take the place of the early ones only once all are written
+ROUTED_VIEWS := $(SLICE)/routed_views
+
+$(ROUTED_VIEWS)/qm_slice.lef: $(SLICE)/final.odb flow/slice/abstract.tcl
+	mkdir -p $(ROUTED_VIEWS)
+	IN=$(SLICE)/final VIEW=lef OUT=$@ \
+	$(PNR_RUN) flow/slice/abstract.tcl > $(ROUTED_VIEWS)/lef.log 2>&1
+
+$(ROUTED_VIEWS)/qm_slice_%.lib: $(SLICE)/final.odb flow/slice/abstract.tcl $(SLICE_SDC)
+	mkdir -p $(ROUTED_VIEWS)
+	IN=$(SLICE)/final VIEW=$* OUT=$@ SPEF=$(ROUTED_VIEWS)/qm_slice_$*.spef SDC=$(SLICE_SDC) CLOCK_TREE_BUILT=1 \
+	$(PNR_RUN) flow/slice/abstract.tcl > $(ROUTED_VIEWS)/$*.log 2>&1
+
+$(ROUTED_VIEWS)/qm_slice_tt.lib: export LIBS = $(LIBS_TT)
+$(ROUTED_VIEWS)/qm_slice_ff.lib: export LIBS = $(LIBS_FF)
+
+views: $(ROUTED_VIEWS)/qm_slice.lef $(foreach corner,ss tt ff,$(ROUTED_VIEWS)/qm_slice_$(corner).lib) $(SLICE)/final.gds
+	mkdir -p $(VIEWS)
+	cp $(ROUTED_VIEWS)/qm_slice.lef $(ROUTED_VIEWS)/qm_slice_*.lib $(ROUTED_VIEWS)/qm_slice_*.spef $(VIEWS)/
+	cp $(SLICE)/final.v $(VIEWS)/qm_slice.v
+	cp $(SLICE_SDC) $(VIEWS)/qm_slice.sdc
+
+# pictures: cells and macros after placement, everything once routed
 $(SLICE)/place.png: $(SLICE)/place.odb flow/slice/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/place.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" OUT=$@ \
+	HIDDEN_LAYERS="$(foreach n,1 2 3 4 5 6 7 8 9,M$(n)) $(foreach n,1 2 3 4 5 6 7 8,V$(n))" RESOLUTION=0.05 \
 	$(LAYOUT_VIEWER) -no_init -no_splash -exit flow/slice/picture.tcl > $(SLICE)/picture.log 2>&1
 
-picture: $(SLICE)/place.png
+$(SLICE)/final.png: $(SLICE)/final.odb flow/slice/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(SLICE)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" OUT=$@ \
+	HIDDEN_LAYERS="" RESOLUTION=0.1 \
+	$(LAYOUT_VIEWER) -no_init -no_splash -exit flow/slice/picture.tcl > $(SLICE)/final_picture.log 2>&1
+
+picture: $(SLICE)/place.png $(SLICE)/final.png
+
+# stream with the kit's cell layouts; the register files have none and stay empty, as in the stock flow
+LAYOUT_PYTHON ?= python3
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(SLICE)/final.gds: $(SLICE)/final.odb flow/slice/gds.py
+	$(LAYOUT_PYTHON) flow/slice/gds.py --def $(SLICE)/final.def --top qm_slice \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(CELL_GDS) --allow-empty 'fakeregfile_.*' --out $@ > $(SLICE)/gds.log 2>&1
+
+gds: $(SLICE)/final.gds $(SLICE)/final.png
 
 # equivalence of the placed, scan-stitched netlist with the rtl
 $(SLICE)/equiv/report.json: $(SLICE)/cts.odb $(EQUIV_SCRIPT)

@@ -14,5 +14,12 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(CLOCK_TREE_BUILT)} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# extracted wires once routed; the kit has one set of rules, so each corner's file differs only by its session
+if {[info exists ::env(SPEF)]} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name qm_slice_$::env(VIEW) -cell_name qm_slice $::env(OUT)

@@ -3,9 +3,9 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(DEF)
 
-# cells, macros and pins, without the wiring and the grid
+# layers left out of the picture
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $::env(HIDDEN_LAYERS) {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.05 {*}$hidden $::env(OUT)
+save_image -resolution $::env(RESOLUTION) {*}$hidden $::env(OUT)
