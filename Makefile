@@ -186,7 +186,7 @@ bench:
 	  $(SIGNOFF) signoff/$$level.toml --only lock,design,bench,mutants -j $(SIDE_THREADS) --out $(BUILD)/signoff/$$level.bench || status=1; \
 	done; exit $$status
 
-early: cts top-place
+early: cts abstract top-place
 	status=0; \
 	$(SIGNOFF) signoff/qm_slice.toml --early $(SLICE)/cts.def -j $(SIDE_THREADS) --out $(SLICE)/early || status=1; \
 	$(SIGNOFF) signoff/qm_top.toml --early $(TOP)/place.def -j $(SIDE_THREADS) --out $(TOP)/early || status=1; \
@@ -215,7 +215,7 @@ tests:
 ci:
 	status=0; for part in bench flow early equiv checks xcheck scan-shift tests; do $(MAKE) $$part || status=1; done; exit $$status
 
-signoff: cts top-place
+signoff: cts abstract top-place
 	for level in $(LEVELS); do $(SIGNOFF) signoff/$$level.toml || exit 1; done
 
 -include flow/top/top.mk
