@@ -6,6 +6,12 @@ synth = "build/qm_slice/synth.v"
 def = "build/qm_slice/final.def"
 gds = "build/qm_slice/final.gds"
 
+# register files draw the specification's estimates for IR analysis
+[power]
+mode = "func"
+macro_mw.fakeregfile_128x64 = 1.5
+macro_mw.fakeregfile_64x64 = 1.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qm_slice_func.sdc"]
