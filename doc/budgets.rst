@@ -17,11 +17,18 @@ Core                        1.080 to 129.762 um, 1.080 to 80.730 um
 Register files              2,247 um2, in seven columns against the north edge
 Pin channels                17.5 um, four of them
 Utilization after the tree  66%
+Utilization routed          69% (7,114 um2 with the hold repair)
 ==========================  ======================================
 
 The die is snapped to the placement site (0.054 um) and the row (0.270 um). The register files stand with
 their tops at the core's north edge and their origins on the 0.048 um M4 pitch, so that their pins lie on
-tracks. The sliver above each one is thinner than a row, so no row is left there without a tap.
+tracks. The sliver above each one is thinner than a row, so no row is left there without a tap. The
+back-to-back pairs and the stacked pairs stand 0.1 um apart, more than the M1 to M4 spacing between their
+obstructions, which the router otherwise reports as violations between the two macros.
+
+Utilization grew from 66% to 68% after the tree as the RTL grew (24,867 to 26,377 synthesized cells), and
+to 69% once routed, mostly from hold buffers on the register-file inputs at the fast corner. The outline is
+set again at RTL freeze.
 
 Port budgets
 ------------
