@@ -1234,7 +1234,7 @@ module qm_top_tb;
 
     case (test_name)
       "hazards":      watchdog_cycles = 36000;
-      "ecc":          watchdog_cycles = 12000;
+      "ecc":          watchdog_cycles = 20000;
       "reset_both":   watchdog_cycles = 16000;
       "registers":    watchdog_cycles = 60000;
       "mark_long":    watchdog_cycles = 1200000;

@@ -333,6 +333,34 @@
     check_descriptors(0);
   endtask
 
+  // a same-page burst behind one stored packet takes one descriptor in every queue of slice 0
+  task automatic hazard_burst_every_queue();
+    logic [22:0] page;
+    int          queues = 0;
+    int          earlier;
+    int          later;
+
+    for (int q = 0; q < 64; q++)
+      if (q % 16 < QUEUES) begin
+        enqueue(q % 4, {3'd0, 6'(q)}, new_page(), new_length(), 0);
+        queues++;
+      end
+    wait_idle();
+    read_free(0, earlier);
+    for (int q = 0; q < 64; q++)
+      if (q % 16 < QUEUES) begin
+        page = new_page();
+        for (int k = 0; k < 4; k++)
+          enqueue(q % 4, {3'd0, 6'(q)}, page, new_length(), 0);
+      end
+    wait_idle();
+    read_free(0, later);
+    if (earlier - later != queues)
+      mismatch($sformatf("bursts of four into %0d deep queues took %0d descriptors, expected %0d", queues, earlier - later, queues));
+    drain();
+    check_descriptors(0);
+  endtask
+
   // counterexamples of the protocol models, with the marked cycle swept over three cycles either way
   task automatic hazard_protocol_cases();
     for (int scenario = 1; scenario <= 8; scenario++) begin
@@ -423,6 +451,7 @@
     hazard_pointer_words();
     hazard_refill_stall();
     hazard_burst_descriptors();
+    hazard_burst_every_queue();
   endtask
 
   // error injection
@@ -454,6 +483,7 @@
 
   task automatic ecc_case(int slice, int memory, bit double);
     logic [8:0]  q = queue_id(slice, 1, 3);
+    logic [8:0]  neighbour = q ^ 9'h4;
     int          port = port_of(q);
     logic [22:0] page = new_page();
     logic [31:0] data;
@@ -529,6 +559,10 @@
     request(q, 0);
     enqueue(0, q, new_page(), new_length(), 0);
     enqueue(0, q, page, new_length(), 0);
+
+    // as many drops again as the skid FIFO has entries, so every entry last held the poisoned queue
+    for (int k = 0; k < 16; k++)
+      enqueue(k % 4, q, new_page(), new_length(), 0);
     wait_idle();
     read_register(slice_address(slice, POISON_DROPS), data);
     drops = poison_drops[slice];
@@ -539,6 +573,12 @@
     poison_drops[slice] = 0;
     step(2 * REPORT_DELAY);
 
+    // a queue four slots away keeps its packets
+    enqueue(0, neighbour, new_page(), new_length(), 0);
+    wait_idle();
+    request(neighbour, 0);
+    wait_idle();
+
     // the rest of the slice keeps its rate
     measure_rate(slice, 1, later);
     if (later > earlier + 2)
@@ -546,12 +586,65 @@
     drain();
   endtask
 
+  function automatic logic [31:0] first_word(int slice, int memory, bit double, logic [7:0] address);
+    return {1'b1, double, 3'b0, 3'(slice), 5'b0, 3'(memory), 8'b0, address};
+  endfunction
+
+  // the bench cannot see which descriptor is allocated, so each next-pointer word address is
+  // compared with the index that a descriptor or length-pack error gave for the same descriptor
+  task automatic ecc_addresses();
+    logic [8:0]  holder = queue_id(0, 3, 0);
+    logic [31:0] data;
+    logic [7:0]  index;
+
+    // half the descriptors held, so the rounds reach the upper macros
+    for (int k = 0; k < 132; k++)
+      enqueue(k % 4, queue_id(0, 2, k % 4), new_page(), new_length(), 0);
+    wait_idle();
+
+    for (int round = 0; round < 6; round++) begin
+      logic [8:0] q = queue_id(0, 3, round + 1);
+      int         memory = round % 2;
+      string      what = $sformatf("single error in memory %0d of slice 0, round %0d", memory, round);
+
+      // one more held descriptor moves the next allocation along
+      enqueue(0, holder, new_page(), new_length(), 0);
+      write_register(ECC_CORRECTED, 32'h0);
+      write_register(ECC_FIRST, 32'h0);
+      write_register(ECC_INJECT, inject_word(0, memory, 1'b0));
+      enqueue(0, q, new_page(), new_length(), 0);
+      wait_idle();
+      expect_register(ECC_CORRECTED, 32'd1, 32'hFFFF_FFFF, {what, ": corrected count"});
+      read_register(ECC_FIRST, data);
+      if (data[31:8] !== first_word(0, memory, 1'b0, 8'h0)[31:8])
+        mismatch($sformatf("%s: first error %h, expected valid, correctable, slice 0, memory %0d", what, data, memory));
+      index = data[7:0];
+
+      // the link written into that descriptor
+      write_register(ECC_CORRECTED, 32'h0);
+      write_register(ECC_FIRST, 32'h0);
+      write_register(ECC_INJECT, inject_word(0, 2, 1'b0));
+      enqueue(0, q, new_page(), new_length(), 0);
+      wait_idle();
+      request(q, 0);
+      wait_idle();
+      expect_register(ECC_CORRECTED, 32'd1, 32'hFFFF_FFFF,
+                      $sformatf("single error in the link of descriptor %0d: corrected count", index));
+      expect_register(ECC_FIRST, first_word(0, 2, 1'b0, index >> 2), 32'hFFFF_FFFF,
+                      $sformatf("single error in the link of descriptor %0d: first error", index));
+    end
+    drain();
+    check_descriptors(0);
+  endtask
+
   task automatic test_ecc();
-    // singles in slices 0 to 4, doubles in slices 3 to 7
+    // singles in slices 0 to 4, doubles in slices 3 to 7 and in the next pointers of slice 0
     for (int memory = 0; memory < 5; memory++)
       ecc_case(memory, memory, 1'b0);
+    ecc_addresses();
     for (int memory = 0; memory < 5; memory++)
       ecc_case(memory + 3, memory, 1'b1);
+    ecc_case(0, 2, 1'b1);
 
     // a core reset clears the poison and the log
     core_reset_pulse(CORE_RESET_CYCLES);
@@ -559,7 +652,7 @@
     step(4);
     expect_register(ECC_UNCORRECTED, 32'h0, 32'hFFFF_FFFF, "uncorrected count after the core reset");
     expect_register(ECC_FIRST, 32'h0, 32'h8000_0000, "first error after the core reset");
-    for (int s = 3; s < SLICES; s++) begin
+    for (int s = 0; s < SLICES; s++) begin
       expect_register(slice_address(s, POISONED_LO), 32'h0, 32'hFFFF_FFFF, "poisoned flags after the core reset");
       expect_register(slice_address(s, POISON_DROPS), 32'h0, 32'hFFFF_FFFF, "poison drops after the core reset");
       fill_queue(0, queue_id(s, 1, 3), 5, 2);
