@@ -1,4 +1,5 @@
 import argparse
+import re
 import sys
 
 import klayout.db as db
@@ -9,6 +10,7 @@ parser.add_argument("--tech", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--gds", nargs="+", required=True)
 parser.add_argument("--abstract", nargs="*", default=[])
+parser.add_argument("--allow-empty", default="^$")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -36,7 +38,10 @@ for gds in args.gds:
 empty = [
     cell.name
     for cell in layout.each_cell()
-    if cell.cell_index() != top.cell_index() and cell.is_empty() and cell.name not in args.abstract
+    if cell.cell_index() != top.cell_index()
+    and cell.is_empty()
+    and cell.name not in args.abstract
+    and not re.match(args.allow_empty, cell.name)
 ]
 if empty:
     print("cells without a layout: " + " ".join(sorted(empty)), file=sys.stderr)

@@ -4,7 +4,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # global route on m2 to m7; m7 runs north to south only, so over the slices it carries the south pins' nets
-set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M2-M7 0.10
 global_route -guide_file $::env(OUT).guide -congestion_report_file $::env(OUT).congestion.rpt -verbose
 estimate_parasitics -global_routing
 
@@ -31,6 +31,12 @@ check_antennas -report_file $::env(OUT).antenna.txt
 
 detailed_route -output_drc $::env(OUT).drc.rpt -droute_time_limit $::env(ROUTE_SECONDS) -verbose 1
 
+# repair on extracted wires; the crossings between the two clock trees lose some 100 ps to derates
+# and uncertainty, which the estimates of global routes undercount
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+repair_routed_timing -hold_margin [expr {$::env(HOLD_MARGIN) / 2.0}] -extract_args [list -ext_model_file $rules] \
+  -repair_args -skip_pin_swap -hold_args -skip_pin_swap -route_args [list -droute_time_limit $::env(ROUTE_SECONDS)]
+
 # fillers after routing; the decaps and fillers hold no metal beside the rails
 filler_placement {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL FILLER*_ASAP7_75t_R
   FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
@@ -46,7 +52,7 @@ write_verilog $::env(OUT).v
 # timing on extracted wires; m8 and m9 have no resistance in the platform's values
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.1
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $rules
 report_worst_slack -max > $report
 report_tns >> $report
 report_worst_slack -min >> $report

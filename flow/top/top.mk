@@ -87,12 +87,13 @@ $(TOP)/final.odb: $(TOP)/final.sha
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) \
 	$(PNR_RUN) flow/top/route.tcl > $(TOP)/route.log 2>&1
 
-# the slice is merged as drawn once it has a GDS, else it stays an empty cell and the run says so
+# the slice is merged as drawn once it has a GDS, else it stays an empty cell and the run says so.
+# The kit's register files inside it have no layout and stay empty too.
 $(TOP)/final.gds: $(TOP)/final.odb flow/top/gds.py $(wildcard $(SLICE_GDS))
 	$(KLAYOUT_PYTHON) flow/top/gds.py --def $(TOP)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(abspath $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)) \
 	  --gds $(TOP_CELL_GDS) $(wildcard $(SLICE_GDS)) $(if $(wildcard $(SLICE_GDS)),,--abstract qm_slice) \
-	  --out $@ > $(TOP)/gds.log 2>&1
+	  --allow-empty 'fakeregfile_' --out $@ > $(TOP)/gds.log 2>&1
 
 $(TOP)/final.png: $(TOP)/final.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" OUT=$@ \
