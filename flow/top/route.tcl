@@ -13,6 +13,34 @@ set_opt_config -close_reachable 1
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+
+# every port keeps a buffer of its own next to it; the repairs took some away and left ports on logic.
+# The new buffers are kept from later repairs.
+set port_buffers {}
+foreach port [get_ports -filter "direction == input"] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq "" || [get_name $port] in {core_clk cfg_clk}} continue
+  set logic [lsearch -all -inline -not [lmap pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    get_property [get_cells -of_objects $pin] ref_name }] BUF*]
+  if {[llength $logic]} {
+    lappend port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name $net] \
+      -buffer_name port_buffer -net_name port_net]
+  }
+}
+foreach port [get_ports -filter "direction == output"] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq ""} continue
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] && ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    lappend port_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name $net] \
+      -buffer_name port_buffer -net_name port_net]
+  }
+}
+puts "port buffers added: [llength $port_buffers]"
+if {[llength $port_buffers]} {
+  set_dont_touch $port_buffers
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
