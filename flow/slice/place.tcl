@@ -12,7 +12,9 @@ source flow/common/scan_stitch.tcl
 global_placement -density $density -timing_driven -routability_driven
 estimate_parasitics -placement
 
-# electrical and setup repair with ideal clocks
+# electrical and setup repair with ideal clocks; every input gets a buffer of its own, so that no port pin
+# meets logic straight away
+buffer_ports -inputs
 repair_design
 repair_timing -setup -skip_pin_swap
 detailed_placement
