@@ -36,8 +36,8 @@ module slice_counters
     deq_bytes_q <= deq_bytes;
   end
 
-  logic [10:0] packets [64];
-  logic [23:0] bytes [64];
+  wire [63:0][10:0] packets;
+  wire [63:0][23:0] bytes;
   logic        same_queue;
   logic [10:0] enq_packets_next;
   logic [23:0] enq_bytes_next;
@@ -54,9 +54,11 @@ module slice_counters
   // counter flops, one clock gate per queue
   for (genvar slot = 0; slot < 64; slot++) begin : g_queue
     if (slot % 16 < QUEUES_PER_PORT) begin : g_used
-      logic enq_hit;
-      logic deq_hit;
-      logic update_clk;
+      logic        enq_hit;
+      logic        deq_hit;
+      logic        update_clk;
+      logic [10:0] count_packets;
+      logic [23:0] count_bytes;
 
       assign enq_hit = enq_valid_q && enq_queue_q == 6'(slot);
       assign deq_hit = deq_valid_q && deq_queue_q == 6'(slot);
@@ -70,15 +72,18 @@ module slice_counters
 
       always_ff @(posedge update_clk)
         if (rst) begin
-          packets[slot] <= '0;
-          bytes[slot] <= '0;
+          count_packets <= '0;
+          count_bytes <= '0;
         end else if (enq_hit) begin
-          packets[slot] <= enq_packets_next;
-          bytes[slot] <= enq_bytes_next;
+          count_packets <= enq_packets_next;
+          count_bytes <= enq_bytes_next;
         end else begin
-          packets[slot] <= deq_packets_next;
-          bytes[slot] <= deq_bytes_next;
+          count_packets <= deq_packets_next;
+          count_bytes <= deq_bytes_next;
         end
+
+      assign packets[slot] = count_packets;
+      assign bytes[slot] = count_bytes;
     end else begin : g_unused
       assign packets[slot] = '0;
       assign bytes[slot] = '0;

@@ -75,11 +75,11 @@ module slice_refill
   } refill_t;
 
   // posted refills, one FIFO per pipeline
-  refill_t    enqueue_fifo [DEPTH];
+  refill_t [DEPTH-1:0] enqueue_fifo;
   logic [2:0] enqueue_write;
   logic [2:0] enqueue_read;
   logic [3:0] enqueue_count;
-  refill_t    dequeue_fifo [DEPTH];
+  refill_t [DEPTH-1:0] dequeue_fifo;
   logic [2:0] dequeue_write;
   logic [2:0] dequeue_read;
   logic [3:0] dequeue_count;
@@ -236,8 +236,8 @@ module slice_refill
   assign next_error_address = {2'b0, c_old[7:2]};
 
   // stage D: descriptor and length-pack read
-  logic [QUEUE_BITS-1:0] d_queues [2];
-  logic [INDEX_BITS-1:0] d_indexes [2];
+  logic [1:0][QUEUE_BITS-1:0] d_queues;
+  logic [1:0][INDEX_BITS-1:0] d_indexes;
   logic                  d_write;
   logic                  d_read;
   logic                  d_push;
