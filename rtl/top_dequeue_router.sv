@@ -31,7 +31,7 @@ module top_dequeue_router
 
   logic                    reset;
   logic [7:0]              request_valid;
-  logic [5:0]              request_queue [8];
+  logic [7:0][5:0]         request_queue;
   logic [7:0]              request_return;
   logic [7:0]              response_valid;
   logic [39:0]             response_data [8];

@@ -22,7 +22,7 @@ module top_dequeue_station #(
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic                    reset;
-  logic [5:0]              storage [DEPTH];
+  logic [DEPTH-1:0][5:0]   storage;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;

@@ -25,8 +25,8 @@ module top_ecc_log (
   logic        reset;
   logic [7:0]  sample_valid;
   logic [7:0]  sample_uncorrectable;
-  logic [2:0]  sample_memory [8];
-  logic [7:0]  sample_address [8];
+  logic [7:0][2:0] sample_memory;
+  logic [7:0][7:0] sample_address;
   logic [3:0]  corrected_sum;
   logic [3:0]  uncorrected_sum;
   logic [3:0]  corrected_count;

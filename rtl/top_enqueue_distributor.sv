@@ -25,7 +25,7 @@ module top_enqueue_distributor
 
   logic                   reset;
   logic [3:0]             lane_valid;
-  logic [47:0]            lane_data [4];
+  logic [3:0][47:0]       lane_data;
   logic [3:0]             lane_in_range;
   logic [3:0]             lane_drop;
   logic [31:0]            take;

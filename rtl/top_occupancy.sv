@@ -20,11 +20,9 @@ module top_occupancy (
   localparam logic [7:0] FAR_SLICES = 8'b1100_1100;
 
   logic        reset;
-  logic [13:0] packets [32];
-  logic [23:0] bytes [32];
-  logic [1:0]  report_port [8];
-  logic [39:0] report [8];
-  logic [39:0] lane_word [8];
+  wire  [31:0][13:0] port_packets;
+  wire  [31:0][23:0] port_bytes;
+  logic [39:0]       lane_word [8];
 
   always_ff @(posedge core_clk)
     reset <= reset_early;
@@ -56,6 +54,8 @@ module top_occupancy (
     localparam int SLICE = index / 4;
     localparam int PORT = index % 4;
 
+    logic [13:0] packets;
+    logic [23:0] bytes;
     logic        add;
     logic        remove;
     logic [13:0] add_bytes;
@@ -67,33 +67,38 @@ module top_occupancy (
     assign remove = deq_valid[SLICE] & (deq_port[2*SLICE +: 2] == 2'(PORT));
     assign add_bytes = add ? enq_bytes[14*SLICE +: 14] : 14'd0;
     assign remove_bytes = remove ? deq_bytes[14*SLICE +: 14] : 14'd0;
-    assign step_up = add & ~remove & (packets[index] != '1);
-    assign step_down = remove & ~add & (packets[index] != '0);
+    assign step_up = add & ~remove & (packets != '1);
+    assign step_down = remove & ~add & (packets != '0);
 
     always_ff @(posedge core_clk)
       if (reset) begin
-        packets[index] <= '0;
-        bytes[index] <= '0;
+        packets <= '0;
+        bytes <= '0;
       end else begin
         if (step_up)
-          packets[index] <= packets[index] + 1'b1;
+          packets <= packets + 1'b1;
         else if (step_down)
-          packets[index] <= packets[index] - 1'b1;
-        bytes[index] <= bytes[index] + 24'(add_bytes) - 24'(remove_bytes);
+          packets <= packets - 1'b1;
+        bytes <= bytes + 24'(add_bytes) - 24'(remove_bytes);
       end
+
+    assign port_packets[index] = packets;
+    assign port_bytes[index] = bytes;
   end
 
   // report one port per cycle, all ones in packets while the port is poisoned
   for (genvar slice = 0; slice < 8; slice++) begin : gen_lane
+    logic [1:0]  report_port;
+    logic [39:0] report;
+
     always_ff @(posedge core_clk) begin
       if (reset)
-        report_port[slice] <= '0;
+        report_port <= '0;
       else
-        report_port[slice] <= report_port[slice] + 1'b1;
-      report[slice] <= {report_port[slice],
-                        poisoned_ports[4*slice + report_port[slice]] ? 14'h3fff
-                                                                     : packets[4*slice + report_port[slice]],
-                        bytes[4*slice + report_port[slice]]};
+        report_port <= report_port + 1'b1;
+      report <= {report_port,
+                 poisoned_ports[4*slice + report_port] ? 14'h3fff : port_packets[4*slice + report_port],
+                 port_bytes[4*slice + report_port]};
     end
 
     // east half lanes pass a station at the spine centre
@@ -101,11 +106,11 @@ module top_occupancy (
       logic [39:0] station;
 
       always_ff @(posedge core_clk)
-        station <= report[slice];
+        station <= report;
 
       assign lane_word[slice] = station;
     end else begin : gen_direct
-      assign lane_word[slice] = report[slice];
+      assign lane_word[slice] = report;
     end
   end
 

@@ -17,7 +17,7 @@ module top_response_buffer #(
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic                    reset;
-  logic [39:0]             storage [DEPTH];
+  wire [DEPTH-1:0][39:0]   storage;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
@@ -60,7 +60,8 @@ module top_response_buffer #(
     out_data <= buffer_empty ? in_data : head_data;
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [39:0] word;
 
     qm_clock_gate u_clock_gate (
       .clk         (clk),
@@ -70,7 +71,9 @@ module top_response_buffer #(
     );
 
     always_ff @(posedge entry_clk)
-      storage[entry] <= in_data;
+      word <= in_data;
+
+    assign storage[entry] = word;
   end
 
   always_ff @(posedge clk)

@@ -16,7 +16,7 @@ module top_skid_fifo #(
   localparam int POINTER_BITS = $clog2(DEPTH);
 
   logic                    reset;
-  logic [WIDTH-1:0]        storage [DEPTH];
+  wire [DEPTH-1:0][WIDTH-1:0] storage;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
@@ -53,7 +53,8 @@ module top_skid_fifo #(
 
   // one clock gate per entry instead of a hold mux on every bit
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
-    logic entry_clk;
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
 
     qm_clock_gate u_clock_gate (
       .clk         (clk),
@@ -63,7 +64,9 @@ module top_skid_fifo #(
     );
 
     always_ff @(posedge entry_clk)
-      storage[entry] <= bank_data[entry % 4];
+      word <= bank_data[entry % 4];
+
+    assign storage[entry] = word;
   end
 
   // read side

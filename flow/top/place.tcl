@@ -17,9 +17,9 @@ foreach slice [get_cells -filter "ref_name == qm_slice"] {
   set outline [[$block findInst $name] getBBox]
   set third [expr {[$outline getDX] / 3}]
 
-  set occupancy [list "u_occupancy.report\\\[$index\\\]" "u_occupancy.report_port\\\[$index\\\]"]
+  set occupancy [list "u_occupancy.gen_lane\\\[$index\\\].report"]
   for {set port [expr {4 * $index}]} {$port < 4 * $index + 4} {incr port} {
-    lappend occupancy "u_occupancy.bytes\\\[$port\\\]" "u_occupancy.packets\\\[$port\\\]"
+    lappend occupancy "u_occupancy.gen_port\\\[$port\\\]."
   }
   set bands [list \
     fifo 0 10.5 [list "gen_fifo\\\[$index\\\]."] \
