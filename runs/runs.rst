@@ -3,7 +3,7 @@ Runs
 
 Every figure is at SS with 5% OCV and 27 ps setup uncertainty, from placement parasitics.
 Hold at the placement stages is with ideal clocks and means little.
-No run has reached detailed routing, so the DRC column is empty.
+Figures at the routing stages are on extracted wires; hold there is at FF.
 
 .. list-table::
    :header-rows: 1
@@ -58,6 +58,36 @@ No run has reached detailed routing, so the DRC column is empty.
      - n/a
      - 6,926
      - outline-slice.rst
+   * - qm_slice
+     - 5e, first routed layout
+     - detailed route, final hold pass
+     - +23.1
+     - 0
+     - +13.0
+     - 15 edges over the derated capacity, 0 over the tracks
+     - 0
+     - 7,114
+     - routing-slice.rst
+   * - qm_slice
+     - 6, port buffers and a denser M5 grid
+     - detailed route, final hold pass
+     - +33.0
+     - 0
+     - +12.0
+     - 4 edges over the derated capacity, 0 over the tracks
+     - 0
+     - 7,132
+     - routing-slice.rst, signoff-slice.rst
+   * - qm_top
+     - T15, port buffers
+     - detailed route
+     - +3.0
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 97,207
+     - routing-top.rst
    * - qm_top
      - T3, provisional slice abstract
      - placement

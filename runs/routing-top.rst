@@ -1,0 +1,61 @@
+Top clock trees and routing
+===========================
+
+The top's trees are built by the layout tool, balanced to the slices' internal latency from their views, with skew bounded to 30 ps.
+The top's registers then sit at a mean of 509 ps at SS (275 ps at FF), and the slice flops at about the same time.
+Timing below is on the slice views of the slice's clock-tree stage, not on its routed views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS at SS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - router violations
+   * - T10
+     - clock tree
+     - -136
+     - 
+     - 
+     - 
+     - 
+   * - T13
+     - clock tree
+     - +2.7
+     - 0
+     - +9.6
+     - 
+     - 
+   * - T13
+     - route, extracted
+     - -4.8
+     - -4.8
+     - +5.3
+     - 0
+     - 0
+   * - T15
+     - route, extracted
+     - +3.0
+     - 0
+     - +5.3
+     - 0
+     - 0
+
+In T10 ``cfg_clk``'s 163 registers got a tree of their own of 144 ps against about 540 ps for ``core_clk``, which put 400 ps of skew on the crossings between them.
+Delay stages at the ``cfg_clk`` root now bring its mean latency within 15 ps of ``core_clk``'s (534.9 against 508.7 ps).
+T10's worst path ran from ``deq_rsp_ready[4]`` to the enable of a response-buffer clock gate, because the gates sit 170 to 180 ps ahead of their registers and the placer left the response buffers of lanes 0 and 4 330 to 420 um from their east ports.
+Each clock gate that misses its enable check gets delay stages on its clock pin while the paths its registers launch keep 40 ps (116 buffers on 37 gates).
+This costs hold buffers, 13,997 in all, most on scan shift paths.
+A band for the response buffers at the east end (T14) gave no better slack and a congested corner, so it was not kept.
+
+On extracted wires (T12) the crossings from ``cfg_clk`` to ``core_clk`` missed by up to 40.5 ps, since the two trees share no path and the 5% derates apply to all 530 ps of both, on top of the 47 ps of crossing uncertainty.
+A timing repair after detailed routing closes them.
+T15 adds a buffer of its own at each of 71 ports that repair had left on logic, which sign-off's port-buffer check asks for.
+
+T15 global route has no overflow on any layer (M4 40.7%, M6 36.2%, M7 5.2% used, tightest cell 114%), and the router leaves no violation after fill.
+A sign-off run with ``--only timing,layout`` on T13 passed placement, grid, macros, parasitics, slack, corners, power, routing and ir, with setup +8.1 ps at SS, hold +4.2 ps at FF and a static drop of 0.67% on VDD and 0.93% on VSS against the top's 2.0% share, fed from bumps on M9.
+It failed electrical on port buffers, which T15 fixes.
+The full sign-off of the top on T15 had not finished when this was written.
