@@ -117,4 +117,5 @@ In T11 the stitched chains, built after a placement without timing, held lane 7'
 A band at the die centre (T11b) helped lane 7 but sits east of the best place for lanes 2 and 6, so it was dropped.
 T12 stitches the chains after the timing-driven placement, so the stations stay where timing put them, and synthesizes the top with a late derate 5% above the layout's, which left repair the room that the spine's long wires need.
 
-Not run: clock tree, hold repair, routing, IR drop and timing at FF.
+T16 is the placement that CI made from a clean checkout after the RTL's arrays became plain registers and the placement bands took the new names: WNS +20.5 ps, TNS 0.
+Clock tree and routing of the top are in routing-top.rst.

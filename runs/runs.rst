@@ -138,5 +138,25 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - n/a
      - 94,507
      - placement-top.rst
+   * - qm_slice
+     - clean checkout of the final RTL of this pass (CI)
+     - clock tree and repair
+     - +22.0
+     - 0
+     - +10.2
+     - 
+     - n/a
+     - 
+     - 
+   * - qm_top
+     - T16, clean checkout of the final RTL of this pass (CI)
+     - placement
+     - +20.5
+     - 0
+     - -6.8
+     - 
+     - n/a
+     - 94,479
+     - placement-top.rst
 
 The top's area is the die area counted by the layout tool's design-area report, slices included.
