@@ -1,0 +1,34 @@
+Top sign-off
+============
+
+The first full sign-off of the top ran on the routed layout T15 (``signoff run signoff/qm_top.toml -j 8``).
+The slice views and the slice GDS were replaced by the routed ones two minutes into the run, so the later checks compared a top built on the slice's clock-tree views against the routed slice.
+
+::
+
+  FAIL  slack        35 of 36 items passed
+          fail setup/func/SS: -0.002069 ns (at least 0), deq_rsp_ready[2] to u_dequeue_router.gen_lane[2].u_response_buffer.gen_entry[2].u_clock_gate.u_cell/ENA; 3 of 27950 endpoints miss
+  FAIL  clocks       13 of 16 items passed
+          fail port_skew/func/SS/core_clk: 0.14125 ns (at most 0.04545), u_dequeue_router.gen_lane[4].u_response_buffer.storage[0][0] at 0.6559, mean 0.5146; 5 of 1090 port registers over
+  FAIL  lvs          1 of 3 items passed
+          fail gds/cells: 1 cells differ between the GDS and the database: qm_slice is not drawn as in its library
+  FAIL  crossings    3 of 4 items passed
+          fail other/core_rst_n: core_rst_n, cfg_rst_n: matches no crossing that an earlier entry has not taken
+  FAIL  structure    5 of 6 items passed
+          fail unread_input: 4 unread inputs: s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1]
+  ERROR rtl          0 of 1 items passed
+          error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; ...
+  FAIL  levels       qm_slice: no run of its own has judged this GDS
+  ERROR record       runs/signoff.csv has no row for qm_top
+
+Passed: lock, design, bench, coverage, mutants, gatesim, size, equiv, placement, macros, grid, routing, power, ir, corners, parasitics, electrical, sdc, constrained and exceptions.
+Sign-off's figures: setup -2.1 ps at SS, hold +4.6 ps, static drop 0.92% against the top's 2.0%, 25.2 mW, 36,349 synthesized cells, no router violation.
+
+Causes, and the fixes for the next pass:
+
+- slack and clocks: the response-buffer clock gates take their enable from ``deq_rsp_ready`` late in the cycle, and the buffers of lanes 0 and 4 lie 330 to 420 um from their east ports, so the tree stage delays their gates, and lane 4's storage registers then clock 141 ps after the mean of the port registers. The fix is their placement at the east end, then a rebuild of the top on the routed slice views.
+- lvs: the top's GDS holds the slice GDS from before the slice's last rebuild; the top GDS is merged again once the slice is final.
+- structure: AXI4-Lite addresses are word aligned, so the register file decodes address bits 15 to 2; an allowance with that reason goes into the configuration.
+- crossings: the reset entry for mode ``shift`` matches nothing and goes.
+- rtl: the arrays that read as memories are plain registers since; the layout is not yet rebuilt on that RTL.
+- levels and record: need a passing run of the slice on this slice GDS, and a recorded run.
