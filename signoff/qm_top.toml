@@ -70,6 +70,11 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "AXI4-Lite accesses are word aligned and the register file decodes address bits 15:2 alone"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -81,12 +86,6 @@ scheme = "synchroniser"
 from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously at their pins and enter a two-flop synchronizer of their own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take their scan input, so the reset pins reach no chain"
 
 # bumps of 16 um on a 50 um pitch for each rail, power at (25 + 50i, 25 + 50j) and ground at (50 + 50i, 50 + 50j).
 # Each bump feeds the two m9 straps that run under it, at three points along the width of its pad.
