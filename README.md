@@ -7,7 +7,7 @@ It is built in ASAP7 at two levels: the slice `qm_slice`, hardened once and plac
 ![Top level after placement: two rows of four slices around the spine](runs/qm_top_place.png)
 
 The design is **not signed off**.
-Both levels are routed at full size from the committed files with no router violation, and the slice has had one full sign-off run (see Status).
+Both levels are routed at full size from the committed files with no router violation, and each level has had one full sign-off run, both ending SIGNOFF FAIL (runs/signoff-slice.rst, runs/signoff-top.rst).
 
 ## Targets and measured results
 
@@ -42,7 +42,7 @@ They rest on the kit's typical-only register-file timing, so they are estimates.
 Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs, all passing, mutant bars met at both levels), constraints of both modes at both levels, scan insertion and stitching, the flow through detailed routing and GDS at both levels, and equivalence of each level's placed netlist with the RTL.
 
 Open, each in `signoff/pending` with its figure:
-- the slice's full sign-off on its latest layout, and the full sign-off of the top;
+- the slice's full sign-off on its latest layout, and the top's failing items (setup -2.1 ps on 3 ends and 141 ps of port skew at the response buffers of lanes 0 and 4, a stale slice GDS inside the top GDS, unread AXI address bits, a reset crossing entry that matches nothing);
 - the RTL change that turns arrays into registers for sign-off's RTL reader, which is not yet in a layout at either level;
 - the partition budgets: the top drives `enq_data` from its skid FIFO read and takes `reg_rsp_*` without a register, against budgets that assume registers on both sides;
 - flat timing across both levels on the routed views;
