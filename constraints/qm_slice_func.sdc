@@ -2,6 +2,7 @@ set period 909
 set input_budget 250
 set output_budget 250
 set ready_budget 450
+set scan_budget 600
 
 # core clock
 create_clock -name core_clk -period $period [get_ports core_clk]
@@ -67,9 +68,9 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_output_delay {*}$outside -max $output_budget [get_ports rst_done]
 set_output_delay {*}$outside -min 0 [get_ports rst_done]
 
-# scan ports
+# scan ports run straight to the top's own scan ports, with no spine station
 set scan_in [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max $input_budget $scan_in
+set_input_delay {*}$outside -max $scan_budget $scan_in
 set_input_delay {*}$outside -min 0 $scan_in
-set_output_delay {*}$outside -max $output_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
