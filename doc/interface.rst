@@ -183,7 +183,7 @@ This holds for requests that meet no pending refill.
 A request that meets the refill posted by the first enqueue to an empty queue can be held for up to six more cycles.
 
 An enqueue and a request to one queue are ordered by their handshakes.
-A request accepted at edge ``h + 4`` or later, where ``h`` is the edge of the enqueue handshake, sees the packet of that enqueue, and for slices 2, 3, 6 and 7 from edge ``h + 5``, because their enqueues pass one more spine station.
+A request accepted at edge ``h + 5`` or later, where ``h`` is the edge of the enqueue handshake, sees the packet of that enqueue, and for slices 2, 3, 6 and 7 from edge ``h + 6``, because their enqueues pass one more spine station.
 A request accepted earlier, including one in the cycle of the enqueue, sees the queue as it was before the enqueue.
 These figures hold when the enqueue finds no other enqueue of its slice waiting in the skid FIFO and the slice ready, and every enqueue waiting ahead of it adds a cycle.
 
@@ -207,7 +207,7 @@ Lane ``i`` reports the four ports of slice ``i`` in turn.
 While ``occ_ready`` is high a lane gives a new word every cycle, so every port is reported at least once in every four cycles.
 
 The sums count packets that were stored and not yet answered, and their bytes.
-With ``occ_ready`` high, the word of a port includes a stored packet at most 15 cycles after its enqueue handshake and drops an answered packet at most 13 cycles after its request handshake.
+With ``occ_ready`` high, the word of a port includes a stored packet at most 16 cycles after its enqueue handshake and drops an answered packet at most 13 cycles after its request handshake.
 Dropped enqueues and responses with length 0 change no sum.
 A slice holds at most 1,024 packets of at most 16,383 bytes, so neither field can overflow, and the packets field reads 14'h3FFF only for a port with a poisoned queue.
 
@@ -380,7 +380,7 @@ Latencies are counted in ``cfg_clk`` cycles from the edge at which the slave hol
    * - Other top registers
      - 2 cycles
    * - Slice registers
-     - 4 cycles
+     - 5 cycles
 
 The effect of a write takes place in the ``core_clk`` domain before its response is given.
 The next access can start in the cycle after the response transfer.
@@ -488,7 +488,7 @@ Requests that meet
    * - Enqueues of one cycle to one slice
      - stored in lane order, lane 0 first
    * - An enqueue and a request to one queue
-     - the request sees the packet from the fourth edge after the enqueue handshake (fifth for slices 2, 3, 6 and 7), see Dequeue lanes
+     - the request sees the packet from the fifth edge after the enqueue handshake (sixth for slices 2, 3, 6 and 7), see Dequeue lanes
    * - A request held behind a pending refill and an enqueue to the same queue
      - the order is free, since the request is judged when it leaves the slice's input register and may return a packet that was enqueued after the request was accepted
    * - A merge and a seal of one queue in one cycle

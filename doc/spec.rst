@@ -105,16 +105,16 @@ An output that falls after edge 4 can still take part in a transfer at edge 4, a
      - 8
      - 5
    * - ``core_ready`` high after release edge
-     - 9
+     - 10
      -
    * - Ready outputs high after release edge
-     - 10
+     - 11
      - 5
 
 The core figures follow from the path of the reset: two synchronizer stages, two root stages in ``top_reset``, two spine stages to the ``rst_n`` input of each slice and two stages in the slice.
-After release each slice raises ``rst_done`` at edge 8, ``core_ready`` follows at edge 9, and the port readies rise at edge 10, so the first transfer of the core ports takes place at edge 11.
+After release each slice raises ``rst_done`` at edge 8, its spine station passes it on at edge 9, ``core_ready`` follows at edge 10, and the port readies rise at edge 11, so the first transfer of the core ports takes place at edge 12.
 The minimum lengths cover these stages with margin.
-The top logic must stay in reset until the last outputs that a slice gave before its own reset have passed the spine stations, which needs 5 cycles, and the core side of an AXI access must finish or be cleared, which takes at most 6 ``core_clk`` cycles.
+The top logic must stay in reset until the last outputs that a slice gave before its own reset have passed the spine stations, which needs 6 cycles, and the core side of an AXI access must finish or be cleared, which takes at most 6 ``core_clk`` cycles.
 
 Slice function
 ==============
@@ -527,8 +527,11 @@ Top level
      - decodes the slice of each lane, checks the queue range, writes the skid FIFOs and drives ``enq_ready`` from credit counters
      - west cap, FIFOs in the spine beside their slices
    * - ``top_skid_fifo``
-     - per-slice FIFO with up to four writes and one read per cycle, deep enough to cover the credit loop
+     - per-slice FIFO with up to four writes and one read per cycle, deep enough to cover the credit loop, with an output register that drives the slice
      - spine
+   * - ``top_slice_station``
+     - registers of the register window, error injection, error events, poisoned ports and reset report between each slice and the spine centre
+     - spine beside each slice
    * - ``top_dequeue_router``
      - request and response stations of the eight lanes, range check of requests
      - east cap and spine

@@ -24,7 +24,8 @@ module top_skid_fifo #(
   logic [2:0]              write_count;
   logic [WIDTH-1:0]        bank_data [4];
   logic [DEPTH-1:0]        entry_enable;
-  logic                    read_taken;
+  logic                    stored_valid;
+  logic                    load;
 
   always_ff @(posedge clk)
     reset <= reset_early;
@@ -69,22 +70,29 @@ module top_skid_fifo #(
     assign storage[entry] = word;
   end
 
-  // read side
-  assign read_valid = count != '0;
-  assign read_data = storage[read_pointer];
-  assign read_taken = read_valid & read_ready;
+  // output register beside the slice, so that the slice pins see a register and not the read mux.
+  // It takes the oldest entry whenever it is empty or the slice takes its word.
+  assign stored_valid = count != '0;
+  assign load = stored_valid & (~read_valid | read_ready);
+
+  always_ff @(posedge clk)
+    if (load)
+      read_data <= storage[read_pointer];
 
   always_ff @(posedge clk)
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      read_valid <= 1'b0;
       pop <= 1'b0;
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(write_count);
-      read_pointer <= read_pointer + POINTER_BITS'(read_taken);
-      count <= count + (POINTER_BITS+1)'(write_count) - (POINTER_BITS+1)'(read_taken);
-      pop <= read_taken;
+      read_pointer <= read_pointer + POINTER_BITS'(load);
+      count <= count + (POINTER_BITS+1)'(write_count) - (POINTER_BITS+1)'(load);
+      if (~read_valid | read_ready)
+        read_valid <= stored_valid;
+      pop <= read_valid & read_ready;
     end
 
 endmodule

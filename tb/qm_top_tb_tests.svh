@@ -767,9 +767,9 @@
       write_register(ENQ_RANGE_DROPS, 32'h0);
       check_axi_latency(2, "top register write");
       expect_register(slice_address(3, THRESHOLD), 32'h000F_FFFF, 32'hFFFF_FFFF, "threshold reset value");
-      check_axi_latency(4, "slice register read");
+      check_axi_latency(5, "slice register read");
       write_register(slice_address(3, THRESHOLD), 32'h000F_FFFF);
-      check_axi_latency(4, "slice register write");
+      check_axi_latency(5, "slice register write");
       expect_error(16'h0008, 1'b0, "unmapped top register");
       check_axi_latency(1, "unmapped read");
       expect_error(16'h0008, 1'b1, "unmapped top register");
