@@ -69,8 +69,10 @@ set_output_delay {*}$outside -max $output_budget [get_ports rst_done]
 set_output_delay {*}$outside -min 0 [get_ports rst_done]
 
 # scan ports run straight to the top's own scan ports, with no spine station
-set scan_in [get_ports {scan_en scan_in[*]}]
+set scan_in [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -max $scan_budget $scan_in
 set_input_delay {*}$outside -min 0 $scan_in
+set_input_delay {*}$outside -max $input_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

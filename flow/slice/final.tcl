@@ -9,6 +9,9 @@ report_checks -path_delay min -corner fast -format slack_only > $out.before.txt
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+
+# hold buffers on long nets can break the slew limit; mend them on the extracted wires
+repair_design -slew_margin 10
 detailed_placement
 filler_placement $fill
 global_connect
