@@ -38,6 +38,7 @@
       "rtl/top_reset.sv",
       "rtl/top_event_counter.sv",
       "rtl/top_skid_fifo.sv",
+      "rtl/top_slice_station.sv",
       "rtl/top_enqueue_distributor.sv",
       "rtl/top_dequeue_station.sv",
       "rtl/top_response_buffer.sv",
