@@ -98,10 +98,12 @@ final: $(SLICE)/final.odb
 
 FORCE:
 
-# slice abstract for the top, from the latest stage that the slice has reached
-ABSTRACT_STAGE ?= cts
+# slice views for the top: the LEF, a Liberty view of each corner written in a session of its own, and once
+# the slice is routed its netlist and extracted wires; an earlier stage may stand in with ABSTRACT_STAGE
+ABSTRACT_STAGE ?= final
 VIEWS := $(SLICE)/views
 CLOCK_TREE_BUILT = $(if $(filter place floorplan pdn,$(ABSTRACT_STAGE)),0,1)
+ROUTED_VIEW = $(filter final,$(ABSTRACT_STAGE))
 
 $(SLICE)/abstract.sha: $(SLICE)/$(ABSTRACT_STAGE).odb FORCE
 	@$(STAMP) $@ $< flow/slice/abstract.tcl $(SLICE_SDC)
@@ -114,34 +116,18 @@ $(VIEWS)/qm_slice.lef: $(SLICE)/abstract.sha
 $(VIEWS)/qm_slice_%.lib: $(SLICE)/abstract.sha
 	mkdir -p $(VIEWS)
 	IN=$(SLICE)/$(ABSTRACT_STAGE) VIEW=$* OUT=$@ SDC=$(SLICE_SDC) CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
+	$(if $(ROUTED_VIEW),SPEF=$(VIEWS)/qm_slice_$*.spef) \
 	$(PNR_RUN) flow/slice/abstract.tcl > $(VIEWS)/$*.log 2>&1
 
 $(VIEWS)/qm_slice_tt.lib: export LIBS = $(LIBS_TT)
 $(VIEWS)/qm_slice_ff.lib: export LIBS = $(LIBS_FF)
 
-abstract: $(VIEWS)/qm_slice.lef $(VIEWS)/qm_slice_ss.lib $(VIEWS)/qm_slice_tt.lib $(VIEWS)/qm_slice_ff.lib
-
-# views of the routed slice with extracted wires; they take the place of the early ones only once all are written
-ROUTED_VIEWS := $(SLICE)/routed_views
-
-$(ROUTED_VIEWS)/qm_slice.lef: $(SLICE)/final.odb flow/slice/abstract.tcl
-	mkdir -p $(ROUTED_VIEWS)
-	IN=$(SLICE)/final VIEW=lef OUT=$@ \
-	$(PNR_RUN) flow/slice/abstract.tcl > $(ROUTED_VIEWS)/lef.log 2>&1
-
-$(ROUTED_VIEWS)/qm_slice_%.lib: $(SLICE)/final.odb flow/slice/abstract.tcl $(SLICE_SDC)
-	mkdir -p $(ROUTED_VIEWS)
-	IN=$(SLICE)/final VIEW=$* OUT=$@ SPEF=$(ROUTED_VIEWS)/qm_slice_$*.spef SDC=$(SLICE_SDC) CLOCK_TREE_BUILT=1 \
-	$(PNR_RUN) flow/slice/abstract.tcl > $(ROUTED_VIEWS)/$*.log 2>&1
-
-$(ROUTED_VIEWS)/qm_slice_tt.lib: export LIBS = $(LIBS_TT)
-$(ROUTED_VIEWS)/qm_slice_ff.lib: export LIBS = $(LIBS_FF)
-
-views: $(ROUTED_VIEWS)/qm_slice.lef $(foreach corner,ss tt ff,$(ROUTED_VIEWS)/qm_slice_$(corner).lib) $(SLICE)/final.gds
+$(VIEWS)/qm_slice.v: $(SLICE)/abstract.sha
 	mkdir -p $(VIEWS)
-	cp $(ROUTED_VIEWS)/qm_slice.lef $(ROUTED_VIEWS)/qm_slice_*.lib $(ROUTED_VIEWS)/qm_slice_*.spef $(VIEWS)/
-	cp $(SLICE)/final.v $(VIEWS)/qm_slice.v
+	cp $(SLICE)/$(ABSTRACT_STAGE).v $@
 	cp $(SLICE_SDC) $(VIEWS)/qm_slice.sdc
+
+abstract views: $(VIEWS)/qm_slice.lef $(foreach corner,ss tt ff,$(VIEWS)/qm_slice_$(corner).lib) $(VIEWS)/qm_slice.v
 
 # pictures: cells and macros after placement, everything once routed
 $(SLICE)/place.png: $(SLICE)/place.odb flow/slice/picture.tcl

@@ -17,13 +17,13 @@ foreach slice [get_cells -filter "ref_name == qm_slice"] {
   set outline [[$block findInst $name] getBBox]
   set third [expr {[$outline getDX] / 3}]
 
-  set occupancy [list "u_occupancy.gen_lane\\\[$index\\\].report"]
+  set occupancy [list "u_occupancy.gen_lane\\\[$index\\\].report" "gen_station\\\[$index\\\]."]
   for {set port [expr {4 * $index}]} {$port < 4 * $index + 4} {incr port} {
     lappend occupancy "u_occupancy.gen_port\\\[$port\\\]."
   }
   set bands [list \
     fifo 0 10.5 [list "gen_fifo\\\[$index\\\]."] \
-    occupancy 1 6.0 $occupancy \
+    occupancy 1 8.0 $occupancy \
     station 2 4.0 [list "u_dequeue_router.gen_lane\\\[$index\\\].u_station."]]
 
   foreach {unit column depth prefixes} $bands {
@@ -53,6 +53,26 @@ foreach slice [get_cells -filter "ref_name == qm_slice"] {
     puts "region ${unit}_$index: $members cells"
   }
 }
+
+# response buffers in the east cap beside their ports. Placed freely they settled halfway between the
+# stations of the west slices and the east edge, so the port ready reached their clock gates late.
+set east 0
+foreach slice [get_cells -filter "ref_name == qm_slice"] {
+  set east [expr {max($east, [[$block findInst [get_full_name $slice]] getBBox] xMax])}]
+}
+set die [$block getDieArea]
+set region [odb::dbRegion_create $block response]
+odb::dbBox_create $region [expr {$east + $halo}] [$die yMin] [expr {[$die xMax] - $halo}] [$die yMax]
+set group [odb::dbGroup_create $region response]
+set members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string first "u_dequeue_router.gen_lane" $name] == 0 && [string first "u_response_buffer." $name] > 0} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "region response: $members cells"
 
 # timing-driven placement, then scan chains by location. Stitched after a placement without timing,
 # the chains held the spine-centre stations where that placement had left them, 150 um off their path.

@@ -18,7 +18,7 @@ SLICE_GDS = $(SLICE)/final.gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TOP_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-picture top-cts top-route top-gds top-final-picture
+.PHONY: top-synth top-floorplan top-pdn top-place top-picture top-cts top-route top-gds top-final-picture top-views
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
@@ -27,6 +27,7 @@ top-picture: $(TOP)/place.png
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
+top-views: $(TOP)/views/qm_top.v $(TOP)/views/qm_top_ss.spef $(TOP)/views/qm_top_ff.spef
 top-final-picture: $(TOP)/final.png
 
 $(TOP)/synth.sha: $(SLICE_VIEWS)/qm_slice.lef $(SLICE_VIEWS)/qm_slice_ss.lib FORCE
@@ -98,3 +99,13 @@ $(TOP)/final.gds: $(TOP)/final.odb flow/top/gds.py $(wildcard $(SLICE_GDS))
 $(TOP)/final.png: $(TOP)/final.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" OUT=$@ \
 	$(LAYOUT_VIEWER) -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/final_picture.log 2>&1
+
+# routed netlist and extracted wires of the top, for flat timing with the slices
+$(TOP)/views/qm_top_%.spef: $(TOP)/final.odb flow/top/views.tcl
+	mkdir -p $(TOP)/views
+	IN=$(TOP)/final SPEF=$@ LIBS="$(TOP_LIBS_SS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
+	$(PNR_RUN) flow/top/views.tcl > $(TOP)/views/$*.log 2>&1
+
+$(TOP)/views/qm_top.v: $(TOP)/final.odb
+	mkdir -p $(TOP)/views
+	cp $(TOP)/final.v $@
