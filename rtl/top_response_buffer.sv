@@ -59,13 +59,16 @@ module top_response_buffer #(
   always_ff @(posedge out_clk)
     out_data <= buffer_empty ? in_data : head_data;
 
+  // every arriving word is written at the write pointer, even one that bypasses to the output register,
+  // so the entry gates do not wait for out_ready and the entries can lie far from the east port.
+  // The slot credits keep that entry free: it is only advanced past on a push.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
     logic        entry_clk;
     logic [39:0] word;
 
     qm_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (push && write_pointer == POINTER_BITS'(entry)),
+      .enable      (in_valid && write_pointer == POINTER_BITS'(entry)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
