@@ -5,19 +5,19 @@ Outline
 -------
 
 The slice outline is 1.6:1 and is sized so that placed cells after the clock tree and repair, taps and
-the nine register files fill 66% of the core. The first placement with clock tree and repair, at the first
-estimate of 138 x 86 um, filled 59% with 6,757 um2. The core therefore needs 6,757 / 0.66 = 10,238 um2. With
-a margin of 1.08 um between die and core on every side, a die of 1.6 H by H has that core at H = 81.75 um.
+the nine register files fill 66% of the core. It was set at RTL freeze from the placement with clock tree
+and repair of the frozen RTL, which used 6,967 um2. The core therefore needs 6,967 / 0.66 = 10,556 um2.
+With a margin of 1.08 um between die and core on every side, the die is 307 rows high and 1.6 times as wide,
+snapped up to the placement site.
 
 ==========================  ======================================
 Item                        Value
 ==========================  ======================================
-Die                         130.842 x 81.810 um
-Core                        1.080 to 129.762 um, 1.080 to 80.730 um
+Die                         132.624 x 82.890 um
+Core                        1.080 to 131.544 um, 1.080 to 81.810 um
 Register files              2,247 um2, in seven columns against the north edge
-Pin channels                17.5 um, four of them
-Utilization after the tree  66%
-Utilization routed          69% (7,114 um2 with the hold repair)
+Utilization after the tree  66.2% (6,976 um2 of 10,532 um2)
+Utilization routed          67.5% (7,113 um2 with the hold repair)
 ==========================  ======================================
 
 The die is snapped to the placement site (0.054 um) and the row (0.270 um). The register files stand with
@@ -26,9 +26,10 @@ tracks. The sliver above each one is thinner than a row, so no row is left there
 back-to-back pairs and the stacked pairs stand 0.1 um apart, more than the M1 to M4 spacing between their
 obstructions, which the router otherwise reports as violations between the two macros.
 
-Utilization grew from 66% to 68% after the tree as the RTL grew (24,867 to 26,377 synthesized cells), and
-to 69% once routed, mostly from hold buffers on the register-file inputs at the fast corner. The outline is
-set again at RTL freeze.
+The first placement with clock tree and repair, at the first estimate of 138 x 86 um, filled 59% with
+6,757 um2, which gave 130.842 x 81.810 um. The RTL then grew from 24,867 to 26,368 synthesized cells, and
+the outline was set again as above. The figures are from the slice flow on the frozen RTL (runs, slice
+routing record).
 
 Port budgets
 ------------
@@ -62,6 +63,11 @@ The ready outputs (``enq_ready``, ``deq_req_ready``) leave a slice register, but
 credit counters and skid FIFO logic before a register, so they carry the larger budget. The clock arrival
 mismatch is the difference between the top's tree latency at a spine station and the slice's insertion
 delay plus the top's latency to the slice clock pin, which the top balances to within that figure.
+
+The scan data ports (``scan_in``, ``scan_out``) have no spine station. They run straight to the top's own
+scan ports, which carry 300 ps of external delay in the functional mode, and cross up to about 130 um of
+spine, channel and M7 over the lower slices, so they get 600 ps in the functional mode. ``scan_en`` keeps
+the input budget.
 
 All hold budgets are 0 ps. Every port has a BUFx4_ASAP7_75t_R driver and a 10 fF load.
 

@@ -114,3 +114,29 @@ Second reading
      - medium
      - The specification gives a maximum skew of 20 ps in either direction between the two clock ports, the constraints add it to the setup and hold uncertainty of paths between the clocks, and the integration notes give it to chip integration as a requirement.
      - timing of both modes at SS and FF with the added uncertainty, flat timing of the top
+
+Findings of the first full layout pass
+======================================
+
+The first layout of both levels showed two faults of the architecture as built.
+The changes that followed were read against the requirements and the plan in the same way before they were made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - What was done
+     - Covered by
+   * - LR-1
+     - The slice budgets assume a register on both sides of the boundary, but the top drove ``enq_data`` from the read mux of its skid FIFO and took ``reg_rsp_*``, ``ecc_event_*``, ``poisoned_ports`` and ``rst_done`` into the spine centre without a register. In a flat estimate 1,236 of 1,952 slice pin arrivals were over their budgets, ``enq_data`` by up to 373 ps.
+     - high
+     - Each skid FIFO has an output register beside its slice, and a station beside each slice registers the register window, error injection and events, poisoned ports and the reset report. Enqueues reach the slice one cycle later, slice register accesses take one ``cfg_clk`` cycle more and the readies rise one edge later after a core reset. The dequeue path is unchanged.
+     - partition budget check on the routed views, ``registers`` (access latency), ``reset_core`` and ``reset_both`` (release edges)
+   * - LR-2
+     - The entry clock gates of a response buffer were enabled by a push that depends on ``deq_rsp_ready``, so the buffers of the western lanes had to lie near the east ports, 400 um from their stations, or take delayed gate clocks and some 14,000 hold buffers.
+     - medium
+     - Every arriving response is written at the write pointer, also when it bypasses to the output register, and only the pointer's advance depends on the ready. The slot credits keep that entry free. The output registers and pointers stand in the east cap and the entries are placed freely.
+     - ``backpressure``, ``workload``, ``latency``
