@@ -92,8 +92,9 @@ if {$::env(BOUNDARY) ne ""} {
     if {![info exists clocked($level)]} {
       set level qm_top
     }
+    # rising edges only: the plain arrival properties take the falling edge, half a period later
     if {$::env(CLOCKS) eq "propagated"} {
-      lappend clocked($level) [list [get_property $pin arrival_min] [get_property $pin arrival_max]]
+      lappend clocked($level) [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
     } else {
       lappend clocked($level) {0.0 0.0}
     }
