@@ -12,7 +12,7 @@ export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS PNR_DONT_USE THREADS SYNTH_DON
 export LIBS = $(LIBS_SS)
 export SYNTH_LIBS = $(LIBS_SS)
 
-.PHONY: all synth floorplan pdn place cts grt route final gds views abstract picture model bench early equiv checks xcheck scan-shift tests flow ci signoff FORCE
+.PHONY: all synth floorplan pdn place cts grt route final gds views abstract picture model bench early equiv checks xcheck scan-shift tests flow routed ci signoff FORCE
 all: cts
 
 # slice
@@ -153,9 +153,9 @@ $(SLICE)/final.gds: $(SLICE)/final.odb flow/slice/gds.py
 
 gds: $(SLICE)/final.gds $(SLICE)/final.png
 
-# equivalence of the placed, scan-stitched netlist with the rtl
-$(SLICE)/equiv/report.json: $(SLICE)/cts.odb $(EQUIV_SCRIPT)
-	THREADS=$(SIDE_THREADS) $(EQUIV_SCRIPT) qm_slice $(SLICE)/cts.v $(SLICE)/stages $(SLICE)/equiv rtl/files.f
+# equivalence of the routed netlist with the rtl
+$(SLICE)/equiv/report.json: $(SLICE)/final.odb $(EQUIV_SCRIPT)
+	THREADS=$(SIDE_THREADS) $(EQUIV_SCRIPT) qm_slice $(SLICE)/final.v $(SLICE)/stages $(SLICE)/equiv rtl/files.f
 
 
 # protocol models, outside ci
@@ -169,7 +169,7 @@ LEVELS := qm_slice qm_top
 
 bench:
 	status=0; for level in $(LEVELS); do \
-	  $(SIGNOFF) signoff/$$level.toml --only lock,design,bench,mutants -j $(SIDE_THREADS) --out $(BUILD)/signoff/$$level.bench || status=1; \
+	  $(SIGNOFF) signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(SIDE_THREADS) --out $(BUILD)/signoff/$$level.bench || status=1; \
 	done; exit $$status
 
 early: cts abstract top-place
@@ -182,16 +182,26 @@ checks: cts top-place
 	ls checks/*.py > /dev/null
 	for script in checks/*.py; do python3 $$script || exit 1; done
 
-flow: cts top-place
+# both levels through detailed routing, with the views that the top and flat timing read
+flow: final views gds top-route top-gds top-views
+
+# slack, router violations and unrouted nets of both routed levels, against the pending list
+routed: flow
+	status=0; \
+	python3 checks/routed/routed.py --level qm_slice --report $(SLICE)/final.wns.txt \
+	  --drc $(SLICE)/final.drc.rpt --def $(SLICE)/final.def || status=1; \
+	python3 checks/routed/routed.py --level qm_top --report $(TOP)/final.report.txt \
+	  --drc $(TOP)/final.drc.rpt $(TOP)/final.drc_final.rpt --def $(TOP)/final.def || status=1; \
+	exit $$status
 
 # own checks: reset states in four-state simulation, scan shift through every chain, python tests
 xcheck:
 	SIDE_THREADS=$(SIDE_THREADS) python3 checks/xcheck/xcheck.py qm_slice qm_top
 
-scan-shift: cts top-place
-	SIDE_THREADS=$(SIDE_THREADS) python3 checks/scan_shift/scan_shift.py $(SLICE)/cts.v \
+scan-shift: final top-route
+	SIDE_THREADS=$(SIDE_THREADS) python3 checks/scan_shift/scan_shift.py $(SLICE)/final.v \
 	  --sources rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeregfile_64x64.sv
-	SIDE_THREADS=$(SIDE_THREADS) python3 checks/scan_shift/scan_shift.py $(TOP)/place.v \
+	SIDE_THREADS=$(SIDE_THREADS) python3 checks/scan_shift/scan_shift.py $(TOP)/final.v \
 	  --sources checks/scan_shift/qm_slice_stub.sv
 
 tests:
@@ -199,17 +209,22 @@ tests:
 
 # every part runs, and ci fails if any failed
 ci:
-	status=0; for part in bench flow early equiv checks xcheck scan-shift tests; do $(MAKE) $$part || status=1; done; exit $$status
+	status=0; for part in bench flow routed early equiv checks xcheck scan-shift tests; do $(MAKE) $$part || status=1; done; exit $$status
 
-signoff: cts abstract top-place
-	for level in $(LEVELS); do $(SIGNOFF) signoff/$$level.toml || exit 1; done
+# every level from its sources to GDS, the full sign-off of each, then the project's own checks;
+# every part runs, so that one pass shows every miss
+signoff: flow
+	status=0; \
+	for level in $(LEVELS); do $(SIGNOFF) signoff/$$level.toml -j $(THREADS) || status=1; done; \
+	for part in own-checks scan-shift xcheck; do $(MAKE) $$part || status=1; done; \
+	exit $$status
 
 -include flow/top/top.mk
 include checks/checks.mk
 
-# the top's netlist against its rtl, with the slices compared at their pins
-$(TOP)/equiv/report.json: $(TOP)/place.odb $(EQUIV_SCRIPT)
+# the top's routed netlist against its rtl, with the slices compared at their pins
+$(TOP)/equiv/report.json: $(TOP)/final.odb $(EQUIV_SCRIPT)
 	EQUIV_CLOCKS="core_clk cfg_clk" EQUIV_BLACKBOX=qm_slice THREADS=$(SIDE_THREADS) \
-	$(EQUIV_SCRIPT) qm_top $(TOP)/place.v $(TOP)/stages $(TOP)/equiv rtl/files.f
+	$(EQUIV_SCRIPT) qm_top $(TOP)/final.v $(TOP)/stages $(TOP)/equiv rtl/files.f
 
 equiv: $(SLICE)/equiv/report.json $(TOP)/equiv/report.json
