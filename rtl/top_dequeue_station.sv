@@ -19,37 +19,56 @@ module top_dequeue_station #(
   output logic [39:0] response_data
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int SKID = DEPTH - 1;
+  localparam int POINTER_BITS = $clog2(SKID);
 
   logic                    reset;
-  logic [DEPTH-1:0][5:0]   storage;
+  logic [SKID-1:0][5:0]    storage;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS:0]   count;
+  logic                    out_free;
+  logic                    load;
+  logic                    bypass;
+  logic                    push;
   logic                    taken;
 
   always_ff @(posedge clk)
     reset <= reset_early;
 
-  // request skid, absorbs the requests in flight while the slice holds off
-  assign slice_request_valid = count != '0;
-  assign slice_request_queue = storage[read_pointer];
+  // the slice pins see a register: a request goes straight to it when the skid is empty and the register
+  // is free, so an uncontended request still reaches the slice in the cycle after the east port register.
+  // The credits allow DEPTH requests here, one in the register and the rest in the skid.
+  assign out_free = ~slice_request_valid | slice_request_ready;
+  assign load = out_free & (count != '0);
+  assign bypass = out_free & (count == '0) & request_valid;
+  assign push = request_valid & ~bypass;
   assign taken = slice_request_valid & slice_request_ready;
 
   always_ff @(posedge clk)
-    if (request_valid)
+    if (push)
       storage[write_pointer] <= request_queue;
+
+  always_ff @(posedge clk)
+    if (load)
+      slice_request_queue <= storage[read_pointer];
+    else if (bypass)
+      slice_request_queue <= request_queue;
 
   always_ff @(posedge clk)
     if (reset) begin
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      slice_request_valid <= 1'b0;
       request_return <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(request_valid);
-      read_pointer <= read_pointer + POINTER_BITS'(taken);
-      count <= count + (POINTER_BITS+1)'(request_valid) - (POINTER_BITS+1)'(taken);
+      if (push)
+        write_pointer <= (write_pointer == POINTER_BITS'(SKID - 1)) ? '0 : write_pointer + 1'b1;
+      if (load)
+        read_pointer <= (read_pointer == POINTER_BITS'(SKID - 1)) ? '0 : read_pointer + 1'b1;
+      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(load);
+      slice_request_valid <= load | bypass | (slice_request_valid & ~slice_request_ready);
       request_return <= taken;
     end
 

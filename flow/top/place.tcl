@@ -17,7 +17,8 @@ foreach slice [get_cells -filter "ref_name == qm_slice"] {
   set outline [[$block findInst $name] getBBox]
   set third [expr {[$outline getDX] / 3}]
 
-  set occupancy [list "u_occupancy.gen_lane\\\[$index\\\].report" "gen_station\\\[$index\\\]."]
+  set occupancy [list "u_occupancy.gen_lane\\\[$index\\\].report" "gen_station\\\[$index\\\]." \
+    "u_reset.slice_rst_n\\\[$index\\\]" "u_reset.slice_reset_stage\\\[$index\\\]"]
   for {set port [expr {4 * $index}]} {$port < 4 * $index + 4} {incr port} {
     lappend occupancy "u_occupancy.gen_port\\\[$port\\\]."
   }
