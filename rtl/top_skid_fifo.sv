@@ -26,6 +26,8 @@ module top_skid_fifo #(
   logic [DEPTH-1:0]        entry_enable;
   logic                    stored_valid;
   logic                    load;
+  logic [POINTER_BITS:0]   count_kept;
+  logic [POINTER_BITS:0]   count_taken;
 
   always_ff @(posedge clk)
     reset <= reset_early;
@@ -79,6 +81,10 @@ module top_skid_fifo #(
     if (load)
       read_data <= storage[read_pointer];
 
+  // both counts are ready before the slice's ready arrives, which then only selects one
+  assign count_kept = count + (POINTER_BITS+1)'(write_count);
+  assign count_taken = count_kept - 1'b1;
+
   always_ff @(posedge clk)
     if (reset) begin
       write_pointer <= '0;
@@ -89,7 +95,7 @@ module top_skid_fifo #(
     end else begin
       write_pointer <= write_pointer + POINTER_BITS'(write_count);
       read_pointer <= read_pointer + POINTER_BITS'(load);
-      count <= count + (POINTER_BITS+1)'(write_count) - (POINTER_BITS+1)'(load);
+      count <= load ? count_taken : count_kept;
       if (~read_valid | read_ready)
         read_valid <= stored_valid;
       pop <= read_valid & read_ready;
