@@ -10,6 +10,7 @@ SYNTH_COUNTS = $(SYNTH) counts
 
 PNR ?= laypnr
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+export PNR_HOOKS := $(abspath tools/pnr_hooks.tcl)
 
 SIM ?= poppy
 SIM_RUN = $(SIM) sim
