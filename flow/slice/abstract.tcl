@@ -17,7 +17,7 @@ if {$::env(CLOCK_TREE_BUILT)} {
 
 # extracted wires once routed; the kit has one set of rules, so each corner's file differs only by its session
 if {[info exists ::env(SPEF)]} {
-  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  flow_extract $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $::env(SPEF)
 } else {
   estimate_parasitics -placement

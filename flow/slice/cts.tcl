@@ -17,8 +17,7 @@ foreach inst [$block getInsts] {
 
 # tree on m5 wires with rvt buffers
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -max_skew 30
+flow_clock_tree 30 -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 
 # each register file gets its own buffer beside its clock pins, which load 25 fF each; it is fed from the net
 # above the leaf of its nearest flop, so that the read data, 240 ps after the clock, launches no later than the flops
@@ -73,7 +72,7 @@ estimate_parasitics -placement
 # the leaves that took a register file are buffered and evened out again
 repair_clock_nets
 estimate_parasitics -placement
-repair_clock_tree -judge_by worst_slack
+flow_balance_clock_tree
 estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
 detailed_placement

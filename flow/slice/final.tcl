@@ -4,8 +4,8 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set fill {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # hold on extracted wires, at the fast corner; the estimate at global route misses port nets by about 10 ps
-extract_parasitics -for_timing -ext_model_file $rules
-report_checks -path_delay min -corner fast -format slack_only > $out.before.txt
+flow_extract $rules
+report_checks -path_delay min -scenes fast -format slack_only > $out.before.txt
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
@@ -27,12 +27,12 @@ write_def $out.def
 write_verilog $out.v
 
 # reports on extracted wires
-extract_parasitics -for_timing -ext_model_file $rules
+flow_extract $rules
 report_worst_slack -max > $out.wns.txt
 report_tns >> $out.wns.txt
-report_checks -path_delay min -corner fast -format slack_only >> $out.wns.txt
-report_checks -path_delay min -corner slow -format slack_only >> $out.wns.txt
+report_checks -path_delay min -scenes fast -format slack_only >> $out.wns.txt
+report_checks -path_delay min -scenes slow -format slack_only >> $out.wns.txt
 report_design_area >> $out.wns.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out.wns.txt
-report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $out.paths.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $out.hold.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $out.paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $out.hold.txt

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 global_route -congestion_report_file $out.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max > $out.wns.txt
-report_checks -path_delay min -corner fast -format slack_only >> $out.wns.txt
+report_checks -path_delay min -scenes fast -format slack_only >> $out.wns.txt
 
 # electrical and timing repair on global routes, setup at the slow corner and hold at the fast one
 repair_design
@@ -55,10 +55,10 @@ check_placement -verbose
 # reports at global route
 report_worst_slack -max >> $out.wns.txt
 report_tns >> $out.wns.txt
-report_checks -path_delay min -corner fast -format slack_only >> $out.wns.txt
-report_checks -path_delay min -corner slow -format slack_only >> $out.wns.txt
+report_checks -path_delay min -scenes fast -format slack_only >> $out.wns.txt
+report_checks -path_delay min -scenes slow -format slack_only >> $out.wns.txt
 report_design_area >> $out.wns.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out.wns.txt
-report_checks -path_delay max -corner slow -group_path_count 5 > $out.paths.txt
-report_checks -path_delay min -corner fast -group_path_count 5 >> $out.paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 5 > $out.paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 >> $out.paths.txt
 write_db $out.odb

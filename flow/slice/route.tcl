@@ -16,12 +16,12 @@ write_def $out.def
 write_verilog $out.v
 
 # timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+flow_extract $::env(PLATFORM_DIR)/rcx_patterns.rules
 report_worst_slack -max > $out.wns.txt
 report_tns >> $out.wns.txt
-report_checks -path_delay min -corner fast -format slack_only >> $out.wns.txt
-report_checks -path_delay min -corner slow -format slack_only >> $out.wns.txt
+report_checks -path_delay min -scenes fast -format slack_only >> $out.wns.txt
+report_checks -path_delay min -scenes slow -format slack_only >> $out.wns.txt
 report_design_area >> $out.wns.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out.wns.txt
-report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded > $out.paths.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded > $out.hold.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded > $out.paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded > $out.hold.txt

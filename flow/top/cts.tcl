@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 # one tree per clock port. The slices' models carry their own tree (max_clock_tree_path, about 270 ps at SS),
 # so their clock pins are driven that much ahead of the spine registers.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -max_skew $::env(CLOCK_SKEW)
+flow_clock_tree $::env(CLOCK_SKEW) -root_buf BUFx12_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 
 # port budgets against the built tree
 set ::clock_tree_built 1
@@ -81,7 +81,7 @@ estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 40 -format end > $::env(OUT).hold_before.txt
 
 # setup at ss, hold at both corners
-set_opt_config -close_reachable 1
+flow_close_reachable
 repair_clock_nets
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap

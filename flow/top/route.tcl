@@ -9,7 +9,7 @@ global_route -guide_file $::env(OUT).guide -congestion_report_file $::env(OUT).c
 estimate_parasitics -global_routing
 
 # repair on global routes
-set_opt_config -close_reachable 1
+flow_close_reachable
 repair_design
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
@@ -57,20 +57,19 @@ report_checks -path_delay min -scenes ff -format end >> $report.global
 # the kit has no antenna rules, so this only confirms that nothing is flagged
 check_antennas -report_file $::env(OUT).antenna.txt
 
-detailed_route -output_drc $::env(OUT).drc.rpt -droute_time_limit $::env(ROUTE_SECONDS) -verbose 1
+flow_detailed_route $::env(ROUTE_SECONDS) -output_drc $::env(OUT).drc.rpt -verbose 1
 
 # repair on extracted wires; the crossings between the two clock trees lose some 100 ps to derates
 # and uncertainty, which the estimates of global routes undercount
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-repair_routed_timing -hold_margin [expr {$::env(HOLD_MARGIN) / 2.0}] -extract_args [list -ext_model_file $rules] \
-  -repair_args -skip_pin_swap -hold_args -skip_pin_swap -route_args [list -droute_time_limit $::env(ROUTE_SECONDS)]
+flow_repair_routed [expr {$::env(HOLD_MARGIN) / 2.0}] $rules $::env(ROUTE_SECONDS)
 
 # fillers after routing; the decaps and fillers hold no metal beside the rails
 filler_placement {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL FILLER*_ASAP7_75t_R
   FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-detailed_route -check_only -output_drc $::env(OUT).drc_final.rpt
+flow_check_routes $::env(OUT).drc_final.rpt
 
 # the database is written before extraction, which drops the router's patches
 write_db $::env(OUT).odb
@@ -80,7 +79,7 @@ write_verilog $::env(OUT).v
 # timing on extracted wires; m8 and m9 have no resistance in the platform's values
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.1
-extract_parasitics -for_timing -ext_model_file $rules
+flow_extract $rules
 report_worst_slack -max > $report
 report_tns >> $report
 report_worst_slack -min >> $report
