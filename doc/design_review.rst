@@ -138,5 +138,5 @@ The changes that followed were read against the requirements and the plan in the
    * - LR-2
      - The entry clock gates of a response buffer were enabled by a push that depends on ``deq_rsp_ready``, so the buffers of the western lanes had to lie near the east ports, 400 um from their stations, or take delayed gate clocks and some 14,000 hold buffers.
      - medium
-     - Every arriving response is written at the write pointer, also when it bypasses to the output register, and only the pointer's advance depends on the ready. The slot credits keep that entry free. The output registers and pointers stand in the east cap and the entries are placed freely.
+     - Every arriving response is written at the write pointer, also when it bypasses to the output register, whose read pointer then passes over that entry at once. Only the read pointer, the count and the output register depend on the ready. The slot credits keep the entry free. The output registers and pointers stand in the east cap and the entries are placed freely.
      - ``backpressure``, ``workload``, ``latency``

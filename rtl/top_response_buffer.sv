@@ -59,9 +59,9 @@ module top_response_buffer #(
   always_ff @(posedge out_clk)
     out_data <= buffer_empty ? in_data : head_data;
 
-  // every arriving word is written at the write pointer, even one that bypasses to the output register,
-  // so the entry gates do not wait for out_ready and the entries can lie far from the east port.
-  // The slot credits keep that entry free: it is only advanced past on a push.
+  // every arriving word is written at the write pointer, and the read pointer passes over the entry of a
+  // word that bypasses to the output register at once. Neither the entry gates nor the write pointer then
+  // wait for out_ready, so the entries can lie far from the east port. The slot credits keep the entry free.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
     logic        entry_clk;
     logic [39:0] word;
@@ -88,9 +88,9 @@ module top_response_buffer #(
       consumed <= 1'b0;
     end else begin
       out_valid <= ~reset_early & (load | bypass | (out_valid & ~out_ready));
-      if (push)
+      if (in_valid)
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      if (load)
+      if (load | bypass)
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(load);
       consumed <= out_valid & out_ready;
