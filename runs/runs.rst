@@ -148,6 +148,26 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - n/a
      - 
      - 
+   * - qm_slice
+     - 7, outline of RTL freeze 132.624 x 82.89 um
+     - detailed routing and GDS
+     - +17.6
+     - 0
+     - +14.2
+     - 31 tracks (0 short)
+     - 0
+     - 7,108
+     - routing-slice.rst
+   * - qm_top
+     - T17, slice stations, FIFO output registers, response buffers in the east cap
+     - detailed routing and GDS
+     - +0.8
+     - 0
+     - +5.3
+     - 5 tracks (0 short)
+     - 0
+     - 100,290
+     - routing-top.rst
    * - qm_top
      - T16, clean checkout of the final RTL of this pass (CI)
      - placement

@@ -54,3 +54,52 @@ The fixes of structure, electrical and ir were checked on run 6 with ``--only st
 The remaining checks were not repeated on run 6, and the RTL change behind the rtl item is not yet in a layout.
 
 Note that the drop rests on the kit register files' own Liberty power (about 5.9 mW a macro) plus the specification's 1.0 or 1.5 mW a macro on top, so macros draw 65.6 of the 75.3 mW, and the figure is pessimistic.
+
+Frozen slice, run 7
+-------------------
+
+The frozen RTL on the outline of RTL freeze was routed by ``make final views gds`` (run 7, routing-slice.rst) and signed off in full with ``signoff run signoff/qm_slice.toml -j 8``, in about 25 minutes.
+A first run ended OPEN with every check passing but record, a second with ``--record`` wrote ``runs/signoff.csv``, and a third, with the pending rows removed, passed.
+
+::
+
+  PASS  rtl          7 of 7 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  record       18 of 18 items passed
+  SIGNOFF PASS qm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 5e (first full run)
+     - run 7
+   * - setup at SS, functional mode
+     - +34.9 ps
+     - +37.7 ps
+   * - hold at FF
+     - +14.2 ps
+     - +13.7 ps
+   * - clock latency, skew, port skew
+     - 
+     - 227 ps, 22.9 ps, 11.5 ps
+   * - static IR drop
+     - 1.50%
+     - 0.736% (5.2 mV)
+   * - die, utilization
+     - 130.842 x 81.81 um, 69%
+     - 132.624 x 82.89 um, 67.5% routed
+   * - lines and branches covered
+     - 
+     - 99.6%, 99.5%
+   * - mutants caught, all and control
+     - 
+     - 96.7%, 95.0%
+   * - power at the workload
+     - 75.3 mW
+     - 74.8 mW (65.6 mW in the register files)
+   * - router and deck violations
+     - 0
+     - 0 (27,271 markers in rules that stock blocks break too)
