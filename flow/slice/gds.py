@@ -51,6 +51,9 @@ for cell in result.each_cell():
         print(f"error: cell {cell.name} is placed nowhere")
         errors += 1
 
-result.write(args.out)
+# no time stamps, so that the same layout gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(args.out, options)
 print(f"wrote {args.out}: {sum(1 for _ in result.each_cell())} cells, dbu {result.dbu}")
 sys.exit(1 if errors else 0)

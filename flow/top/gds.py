@@ -55,5 +55,8 @@ if tops != [top.name]:
     for cell in layout.top_cells():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
-layout.write(args.out)
+# no time stamps, so that the same layout gives the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.out, options)
 print(f"wrote {args.out}: top {top.name}, {layout.cells()} cells")
