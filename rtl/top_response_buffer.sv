@@ -27,6 +27,8 @@ module top_response_buffer #(
   logic                    bypass;
   logic                    push;
   logic [39:0]             head_data;
+  logic [POINTER_BITS:0]   count_held;
+  logic [POINTER_BITS:0]   count_freed;
 
   always_ff @(posedge clk)
     reset <= reset_early;
@@ -37,6 +39,10 @@ module top_response_buffer #(
   assign load = out_free & ~buffer_empty;
   assign bypass = out_free & buffer_empty & in_valid;
   assign push = in_valid & ~bypass;
+
+  // both counts are ready before out_ready arrives, which then only selects one
+  assign count_held = count + (POINTER_BITS+1)'(in_valid);
+  assign count_freed = buffer_empty ? count : count_held - 1'b1;
 
   // clock gates on the output register and on every entry
   logic out_clk;
@@ -92,7 +98,7 @@ module top_response_buffer #(
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       if (load | bypass)
         read_pointer <= (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
-      count <= count + (POINTER_BITS+1)'(push) - (POINTER_BITS+1)'(load);
+      count <= out_free ? count_freed : count_held;
       consumed <= out_valid & out_ready;
     end
 
