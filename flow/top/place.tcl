@@ -57,7 +57,8 @@ foreach slice [get_cells -filter "ref_name == qm_slice"] {
 
 # output registers and pointers of the response buffers in the east cap beside their ports. Placed freely
 # they settled halfway between the stations of the west slices and the east edge, so the port ready
-# reached their clock gates late. The entries stay free, since their gates do not depend on the ready.
+# reached their clock gates late. The entries and the write pointer that enables their gates stay free,
+# since neither depends on the ready.
 set east 0
 foreach slice [get_cells -filter "ref_name == qm_slice"] {
   set east [expr {max($east, [[[$block findInst [get_full_name $slice]] getBBox] xMax])}]
@@ -70,7 +71,7 @@ set members 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string first "u_dequeue_router.gen_lane" $name] == 0 && [string first "u_response_buffer." $name] > 0
-      && [string first ".gen_entry" $name] < 0} {
+      && [string first ".gen_entry" $name] < 0 && [string first ".write_pointer" $name] < 0} {
     $group addInst $inst
     incr members
   }
