@@ -59,3 +59,57 @@ T15 global route has no overflow on any layer (M4 40.7%, M6 36.2%, M7 5.2% used,
 A sign-off run with ``--only timing,layout`` on T13 passed placement, grid, macros, parasitics, slack, corners, power, routing and ir, with setup +8.1 ps at SS, hold +4.2 ps at FF and a static drop of 0.67% on VDD and 0.93% on VSS against the top's 2.0% share, fed from bumps on M9.
 It failed electrical on port buffers, which T15 fixes.
 The full sign-off of the top on T15 had not finished when this was written.
+
+Routed slice views and the registered boundary, T17 to T22
+-----------------------------------------------------------
+
+From T17 the top is built on the routed views of the frozen slice (run 7), written one corner a session.
+T17 adds the slice stations and the FIFO output registers (design review LR-1) and places the response buffers at the east end.
+With all 3,408 buffer cells in a region over the 16.8 um east cap, global routing reached 626% of the cap's capacity, since the read muxes followed them.
+The entry gates then stopped depending on ``deq_rsp_ready`` (design review LR-2), and only the output registers and pointers went into the cap, which left 5 gcell edges over the derated capacity and none short of tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - WNS at SS (ps)
+     - hold (ps)
+     - failing ends
+   * - T17
+     - stations, FIFO output registers, cap region
+     - +0.8
+     - +5.3
+     - none; flat estimate still 1,236 pins over budget before the clock-edge fix of the flat script
+   * - T18/T19
+     - request pins from a register, reset stages beside the slices, precomputed FIFO count
+     - -1.1
+     - +5.1
+     - ``deq_rsp_ready[7]`` to the write pointer of lane 7
+   * - T20
+     - write pointer advanced on every arrival
+     - -3.3
+     - +5.3
+     - ``deq_rsp_ready[5]`` to the count of lane 5
+   * - T21
+     - precomputed response-buffer counts
+     - +0.7
+     - +5.2
+     - none; 25 entry gates got delay stages, entries clocked 370 ps late
+   * - T22
+     - write pointers beside the entries
+     - +5.7
+     - +5.5
+     - none; no gate needs a delay stage
+
+T19 was T18 rebuilt at eight threads from a separate build folder: every figure repeated, and the slice's DEF came out byte for byte the same.
+T22 is the layout of RTL freeze: 100,143 um2 of cells with the slices, 0 router violations, 0 unrouted nets, and about 12,200 hold buffers (4,823 after the tree, 7,416 after routing, most on scan shift paths).
+The placement of T22 read -62.7 ps with ideal clocks; the tree stage brought it to +4.3 ps, as placement estimates of the spine's long wires are pessimistic.
+
+.. code-block:: text
+
+   build/qm_top/final.report.txt (T22)
+   worst slack max 5.72
+   tns max 0.00
+   worst slack min 5.50
+   Design area 100143 um^2 81% utilization.

@@ -169,6 +169,26 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 100,290
      - routing-top.rst
    * - qm_top
+     - T21, registered request pins, precomputed counts
+     - detailed routing and GDS
+     - +0.7
+     - 0
+     - +5.2
+     - 5 tracks (0 short)
+     - 0
+     - 100,371
+     - routing-top.rst
+   * - qm_top
+     - T22, write pointers beside the entries (RTL freeze)
+     - detailed routing and GDS
+     - +5.7
+     - 0
+     - +5.5
+     - 5 tracks (0 short)
+     - 0
+     - 100,143
+     - routing-top.rst
+   * - qm_top
      - T16, clean checkout of the final RTL of this pass (CI)
      - placement
      - +20.5
