@@ -104,7 +104,7 @@ The entry gates then stopped depending on ``deq_rsp_ready`` (design review LR-2)
 
 T19 was T18 rebuilt at eight threads from a separate build folder: every figure repeated, and the slice's DEF came out byte for byte the same.
 T22 is the layout of RTL freeze: 100,143 um2 of cells with the slices, 0 router violations, 0 unrouted nets, and about 12,200 hold buffers (4,823 after the tree, 7,416 after routing, most on scan shift paths).
-The placement of T22 read -62.7 ps with ideal clocks; the tree stage brought it to +4.3 ps, as placement estimates of the spine's long wires are pessimistic.
+The placement of T21 read -62.7 ps with ideal clocks and its tree stage +13.7 ps, and T22 read +24.6 ps and +4.3 ps: placement estimates of the spine's long wires vary from run to run and are judged after the tree.
 
 .. code-block:: text
 
