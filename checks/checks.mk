@@ -17,6 +17,7 @@ FLAT_SLICE_DB ?= $(lastword $(wildcard $(foreach stage,$(STAGES),$(SLICE)/$(stag
 FLAT_TOP_DB ?= $(lastword $(wildcard $(foreach stage,$(STAGES),$(TOP)/$(stage).odb)))
 FLAT_ESTIMATE_CLOCKS = $(if $(filter place.odb,$(notdir $(FLAT_TOP_DB))),ideal,propagated)
 TARGET_SLICE_DEF ?= $(lastword $(wildcard $(foreach stage,$(STAGES),$(SLICE)/$(stage).def)))
+TARGET_OUTLINE_DEF ?= $(SLICE)/cts.def
 TARGET_TOP_DEF ?= $(lastword $(wildcard $(foreach stage,$(STAGES),$(TOP)/$(stage).def)))
 TARGET_CLOCKS ?= $(FLAT_OUT)/boundary.txt
 TARGET_BENCH ?= $(BUILD)/signoff/qm_top.bench/report.json
@@ -57,7 +58,7 @@ budgets-estimate:
 	  --estimate "flat times from placement parasitics of $(FLAT_SLICE_DB) and $(FLAT_TOP_DB)"
 
 targets:
-	python3 checks/targets/targets.py --slice-def $(TARGET_SLICE_DEF) --top-def $(TARGET_TOP_DEF) \
+	python3 checks/targets/targets.py --slice-def $(TARGET_SLICE_DEF) --outline-def $(TARGET_OUTLINE_DEF) --top-def $(TARGET_TOP_DEF) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(SLICE_VIEWS)/qm_slice.lef \
 	  --clocks $(TARGET_CLOCKS) --bench $(TARGET_BENCH)
 

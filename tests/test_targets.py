@@ -40,6 +40,13 @@ def test_low_utilization_fails():
     assert "fail: slice utilization: 56.2%" in result.stdout
 
 
+def test_outline_counts_the_layout_after_the_clock_tree():
+    result = run_targets(**{"outline-def": "slice_sparse.def"})
+    assert result.returncode == 1
+    assert "fail: slice utilization: 56.2%" in result.stdout
+    assert "SLVT share qm_slice" in result.stdout and "slice_sparse.def" in result.stdout
+
+
 def test_wide_channel_fails():
     result = run_targets(**{"top-def": "top_wide.def"})
     assert result.returncode == 1

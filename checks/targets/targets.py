@@ -174,6 +174,8 @@ def bench_figures(paths):
 def main():
     parser = argparse.ArgumentParser(description="Targets of Indigobird-QM that the sign-off command does not measure.")
     parser.add_argument("--slice-def", type=Path, required=True)
+    parser.add_argument("--outline-def", type=Path,
+                        help="slice layout after the clock tree and repair, which the outline counts; default --slice-def")
     parser.add_argument("--top-def", type=Path, required=True)
     parser.add_argument("--lef", type=Path, nargs="+", required=True, help="technology, cell, macro and slice LEFs")
     parser.add_argument("--clocks", type=Path, required=True, help="clock arrivals written by the flat timing run")
@@ -203,6 +205,7 @@ def main():
         designs[level] = Def(path)
 
     attempt("slice layout", lambda: load("qm_slice", args.slice_def))
+    attempt("slice outline layout", lambda: load("outline", args.outline_def or args.slice_def))
     attempt("top layout", lambda: load("qm_top", args.top_def))
 
     for level in ("qm_slice", "qm_top"):
@@ -214,15 +217,15 @@ def main():
             attempt(f"SLVT share {level}", share)
 
     def outline():
-        utilization, aspect, core_area, used = slice_outline(designs["qm_slice"], sizes)
-        source = designs["qm_slice"].path
+        utilization, aspect, core_area, used = slice_outline(designs["outline"], sizes)
+        source = designs["outline"].path
         record("slice utilization", f"{utilization:.1f}% ({used:.0f} of {core_area:.0f} um2)",
                f"{UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f}%", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
                source)
         record("slice aspect ratio", f"{aspect:.3f}:1", f"{ASPECT}:1 +- {ASPECT_TOLERANCE}",
                abs(aspect - ASPECT) <= ASPECT_TOLERANCE, source)
 
-    if "qm_slice" in designs:
+    if "outline" in designs:
         attempt("slice outline", outline)
 
     def channel():
