@@ -578,6 +578,22 @@ The first estimate is derived as follows.
 At 1.6:1 this gives a width of 138 um and a height of 86 um.
 The outline is set again from the first placement with clock tree and repair, and it is fixed at RTL freeze.
 That placement gave 130.8 x 81.75 um (10,693 um2) at 66%, because the synthesized slice came out below the 36,000 cells of the estimate.
+At RTL freeze the outline was set from the placement with clock tree and repair of the frozen RTL, which used 6,967 um2, and it is fixed from then on.
+
+.. list-table:: Slice outline at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+   * - Die
+     - 132.624
+     - 82.890
+   * - Core
+     - 130.464
+     - 80.730
+
+The die is 1.6:1, and the layout of the frozen RTL fills 66.2% of the core after the clock tree and repair.
 
 The macros stand in columns against the north edge, with their pin edges facing the logic that uses them.
 The tail-state pair stands against the west edge beside the enqueue pipeline, mirrored so its pins face east.
@@ -624,7 +640,7 @@ After the power straps, M4 and M6 give 34.33 tracks per um of spine height, and 
 803 wires at 17.2 tracks per um need 46.8 um, so the spine is 46.98 um high (174 placement rows).
 It ends in a west cap and an east cap of about 16 um, which hold the port registers, so the west and east pins lie along the caps.
 The AXI, clock, reset and scan pins lie on the south edge and reach the spine through the channels or over the lower slices on M7.
-With four slices of 130.8 um, three channels and two caps the die is about 574 um wide, and two rows of 81.75 um around the spine make it about 210.5 um high.
+With the slice outline of RTL freeze, four slices, three channels of 6.0 um and caps of 16.4 and 16.6 um make the die 581.472 um wide, and two rows of 82.89 um around the 46.98 um spine make it 212.760 um high.
 
 Layers and power
 ----------------
@@ -690,6 +706,14 @@ No chain ends on the first stage of a synchronizer.
 The slice has 5,197 flops in 12 chains of at most 434, and each slice chain leaves the block through its own top-level scan port pair.
 The top has 13,183 flops, about twice the first estimate of 7,000 because of the skid FIFOs and response buffers, in 32 chains of at most 412 (scan ports 31 to 0).
 The slice chains take top scan ports 32 and up.
+
+RTL freeze
+==========
+
+The RTL of both levels is frozen at commit ``90e9f97``, the last change to ``rtl/``.
+The changes made on the way there after the first full layout pass are in the design review (LR-1, LR-2) and in the runs.
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
+The slice outline above is fixed from the same point.
 
 Verification plan
 =================
