@@ -90,6 +90,10 @@ reason = "both resets are asserted asynchronously at their pins and enter a two-
 # bumps of 16 um on a 50 um pitch for each rail, power at (25 + 50i, 25 + 50j) and ground at (50 + 50i, 50 + 50j).
 # Each bump feeds the two m9 straps that run under it, at three points along the width of its pad.
 [power]
+# each slice draws what the specification gives its register files for IR analysis (4 x 1.5 mW and 5 x 1.0 mW)
+# and its own run's logic power (74.79 mW less the 65.58 mW of its register files, 9.21 mW); the slice's own
+# run adds those figures to the kit register files' Liberty power, so its 74.79 mW counts them twice
+macro_mw.qm_slice = 20.21
 sources.VDD = [
   ["M9", 20.0, 19.0], ["M9", 20.0, 25.0], ["M9", 20.0, 31.0], ["M9", 30.0, 19.0], ["M9", 30.0, 25.0], ["M9", 30.0, 31.0],
   ["M9", 20.0, 69.0], ["M9", 20.0, 75.0], ["M9", 20.0, 81.0], ["M9", 30.0, 69.0], ["M9", 30.0, 75.0], ["M9", 30.0, 81.0],
