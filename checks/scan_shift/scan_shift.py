@@ -160,6 +160,9 @@ def pass_through_blocks(sources):
     return blocks
 
 
+PHYSICAL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+
+
 def cell_aliases(netlist, path):
     """Low and super-low threshold cells share the regular cell's function, and the kit models only the regular one."""
     headers = {}
@@ -170,6 +173,11 @@ def cell_aliases(netlist, path):
             headers[name] = ([port.strip() for port in ports.split(",") if port.strip()], outputs)
     lines = []
     for cell in sorted(set(netlist.cells.values())):
+        # fill, decap and tap cells of a routed netlist carry no logic
+        if PHYSICAL.match(cell) and cell not in headers:
+            lines.append(f"module {cell} ();")
+            lines.append("endmodule")
+            continue
         base = re.sub(r"_(L|SL)$", "_R", cell)
         if cell in headers or base == cell or base not in headers:
             continue
