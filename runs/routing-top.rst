@@ -113,3 +113,13 @@ The placement of T21 read -62.7 ps with ideal clocks and its tree stage +13.7 ps
    tns max 0.00
    worst slack min 5.50
    Design area 100143 um^2 81% utilization.
+
+Top power grid, T23
+-------------------
+
+The full sign-off of T22 failed its static IR drop with 7.09% on VDD and 8.30% on VSS against the top's 2.0%, where T15 had read 0.92%.
+From T17 on, the top counts each slice at the power of the slice's own sign-off run, 74.79 mW, which holds 65.58 mW for the register files: the kit's Liberty power of each register file plus the specification's 1.5 or 1.0 mW on top of it.
+The specification gives the register files 11 mW a slice for IR analysis, so the top's configuration now counts each slice at 20.21 mW (its logic at 9.21 mW and the specified 11 mW).
+Sign-off's own IR script, run on the T22 database with that power, read 1.92% on VDD and 2.26% on VSS, and with the M9 straps widened to 3.2 um in the database 2.07%, with M8 widened as well 1.85%.
+The rules allow 2.0 um at most on M8 and M9, so T23 has M8 straps of 2.0 um, M9 straps of 2.0 um and a third M9 strap under the middle of each bump, with three source points on each.
+The wider straps changed the placement a little: T23 routes with +0.09 ps setup, TNS 0, +5.18 ps hold and no router violation.

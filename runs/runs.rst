@@ -189,6 +189,16 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 100,143
      - routing-top.rst
    * - qm_top
+     - T23, wider M8 and M9 straps, a third M9 strap under each bump
+     - detailed routing and GDS
+     - +0.1
+     - 0
+     - +5.2
+     - 2 tracks (0 short)
+     - 0
+     - 100,046
+     - routing-top.rst
+   * - qm_top
      - T16, clean checkout of the final RTL of this pass (CI)
      - placement
      - +20.5
