@@ -4,62 +4,67 @@ Indigobird-QM is the egress queue manager of one pipe of a 51.2 Tb/s switch.
 It keeps the packet descriptors of 32 egress ports of 100 Gb/s in linked lists of compressed descriptors, takes four enqueues and four dequeues per cycle at 1.1 GHz, and reports the occupancy of every port to ingress admission.
 It is built in ASAP7 at two levels: the slice `qm_slice`, hardened once and placed eight times (`u_slice_0` to `u_slice_7`, nine register-file macros each), and the top level `qm_top`, whose spine holds the enqueue distributor, the dequeue router, the occupancy sums, the AXI4-Lite registers, the ECC log and the reset distribution.
 
-![Top level after placement: two rows of four slices around the spine](runs/qm_top_place.png)
+![The routed top level: two rows of four slices around the spine](runs/qm_top_final.png)
 
-The design is **not signed off**.
-Both levels are routed at full size from the committed files with no router violation, and each level has had one full sign-off run, both ending SIGNOFF FAIL (runs/signoff-slice.rst, runs/signoff-top.rst).
+The RTL is frozen at the commit named under RTL freeze below.
+The slice is signed off (SIGNOFF PASS); the design as a whole is **not signed off**, and what is open is listed under Status.
 
 ## Targets and measured results
 
-Timing figures are the layout tool's own on extracted wires, at SS for setup and FF for hold, with 5% OCV and 27 ps setup uncertainty, unless a row names sign-off.
+Timing figures are at SS for setup and FF for hold, with 5% OCV and 27 ps setup uncertainty, on extracted wires.
 They rest on the kit's typical-only register-file timing, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup, slice | 909 ps, slack >= 0 | +34.9 ps (sign-off, run 5e); +33.0 ps (run 6) | runs/signoff-slice.rst, runs/routing-slice.rst |
-| hold, slice | slack >= 0 at FF and SS | +14.2 ps at FF (sign-off, run 5e); +12.0 ps (run 6) | same |
-| core_clk and cfg_clk setup, top | 909 and 1818 ps, slack >= 0 | +3.0 ps, TNS 0 (T15; slices as their clock-tree views) | runs/routing-top.rst |
-| hold, top | slack >= 0 | +5.3 ps (T15) | runs/routing-top.rst |
+| core_clk setup, slice | 909 ps, slack >= 0 | +37.7 ps (sign-off) | runs/signoff-slice.rst, frozen slice |
+| hold, slice | slack >= 0 at FF and SS | +13.7 ps at FF (sign-off) | same |
+| core_clk and cfg_clk setup, top | 909 and 1818 ps, slack >= 0 | +0.09 ps, TNS 0 (layout tool) | runs/routing-top.rst, T23 |
+| hold, top | slack >= 0 | +5.2 ps (layout tool) | T23 |
+| flat timing, both levels | slack >= 0 with extracted parasitics | setup +0.1 ps at SS; hold +5.2 ps at FF, +15.7 ps at SS; shift mode +109.0 / +5.2 ps | `make flat-timing` on T23 and slice run 7, runs/flat-timing.rst |
+| partition budgets | flat arrivals within the slice's port budgets | 228 of 1,952 slice pins over, worst `deq_req_ready` by 169.6 ps | `make budgets` on T23 |
 | router violations | none | 0 at both levels | runs/routing-slice.rst, runs/routing-top.rst |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.717% (sign-off, run 6); top 0.67% VDD and 0.93% VSS (sign-off, T13) | runs/signoff-slice.rst, runs/routing-top.rst |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.736% (sign-off) | runs/signoff-slice.rst |
 | enqueues per cycle | 4.0 | 4.0 | bench run `test=workload` |
 | dequeues per cycle | 4.0 | 4.0, and 4.0 with one-packet runs | bench run `test=workload` |
 | dequeue latency | at most 9 cycles | 8 cycles | bench run `test=latency` |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | slice 27 and 18, top 27 and 19 | `make bench` |
-| cells, slice | 72,000 ceiling, about 36,000 planned | 26,368 after synthesis (sign-off size check) | runs/signoff-slice.rst |
-| cells, top | 60,000 ceiling, about 30,000 planned | 36,574 after synthesis | `make top-synth` |
+| coverage, slice | 90% of lines and branches | 99.6% and 99.5% | slice sign-off |
+| mutants caught, slice | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | slice sign-off |
+| cells, slice | 72,000 ceiling, about 36,000 planned | 26,368 after synthesis | slice sign-off |
 | QUEUES_PER_PORT | 8 to 16, nearest 36,000 cells | 16 | runs/sizing-slice.rst |
-| slice outline | 1.6:1 at 66% after clock tree and repair | 130.842 x 81.81 um, 66% at the run that set it, 70% routed now | runs/outline-slice.rst |
+| slice outline | 1.6:1 at 66% after clock tree and repair | die 132.624 x 82.89 um, core 130.464 x 80.73 um, 66.2% after the tree, 67.5% routed | doc/budgets.rst, slice run 7 |
 | channels between slices | at most 10 um | 6.006 um | `checks/floorplan_check.py` |
-| scan chains | at most 500 flops | slice 12 chains, longest 455; top 32 chains, longest 421 | `make scan-shift` |
-| SLVT share | at most 35% per level | slice 7.2% (run 5e), top 5.4% (placement) | `make targets` |
-| macro area, slice | at least 2,293.9 um2 | 2,293.9 um2 (four 128x64 and five 64x64) | sign-off goals |
-| flat timing, both levels | slack >= 0 with extracted parasitics | not run on routed views yet | `make flat-timing` |
-| partition budgets | flat arrivals within the slice's port budgets | 1,236 of 1,952 slice pin arrivals over budget (placement estimate) | `make budgets-estimate` |
+| scan chains | at most 500 flops | slice 12 chains, longest 455; top 32 chains | `make scan-shift` |
+| macro area, slice | at least 2,293.9 um2 | 2,294.0 um2 | slice sign-off goals |
+
+## RTL freeze
+
+The RTL of both levels is frozen at commit `90e9f97`, the last change to `rtl/`, as the specification states under RTL freeze.
+From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+The freeze fixes the slice outline: die 132.624 x 82.89 um, core 130.464 x 80.73 um, 1.6:1, filled to 66.2% after the clock tree and repair.
+The top die that follows is 581.472 x 212.76 um.
 
 ## Status
 
-Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs, all passing, mutant bars met at both levels), constraints of both modes at both levels, scan insertion and stitching, the flow through detailed routing and GDS at both levels, and equivalence of each level's placed netlist with the RTL.
+Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs, all passing, mutant and coverage bars met), constraints of both modes at both levels, scan insertion and stitching, both levels through detailed routing and GDS from the committed files, flat timing across both levels with extracted parasitics, the slice's full sign-off (SIGNOFF PASS), and RTL freeze.
 
-Open, each in `signoff/pending` with its figure:
-- the slice's full sign-off on its latest layout, and the top's failing items (setup -2.1 ps on 3 ends and 141 ps of port skew at the response buffers of lanes 0 and 4, a stale slice GDS inside the top GDS, unread AXI address bits, a reset crossing entry that matches nothing);
-- the RTL change that turns arrays into registers for sign-off's RTL reader, which is not yet in a layout at either level;
-- the partition budgets: the top drives `enq_data` from its skid FIFO read and takes `reg_rsp_*` without a register, against budgets that assume registers on both sides;
-- flat timing across both levels on the routed views;
-- slice utilization, 70% against the 66% at which the outline was set, to be set again at RTL freeze;
-- RTL freeze itself.
+Open, each in `signoff/pending` with its figure, or named here:
+- the top's full sign-off on its final layout T23 (`runs/signoff-top.rst`);
+- partition budgets: 228 of 1,952 slice pins over their budgets on T23 (worst `deq_req_ready` by 169.6 ps), because the top's layout times the slice pins against the slice's timing views rather than its budgets;
+- equivalence of the routed top netlist with the RTL by the project's own check ends without an answer; the placed netlist is proved in CI, and sign-off's checks prove the routed one;
+- four mutants survive the bench at the top (two event-counter saturation and free-list index faults, a clock-gate test enable, and a top-register write taken as a slice access), above the bars but without a test of their own yet;
+- the IR figures rest on the specification's register-file power, an estimate, and the timing on the kit's typical-only register-file views.
 
 ## Building and testing
 
-The tools that the project needs are the sign-off command `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed off), and the synthesis, layout, simulation and equivalence programs listed in `tools/README.rst`, with the open tools of the ASAP7 flow (OpenROAD for pictures, KLayout) and pytest.
+The tools that the project needs are the sign-off command `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed off), and the synthesis, layout, simulation and equivalence programs listed in `tools/README.rst`, with the open tools of the ASAP7 flow (OpenROAD for pictures, KLayout for the GDS) and pytest.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of this repository: sign-off's lock, design, bench and mutant checks at both levels, the flow at full size at both levels (the slice through its clock tree, the top through placement), `signoff --early` on each level's last database, equivalence of the last netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests |
-| `make final views gds`, `make top-route top-gds` | the slice and the top through detailed routing and GDS |
+| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests |
+| `make final views gds`, `make top-route top-gds top-views` | the slice and the top through detailed routing, GDS and the views that the top and flat timing read |
 | `make own-checks` | flat timing, partition budgets and the targets that sign-off does not measure |
+| `make signoff` | every level from its sources to GDS, the full sign-off of each, then the project's own checks (outside CI) |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
-| `make signoff` | the full sign-off of both levels (outside CI) |
 
 `build/` holds every generated file and is never committed.
 
@@ -76,4 +81,4 @@ The tools that the project needs are the sign-off command `signoff`, which is th
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `doc/` | specification, interface manual, design review, budgets, integration notes |
 | `runs/` | the record of runs |
-| `tools/` | the make include, scripts and notes that name the team's programs |
+| `tools/` | the make include, scripts, hooks and notes that name the team's programs |
