@@ -32,3 +32,52 @@ Causes, and the fixes for the next pass:
 - crossings: the reset entry for mode ``shift`` matches nothing and goes.
 - rtl: the arrays that read as memories are plain registers since; the layout is not yet rebuilt on that RTL.
 - levels and record: need a passing run of the slice on this slice GDS, and a recorded run.
+
+Full run on T22, the layout of RTL freeze
+-----------------------------------------
+
+``signoff run signoff/qm_top.toml -j 7`` on T22 (about 100 minutes, drc 80 of them, beside other runs).
+Every check passed except ir, apart from rows of the pending list that the run found stale (rtl, structure, crossings, slack, clocks, lvs, drc, levels), which were removed after it.
+
+::
+
+  FAIL  ir           0 of 2 items passed
+          fail drop/VDD: 7.0867 % (at most 2), 49.6 mV at u_slice_0 (82.728, 169.647)
+          fail drop/VSS: 8.2979 % (at most 2), 58.1 mV at u_slice_5 (221.352, 43.497)
+  PASS  drc          (0 violations; 201,939 markers in 14 rules that stock blocks break too)
+  SIGNOFF FAIL qm_top (not signed off): 20 passed; failed: rtl, structure, crossings, ir, drc, lvs, slack, clocks, levels; open: record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T15 (first full run)
+     - T22
+   * - setup at SS, functional mode
+     - -2.1 ps
+     - +25.4 ps
+   * - hold at FF
+     - +4.6 ps
+     - +3.0 ps
+   * - shift mode setup and hold
+     - 
+     - +209.1 ps, +3.0 ps
+   * - clock latency, skew, port skew
+     - port skew 141 ps
+     - 544 ps, 51.5 ps, 25.6 ps
+   * - static IR drop
+     - 0.92%
+     - 7.09% VDD, 8.30% VSS (slices at 74.79 mW each)
+   * - power
+     - 25.2 mW
+     - 626.4 mW with the slices
+   * - deck violations
+     - 0
+     - 0
+   * - lines, branches covered; mutants caught
+     - 
+     - 99.6%, 99.2%; 90.0%, 95.0% in control
+
+The IR figure of T15 left the slices' current out, since their views of the clock-tree stage carried no power.
+From T17 each slice counts at its own run's 74.79 mW, of which 65.58 mW are register files counted twice (routing-top.rst, Top power grid), and T23's grid and configuration follow from that.
+Four mutants survive at the top, and each needs a test of its own: the saturation of an event counter (``top_event_counter.sv:16``), the test enable of a response-buffer clock gate (``qm_clock_gate.sv:8``), a constant bit of the free list's second index (``slice_free_list.sv:38``), and a top register write taken as a slice access (``top_axi_registers.sv:247``), which a write of the request range counter's clear with a read back would catch.
