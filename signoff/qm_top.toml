@@ -88,105 +88,105 @@ modes = ["func"]
 reason = "both resets are asserted asynchronously at their pins and enter a two-flop synchronizer of their own domain"
 
 # bumps of 16 um on a 50 um pitch for each rail, power at (25 + 50i, 25 + 50j) and ground at (50 + 50i, 50 + 50j).
-# Each bump feeds the three m9 straps that run under it, at three points along the width of its pad.
+# Each bump feeds the two m9 straps that run under it, at three points along the width of its pad.
 [power]
 # each slice draws what the specification gives its register files for IR analysis (4 x 1.5 mW and 5 x 1.0 mW)
 # and its own run's logic power (74.79 mW less the 65.58 mW of its register files, 9.21 mW); the slice's own
 # run adds those figures to the kit register files' Liberty power, so its 74.79 mW counts them twice
 macro_mw.qm_slice = 20.21
 sources.VDD = [
-  ["M9", 20.0, 19.0], ["M9", 20.0, 25.0], ["M9", 20.0, 31.0], ["M9", 25.0, 19.0], ["M9", 25.0, 25.0], ["M9", 25.0, 31.0], ["M9", 30.0, 19.0], ["M9", 30.0, 25.0], ["M9", 30.0, 31.0],
-  ["M9", 20.0, 69.0], ["M9", 20.0, 75.0], ["M9", 20.0, 81.0], ["M9", 25.0, 69.0], ["M9", 25.0, 75.0], ["M9", 25.0, 81.0], ["M9", 30.0, 69.0], ["M9", 30.0, 75.0], ["M9", 30.0, 81.0],
-  ["M9", 20.0, 119.0], ["M9", 20.0, 125.0], ["M9", 20.0, 131.0], ["M9", 25.0, 119.0], ["M9", 25.0, 125.0], ["M9", 25.0, 131.0], ["M9", 30.0, 119.0], ["M9", 30.0, 125.0], ["M9", 30.0, 131.0],
-  ["M9", 20.0, 169.0], ["M9", 20.0, 175.0], ["M9", 20.0, 181.0], ["M9", 25.0, 169.0], ["M9", 25.0, 175.0], ["M9", 25.0, 181.0], ["M9", 30.0, 169.0], ["M9", 30.0, 175.0], ["M9", 30.0, 181.0],
-  ["M9", 70.0, 19.0], ["M9", 70.0, 25.0], ["M9", 70.0, 31.0], ["M9", 75.0, 19.0], ["M9", 75.0, 25.0], ["M9", 75.0, 31.0], ["M9", 80.0, 19.0], ["M9", 80.0, 25.0], ["M9", 80.0, 31.0],
-  ["M9", 70.0, 69.0], ["M9", 70.0, 75.0], ["M9", 70.0, 81.0], ["M9", 75.0, 69.0], ["M9", 75.0, 75.0], ["M9", 75.0, 81.0], ["M9", 80.0, 69.0], ["M9", 80.0, 75.0], ["M9", 80.0, 81.0],
-  ["M9", 70.0, 119.0], ["M9", 70.0, 125.0], ["M9", 70.0, 131.0], ["M9", 75.0, 119.0], ["M9", 75.0, 125.0], ["M9", 75.0, 131.0], ["M9", 80.0, 119.0], ["M9", 80.0, 125.0], ["M9", 80.0, 131.0],
-  ["M9", 70.0, 169.0], ["M9", 70.0, 175.0], ["M9", 70.0, 181.0], ["M9", 75.0, 169.0], ["M9", 75.0, 175.0], ["M9", 75.0, 181.0], ["M9", 80.0, 169.0], ["M9", 80.0, 175.0], ["M9", 80.0, 181.0],
-  ["M9", 120.0, 19.0], ["M9", 120.0, 25.0], ["M9", 120.0, 31.0], ["M9", 125.0, 19.0], ["M9", 125.0, 25.0], ["M9", 125.0, 31.0], ["M9", 130.0, 19.0], ["M9", 130.0, 25.0], ["M9", 130.0, 31.0],
-  ["M9", 120.0, 69.0], ["M9", 120.0, 75.0], ["M9", 120.0, 81.0], ["M9", 125.0, 69.0], ["M9", 125.0, 75.0], ["M9", 125.0, 81.0], ["M9", 130.0, 69.0], ["M9", 130.0, 75.0], ["M9", 130.0, 81.0],
-  ["M9", 120.0, 119.0], ["M9", 120.0, 125.0], ["M9", 120.0, 131.0], ["M9", 125.0, 119.0], ["M9", 125.0, 125.0], ["M9", 125.0, 131.0], ["M9", 130.0, 119.0], ["M9", 130.0, 125.0], ["M9", 130.0, 131.0],
-  ["M9", 120.0, 169.0], ["M9", 120.0, 175.0], ["M9", 120.0, 181.0], ["M9", 125.0, 169.0], ["M9", 125.0, 175.0], ["M9", 125.0, 181.0], ["M9", 130.0, 169.0], ["M9", 130.0, 175.0], ["M9", 130.0, 181.0],
-  ["M9", 170.0, 19.0], ["M9", 170.0, 25.0], ["M9", 170.0, 31.0], ["M9", 175.0, 19.0], ["M9", 175.0, 25.0], ["M9", 175.0, 31.0], ["M9", 180.0, 19.0], ["M9", 180.0, 25.0], ["M9", 180.0, 31.0],
-  ["M9", 170.0, 69.0], ["M9", 170.0, 75.0], ["M9", 170.0, 81.0], ["M9", 175.0, 69.0], ["M9", 175.0, 75.0], ["M9", 175.0, 81.0], ["M9", 180.0, 69.0], ["M9", 180.0, 75.0], ["M9", 180.0, 81.0],
-  ["M9", 170.0, 119.0], ["M9", 170.0, 125.0], ["M9", 170.0, 131.0], ["M9", 175.0, 119.0], ["M9", 175.0, 125.0], ["M9", 175.0, 131.0], ["M9", 180.0, 119.0], ["M9", 180.0, 125.0], ["M9", 180.0, 131.0],
-  ["M9", 170.0, 169.0], ["M9", 170.0, 175.0], ["M9", 170.0, 181.0], ["M9", 175.0, 169.0], ["M9", 175.0, 175.0], ["M9", 175.0, 181.0], ["M9", 180.0, 169.0], ["M9", 180.0, 175.0], ["M9", 180.0, 181.0],
-  ["M9", 220.0, 19.0], ["M9", 220.0, 25.0], ["M9", 220.0, 31.0], ["M9", 225.0, 19.0], ["M9", 225.0, 25.0], ["M9", 225.0, 31.0], ["M9", 230.0, 19.0], ["M9", 230.0, 25.0], ["M9", 230.0, 31.0],
-  ["M9", 220.0, 69.0], ["M9", 220.0, 75.0], ["M9", 220.0, 81.0], ["M9", 225.0, 69.0], ["M9", 225.0, 75.0], ["M9", 225.0, 81.0], ["M9", 230.0, 69.0], ["M9", 230.0, 75.0], ["M9", 230.0, 81.0],
-  ["M9", 220.0, 119.0], ["M9", 220.0, 125.0], ["M9", 220.0, 131.0], ["M9", 225.0, 119.0], ["M9", 225.0, 125.0], ["M9", 225.0, 131.0], ["M9", 230.0, 119.0], ["M9", 230.0, 125.0], ["M9", 230.0, 131.0],
-  ["M9", 220.0, 169.0], ["M9", 220.0, 175.0], ["M9", 220.0, 181.0], ["M9", 225.0, 169.0], ["M9", 225.0, 175.0], ["M9", 225.0, 181.0], ["M9", 230.0, 169.0], ["M9", 230.0, 175.0], ["M9", 230.0, 181.0],
-  ["M9", 270.0, 19.0], ["M9", 270.0, 25.0], ["M9", 270.0, 31.0], ["M9", 275.0, 19.0], ["M9", 275.0, 25.0], ["M9", 275.0, 31.0], ["M9", 280.0, 19.0], ["M9", 280.0, 25.0], ["M9", 280.0, 31.0],
-  ["M9", 270.0, 69.0], ["M9", 270.0, 75.0], ["M9", 270.0, 81.0], ["M9", 275.0, 69.0], ["M9", 275.0, 75.0], ["M9", 275.0, 81.0], ["M9", 280.0, 69.0], ["M9", 280.0, 75.0], ["M9", 280.0, 81.0],
-  ["M9", 270.0, 119.0], ["M9", 270.0, 125.0], ["M9", 270.0, 131.0], ["M9", 275.0, 119.0], ["M9", 275.0, 125.0], ["M9", 275.0, 131.0], ["M9", 280.0, 119.0], ["M9", 280.0, 125.0], ["M9", 280.0, 131.0],
-  ["M9", 270.0, 169.0], ["M9", 270.0, 175.0], ["M9", 270.0, 181.0], ["M9", 275.0, 169.0], ["M9", 275.0, 175.0], ["M9", 275.0, 181.0], ["M9", 280.0, 169.0], ["M9", 280.0, 175.0], ["M9", 280.0, 181.0],
-  ["M9", 320.0, 19.0], ["M9", 320.0, 25.0], ["M9", 320.0, 31.0], ["M9", 325.0, 19.0], ["M9", 325.0, 25.0], ["M9", 325.0, 31.0], ["M9", 330.0, 19.0], ["M9", 330.0, 25.0], ["M9", 330.0, 31.0],
-  ["M9", 320.0, 69.0], ["M9", 320.0, 75.0], ["M9", 320.0, 81.0], ["M9", 325.0, 69.0], ["M9", 325.0, 75.0], ["M9", 325.0, 81.0], ["M9", 330.0, 69.0], ["M9", 330.0, 75.0], ["M9", 330.0, 81.0],
-  ["M9", 320.0, 119.0], ["M9", 320.0, 125.0], ["M9", 320.0, 131.0], ["M9", 325.0, 119.0], ["M9", 325.0, 125.0], ["M9", 325.0, 131.0], ["M9", 330.0, 119.0], ["M9", 330.0, 125.0], ["M9", 330.0, 131.0],
-  ["M9", 320.0, 169.0], ["M9", 320.0, 175.0], ["M9", 320.0, 181.0], ["M9", 325.0, 169.0], ["M9", 325.0, 175.0], ["M9", 325.0, 181.0], ["M9", 330.0, 169.0], ["M9", 330.0, 175.0], ["M9", 330.0, 181.0],
-  ["M9", 370.0, 19.0], ["M9", 370.0, 25.0], ["M9", 370.0, 31.0], ["M9", 375.0, 19.0], ["M9", 375.0, 25.0], ["M9", 375.0, 31.0], ["M9", 380.0, 19.0], ["M9", 380.0, 25.0], ["M9", 380.0, 31.0],
-  ["M9", 370.0, 69.0], ["M9", 370.0, 75.0], ["M9", 370.0, 81.0], ["M9", 375.0, 69.0], ["M9", 375.0, 75.0], ["M9", 375.0, 81.0], ["M9", 380.0, 69.0], ["M9", 380.0, 75.0], ["M9", 380.0, 81.0],
-  ["M9", 370.0, 119.0], ["M9", 370.0, 125.0], ["M9", 370.0, 131.0], ["M9", 375.0, 119.0], ["M9", 375.0, 125.0], ["M9", 375.0, 131.0], ["M9", 380.0, 119.0], ["M9", 380.0, 125.0], ["M9", 380.0, 131.0],
-  ["M9", 370.0, 169.0], ["M9", 370.0, 175.0], ["M9", 370.0, 181.0], ["M9", 375.0, 169.0], ["M9", 375.0, 175.0], ["M9", 375.0, 181.0], ["M9", 380.0, 169.0], ["M9", 380.0, 175.0], ["M9", 380.0, 181.0],
-  ["M9", 420.0, 19.0], ["M9", 420.0, 25.0], ["M9", 420.0, 31.0], ["M9", 425.0, 19.0], ["M9", 425.0, 25.0], ["M9", 425.0, 31.0], ["M9", 430.0, 19.0], ["M9", 430.0, 25.0], ["M9", 430.0, 31.0],
-  ["M9", 420.0, 69.0], ["M9", 420.0, 75.0], ["M9", 420.0, 81.0], ["M9", 425.0, 69.0], ["M9", 425.0, 75.0], ["M9", 425.0, 81.0], ["M9", 430.0, 69.0], ["M9", 430.0, 75.0], ["M9", 430.0, 81.0],
-  ["M9", 420.0, 119.0], ["M9", 420.0, 125.0], ["M9", 420.0, 131.0], ["M9", 425.0, 119.0], ["M9", 425.0, 125.0], ["M9", 425.0, 131.0], ["M9", 430.0, 119.0], ["M9", 430.0, 125.0], ["M9", 430.0, 131.0],
-  ["M9", 420.0, 169.0], ["M9", 420.0, 175.0], ["M9", 420.0, 181.0], ["M9", 425.0, 169.0], ["M9", 425.0, 175.0], ["M9", 425.0, 181.0], ["M9", 430.0, 169.0], ["M9", 430.0, 175.0], ["M9", 430.0, 181.0],
-  ["M9", 470.0, 19.0], ["M9", 470.0, 25.0], ["M9", 470.0, 31.0], ["M9", 475.0, 19.0], ["M9", 475.0, 25.0], ["M9", 475.0, 31.0], ["M9", 480.0, 19.0], ["M9", 480.0, 25.0], ["M9", 480.0, 31.0],
-  ["M9", 470.0, 69.0], ["M9", 470.0, 75.0], ["M9", 470.0, 81.0], ["M9", 475.0, 69.0], ["M9", 475.0, 75.0], ["M9", 475.0, 81.0], ["M9", 480.0, 69.0], ["M9", 480.0, 75.0], ["M9", 480.0, 81.0],
-  ["M9", 470.0, 119.0], ["M9", 470.0, 125.0], ["M9", 470.0, 131.0], ["M9", 475.0, 119.0], ["M9", 475.0, 125.0], ["M9", 475.0, 131.0], ["M9", 480.0, 119.0], ["M9", 480.0, 125.0], ["M9", 480.0, 131.0],
-  ["M9", 470.0, 169.0], ["M9", 470.0, 175.0], ["M9", 470.0, 181.0], ["M9", 475.0, 169.0], ["M9", 475.0, 175.0], ["M9", 475.0, 181.0], ["M9", 480.0, 169.0], ["M9", 480.0, 175.0], ["M9", 480.0, 181.0],
-  ["M9", 520.0, 19.0], ["M9", 520.0, 25.0], ["M9", 520.0, 31.0], ["M9", 525.0, 19.0], ["M9", 525.0, 25.0], ["M9", 525.0, 31.0], ["M9", 530.0, 19.0], ["M9", 530.0, 25.0], ["M9", 530.0, 31.0],
-  ["M9", 520.0, 69.0], ["M9", 520.0, 75.0], ["M9", 520.0, 81.0], ["M9", 525.0, 69.0], ["M9", 525.0, 75.0], ["M9", 525.0, 81.0], ["M9", 530.0, 69.0], ["M9", 530.0, 75.0], ["M9", 530.0, 81.0],
-  ["M9", 520.0, 119.0], ["M9", 520.0, 125.0], ["M9", 520.0, 131.0], ["M9", 525.0, 119.0], ["M9", 525.0, 125.0], ["M9", 525.0, 131.0], ["M9", 530.0, 119.0], ["M9", 530.0, 125.0], ["M9", 530.0, 131.0],
-  ["M9", 520.0, 169.0], ["M9", 520.0, 175.0], ["M9", 520.0, 181.0], ["M9", 525.0, 169.0], ["M9", 525.0, 175.0], ["M9", 525.0, 181.0], ["M9", 530.0, 169.0], ["M9", 530.0, 175.0], ["M9", 530.0, 181.0],
-  ["M9", 570.0, 19.0], ["M9", 570.0, 25.0], ["M9", 570.0, 31.0], ["M9", 575.0, 19.0], ["M9", 575.0, 25.0], ["M9", 575.0, 31.0],
-  ["M9", 570.0, 69.0], ["M9", 570.0, 75.0], ["M9", 570.0, 81.0], ["M9", 575.0, 69.0], ["M9", 575.0, 75.0], ["M9", 575.0, 81.0],
-  ["M9", 570.0, 119.0], ["M9", 570.0, 125.0], ["M9", 570.0, 131.0], ["M9", 575.0, 119.0], ["M9", 575.0, 125.0], ["M9", 575.0, 131.0],
-  ["M9", 570.0, 169.0], ["M9", 570.0, 175.0], ["M9", 570.0, 181.0], ["M9", 575.0, 169.0], ["M9", 575.0, 175.0], ["M9", 575.0, 181.0],
+  ["M9", 20.0, 19.0], ["M9", 20.0, 25.0], ["M9", 20.0, 31.0], ["M9", 30.0, 19.0], ["M9", 30.0, 25.0], ["M9", 30.0, 31.0],
+  ["M9", 20.0, 69.0], ["M9", 20.0, 75.0], ["M9", 20.0, 81.0], ["M9", 30.0, 69.0], ["M9", 30.0, 75.0], ["M9", 30.0, 81.0],
+  ["M9", 20.0, 119.0], ["M9", 20.0, 125.0], ["M9", 20.0, 131.0], ["M9", 30.0, 119.0], ["M9", 30.0, 125.0], ["M9", 30.0, 131.0],
+  ["M9", 20.0, 169.0], ["M9", 20.0, 175.0], ["M9", 20.0, 181.0], ["M9", 30.0, 169.0], ["M9", 30.0, 175.0], ["M9", 30.0, 181.0],
+  ["M9", 70.0, 19.0], ["M9", 70.0, 25.0], ["M9", 70.0, 31.0], ["M9", 80.0, 19.0], ["M9", 80.0, 25.0], ["M9", 80.0, 31.0],
+  ["M9", 70.0, 69.0], ["M9", 70.0, 75.0], ["M9", 70.0, 81.0], ["M9", 80.0, 69.0], ["M9", 80.0, 75.0], ["M9", 80.0, 81.0],
+  ["M9", 70.0, 119.0], ["M9", 70.0, 125.0], ["M9", 70.0, 131.0], ["M9", 80.0, 119.0], ["M9", 80.0, 125.0], ["M9", 80.0, 131.0],
+  ["M9", 70.0, 169.0], ["M9", 70.0, 175.0], ["M9", 70.0, 181.0], ["M9", 80.0, 169.0], ["M9", 80.0, 175.0], ["M9", 80.0, 181.0],
+  ["M9", 120.0, 19.0], ["M9", 120.0, 25.0], ["M9", 120.0, 31.0], ["M9", 130.0, 19.0], ["M9", 130.0, 25.0], ["M9", 130.0, 31.0],
+  ["M9", 120.0, 69.0], ["M9", 120.0, 75.0], ["M9", 120.0, 81.0], ["M9", 130.0, 69.0], ["M9", 130.0, 75.0], ["M9", 130.0, 81.0],
+  ["M9", 120.0, 119.0], ["M9", 120.0, 125.0], ["M9", 120.0, 131.0], ["M9", 130.0, 119.0], ["M9", 130.0, 125.0], ["M9", 130.0, 131.0],
+  ["M9", 120.0, 169.0], ["M9", 120.0, 175.0], ["M9", 120.0, 181.0], ["M9", 130.0, 169.0], ["M9", 130.0, 175.0], ["M9", 130.0, 181.0],
+  ["M9", 170.0, 19.0], ["M9", 170.0, 25.0], ["M9", 170.0, 31.0], ["M9", 180.0, 19.0], ["M9", 180.0, 25.0], ["M9", 180.0, 31.0],
+  ["M9", 170.0, 69.0], ["M9", 170.0, 75.0], ["M9", 170.0, 81.0], ["M9", 180.0, 69.0], ["M9", 180.0, 75.0], ["M9", 180.0, 81.0],
+  ["M9", 170.0, 119.0], ["M9", 170.0, 125.0], ["M9", 170.0, 131.0], ["M9", 180.0, 119.0], ["M9", 180.0, 125.0], ["M9", 180.0, 131.0],
+  ["M9", 170.0, 169.0], ["M9", 170.0, 175.0], ["M9", 170.0, 181.0], ["M9", 180.0, 169.0], ["M9", 180.0, 175.0], ["M9", 180.0, 181.0],
+  ["M9", 220.0, 19.0], ["M9", 220.0, 25.0], ["M9", 220.0, 31.0], ["M9", 230.0, 19.0], ["M9", 230.0, 25.0], ["M9", 230.0, 31.0],
+  ["M9", 220.0, 69.0], ["M9", 220.0, 75.0], ["M9", 220.0, 81.0], ["M9", 230.0, 69.0], ["M9", 230.0, 75.0], ["M9", 230.0, 81.0],
+  ["M9", 220.0, 119.0], ["M9", 220.0, 125.0], ["M9", 220.0, 131.0], ["M9", 230.0, 119.0], ["M9", 230.0, 125.0], ["M9", 230.0, 131.0],
+  ["M9", 220.0, 169.0], ["M9", 220.0, 175.0], ["M9", 220.0, 181.0], ["M9", 230.0, 169.0], ["M9", 230.0, 175.0], ["M9", 230.0, 181.0],
+  ["M9", 270.0, 19.0], ["M9", 270.0, 25.0], ["M9", 270.0, 31.0], ["M9", 280.0, 19.0], ["M9", 280.0, 25.0], ["M9", 280.0, 31.0],
+  ["M9", 270.0, 69.0], ["M9", 270.0, 75.0], ["M9", 270.0, 81.0], ["M9", 280.0, 69.0], ["M9", 280.0, 75.0], ["M9", 280.0, 81.0],
+  ["M9", 270.0, 119.0], ["M9", 270.0, 125.0], ["M9", 270.0, 131.0], ["M9", 280.0, 119.0], ["M9", 280.0, 125.0], ["M9", 280.0, 131.0],
+  ["M9", 270.0, 169.0], ["M9", 270.0, 175.0], ["M9", 270.0, 181.0], ["M9", 280.0, 169.0], ["M9", 280.0, 175.0], ["M9", 280.0, 181.0],
+  ["M9", 320.0, 19.0], ["M9", 320.0, 25.0], ["M9", 320.0, 31.0], ["M9", 330.0, 19.0], ["M9", 330.0, 25.0], ["M9", 330.0, 31.0],
+  ["M9", 320.0, 69.0], ["M9", 320.0, 75.0], ["M9", 320.0, 81.0], ["M9", 330.0, 69.0], ["M9", 330.0, 75.0], ["M9", 330.0, 81.0],
+  ["M9", 320.0, 119.0], ["M9", 320.0, 125.0], ["M9", 320.0, 131.0], ["M9", 330.0, 119.0], ["M9", 330.0, 125.0], ["M9", 330.0, 131.0],
+  ["M9", 320.0, 169.0], ["M9", 320.0, 175.0], ["M9", 320.0, 181.0], ["M9", 330.0, 169.0], ["M9", 330.0, 175.0], ["M9", 330.0, 181.0],
+  ["M9", 370.0, 19.0], ["M9", 370.0, 25.0], ["M9", 370.0, 31.0], ["M9", 380.0, 19.0], ["M9", 380.0, 25.0], ["M9", 380.0, 31.0],
+  ["M9", 370.0, 69.0], ["M9", 370.0, 75.0], ["M9", 370.0, 81.0], ["M9", 380.0, 69.0], ["M9", 380.0, 75.0], ["M9", 380.0, 81.0],
+  ["M9", 370.0, 119.0], ["M9", 370.0, 125.0], ["M9", 370.0, 131.0], ["M9", 380.0, 119.0], ["M9", 380.0, 125.0], ["M9", 380.0, 131.0],
+  ["M9", 370.0, 169.0], ["M9", 370.0, 175.0], ["M9", 370.0, 181.0], ["M9", 380.0, 169.0], ["M9", 380.0, 175.0], ["M9", 380.0, 181.0],
+  ["M9", 420.0, 19.0], ["M9", 420.0, 25.0], ["M9", 420.0, 31.0], ["M9", 430.0, 19.0], ["M9", 430.0, 25.0], ["M9", 430.0, 31.0],
+  ["M9", 420.0, 69.0], ["M9", 420.0, 75.0], ["M9", 420.0, 81.0], ["M9", 430.0, 69.0], ["M9", 430.0, 75.0], ["M9", 430.0, 81.0],
+  ["M9", 420.0, 119.0], ["M9", 420.0, 125.0], ["M9", 420.0, 131.0], ["M9", 430.0, 119.0], ["M9", 430.0, 125.0], ["M9", 430.0, 131.0],
+  ["M9", 420.0, 169.0], ["M9", 420.0, 175.0], ["M9", 420.0, 181.0], ["M9", 430.0, 169.0], ["M9", 430.0, 175.0], ["M9", 430.0, 181.0],
+  ["M9", 470.0, 19.0], ["M9", 470.0, 25.0], ["M9", 470.0, 31.0], ["M9", 480.0, 19.0], ["M9", 480.0, 25.0], ["M9", 480.0, 31.0],
+  ["M9", 470.0, 69.0], ["M9", 470.0, 75.0], ["M9", 470.0, 81.0], ["M9", 480.0, 69.0], ["M9", 480.0, 75.0], ["M9", 480.0, 81.0],
+  ["M9", 470.0, 119.0], ["M9", 470.0, 125.0], ["M9", 470.0, 131.0], ["M9", 480.0, 119.0], ["M9", 480.0, 125.0], ["M9", 480.0, 131.0],
+  ["M9", 470.0, 169.0], ["M9", 470.0, 175.0], ["M9", 470.0, 181.0], ["M9", 480.0, 169.0], ["M9", 480.0, 175.0], ["M9", 480.0, 181.0],
+  ["M9", 520.0, 19.0], ["M9", 520.0, 25.0], ["M9", 520.0, 31.0], ["M9", 530.0, 19.0], ["M9", 530.0, 25.0], ["M9", 530.0, 31.0],
+  ["M9", 520.0, 69.0], ["M9", 520.0, 75.0], ["M9", 520.0, 81.0], ["M9", 530.0, 69.0], ["M9", 530.0, 75.0], ["M9", 530.0, 81.0],
+  ["M9", 520.0, 119.0], ["M9", 520.0, 125.0], ["M9", 520.0, 131.0], ["M9", 530.0, 119.0], ["M9", 530.0, 125.0], ["M9", 530.0, 131.0],
+  ["M9", 520.0, 169.0], ["M9", 520.0, 175.0], ["M9", 520.0, 181.0], ["M9", 530.0, 169.0], ["M9", 530.0, 175.0], ["M9", 530.0, 181.0],
+  ["M9", 570.0, 19.0], ["M9", 570.0, 25.0], ["M9", 570.0, 31.0],
+  ["M9", 570.0, 69.0], ["M9", 570.0, 75.0], ["M9", 570.0, 81.0],
+  ["M9", 570.0, 119.0], ["M9", 570.0, 125.0], ["M9", 570.0, 131.0],
+  ["M9", 570.0, 169.0], ["M9", 570.0, 175.0], ["M9", 570.0, 181.0],
 ]
 sources.VSS = [
-  ["M9", 45.0, 44.0], ["M9", 45.0, 50.0], ["M9", 45.0, 56.0], ["M9", 50.0, 44.0], ["M9", 50.0, 50.0], ["M9", 50.0, 56.0], ["M9", 55.0, 44.0], ["M9", 55.0, 50.0], ["M9", 55.0, 56.0],
-  ["M9", 45.0, 94.0], ["M9", 45.0, 100.0], ["M9", 45.0, 106.0], ["M9", 50.0, 94.0], ["M9", 50.0, 100.0], ["M9", 50.0, 106.0], ["M9", 55.0, 94.0], ["M9", 55.0, 100.0], ["M9", 55.0, 106.0],
-  ["M9", 45.0, 144.0], ["M9", 45.0, 150.0], ["M9", 45.0, 156.0], ["M9", 50.0, 144.0], ["M9", 50.0, 150.0], ["M9", 50.0, 156.0], ["M9", 55.0, 144.0], ["M9", 55.0, 150.0], ["M9", 55.0, 156.0],
-  ["M9", 45.0, 194.0], ["M9", 45.0, 200.0], ["M9", 45.0, 206.0], ["M9", 50.0, 194.0], ["M9", 50.0, 200.0], ["M9", 50.0, 206.0], ["M9", 55.0, 194.0], ["M9", 55.0, 200.0], ["M9", 55.0, 206.0],
-  ["M9", 95.0, 44.0], ["M9", 95.0, 50.0], ["M9", 95.0, 56.0], ["M9", 100.0, 44.0], ["M9", 100.0, 50.0], ["M9", 100.0, 56.0], ["M9", 105.0, 44.0], ["M9", 105.0, 50.0], ["M9", 105.0, 56.0],
-  ["M9", 95.0, 94.0], ["M9", 95.0, 100.0], ["M9", 95.0, 106.0], ["M9", 100.0, 94.0], ["M9", 100.0, 100.0], ["M9", 100.0, 106.0], ["M9", 105.0, 94.0], ["M9", 105.0, 100.0], ["M9", 105.0, 106.0],
-  ["M9", 95.0, 144.0], ["M9", 95.0, 150.0], ["M9", 95.0, 156.0], ["M9", 100.0, 144.0], ["M9", 100.0, 150.0], ["M9", 100.0, 156.0], ["M9", 105.0, 144.0], ["M9", 105.0, 150.0], ["M9", 105.0, 156.0],
-  ["M9", 95.0, 194.0], ["M9", 95.0, 200.0], ["M9", 95.0, 206.0], ["M9", 100.0, 194.0], ["M9", 100.0, 200.0], ["M9", 100.0, 206.0], ["M9", 105.0, 194.0], ["M9", 105.0, 200.0], ["M9", 105.0, 206.0],
-  ["M9", 145.0, 44.0], ["M9", 145.0, 50.0], ["M9", 145.0, 56.0], ["M9", 150.0, 44.0], ["M9", 150.0, 50.0], ["M9", 150.0, 56.0], ["M9", 155.0, 44.0], ["M9", 155.0, 50.0], ["M9", 155.0, 56.0],
-  ["M9", 145.0, 94.0], ["M9", 145.0, 100.0], ["M9", 145.0, 106.0], ["M9", 150.0, 94.0], ["M9", 150.0, 100.0], ["M9", 150.0, 106.0], ["M9", 155.0, 94.0], ["M9", 155.0, 100.0], ["M9", 155.0, 106.0],
-  ["M9", 145.0, 144.0], ["M9", 145.0, 150.0], ["M9", 145.0, 156.0], ["M9", 150.0, 144.0], ["M9", 150.0, 150.0], ["M9", 150.0, 156.0], ["M9", 155.0, 144.0], ["M9", 155.0, 150.0], ["M9", 155.0, 156.0],
-  ["M9", 145.0, 194.0], ["M9", 145.0, 200.0], ["M9", 145.0, 206.0], ["M9", 150.0, 194.0], ["M9", 150.0, 200.0], ["M9", 150.0, 206.0], ["M9", 155.0, 194.0], ["M9", 155.0, 200.0], ["M9", 155.0, 206.0],
-  ["M9", 195.0, 44.0], ["M9", 195.0, 50.0], ["M9", 195.0, 56.0], ["M9", 200.0, 44.0], ["M9", 200.0, 50.0], ["M9", 200.0, 56.0], ["M9", 205.0, 44.0], ["M9", 205.0, 50.0], ["M9", 205.0, 56.0],
-  ["M9", 195.0, 94.0], ["M9", 195.0, 100.0], ["M9", 195.0, 106.0], ["M9", 200.0, 94.0], ["M9", 200.0, 100.0], ["M9", 200.0, 106.0], ["M9", 205.0, 94.0], ["M9", 205.0, 100.0], ["M9", 205.0, 106.0],
-  ["M9", 195.0, 144.0], ["M9", 195.0, 150.0], ["M9", 195.0, 156.0], ["M9", 200.0, 144.0], ["M9", 200.0, 150.0], ["M9", 200.0, 156.0], ["M9", 205.0, 144.0], ["M9", 205.0, 150.0], ["M9", 205.0, 156.0],
-  ["M9", 195.0, 194.0], ["M9", 195.0, 200.0], ["M9", 195.0, 206.0], ["M9", 200.0, 194.0], ["M9", 200.0, 200.0], ["M9", 200.0, 206.0], ["M9", 205.0, 194.0], ["M9", 205.0, 200.0], ["M9", 205.0, 206.0],
-  ["M9", 245.0, 44.0], ["M9", 245.0, 50.0], ["M9", 245.0, 56.0], ["M9", 250.0, 44.0], ["M9", 250.0, 50.0], ["M9", 250.0, 56.0], ["M9", 255.0, 44.0], ["M9", 255.0, 50.0], ["M9", 255.0, 56.0],
-  ["M9", 245.0, 94.0], ["M9", 245.0, 100.0], ["M9", 245.0, 106.0], ["M9", 250.0, 94.0], ["M9", 250.0, 100.0], ["M9", 250.0, 106.0], ["M9", 255.0, 94.0], ["M9", 255.0, 100.0], ["M9", 255.0, 106.0],
-  ["M9", 245.0, 144.0], ["M9", 245.0, 150.0], ["M9", 245.0, 156.0], ["M9", 250.0, 144.0], ["M9", 250.0, 150.0], ["M9", 250.0, 156.0], ["M9", 255.0, 144.0], ["M9", 255.0, 150.0], ["M9", 255.0, 156.0],
-  ["M9", 245.0, 194.0], ["M9", 245.0, 200.0], ["M9", 245.0, 206.0], ["M9", 250.0, 194.0], ["M9", 250.0, 200.0], ["M9", 250.0, 206.0], ["M9", 255.0, 194.0], ["M9", 255.0, 200.0], ["M9", 255.0, 206.0],
-  ["M9", 295.0, 44.0], ["M9", 295.0, 50.0], ["M9", 295.0, 56.0], ["M9", 300.0, 44.0], ["M9", 300.0, 50.0], ["M9", 300.0, 56.0], ["M9", 305.0, 44.0], ["M9", 305.0, 50.0], ["M9", 305.0, 56.0],
-  ["M9", 295.0, 94.0], ["M9", 295.0, 100.0], ["M9", 295.0, 106.0], ["M9", 300.0, 94.0], ["M9", 300.0, 100.0], ["M9", 300.0, 106.0], ["M9", 305.0, 94.0], ["M9", 305.0, 100.0], ["M9", 305.0, 106.0],
-  ["M9", 295.0, 144.0], ["M9", 295.0, 150.0], ["M9", 295.0, 156.0], ["M9", 300.0, 144.0], ["M9", 300.0, 150.0], ["M9", 300.0, 156.0], ["M9", 305.0, 144.0], ["M9", 305.0, 150.0], ["M9", 305.0, 156.0],
-  ["M9", 295.0, 194.0], ["M9", 295.0, 200.0], ["M9", 295.0, 206.0], ["M9", 300.0, 194.0], ["M9", 300.0, 200.0], ["M9", 300.0, 206.0], ["M9", 305.0, 194.0], ["M9", 305.0, 200.0], ["M9", 305.0, 206.0],
-  ["M9", 345.0, 44.0], ["M9", 345.0, 50.0], ["M9", 345.0, 56.0], ["M9", 350.0, 44.0], ["M9", 350.0, 50.0], ["M9", 350.0, 56.0], ["M9", 355.0, 44.0], ["M9", 355.0, 50.0], ["M9", 355.0, 56.0],
-  ["M9", 345.0, 94.0], ["M9", 345.0, 100.0], ["M9", 345.0, 106.0], ["M9", 350.0, 94.0], ["M9", 350.0, 100.0], ["M9", 350.0, 106.0], ["M9", 355.0, 94.0], ["M9", 355.0, 100.0], ["M9", 355.0, 106.0],
-  ["M9", 345.0, 144.0], ["M9", 345.0, 150.0], ["M9", 345.0, 156.0], ["M9", 350.0, 144.0], ["M9", 350.0, 150.0], ["M9", 350.0, 156.0], ["M9", 355.0, 144.0], ["M9", 355.0, 150.0], ["M9", 355.0, 156.0],
-  ["M9", 345.0, 194.0], ["M9", 345.0, 200.0], ["M9", 345.0, 206.0], ["M9", 350.0, 194.0], ["M9", 350.0, 200.0], ["M9", 350.0, 206.0], ["M9", 355.0, 194.0], ["M9", 355.0, 200.0], ["M9", 355.0, 206.0],
-  ["M9", 395.0, 44.0], ["M9", 395.0, 50.0], ["M9", 395.0, 56.0], ["M9", 400.0, 44.0], ["M9", 400.0, 50.0], ["M9", 400.0, 56.0], ["M9", 405.0, 44.0], ["M9", 405.0, 50.0], ["M9", 405.0, 56.0],
-  ["M9", 395.0, 94.0], ["M9", 395.0, 100.0], ["M9", 395.0, 106.0], ["M9", 400.0, 94.0], ["M9", 400.0, 100.0], ["M9", 400.0, 106.0], ["M9", 405.0, 94.0], ["M9", 405.0, 100.0], ["M9", 405.0, 106.0],
-  ["M9", 395.0, 144.0], ["M9", 395.0, 150.0], ["M9", 395.0, 156.0], ["M9", 400.0, 144.0], ["M9", 400.0, 150.0], ["M9", 400.0, 156.0], ["M9", 405.0, 144.0], ["M9", 405.0, 150.0], ["M9", 405.0, 156.0],
-  ["M9", 395.0, 194.0], ["M9", 395.0, 200.0], ["M9", 395.0, 206.0], ["M9", 400.0, 194.0], ["M9", 400.0, 200.0], ["M9", 400.0, 206.0], ["M9", 405.0, 194.0], ["M9", 405.0, 200.0], ["M9", 405.0, 206.0],
-  ["M9", 445.0, 44.0], ["M9", 445.0, 50.0], ["M9", 445.0, 56.0], ["M9", 450.0, 44.0], ["M9", 450.0, 50.0], ["M9", 450.0, 56.0], ["M9", 455.0, 44.0], ["M9", 455.0, 50.0], ["M9", 455.0, 56.0],
-  ["M9", 445.0, 94.0], ["M9", 445.0, 100.0], ["M9", 445.0, 106.0], ["M9", 450.0, 94.0], ["M9", 450.0, 100.0], ["M9", 450.0, 106.0], ["M9", 455.0, 94.0], ["M9", 455.0, 100.0], ["M9", 455.0, 106.0],
-  ["M9", 445.0, 144.0], ["M9", 445.0, 150.0], ["M9", 445.0, 156.0], ["M9", 450.0, 144.0], ["M9", 450.0, 150.0], ["M9", 450.0, 156.0], ["M9", 455.0, 144.0], ["M9", 455.0, 150.0], ["M9", 455.0, 156.0],
-  ["M9", 445.0, 194.0], ["M9", 445.0, 200.0], ["M9", 445.0, 206.0], ["M9", 450.0, 194.0], ["M9", 450.0, 200.0], ["M9", 450.0, 206.0], ["M9", 455.0, 194.0], ["M9", 455.0, 200.0], ["M9", 455.0, 206.0],
-  ["M9", 495.0, 44.0], ["M9", 495.0, 50.0], ["M9", 495.0, 56.0], ["M9", 500.0, 44.0], ["M9", 500.0, 50.0], ["M9", 500.0, 56.0], ["M9", 505.0, 44.0], ["M9", 505.0, 50.0], ["M9", 505.0, 56.0],
-  ["M9", 495.0, 94.0], ["M9", 495.0, 100.0], ["M9", 495.0, 106.0], ["M9", 500.0, 94.0], ["M9", 500.0, 100.0], ["M9", 500.0, 106.0], ["M9", 505.0, 94.0], ["M9", 505.0, 100.0], ["M9", 505.0, 106.0],
-  ["M9", 495.0, 144.0], ["M9", 495.0, 150.0], ["M9", 495.0, 156.0], ["M9", 500.0, 144.0], ["M9", 500.0, 150.0], ["M9", 500.0, 156.0], ["M9", 505.0, 144.0], ["M9", 505.0, 150.0], ["M9", 505.0, 156.0],
-  ["M9", 495.0, 194.0], ["M9", 495.0, 200.0], ["M9", 495.0, 206.0], ["M9", 500.0, 194.0], ["M9", 500.0, 200.0], ["M9", 500.0, 206.0], ["M9", 505.0, 194.0], ["M9", 505.0, 200.0], ["M9", 505.0, 206.0],
-  ["M9", 545.0, 44.0], ["M9", 545.0, 50.0], ["M9", 545.0, 56.0], ["M9", 550.0, 44.0], ["M9", 550.0, 50.0], ["M9", 550.0, 56.0], ["M9", 555.0, 44.0], ["M9", 555.0, 50.0], ["M9", 555.0, 56.0],
-  ["M9", 545.0, 94.0], ["M9", 545.0, 100.0], ["M9", 545.0, 106.0], ["M9", 550.0, 94.0], ["M9", 550.0, 100.0], ["M9", 550.0, 106.0], ["M9", 555.0, 94.0], ["M9", 555.0, 100.0], ["M9", 555.0, 106.0],
-  ["M9", 545.0, 144.0], ["M9", 545.0, 150.0], ["M9", 545.0, 156.0], ["M9", 550.0, 144.0], ["M9", 550.0, 150.0], ["M9", 550.0, 156.0], ["M9", 555.0, 144.0], ["M9", 555.0, 150.0], ["M9", 555.0, 156.0],
-  ["M9", 545.0, 194.0], ["M9", 545.0, 200.0], ["M9", 545.0, 206.0], ["M9", 550.0, 194.0], ["M9", 550.0, 200.0], ["M9", 550.0, 206.0], ["M9", 555.0, 194.0], ["M9", 555.0, 200.0], ["M9", 555.0, 206.0],
+  ["M9", 45.0, 44.0], ["M9", 45.0, 50.0], ["M9", 45.0, 56.0], ["M9", 55.0, 44.0], ["M9", 55.0, 50.0], ["M9", 55.0, 56.0],
+  ["M9", 45.0, 94.0], ["M9", 45.0, 100.0], ["M9", 45.0, 106.0], ["M9", 55.0, 94.0], ["M9", 55.0, 100.0], ["M9", 55.0, 106.0],
+  ["M9", 45.0, 144.0], ["M9", 45.0, 150.0], ["M9", 45.0, 156.0], ["M9", 55.0, 144.0], ["M9", 55.0, 150.0], ["M9", 55.0, 156.0],
+  ["M9", 45.0, 194.0], ["M9", 45.0, 200.0], ["M9", 45.0, 206.0], ["M9", 55.0, 194.0], ["M9", 55.0, 200.0], ["M9", 55.0, 206.0],
+  ["M9", 95.0, 44.0], ["M9", 95.0, 50.0], ["M9", 95.0, 56.0], ["M9", 105.0, 44.0], ["M9", 105.0, 50.0], ["M9", 105.0, 56.0],
+  ["M9", 95.0, 94.0], ["M9", 95.0, 100.0], ["M9", 95.0, 106.0], ["M9", 105.0, 94.0], ["M9", 105.0, 100.0], ["M9", 105.0, 106.0],
+  ["M9", 95.0, 144.0], ["M9", 95.0, 150.0], ["M9", 95.0, 156.0], ["M9", 105.0, 144.0], ["M9", 105.0, 150.0], ["M9", 105.0, 156.0],
+  ["M9", 95.0, 194.0], ["M9", 95.0, 200.0], ["M9", 95.0, 206.0], ["M9", 105.0, 194.0], ["M9", 105.0, 200.0], ["M9", 105.0, 206.0],
+  ["M9", 145.0, 44.0], ["M9", 145.0, 50.0], ["M9", 145.0, 56.0], ["M9", 155.0, 44.0], ["M9", 155.0, 50.0], ["M9", 155.0, 56.0],
+  ["M9", 145.0, 94.0], ["M9", 145.0, 100.0], ["M9", 145.0, 106.0], ["M9", 155.0, 94.0], ["M9", 155.0, 100.0], ["M9", 155.0, 106.0],
+  ["M9", 145.0, 144.0], ["M9", 145.0, 150.0], ["M9", 145.0, 156.0], ["M9", 155.0, 144.0], ["M9", 155.0, 150.0], ["M9", 155.0, 156.0],
+  ["M9", 145.0, 194.0], ["M9", 145.0, 200.0], ["M9", 145.0, 206.0], ["M9", 155.0, 194.0], ["M9", 155.0, 200.0], ["M9", 155.0, 206.0],
+  ["M9", 195.0, 44.0], ["M9", 195.0, 50.0], ["M9", 195.0, 56.0], ["M9", 205.0, 44.0], ["M9", 205.0, 50.0], ["M9", 205.0, 56.0],
+  ["M9", 195.0, 94.0], ["M9", 195.0, 100.0], ["M9", 195.0, 106.0], ["M9", 205.0, 94.0], ["M9", 205.0, 100.0], ["M9", 205.0, 106.0],
+  ["M9", 195.0, 144.0], ["M9", 195.0, 150.0], ["M9", 195.0, 156.0], ["M9", 205.0, 144.0], ["M9", 205.0, 150.0], ["M9", 205.0, 156.0],
+  ["M9", 195.0, 194.0], ["M9", 195.0, 200.0], ["M9", 195.0, 206.0], ["M9", 205.0, 194.0], ["M9", 205.0, 200.0], ["M9", 205.0, 206.0],
+  ["M9", 245.0, 44.0], ["M9", 245.0, 50.0], ["M9", 245.0, 56.0], ["M9", 255.0, 44.0], ["M9", 255.0, 50.0], ["M9", 255.0, 56.0],
+  ["M9", 245.0, 94.0], ["M9", 245.0, 100.0], ["M9", 245.0, 106.0], ["M9", 255.0, 94.0], ["M9", 255.0, 100.0], ["M9", 255.0, 106.0],
+  ["M9", 245.0, 144.0], ["M9", 245.0, 150.0], ["M9", 245.0, 156.0], ["M9", 255.0, 144.0], ["M9", 255.0, 150.0], ["M9", 255.0, 156.0],
+  ["M9", 245.0, 194.0], ["M9", 245.0, 200.0], ["M9", 245.0, 206.0], ["M9", 255.0, 194.0], ["M9", 255.0, 200.0], ["M9", 255.0, 206.0],
+  ["M9", 295.0, 44.0], ["M9", 295.0, 50.0], ["M9", 295.0, 56.0], ["M9", 305.0, 44.0], ["M9", 305.0, 50.0], ["M9", 305.0, 56.0],
+  ["M9", 295.0, 94.0], ["M9", 295.0, 100.0], ["M9", 295.0, 106.0], ["M9", 305.0, 94.0], ["M9", 305.0, 100.0], ["M9", 305.0, 106.0],
+  ["M9", 295.0, 144.0], ["M9", 295.0, 150.0], ["M9", 295.0, 156.0], ["M9", 305.0, 144.0], ["M9", 305.0, 150.0], ["M9", 305.0, 156.0],
+  ["M9", 295.0, 194.0], ["M9", 295.0, 200.0], ["M9", 295.0, 206.0], ["M9", 305.0, 194.0], ["M9", 305.0, 200.0], ["M9", 305.0, 206.0],
+  ["M9", 345.0, 44.0], ["M9", 345.0, 50.0], ["M9", 345.0, 56.0], ["M9", 355.0, 44.0], ["M9", 355.0, 50.0], ["M9", 355.0, 56.0],
+  ["M9", 345.0, 94.0], ["M9", 345.0, 100.0], ["M9", 345.0, 106.0], ["M9", 355.0, 94.0], ["M9", 355.0, 100.0], ["M9", 355.0, 106.0],
+  ["M9", 345.0, 144.0], ["M9", 345.0, 150.0], ["M9", 345.0, 156.0], ["M9", 355.0, 144.0], ["M9", 355.0, 150.0], ["M9", 355.0, 156.0],
+  ["M9", 345.0, 194.0], ["M9", 345.0, 200.0], ["M9", 345.0, 206.0], ["M9", 355.0, 194.0], ["M9", 355.0, 200.0], ["M9", 355.0, 206.0],
+  ["M9", 395.0, 44.0], ["M9", 395.0, 50.0], ["M9", 395.0, 56.0], ["M9", 405.0, 44.0], ["M9", 405.0, 50.0], ["M9", 405.0, 56.0],
+  ["M9", 395.0, 94.0], ["M9", 395.0, 100.0], ["M9", 395.0, 106.0], ["M9", 405.0, 94.0], ["M9", 405.0, 100.0], ["M9", 405.0, 106.0],
+  ["M9", 395.0, 144.0], ["M9", 395.0, 150.0], ["M9", 395.0, 156.0], ["M9", 405.0, 144.0], ["M9", 405.0, 150.0], ["M9", 405.0, 156.0],
+  ["M9", 395.0, 194.0], ["M9", 395.0, 200.0], ["M9", 395.0, 206.0], ["M9", 405.0, 194.0], ["M9", 405.0, 200.0], ["M9", 405.0, 206.0],
+  ["M9", 445.0, 44.0], ["M9", 445.0, 50.0], ["M9", 445.0, 56.0], ["M9", 455.0, 44.0], ["M9", 455.0, 50.0], ["M9", 455.0, 56.0],
+  ["M9", 445.0, 94.0], ["M9", 445.0, 100.0], ["M9", 445.0, 106.0], ["M9", 455.0, 94.0], ["M9", 455.0, 100.0], ["M9", 455.0, 106.0],
+  ["M9", 445.0, 144.0], ["M9", 445.0, 150.0], ["M9", 445.0, 156.0], ["M9", 455.0, 144.0], ["M9", 455.0, 150.0], ["M9", 455.0, 156.0],
+  ["M9", 445.0, 194.0], ["M9", 445.0, 200.0], ["M9", 445.0, 206.0], ["M9", 455.0, 194.0], ["M9", 455.0, 200.0], ["M9", 455.0, 206.0],
+  ["M9", 495.0, 44.0], ["M9", 495.0, 50.0], ["M9", 495.0, 56.0], ["M9", 505.0, 44.0], ["M9", 505.0, 50.0], ["M9", 505.0, 56.0],
+  ["M9", 495.0, 94.0], ["M9", 495.0, 100.0], ["M9", 495.0, 106.0], ["M9", 505.0, 94.0], ["M9", 505.0, 100.0], ["M9", 505.0, 106.0],
+  ["M9", 495.0, 144.0], ["M9", 495.0, 150.0], ["M9", 495.0, 156.0], ["M9", 505.0, 144.0], ["M9", 505.0, 150.0], ["M9", 505.0, 156.0],
+  ["M9", 495.0, 194.0], ["M9", 495.0, 200.0], ["M9", 495.0, 206.0], ["M9", 505.0, 194.0], ["M9", 505.0, 200.0], ["M9", 505.0, 206.0],
+  ["M9", 545.0, 44.0], ["M9", 545.0, 50.0], ["M9", 545.0, 56.0], ["M9", 555.0, 44.0], ["M9", 555.0, 50.0], ["M9", 555.0, 56.0],
+  ["M9", 545.0, 94.0], ["M9", 545.0, 100.0], ["M9", 545.0, 106.0], ["M9", 555.0, 94.0], ["M9", 555.0, 100.0], ["M9", 555.0, 106.0],
+  ["M9", 545.0, 144.0], ["M9", 545.0, 150.0], ["M9", 545.0, 156.0], ["M9", 555.0, 144.0], ["M9", 555.0, 150.0], ["M9", 555.0, 156.0],
+  ["M9", 545.0, 194.0], ["M9", 545.0, 200.0], ["M9", 545.0, 206.0], ["M9", 555.0, 194.0], ["M9", 555.0, 200.0], ["M9", 555.0, 206.0],
 ]

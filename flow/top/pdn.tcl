@@ -21,14 +21,11 @@ add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitc
 # m7 over the whole die, between the south pins; m8 and m9 carry only power
 lassign $::m7_strap width pitch offset
 add_pdn_stripe -grid core -layer M7 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch -offset $offset
-# m8 and m9 carry the slices' current too: with 1.6 um straps and two m9 straps a bump the ground drop read
-# 2.26% with the slices at their specified power, so both layers take the widest strap the rules allow
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 
-# three m9 straps under each bump column: power at 25 + 50i, ground at 50 + 50i
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 20.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 25.0
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset 30.0
+# m9 pairs under each bump column: power at 25 + 50i, ground at 50 + 50i
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 20.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 30.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
