@@ -123,3 +123,9 @@ The specification gives the register files 11 mW a slice for IR analysis, so the
 Sign-off's own IR script, run on the T22 database with that power, read 1.92% on VDD and 2.26% on VSS, and with the M9 straps widened to 3.2 um in the database 2.07%, with M8 widened as well 1.85%.
 The rules allow 2.0 um at most on M8 and M9, so T23 has M8 straps of 2.0 um, M9 straps of 2.0 um and a third M9 strap under the middle of each bump, with three source points on each.
 The wider straps changed the placement a little: T23 routes with +0.09 ps setup, TNS 0, +5.18 ps hold and no router violation.
+
+A sign-off run on T23 then read setup -7.0 ps at SS on four ends from ``deq_rsp_ready[7]`` to the count of lane 7's response buffer, and three pins 32 ps over the 320 ps slew limit, where T22 had read +25.4 ps and no slew fault.
+A last repair on T23's routed database (T24: slew with a 15% margin, setup with 10 ps, hold, then incremental global and detailed routing) ended at -85.5 ps, TNS -724 ps, and was not kept.
+With no time left for another full sign-off of the top, the layout of this pass stays T22, with its grid of 1.6 um straps, and the top's configuration counts the slices at their specified power.
+A run of sign-off's IR check on T22 with that power gives the figures in signoff-top.rst.
+The stronger grid remains the fix for the drop, to be placed without moving the cells, for example by keeping T22's placement through the grid change.

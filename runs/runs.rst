@@ -199,6 +199,16 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 100,046
      - routing-top.rst
    * - qm_top
+     - T24, T23 with a last slew and setup repair on the routed database (not kept)
+     - detailed routing
+     - -85.5
+     - -724
+     - +5.3
+     - 
+     - 0
+     - 
+     - routing-top.rst
+   * - qm_top
      - T16, clean checkout of the final RTL of this pass (CI)
      - placement
      - +20.5

@@ -18,10 +18,10 @@ They rest on the kit's typical-only register-file timing, so they are estimates.
 |---|---|---|---|
 | core_clk setup, slice | 909 ps, slack >= 0 | +37.7 ps (sign-off) | runs/signoff-slice.rst, frozen slice |
 | hold, slice | slack >= 0 at FF and SS | +13.7 ps at FF (sign-off) | same |
-| core_clk and cfg_clk setup, top | 909 and 1818 ps, slack >= 0 | +0.09 ps, TNS 0 (layout tool) | runs/routing-top.rst, T23 |
-| hold, top | slack >= 0 | +5.2 ps (layout tool) | T23 |
-| flat timing, both levels | slack >= 0 with extracted parasitics | setup +0.1 ps at SS; hold +5.2 ps at FF, +15.7 ps at SS; shift mode +109.0 / +5.2 ps | `make flat-timing` on T23 and slice run 7, runs/flat-timing.rst |
-| partition budgets | flat arrivals within the slice's port budgets | 228 of 1,952 slice pins over, worst `deq_req_ready` by 169.6 ps | `make budgets` on T23 |
+| core_clk and cfg_clk setup, top | 909 and 1818 ps, slack >= 0 | +25.4 ps at SS (sign-off); +5.7 ps, TNS 0 (layout tool) | runs/signoff-top.rst, T22 |
+| hold, top | slack >= 0 | +3.0 ps at FF (sign-off); +5.5 ps (layout tool) | T22 |
+| flat timing, both levels | slack >= 0 with extracted parasitics | setup +5.7 ps at SS; hold +4.3 ps at FF, +23.3 ps at SS; shift mode +206.6 / +4.3 ps | `make flat-timing` on T22 and slice run 7, runs/flat-timing.rst |
+| partition budgets | flat arrivals within the slice's port budgets | 230 of 1,952 slice pins over, worst `enq_data` by 98.5 ps | `make budgets` on T22 |
 | router violations | none | 0 at both levels | runs/routing-slice.rst, runs/routing-top.rst |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.736% (sign-off) | runs/signoff-slice.rst |
 | enqueues per cycle | 4.0 | 4.0 | bench run `test=workload` |
@@ -48,8 +48,8 @@ The top die that follows is 581.472 x 212.76 um.
 Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs, all passing, mutant and coverage bars met), constraints of both modes at both levels, scan insertion and stitching, both levels through detailed routing and GDS from the committed files, flat timing across both levels with extracted parasitics, the slice's full sign-off (SIGNOFF PASS), and RTL freeze.
 
 Open, each in `signoff/pending` with its figure, or named here:
-- the top's full sign-off on its final layout T23 (`runs/signoff-top.rst`);
-- partition budgets: 228 of 1,952 slice pins over their budgets on T23 (worst `deq_req_ready` by 169.6 ps), because the top's layout times the slice pins against the slice's timing views rather than its budgets;
+- the top's static IR drop (`runs/signoff-top.rst`), and a passing full run of the top to record;
+- partition budgets: 230 of 1,952 slice pins over their budgets on T22 (worst `enq_data` by 98.5 ps), because the top's layout times the slice pins against the slice's timing views rather than its budgets;
 - equivalence of the routed top netlist with the RTL by the project's own check ends without an answer; the placed netlist is proved in CI, and sign-off's checks prove the routed one;
 - four mutants survive the bench at the top (two event-counter saturation and free-list index faults, a clock-gate test enable, and a top-register write taken as a slice access), above the bars but without a test of their own yet;
 - the IR figures rest on the specification's register-file power, an estimate, and the timing on the kit's typical-only register-file views.
