@@ -20,7 +20,7 @@ TARGET_SLICE_DEF ?= $(lastword $(wildcard $(foreach stage,$(STAGES),$(SLICE)/$(s
 TARGET_OUTLINE_DEF ?= $(SLICE)/cts.def
 TARGET_TOP_DEF ?= $(lastword $(wildcard $(foreach stage,$(STAGES),$(TOP)/$(stage).def)))
 TARGET_CLOCKS ?= $(FLAT_OUT)/boundary.txt
-TARGET_BENCH ?= $(BUILD)/signoff/qm_top.bench/report.json
+TARGET_BENCH ?= $(BUILD)/signoff/qm_top/report.json
 
 FLAT_COMMON = --pnr "$(PNR_RUN)" --libs-ss "$(LIBS_SS)" --libs-ff "$(LIBS_FF)" --slices $(FLAT_SLICES) \
   --sdc-func $(TOP_SDC) --sdc-shift $(TOP_SHIFT_SDC)
