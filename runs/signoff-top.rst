@@ -81,3 +81,12 @@ Every check passed except ir, apart from rows of the pending list that the run f
 The IR figure of T15 left the slices' current out, since their views of the clock-tree stage carried no power.
 From T17 each slice counts at its own run's 74.79 mW, of which 65.58 mW are register files counted twice (routing-top.rst, Top power grid), and T23's grid and configuration follow from that.
 Four mutants survive at the top, and each needs a test of its own: the saturation of an event counter (``top_event_counter.sv:16``), the test enable of a response-buffer clock gate (``qm_clock_gate.sv:8``), a constant bit of the free list's second index (``slice_free_list.sv:38``), and a top register write taken as a slice access (``top_axi_registers.sv:247``), which a write of the request range counter's clear with a read back would catch.
+
+With the slices counted at their specified 20.21 mW (``signoff run signoff/qm_top.toml --only ir``, 13 minutes):
+
+::
+
+  FAIL  ir           1 of 2 items passed, 786 s
+          fail drop/VSS: 2.2614 % (at most 2), 15.8 mV at u_slice_5 (221.352, 43.497)
+
+VDD reads 1.92%, within the top's 2.0% share, and VSS 2.26%, which stays open in the pending list.
