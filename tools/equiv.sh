@@ -45,6 +45,10 @@ candidate="'in/netlist.v'"
 if [ -f "$folder/in/ref.v.boxes" ]; then
   golden="['in/ref.v', 'in/ref.v.boxes']"
   candidate="['in/netlist.v', 'in/ref.v.boxes']"
+  # the synthesis stages name the hardened blocks too, so each stage gets their pin definitions
+  for stage in "$folder"/in/stages/*.v; do
+    cat "$folder/in/ref.v.boxes" >> "$stage"
+  done
 fi
 libs=$(for lib in $LIBS; do printf "'%s', " "$lib"; done)
 cat > "$folder/job.yaml" <<YAML
