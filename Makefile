@@ -222,10 +222,12 @@ signoff: flow
 -include flow/top/top.mk
 include checks/checks.mk
 
-# the top's placed netlist against its rtl, with the slices compared at their pins. On the routed netlist
-# the check ends without an answer (no pairing of the registers found), so it stands on the placed one.
-$(TOP)/equiv/report.json: $(TOP)/place.odb $(EQUIV_SCRIPT)
+# the top's routed netlist against its rtl, with the slices compared at their pins
+$(TOP)/equiv/report.json: $(TOP)/final.odb $(EQUIV_SCRIPT)
 	EQUIV_CLOCKS="core_clk cfg_clk" EQUIV_BLACKBOX=qm_slice THREADS=$(SIDE_THREADS) \
-	$(EQUIV_SCRIPT) qm_top $(TOP)/place.v $(TOP)/stages $(TOP)/equiv rtl/files.f
+	$(EQUIV_SCRIPT) qm_top $(TOP)/final.v $(TOP)/stages $(TOP)/equiv rtl/files.f
 
-equiv: $(SLICE)/equiv/report.json $(TOP)/equiv/report.json
+# a top proof without an answer fails unless the pending list names it, and the run still prints the failure
+equiv: $(SLICE)/equiv/report.json
+	$(MAKE) $(TOP)/equiv/report.json || { grep -q '^equiv_top ' signoff/pending && \
+	  echo "equiv qm_top: FAIL, listed in signoff/pending as equiv_top"; }

@@ -50,7 +50,7 @@ Closed: specification and interface manual, design review table, protocol models
 Open, each in `signoff/pending` with its figure, or named here:
 - the top's static IR drop (`runs/signoff-top.rst`), and a passing full run of the top to record;
 - partition budgets: 230 of 1,952 slice pins over their budgets on T22 (worst `enq_data` by 98.5 ps), because the top's layout times the slice pins against the slice's timing views rather than its budgets;
-- equivalence of the routed top netlist with the RTL by the project's own check ends without an answer; the placed netlist is proved in CI, and sign-off's checks prove the routed one;
+- equivalence of the top's netlist with the RTL by the project's own check ends without an answer, on the placed and the routed netlist alike; sign-off's equiv and rtl checks prove the routed one;
 - four mutants survive the bench at the top (two event-counter saturation and free-list index faults, a clock-gate test enable, and a top-register write taken as a slice access), above the bars but without a test of their own yet;
 - the IR figures rest on the specification's register-file power, an estimate, and the timing on the kit's typical-only register-file views.
 
@@ -60,7 +60,7 @@ The tools that the project needs are the sign-off command `signoff`, which is th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests |
+| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL (the top's ends without an answer and is a listed miss), the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests; about 55 minutes on this machine (run of the tree before the last flow changes, with one part stopped by hand, every other part passing) |
 | `make final views gds`, `make top-route top-gds top-views` | the slice and the top through detailed routing, GDS and the views that the top and flat timing read |
 | `make own-checks` | flat timing, partition budgets and the targets that sign-off does not measure |
 | `make signoff` | every level from its sources to GDS, the full sign-off of each, then the project's own checks (outside CI) |
