@@ -23,7 +23,7 @@ They rest on the kit's typical-only register-file timing, so they are estimates.
 | flat timing, both levels | slack >= 0 with extracted parasitics | setup +5.7 ps at SS; hold +4.3 ps at FF, +23.3 ps at SS; shift mode +206.6 / +4.3 ps | `make flat-timing` on T22 and slice run 7, runs/flat-timing.rst |
 | partition budgets | flat arrivals within the slice's port budgets | 230 of 1,952 slice pins over, worst `enq_data` by 98.5 ps | `make budgets` on T22 |
 | router violations | none | 0 at both levels | runs/routing-slice.rst, runs/routing-top.rst |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.736% (sign-off) | runs/signoff-slice.rst |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.736%; top 1.92% VDD, 2.26% VSS, not met (sign-off, slices at their specified power) | runs/signoff-slice.rst, runs/signoff-top.rst |
 | enqueues per cycle | 4.0 | 4.0 | bench run `test=workload` |
 | dequeues per cycle | 4.0 | 4.0, and 4.0 with one-packet runs | bench run `test=workload` |
 | dequeue latency | at most 9 cycles | 8 cycles | bench run `test=latency` |
