@@ -28,3 +28,7 @@ top_supply_layer = "M6"
 figure = "macro_area_um2"      # nine macros: 4 x 128x64 and 5 x 64x64
 min = 2293.9
 
+
+[[goal]]
+figure = "die_area_um2"        # outline fixed at RTL freeze: 132.624 x 82.890 um, 1.6:1 at 66%
+max = 10993.3

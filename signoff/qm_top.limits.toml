@@ -82,3 +82,7 @@ min = 4.0
 [[goal]]
 figure = "bench_dequeue_latency_cycles" # request to response at the boundary, no contention
 max = 9
+
+[[goal]]
+figure = "die_area_um2"        # block outline that follows from the frozen slice: 581.472 x 212.760 um
+max = 123714.0
