@@ -222,6 +222,10 @@ signoff: flow
 -include flow/top/top.mk
 include checks/checks.mk
 
+# the late change, applied to copies of the frozen design
+-include eco/function.mk
+-include eco/layout.mk
+
 # the top's routed netlist against its rtl, with the slices compared at their pins
 $(TOP)/equiv/report.json: $(TOP)/final.odb $(EQUIV_SCRIPT)
 	EQUIV_CLOCKS="core_clk cfg_clk" EQUIV_BLACKBOX=qm_slice THREADS=$(SIDE_THREADS) \
