@@ -173,6 +173,12 @@ Responses of different lanes are independent.
    * - 22:0
      - page handle
 
+Back-to-back packets of one queue from one page are stored as a run, whose color and timestamp are those of its first packet.
+The color and the mark of a response are those of the packet's run.
+In the frozen design the color does not take part in merging, so a packet of another color that follows on the open page joins the run and is answered with the run's color.
+In the design after the late change such a packet closes the open run and starts a run of its own, so every response carries its packet's own color and its mark is measured from the packet's own arrival.
+Packets of one color are stored and answered alike in both designs.
+
 A response with length 0 answers a request to an empty queue, to a poisoned queue or to a queue field at or above ``QUEUES_PER_PORT``, and its other fields are 0.
 Requests of the last kind are counted in ``DEQ_RANGE_REQUESTS``.
 ``deq_rsp_valid`` stays high with its data unchanged until ``deq_rsp_ready`` is high.
@@ -491,6 +497,8 @@ Requests that meet
      - the request sees the packet from the fifth edge after the enqueue handshake (sixth for slices 2, 3, 6 and 7), see Dequeue lanes
    * - A request held behind a pending refill and an enqueue to the same queue
      - the order is free, since the request is judged when it leaves the slice's input register and may return a packet that was enqueued after the request was accepted
+   * - Two packets of one queue and one page with different colors, back to back
+     - frozen design: unless a seal closes the run between them, both share one run and are answered with the first packet's color; after the late change: two runs and two descriptors, each packet answered with its own color
    * - A merge and a seal of one queue in one cycle
      - the seal wins and the packet opens a new descriptor, which is not visible at the ports
    * - The last pop of a queue and an enqueue to it in one cycle

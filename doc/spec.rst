@@ -144,12 +144,13 @@ A packet merges when all of these hold in the merge cycle:
 
 - ``open`` is set for the queue,
 - the page handle equals that of the open run,
-- the open run holds fewer than four packets.
+- the open run holds fewer than four packets,
+- after the late change only, the color equals that of the open run.
 
 A merge adds the packet's length to the length pack and increments the run count.
 Otherwise the run is closed and a descriptor is taken from the free list.
-A run is therefore closed for one of three reasons: it is full, the next packet has another page, or the dequeue side has sealed it (see Seal).
-Note that the color is not compared, so a packet of another color joins the open run and is reported with the color of the run.
+A run is therefore closed when it is full, when the next packet has another page, when the dequeue side has sealed it (see Seal), and after the late change also when the next packet has another color.
+The two merge rules are compared in Color in the merge compare.
 
 Every enqueue writes the open run through to the descriptor and length-pack memories, so the stored descriptor always holds every packet merged so far.
 When a new descriptor is opened behind an existing tail, the index of the new descriptor is written into the next-pointer field of the old tail (the link).
@@ -180,6 +181,38 @@ An enqueue becomes visible to requests in the cycle after it decides, so a reque
 The edges, counted from the enqueue handshake at the block ports, are given in the Indigobird-QM interface manual, Dequeue lanes.
 
 A descriptor is taken for an enqueue only if one is free after the allocations of the cycle, and the slice stops taking enqueues while fewer than five are free (see Descriptor accounting and exhaustion), so no enqueue ever finds the free list empty.
+
+Color in the merge compare
+--------------------------
+
+The color takes part in the merge compare only in the design after the late change.
+That change is applied to the frozen RTL as a patch and has its own sign-off configurations, so both designs are built from one checkout.
+
+.. list-table:: Merge rules
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Design
+     - Frozen
+     - After the late change
+   * - Merge compare
+     - page, run count, ``open`` and seal
+     - page, color, run count, ``open`` and seal
+   * - Next packet of the open page with another color
+     - joins the open run
+     - closes the open run and opens a descriptor, as another page does
+   * - Color in its response
+     - the color of the run, which may differ from the packet's own
+     - the packet's own color
+   * - Timestamp that its mark is measured from
+     - that of the first packet of the run that it joined
+     - its own, as the first packet of a new run
+   * - Descriptors taken by two packets of one page and two colors behind a stored packet
+     - one
+     - two
+
+After the late change every packet of a run has the run's color.
+Packets of one color are merged exactly as in the frozen design, so the throughput and the latency are the same.
 
 Seal
 ----
@@ -450,6 +483,9 @@ Loops and hazards
 Two loops must close in one cycle.
 The merge loop starts at the open-tail register, which holds the last tail state written by the enqueue pipeline.
 It checks the page and a full run against the next enqueue and selects the update, so a same-queue enqueue in the next cycle sees the merged run without an SRAM round trip.
+After the late change it also checks the color.
+The color of each run held in the write entries is compared in the read stage, and the color of the run being decided one stage ahead is compared through that packet's own color, which the run always has after the change.
+Only the memory's run is compared in the merge stage, from registers, so the loop itself gains one input of its final AND.
 The split loop starts at the head run register and does the same for back-to-back dequeues of one queue.
 
 A state word is written back one or two cycles after it is read, so requests A, B, A on one slice would read a stale word for the second A.
@@ -824,6 +860,7 @@ It times only what changes an outcome, which is the seal three cycles after a re
 A request made while a refill of its queue is pending is handled at once in the model, while the block holds it, so the run boundaries and the free count can differ from the block for a few cycles after such a request.
 The packet order and content never differ.
 Its own tests in ``tests/test_model.py`` cover every case of the design review and every counterexample of the protocol models.
+The option ``merge_color`` selects the merge rule of the late change, and the tests cover both rules.
 
 Testbench
 ---------
@@ -842,7 +879,7 @@ Its runs are listed below.
    * - ``latency``
      - requests without contention and the figure ``dequeue_latency_cycles``
    * - ``hazards``
-     - A, B, A and A, B, C, A on one slice, a two-queue random interleave, an enqueue against the last pop at offsets of -3 to +3 cycles, descriptor reuse across queues, next-pointer word collisions, the pending-refill stall, descriptors per burst in a deep and a shallow queue, and the protocol-model counterexamples
+     - A, B, A and A, B, C, A on one slice, a two-queue random interleave, an enqueue against the last pop at offsets of -3 to +3 cycles, descriptor reuse across queues, next-pointer word collisions, the pending-refill stall, descriptors per burst in a deep and a shallow queue, and the protocol-model counterexamples; after the late change also every ordered pair of colors on one page of a queue, 1 to 4 cycles apart, with the descriptors taken and the colors answered
    * - ``ecc``
      - single and double errors in each of the five memories, counts, first-error capture, poisoning, length-0 answers, counted drops, the rate of other queues and the occupancy of a poisoned port
    * - ``exhaust``
@@ -850,7 +887,7 @@ Its runs are listed below.
    * - ``range``
      - queue fields from ``QUEUES_PER_PORT`` to 15 on every lane
    * - ``registers``
-     - the register map, the SLVERR cases, the mark with a short threshold and the per-queue counters
+     - the register map, the SLVERR cases, the mark with a short threshold, a packet of another color on the open page, and the per-queue counters
    * - ``reset_core``
      - a core reset alone in mid-traffic at its minimum length, and an access at every port in the first cycle after release
    * - ``reset_cfg``

@@ -85,6 +85,24 @@ def test_color_merge_after_the_change():
     assert [r.color for r in drain(manager, 0, 0x10)] == [0, 0, 2]
 
 
+@pytest.mark.parametrize("merge_color", [False, True])
+@pytest.mark.parametrize("first", range(4))
+@pytest.mark.parametrize("second", range(4))
+def test_color_pair_behind_a_stored_packet(merge_color, first, second):
+    manager = qm.QueueManager(merge_color=merge_color)
+    manager.enqueue(0x010, page=1, length=64, color=0)
+    manager.settle()
+    free = free_descriptors(manager, 0)
+    manager.enqueue(0x010, page=9, length=65, color=first)
+    manager.step()
+    manager.enqueue(0x010, page=9, length=66, color=second)
+    manager.settle()
+    split = merge_color and first != second
+    assert free - free_descriptors(manager, 0) == (2 if split else 1)
+    colors = [r.color for r in drain(manager, 0, 0x10)]
+    assert colors == [0, first, second if split else first]
+
+
 # DR-1: interleaved requests on one slice against a plain fifo per queue
 
 @pytest.mark.parametrize("seed", [1, 2, 3])
