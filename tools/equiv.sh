@@ -1,7 +1,8 @@
 #!/bin/bash
 # usage: equiv.sh TOP NETLIST STAGES FOLDER FILELIST
 # proves a layout netlist against the rtl with scan held off; env LIBS names the liberty files,
-# EQUIV_CLOCKS the clocks (default core_clk) and EQUIV_BLACKBOX the hardened blocks compared at their pins
+# EQUIV_CLOCKS the clocks (default core_clk), EQUIV_BLACKBOX the hardened blocks compared at their pins
+# and EQUIV_WALL the time budget in seconds
 set -euo pipefail
 top=$1
 netlist=$2
@@ -50,6 +51,16 @@ if [ -f "$folder/in/ref.v.boxes" ]; then
     cat "$folder/in/ref.v.boxes" >> "$stage"
   done
 fi
+# a value that the rtl leaves open (a read past the end of an array, a written x) may take any value in the
+# netlist; held to every value of such an x, the top's proof ends without an answer at its skid reads
+golden_x=free
+open_values=$(awk '$1 ~ /^(x|z|undriven|full_case|parallel_case)$/' "$folder/in/ref.findings")
+if [ -n "$open_values" ]; then
+  golden_x=dont_care
+  echo "equiv $top: values left open by the rtl, taken as free in the netlist:"
+  echo "$open_values" | sed 's/^/  /'
+fi
+
 libs=$(for lib in $LIBS; do printf "'%s', " "$lib"; done)
 cat > "$folder/job.yaml" <<YAML
 input_paths:
@@ -59,7 +70,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${libs%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [$(for clock in ${EQUIV_CLOCKS:-core_clk}; do printf "'%s', " "$clock"; done | sed 's/, $//')]
 constants: {scan_en: 0}
@@ -72,5 +83,10 @@ YAML
 if [ "$(echo ${EQUIV_CLOCKS:-core_clk} | wc -w)" -gt 1 ]; then
   echo "control_rule: off" >> "$folder/job.yaml"
 fi
+
+# only a proof passes; no difference, no answer and a refused input all fail
 cd "$folder"
-eqcheck --config job.yaml > equiv.log 2>&1
+status=0
+eqcheck --config job.yaml > equiv.log 2>&1 || status=$?
+echo "equiv $top: $(grep -o 'Verdict: .*' equiv.log | cut -c10-200 || echo 'no verdict in equiv.log')"
+exit $status
