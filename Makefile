@@ -228,10 +228,8 @@ include checks/checks.mk
 
 # the top's routed netlist against its rtl, with the slices compared at their pins
 $(TOP)/equiv/report.json: $(TOP)/final.odb $(EQUIV_SCRIPT)
-	EQUIV_CLOCKS="core_clk cfg_clk" EQUIV_BLACKBOX=qm_slice THREADS=$(SIDE_THREADS) \
+	EQUIV_CLOCKS="core_clk cfg_clk" EQUIV_BLACKBOX=qm_slice EQUIV_WALL=600 THREADS=$(SIDE_THREADS) \
 	$(EQUIV_SCRIPT) qm_top $(TOP)/final.v $(TOP)/stages $(TOP)/equiv rtl/files.f
 
-# a top proof without an answer fails unless the pending list names it, and the run still prints the failure
-equiv: $(SLICE)/equiv/report.json
-	$(MAKE) $(TOP)/equiv/report.json || { grep -q '^equiv_top ' signoff/pending && \
-	  echo "equiv qm_top: FAIL, listed in signoff/pending as equiv_top"; }
+equiv:
+	status=0; for level in $(SLICE) $(TOP); do $(MAKE) $$level/equiv/report.json || status=1; done; exit $$status
