@@ -1,0 +1,1 @@
+tests/cases/equiv/skid.sv
