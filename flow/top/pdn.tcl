@@ -21,11 +21,18 @@ add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitc
 # m7 over the whole die, between the south pins; m8 and m9 carry only power
 lassign $::m7_strap width pitch offset
 add_pdn_stripe -grid core -layer M7 -width $width -spacing [expr {$pitch / 2 - $width}] -pitch $pitch -offset $offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 
-# m9 pairs under each bump column: power at 25 + 50i, ground at 50 + 50i
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 20.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 30.0
+# m8 as dense as its width and spacing rules allow: the spread from each slice's m7 straps to the m9 columns
+# takes most of the drop
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+
+# three m9 straps under each bump column: power columns at 25 + 50i, ground columns at 50 + 50i. Every bump
+# row carries both rails, so that both slice rows see the same pattern (integration notes, bump map).
+foreach {net column} {VDD 25.0 VSS 50.0} {
+  foreach shift {-3.0 0.0 3.0} {
+    add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 50.0 -offset [expr {$column + $shift - 1.0}] -nets $net
+  }
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
