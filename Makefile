@@ -127,7 +127,19 @@ $(VIEWS)/qm_slice.v: $(SLICE)/abstract.sha
 	cp $(SLICE)/$(ABSTRACT_STAGE).v $@
 	cp $(SLICE_SDC) $(VIEWS)/qm_slice.sdc
 
-abstract views: $(VIEWS)/qm_slice.lef $(foreach corner,ss tt ff,$(VIEWS)/qm_slice_$(corner).lib) $(VIEWS)/qm_slice.v
+# mean clock arrival at the slice's registers at ss, from which the budgets count
+$(VIEWS)/insertion_ss.txt: $(VIEWS)/qm_slice_ss.lib flow/slice/insertion.tcl
+	IN=$(SLICE)/$(ABSTRACT_STAGE) OUT=$@ SDC=$(SLICE_SDC) SPEF=$(VIEWS)/qm_slice_ss.spef \
+	$(PNR_RUN) flow/slice/insertion.tcl > $(VIEWS)/insertion.log 2>&1
+
+# the view that the top's layout reads at ss: the slice's port budgets in place of its own timing
+$(VIEWS)/qm_slice_budget_ss.lib: $(VIEWS)/qm_slice_ss.lib $(VIEWS)/insertion_ss.txt flow/top/budget_view.py \
+  checks/flat_timing/budgets.py $(SLICE_SDC)
+	python3 flow/top/budget_view.py --lib $(VIEWS)/qm_slice_ss.lib --sdc $(SLICE_SDC) \
+	  --insertion $(VIEWS)/insertion_ss.txt --out $@ > $(VIEWS)/budget_view.log
+
+abstract views: $(VIEWS)/qm_slice.lef $(foreach corner,ss tt ff,$(VIEWS)/qm_slice_$(corner).lib) $(VIEWS)/qm_slice.v \
+  $(VIEWS)/qm_slice_budget_ss.lib
 
 # pictures: cells and macros after placement, everything once routed
 $(SLICE)/place.png: $(SLICE)/place.odb flow/slice/picture.tcl

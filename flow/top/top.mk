@@ -4,7 +4,9 @@ TOP_SHIFT_SDC := constraints/qm_top_shift.sdc
 TOP_SDC_FILES := $(TOP_SDC) $(TOP_SHIFT_SDC) constraints/qm_top_interfaces.sdc
 SLICE_VIEWS ?= $(SLICE)/views
 TOP_MACRO_LEFS = $(SLICE_VIEWS)/qm_slice.lef
-TOP_LIBS_SS = $(LIBS_SS) $(SLICE_VIEWS)/qm_slice_ss.lib
+# the top's layout reads the slice at ss through its budgets; sign-off and flat timing read the slice's own views
+TOP_SLICE_LIB_SS = $(SLICE_VIEWS)/qm_slice_budget_ss.lib
+TOP_LIBS_SS = $(LIBS_SS) $(TOP_SLICE_LIB_SS)
 TOP_LIBS_FF = $(LIBS_FF) $(SLICE_VIEWS)/qm_slice_ff.lib
 TOP_PLACE_DENSITY = 0.45
 TOP_SCAN_CHAINS = 32
@@ -30,8 +32,8 @@ top-gds: $(TOP)/final.gds
 top-views: $(TOP)/views/qm_top.v $(TOP)/views/qm_top_ss.spef $(TOP)/views/qm_top_ff.spef
 top-final-picture: $(TOP)/final.png
 
-$(TOP)/synth.sha: $(SLICE_VIEWS)/qm_slice.lef $(SLICE_VIEWS)/qm_slice_ss.lib FORCE
-	@$(STAMP) $@ $(TOP_SYNTH_FILES) $(shell cat $(TOP_SYNTH_FILES)) $(SYNTH_SCRIPT) $(TOP_SDC_FILES) $(SLICE_VIEWS)/qm_slice_ss.lib \
+$(TOP)/synth.sha: $(SLICE_VIEWS)/qm_slice.lef $(TOP_SLICE_LIB_SS) FORCE
+	@$(STAMP) $@ $(TOP_SYNTH_FILES) $(shell cat $(TOP_SYNTH_FILES)) $(SYNTH_SCRIPT) $(TOP_SDC_FILES) $(TOP_SLICE_LIB_SS) \
 	  flow/common/platform.mk flow/top/top.mk
 
 $(TOP)/synth.v: $(TOP)/synth.sha
@@ -42,7 +44,7 @@ $(TOP)/synth.v: $(TOP)/synth.sha
 	$(SYNTH_RUN) > $(TOP)/synth.log 2>&1
 
 $(TOP)/floorplan.sha: $(TOP)/synth.v FORCE
-	@$(STAMP) $@ $< $(TOP_MACRO_LEFS) $(SLICE_VIEWS)/qm_slice_ss.lib flow/top/floorplan.py flow/top/floorplan.tcl \
+	@$(STAMP) $@ $< $(TOP_MACRO_LEFS) $(TOP_SLICE_LIB_SS) flow/top/floorplan.py flow/top/floorplan.tcl \
 	  flow/top/top.mk flow/common/load.tcl flow/common/timing.tcl flow/common/scan_swap.tcl $(TOP_SDC_FILES)
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.sha
