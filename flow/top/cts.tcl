@@ -84,7 +84,7 @@ report_checks -path_delay min -group_path_count 40 -format end > $::env(OUT).hol
 flow_close_reachable
 repair_clock_nets
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
 detailed_placement
 optimize_mirroring

@@ -82,17 +82,40 @@ puts "region response: $members cells"
 # the chains held the spine-centre stations where that placement had left them, 150 um off their path.
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 source flow/common/scan_stitch.tcl
+
+# the south pins lie under the lower slices and channels, where no cell can stand, so repair buffers meant
+# for them were legalized into the west cap and dragged their nets there. Each south pin but the clocks gets a
+# buffer at the spine's south edge straight above it, and the wire over the slice below is kept from repairs.
+set spine_low [expr {round(([lindex $::spine_box 1] + $::slice_halo + 0.5) * $micron)}]
+set south_buffers {}
+set south_nets {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in {core_clk cfg_clk}} continue
+  set box [$bterm getBBox]
+  if {[$box yMin] > 0} continue
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name [get_nets [$net getName]]] \
+    -location [list [expr {double($x) / $micron}] [expr {double($spine_low) / $micron}]] \
+    -buffer_name south_buffer -net_name south_net]
+  lappend south_buffers $buffer
+  lappend south_nets [get_nets -of_objects [get_ports $name]]
+}
+puts "south pin buffers: [llength $south_buffers]"
+set_dont_touch $south_buffers
+set_dont_touch $south_nets
 estimate_parasitics -placement
 
 # electrical and setup repair with ideal clocks
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 
 # repair buffers that landed over a slice were moved into the spine, so repair once more from legal places
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -11,7 +11,7 @@ estimate_parasitics -global_routing
 # repair on global routes
 flow_close_reachable
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
 
 # every port keeps a buffer of its own next to it; the repairs took some away and left ports on logic.
@@ -62,7 +62,7 @@ flow_detailed_route $::env(ROUTE_SECONDS) -output_drc $::env(OUT).drc.rpt -verbo
 # repair on extracted wires; the crossings between the two clock trees lose some 100 ps to derates
 # and uncertainty, which the estimates of global routes undercount
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-flow_repair_routed [expr {$::env(HOLD_MARGIN) / 2.0}] $rules $::env(ROUTE_SECONDS)
+flow_repair_routed [expr {$::env(HOLD_MARGIN) / 2.0}] $rules $::env(ROUTE_SECONDS) $::env(SETUP_MARGIN)
 
 # fillers after routing; the decaps and fillers hold no metal beside the rails
 filler_placement {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL FILLER*_ASAP7_75t_R

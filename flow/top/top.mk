@@ -15,6 +15,8 @@ TOP_SYNTH_LATE_DERATE = 1.10
 TOP_SYNTH_FILES ?= rtl/files.f
 TOP_CLOCK_SKEW = 30
 TOP_HOLD_MARGIN = 10
+# setup margin of the repairs: the flat check and sign-off read the slices and wires a few ps apart from the layout
+TOP_SETUP_MARGIN = 20
 TOP_ROUTE_SECONDS = 3600
 SLICE_GDS = $(SLICE)/final.gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -67,7 +69,7 @@ $(TOP)/place.sha: $(TOP)/pdn.odb FORCE
 
 $(TOP)/place.odb: $(TOP)/place.sha
 	IN=$(TOP)/pdn OUT=$(TOP)/place SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
-	SIZES=$(TOP)/floorplan_sizes.tcl PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_CHAINS=$(TOP_SCAN_CHAINS) \
+	SIZES=$(TOP)/floorplan_sizes.tcl PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_CHAINS=$(TOP_SCAN_CHAINS) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
 	$(PNR_RUN) flow/top/place.tcl > $(TOP)/place.log 2>&1
 
 $(TOP)/place.png: $(TOP)/place.odb flow/top/picture.tcl
@@ -79,7 +81,7 @@ $(TOP)/cts.sha: $(TOP)/place.odb FORCE
 
 $(TOP)/cts.odb: $(TOP)/cts.sha
 	IN=$(TOP)/place OUT=$(TOP)/cts SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
-	MACRO_LEFS="$(TOP_MACRO_LEFS)" CLOCK_SKEW=$(TOP_CLOCK_SKEW) HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" CLOCK_SKEW=$(TOP_CLOCK_SKEW) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
 	$(PNR_RUN) flow/top/cts.tcl > $(TOP)/cts.log 2>&1
 
 $(TOP)/final.sha: $(TOP)/cts.odb FORCE
@@ -87,7 +89,7 @@ $(TOP)/final.sha: $(TOP)/cts.odb FORCE
 
 $(TOP)/final.odb: $(TOP)/final.sha
 	IN=$(TOP)/cts OUT=$(TOP)/final SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
-	MACRO_LEFS="$(TOP_MACRO_LEFS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) \
 	$(PNR_RUN) flow/top/route.tcl > $(TOP)/route.log 2>&1
 
 # the slice is merged as drawn once it has a GDS, else it stays an empty cell and the run says so.
