@@ -31,7 +31,8 @@ proc flow_check_routes {report} {
 }
 
 # setup and hold repair on extracted wires, with the router mending what moved
-proc flow_repair_routed {hold_margin rules seconds} {
+proc flow_repair_routed {hold_margin rules seconds {setup_margin 0}} {
   repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
-    -repair_args -skip_pin_swap -hold_args -skip_pin_swap -route_args [list -droute_time_limit $seconds]
+    -repair_args [list -skip_pin_swap -setup_margin $setup_margin] -hold_args -skip_pin_swap \
+    -route_args [list -droute_time_limit $seconds]
 }
