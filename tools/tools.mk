@@ -20,3 +20,6 @@ EQUIV_SCRIPT := $(abspath tools/equiv.sh)
 EQUIV_RUN = $(EQUIV) --config
 
 LAYOUT_VIEWER ?= openroad
+
+# register-by-register comparison of two gate netlists, with a counterexample on a difference
+NETLIST_COMPARE := python3 $(abspath tools/netlist_compare.py)
