@@ -16,10 +16,11 @@ $(ECO_SLICE)/synth.v: $(ECO)/rtl.stamp $(SYNTH_SCRIPT) $(SLICE_SDC) flow/common/
 	SYNTH_REPORT=$(ECO_SLICE)/synth.counts.txt SYNTH_STAGES=$(ECO_SLICE)/stages \
 	$(SYNTH_RUN) > $(ECO_SLICE)/synth.log 2>&1
 
-# the logic patch: the frozen routed netlist compared with the new one
+# the logic patch: the frozen routed netlist compared with the new one, the patched netlist proved against it
 $(ECO_SLICE)/edits.tcl: $(ECO_SLICE)/synth.v $(SLICE)/final.odb eco/slice_eco.py
 	python3 eco/slice_eco.py patch --frozen $(SLICE)/final.v --new $(ECO_SLICE)/synth.v --def $(SLICE)/final.def \
-	  --liberty $(LIBS_SS) --tcl $@ --summary $(ECO_SLICE)/edits.json > $(ECO_SLICE)/edits.log 2>&1
+	  --liberty $(LIBS_SS) --compare "$(NETLIST_COMPARE)" --tcl $@ --summary $(ECO_SLICE)/edits.json \
+	  > $(ECO_SLICE)/edits.log 2>&1
 
 # the stages, each on the database of the one before
 $(ECO_SLICE)/patch.odb: $(ECO_SLICE)/edits.tcl eco/patch.tcl eco/common.tcl
