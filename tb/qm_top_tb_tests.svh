@@ -710,6 +710,7 @@
     settle_all_now();
     drain();
     check_all_descriptors();
+    exhaust_deep_slices();
   endtask
 
   task automatic test_range();
@@ -1129,4 +1130,17 @@
     request(shorter, 0);
     wait_idle();
     write_threshold(2, 1, 20'hFFFFF);
+  endtask
+
+  // every slice holds 248 descriptors at once, so each free list allocates through its upper entries
+  task automatic exhaust_deep_slices();
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 248; k++)
+        enqueue(s % 4, queue_id(s, k % 4, (k / 4) % QUEUES), new_page(), new_length(), 0);
+    wait_idle();
+    for (int s = 0; s < SLICES; s++)
+      expect_register(slice_address(s, FREE_DESCRIPTORS), 32'd8, 32'hFFFF_FFFF,
+                      $sformatf("slice %0d free descriptors while 248 are held", s));
+    drain();
+    check_all_descriptors();
   endtask
