@@ -1237,6 +1237,7 @@ module qm_top_tb;
       "ecc":          watchdog_cycles = 20000;
       "reset_both":   watchdog_cycles = 16000;
       "registers":    watchdog_cycles = 60000;
+      "shift":        watchdog_cycles = 20000;
       "mark_long":    watchdog_cycles = 1200000;
       default:        watchdog_cycles = 8000;
     endcase
@@ -1255,6 +1256,7 @@ module qm_top_tb;
       "backpressure": test_backpressure();
       "random":       test_random();
       "mark_long":    test_mark_long();
+      "shift":        test_shift();
       default:        mismatch($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1144,3 +1144,68 @@
     drain();
     check_all_descriptors();
   endtask
+
+  // mode shift in the RTL, which has no scan chains: scan_en opens every clock gate, so each queue counter
+  // takes its dequeue update at every edge and each occupancy word moves although occ_ready is low
+  localparam int SHIFT_CYCLES = 32;
+
+  task automatic test_shift();
+    logic [39:0] held [SLICES];
+    bit          moved [SLICES];
+    logic [31:0] data;
+
+    // one to four packets in every queue, and a request in every slice, so no dequeue register is left unknown
+    for (int q = 0; q < QUEUE_IDS; q++)
+      if (int'(q % 16) < QUEUES)
+        fill_queue(q % 4, 9'(q), 1 + q % 4, 1);
+    wait_idle();
+    for (int s = 0; s < SLICES; s++)
+      request(queue_id(s, 0, 0), 0);
+    wait_idle();
+
+    // occupancy words hold while occ_ready is low
+    ready_percent = 0;
+    step(4);
+    for (int s = 0; s < SLICES; s++)
+      held[s] = occ_data[40 * s +: 40];
+    step(8);
+    for (int s = 0; s < SLICES; s++) begin
+      if (occ_data[40 * s +: 40] !== held[s])
+        mismatch($sformatf("occupancy lane %0d changed while occ_ready was low", s));
+      moved[s] = 1'b0;
+    end
+
+    // shift without traffic
+    scan_en = 1'b1;
+    repeat (SHIFT_CYCLES) begin
+      step(1);
+      for (int s = 0; s < SLICES; s++)
+        if (occ_data[40 * s +: 40] !== held[s])
+          moved[s] = 1'b1;
+    end
+    scan_en = 1'b0;
+    ready_percent = 100;
+    for (int s = 0; s < SLICES; s++)
+      if (!moved[s])
+        mismatch($sformatf("occupancy lane %0d held its word with scan_en high", s));
+
+    // no packet counter keeps its count
+    for (int q = 0; q < QUEUE_IDS; q++)
+      if (int'(q % 16) < QUEUES) begin
+        read_register(slice_address(q / 64, QUEUE_PACKETS + 16'(4 * (q % 64))), data);
+        if (data === 32'(model_queue[q].size()))
+          mismatch($sformatf("queue %0d packet counter kept %0d with scan_en high", q, data));
+      end
+
+    // a core reset restores the empty state
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_core_open();
+    step(4);
+    for (int s = 0; s < SLICES; s++)
+      fill_queue(s % 4, queue_id(s, s % 4, 3), 3, 2);
+    wait_idle();
+    for (int s = 0; s < SLICES; s++)
+      check_counters(queue_id(s, s % 4, 3));
+    drain();
+    check_all_descriptors();
+  endtask
