@@ -659,6 +659,7 @@
     end
     drain();
     check_all_descriptors();
+    ecc_every_slice();
   endtask
 
   // one slice runs out of descriptors and recovers
@@ -1207,5 +1208,32 @@
     for (int s = 0; s < SLICES; s++)
       check_counters(queue_id(s, s % 4, 3));
     drain();
+    check_all_descriptors();
+  endtask
+
+  // single errors in the head state of every slice, read by requests of one cycle, three rounds, so the
+  // corrected count carries past its low four bits
+  task automatic ecc_every_slice();
+    logic [8:0] q;
+    int         t;
+
+    clear_ecc_log();
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < SLICES; s++)
+        write_register(ECC_INJECT, inject_word(s, 3, 1'b0));
+      step(24);
+      for (int s = 0; s < SLICES; s++)
+        fill_queue(s % 4, queue_id(s, 2, 6), 2, 2);
+      wait_idle();
+      t = cycle + 4;
+      for (int s = 0; s < SLICES; s++)
+        request(queue_id(s, 2, 6), t);
+      wait_idle();
+      drain();
+    end
+    q = queue_id(0, 2, 6);
+    expect_register(ECC_CORRECTED, 32'd24, 32'hFFFF_FFFF, "corrected count after errors of eight slices in one cycle");
+    expect_register(ECC_UNCORRECTED, 32'd0, 32'hFFFF_FFFF, "uncorrected count after errors of eight slices in one cycle");
+    expect_register(ECC_FIRST, first_word(0, 3, 1'b0, 8'(q[5:0])), 32'hFFFF_FFFF, "first of errors of eight slices in one cycle");
     check_all_descriptors();
   endtask
