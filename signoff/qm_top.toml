@@ -11,6 +11,14 @@ synth = "build/qm_top/synth.v"
 def = "build/qm_top/final.def"
 gds = "build/qm_top/final.gds"
 
+# mode shift in the RTL, which has no scan chains: every clock gate must pass the clock while scan_en is high.
+# design.json already holds the twelve runs that a bench may have, and at gate level the inserted chains shift instead.
+[[extra_bench]]
+top = "qm_top_tb"
+files = ["tb/qm_tb_pkg.sv", "tb/qm_top_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=shift"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qm_top_func.sdc"]
