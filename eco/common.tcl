@@ -79,6 +79,7 @@ proc eco_clear_fill {names reach} {
     foreach window $boxes {
       lassign $window x0 y0 x1 y1
       if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr removed
         break

@@ -31,8 +31,11 @@ $(ECO_SLICE)/route.odb: $(ECO_SLICE)/patch.odb eco/route.tcl
 	IN=$(ECO_SLICE)/patch OUT=$(ECO_SLICE)/route SDC=$(SLICE_SDC) \
 	$(PNR_RUN) eco/route.tcl > $(ECO_SLICE)/route.log 2>&1
 
+# repairs of the touched paths aim at the 60 ps that the merge loop keeps at SS
+ECO_SETUP_MARGIN = 60
+
 $(ECO_SLICE)/repair.odb: $(ECO_SLICE)/route.odb eco/repair.tcl eco/common.tcl
-	IN=$(ECO_SLICE)/route OUT=$(ECO_SLICE)/repair SDC=$(SLICE_SDC) HOLD_MARGIN=$(HOLD_MARGIN) \
+	IN=$(ECO_SLICE)/route OUT=$(ECO_SLICE)/repair SDC=$(SLICE_SDC) HOLD_MARGIN=$(HOLD_MARGIN) SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 	CELLS=$(ECO_SLICE)/patch.cells NETS=$(ECO_SLICE)/patch.nets \
 	$(PNR_RUN) eco/repair.tcl > $(ECO_SLICE)/repair.log 2>&1
 

@@ -4,6 +4,62 @@ set out $::env(OUT)
 set block [ord::get_db_block]
 set fill {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
+# the cells open to repair on the worst path through the new cells take their best size and threshold voltage,
+# one cell at a time, until the path keeps the margin or no size gains; the stock repair weighs area against
+# slack and leaves a met path alone
+proc size_through {through open margin} {
+  set changed {}
+  for {set round 0} {$round < 10} {incr round} {
+    set slack [get_property [find_timing_paths -through $through -path_delay max -scenes slow] slack]
+    if {$slack >= $margin} {
+      break
+    }
+    set gained 0
+    foreach point [get_property [find_timing_paths -through $through -path_delay max -scenes slow] points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set name [get_full_name $inst]
+      set master [get_property [get_lib_cells -of_objects $inst] name]
+      if {![dict exists $open $name] || ![regexp {^([A-Z0-9]+?)x[0-9]+f?_ASAP7_75t_} $master -> family]} {
+        continue
+      }
+      set best $master
+      set best_slack $slack
+      foreach cell [get_lib_cells -quiet -regexp ".*/${family}x\[0-9\]+f?_ASAP7_75t_(R|L|SL)"] {
+        set candidate [get_property $cell name]
+        set barred 0
+        foreach pattern $::env(PNR_DONT_USE) {
+          if {[string match $pattern $candidate]} {
+            set barred 1
+          }
+        }
+        if {$barred || $candidate eq $best} {
+          continue
+        }
+        replace_cell $inst $candidate
+        set trial [get_property [find_timing_paths -through $through -path_delay max -scenes slow] slack]
+        if {$trial > $best_slack + 0.5} {
+          set best $candidate
+          set best_slack $trial
+        }
+      }
+      replace_cell $inst $best
+      if {$best ne $master} {
+        dict set changed $name 1
+        set gained 1
+        set slack $best_slack
+      }
+    }
+    if {!$gained} {
+      break
+    }
+  }
+  return $changed
+}
+
 proc read_names {path} {
   set file [open $path]
   set names {}
@@ -31,12 +87,12 @@ foreach name [dict keys $nets] {
   }
 }
 foreach inst [$block getInsts] {
-  if {![dict exists $cells [$inst getName]]} {
+  if {![dict exists $cells [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
     $inst setDoNotTouch 1
   }
 }
 foreach net [$block getNets] {
-  if {![dict exists $nets [$net getName]]} {
+  if {![dict exists $nets [$net getName]] && ![$net isSpecial]} {
     $net setDoNotTouch 1
   }
 }
@@ -51,6 +107,16 @@ global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+
+# the new logic keeps the merge loop's margin
+set through {}
+foreach name [dict keys [read_names $::env(CELLS)]] {
+  set inst [get_cells [string map {[ \\[ ] \\]} $name]]
+  lappend through {*}[get_pins -of_objects $inst -filter "direction == output"]
+}
+set sized [size_through $through $cells $::env(SETUP_MARGIN)]
+puts "eco: [dict size $sized] cells sized on the path through the new cells"
+report_checks -through $through -path_delay max -scenes slow -format full_clock_expanded > $out.through.txt
 
 set movable {}
 foreach inst [$block getInsts] {
