@@ -20,6 +20,8 @@ def test_arcs_take_the_budgets(tmp_path):
     # input setup: 909 - 200 - 250 - 27; output delay: (200 + 909 - 27 - 250) / 1.05
     assert text.count("432.00") == 6
     assert text.count("792.38") == 4
+    # the clock pin's tree arc: the mean insertion
+    assert text.count("200.00") == 4
     assert 'values("10.5,11.5")' in text
     assert 'values("23.8,31.23")' in text
     assert "library (qm_slice_ss_budget)" in text

@@ -5,7 +5,8 @@ The top's layout reads this view in place of the slice's own, so that it spends 
 for the slice. Sign-off and flat timing keep reading the real views. Every input's setup and every output's
 clock-to-output delay is set so that a path between a top register and a slice pin meets timing in the top
 exactly when it meets its budget: the budget counts from the mean clock arrival at the slice's registers,
-which lies the slice's mean insertion delay behind its clock pin.
+which lies the slice's mean insertion delay behind its clock pin. The clock pin's tree arcs take that mean
+too, so that the top's tree balances its own registers against the slices' registers on average.
 """
 import argparse
 import re
@@ -44,7 +45,7 @@ def main():
     out = []
     pin = None
     timing = None
-    changed = {"input": 0, "output": 0}
+    changed = {"input": 0, "output": 0, "clock": 0}
     missing = []
     index = 0
     while index < len(lines):
@@ -66,7 +67,10 @@ def main():
             related = next((RELATED.match(item).group(1) for item in group if RELATED.match(item)), None)
             base = re.sub(r"\[\d+\]$", "", pin)
             target = None
-            if related in clocks and base not in args.constant:
+            if kind in ("min_clock_tree_path", "max_clock_tree_path"):
+                # the tree builder then brings the slices' registers, not their latest one, to the top's arrival
+                target = ("clock", insertion, ("cell_rise", "cell_fall"))
+            elif related in clocks and base not in args.constant:
                 if kind == "setup_rising":
                     budget = budget_of(budgets, pin, "input")
                     if budget is None:
@@ -109,7 +113,8 @@ def main():
             print(f"no budget for {item}")
         return 1
     args.out.write_text("".join(out))
-    print(f"{args.out}: {changed['input']} input and {changed['output']} output arcs set from the budgets "
+    print(f"{args.out}: {changed['input']} input, {changed['output']} output and {changed['clock']} clock tree arcs set "
+          f"from the budgets "
           f"(period {period:.0f} ps, uncertainty {uncertainty:.0f} ps, mean insertion {insertion:.1f} ps)")
     return 0
 

@@ -1,7 +1,7 @@
 source flow/top/corners.tcl
 set block [ord::get_db_block]
 
-# one tree per clock port. The slices' models carry their own tree (max_clock_tree_path, about 270 ps at SS),
+# one tree per clock port. The slices' layout view gives their mean insertion (about 210 ps at SS) as their tree,
 # so their clock pins are driven that much ahead of the spine registers.
 set_wire_rc -clock -layer M5
 flow_clock_tree $::env(CLOCK_SKEW) -root_buf BUFx12_ASAP7_75t_R \

@@ -85,7 +85,8 @@ source flow/common/scan_stitch.tcl
 
 # the south pins lie under the lower slices and channels, where no cell can stand, so repair buffers meant
 # for them were legalized into the west cap and dragged their nets there. Each south pin but the clocks gets a
-# buffer at the spine's south edge straight above it, and the wire over the slice below is kept from repairs.
+# buffer at the spine's south edge straight above it, strong enough for the 85 um of M7 over the slice below,
+# and that wire is kept from repairs, which may still size the buffer.
 set spine_low [expr {round(([lindex $::spine_box 1] + $::slice_halo + 0.5) * $micron)}]
 set south_buffers {}
 set south_nets {}
@@ -96,14 +97,13 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   if {[$box yMin] > 0} continue
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_full_name [get_nets [$net getName]]] \
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_full_name [get_nets [$net getName]]] \
     -location [list [expr {double($x) / $micron}] [expr {double($spine_low) / $micron}]] \
     -buffer_name south_buffer -net_name south_net]
   lappend south_buffers $buffer
   lappend south_nets [get_nets -of_objects [get_ports $name]]
 }
 puts "south pin buffers: [llength $south_buffers]"
-set_dont_touch $south_buffers
 set_dont_touch $south_nets
 estimate_parasitics -placement
 

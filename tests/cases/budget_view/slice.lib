@@ -3,6 +3,16 @@ library (qm_slice_ss) {
     pin("core_clk") {
       direction : input;
       clock : true;
+      timing() {
+        timing_sense : positive_unate;
+        timing_type : max_clock_tree_path;
+        cell_rise(template_4) {
+ values("237.5,239.27");
+        }
+        cell_fall(template_4) {
+ values("247.91,249.61");
+        }
+      }
     }
     pin("enq_valid") {
       direction : input;
