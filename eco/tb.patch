@@ -15,10 +15,31 @@ diff -ruN a/tb/qm_top_tb.sv b/tb/qm_top_tb.sv
 diff -ruN a/tb/qm_top_tb_tests.svh b/tb/qm_top_tb_tests.svh
 --- a/tb/qm_top_tb_tests.svh
 +++ b/tb/qm_top_tb_tests.svh
-@@ -441,6 +441,38 @@
+@@ -441,6 +441,59 @@
      end
    endtask
  
++  // the page of a run two or three entries back, with a run of another page but the same color in
++  // between, opens a descriptor
++  task automatic hazard_page_between();
++    logic [8:0]  queue = queue_id(0, 3, 12);
++    logic [22:0] first;
++    int          t;
++
++    enqueue(0, queue, new_page(), new_length(), 0);
++    wait_idle();
++    for (int gap = 1; gap <= 3; gap++) begin
++      first = new_page();
++      t = cycle + 4;
++      enqueue(0, queue, first, new_length(), t);
++      enqueue_color(0, queue, new_page(), new_length(), page_color(first), t + 1);
++      enqueue(0, queue, first, new_length(), t + 1 + gap);
++      wait_idle();
++    end
++    drain();
++    check_descriptors(0);
++  endtask
++
 +  // Each ordered pair of colors on one page of its own queue, behind a stored packet so that no seal
 +  // closes the run. The gaps of 1 to 4 cycles take the earlier run from each forwarding stage and
 +  // from the tail-state memory.
@@ -54,15 +75,16 @@ diff -ruN a/tb/qm_top_tb_tests.svh b/tb/qm_top_tb_tests.svh
    task automatic test_hazards();
      hazard_protocol_cases();
      hazard_enqueue_order();
-@@ -452,6 +484,7 @@
+@@ -452,6 +505,8 @@
      hazard_refill_stall();
      hazard_burst_descriptors();
      hazard_burst_every_queue();
 +    hazard_color_pairs();
++    hazard_page_between();
    endtask
  
    // error injection
-@@ -845,7 +878,8 @@
+@@ -847,7 +902,8 @@
      for (int s = 0; s < SLICES; s += 3)
        check_counters(queue_id(s, 1, 3));
  
@@ -72,7 +94,7 @@ diff -ruN a/tb/qm_top_tb_tests.svh b/tb/qm_top_tb_tests.svh
      write_threshold(2, 1, 20'd8);
      write_threshold(2, 2, 20'd0);
      q = queue_id(2, 1, 0);
-@@ -856,9 +890,13 @@
+@@ -858,9 +914,13 @@
      page = new_page();
      enqueue_color(0, deep, page, new_length(), 2'd1, 0);
      step(400);

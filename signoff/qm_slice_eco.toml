@@ -92,15 +92,8 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after a first placement"
 
 # The late change touches slice_enqueue alone, so every other module but the top, which cannot be kept,
-# is simulated without mutants. Their mutants were judged in the frozen design's sign-off.
-[[mutants.keep]]
-module = "qm_sync"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "qm_clock_gate"
-reason = "unchanged by the late change"
-
+# is simulated without mutants, and so are the wrappers inside them. Their mutants were judged in the
+# frozen design's sign-off.
 [[mutants.keep]]
 module = "slice_ecc_encode"
 reason = "unchanged by the late change"
@@ -140,4 +133,3 @@ reason = "unchanged by the late change"
 [[mutants.keep]]
 module = "slice_refill"
 reason = "unchanged by the late change"
-

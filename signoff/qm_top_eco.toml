@@ -11,6 +11,14 @@ synth = "build/qm_top_eco/synth.v"
 def = "build/qm_top_eco/final.def"
 gds = "build/qm_top_eco/final.gds"
 
+# mode shift in the RTL, which has no scan chains: every clock gate must pass the clock while scan_en is high.
+# design.json already holds the twelve runs that a bench may have, and at gate level the inserted chains shift instead.
+[[extra_bench]]
+top = "qm_top_tb"
+files = ["build/eco/tb/qm_tb_pkg.sv", "build/eco/tb/qm_top_tb.sv"]
+inc = ["build/eco/tb"]
+plusargs = ["+test=shift"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/qm_top_func.sdc"]
@@ -87,204 +95,104 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously at their pins and enter a two-flop synchronizer of their own domain"
 
-# The late change touches slice_enqueue alone, so every other module but the top, which cannot be kept,
-# is simulated without mutants. Their mutants were judged in the frozen design's sign-off.
-[[mutants.keep]]
-module = "qm_sync"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "qm_clock_gate"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "slice_ecc_encode"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "slice_ecc_decode"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "qm_sram_64x64"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "qm_sram_128x64"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "slice_free_list"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "slice_counters"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "slice_registers"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "slice_queue_state"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "slice_dequeue"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "slice_refill"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "qm_slice"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "top_reset"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "top_event_counter"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "top_skid_fifo"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "top_slice_station"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "top_enqueue_distributor"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "top_dequeue_station"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "top_response_buffer"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "top_dequeue_router"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "top_occupancy"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "top_ecc_log"
-reason = "unchanged by the late change"
-
-[[mutants.keep]]
-module = "top_axi_registers"
-reason = "unchanged by the late change"
-
-# bumps of 16 um on a 50 um pitch for each rail, power at (25 + 50i, 25 + 50j) and ground at (50 + 50i, 50 + 50j).
-# Each bump feeds the two m9 straps that run under it, at three points along the width of its pad.
+# bumps of 16 um, each rail on a 50 um pitch: power and ground alternate along every row and the rows lie symmetric
+# about the spine (integration notes, bump map). Each bump feeds the three m9 straps under it along its pad.
 [power]
 # each slice draws what the specification gives its register files for IR analysis (4 x 1.5 mW and 5 x 1.0 mW)
 # and its own run's logic power (74.79 mW less the 65.58 mW of its register files, 9.21 mW); the slice's own
 # run adds those figures to the kit register files' Liberty power, so its 74.79 mW counts them twice
 macro_mw.qm_slice = 20.21
+# bump sources, written by flow/top/bumps.py
 sources.VDD = [
-  ["M9", 20.0, 19.0], ["M9", 20.0, 25.0], ["M9", 20.0, 31.0], ["M9", 30.0, 19.0], ["M9", 30.0, 25.0], ["M9", 30.0, 31.0],
-  ["M9", 20.0, 69.0], ["M9", 20.0, 75.0], ["M9", 20.0, 81.0], ["M9", 30.0, 69.0], ["M9", 30.0, 75.0], ["M9", 30.0, 81.0],
-  ["M9", 20.0, 119.0], ["M9", 20.0, 125.0], ["M9", 20.0, 131.0], ["M9", 30.0, 119.0], ["M9", 30.0, 125.0], ["M9", 30.0, 131.0],
-  ["M9", 20.0, 169.0], ["M9", 20.0, 175.0], ["M9", 20.0, 181.0], ["M9", 30.0, 169.0], ["M9", 30.0, 175.0], ["M9", 30.0, 181.0],
-  ["M9", 70.0, 19.0], ["M9", 70.0, 25.0], ["M9", 70.0, 31.0], ["M9", 80.0, 19.0], ["M9", 80.0, 25.0], ["M9", 80.0, 31.0],
-  ["M9", 70.0, 69.0], ["M9", 70.0, 75.0], ["M9", 70.0, 81.0], ["M9", 80.0, 69.0], ["M9", 80.0, 75.0], ["M9", 80.0, 81.0],
-  ["M9", 70.0, 119.0], ["M9", 70.0, 125.0], ["M9", 70.0, 131.0], ["M9", 80.0, 119.0], ["M9", 80.0, 125.0], ["M9", 80.0, 131.0],
-  ["M9", 70.0, 169.0], ["M9", 70.0, 175.0], ["M9", 70.0, 181.0], ["M9", 80.0, 169.0], ["M9", 80.0, 175.0], ["M9", 80.0, 181.0],
-  ["M9", 120.0, 19.0], ["M9", 120.0, 25.0], ["M9", 120.0, 31.0], ["M9", 130.0, 19.0], ["M9", 130.0, 25.0], ["M9", 130.0, 31.0],
-  ["M9", 120.0, 69.0], ["M9", 120.0, 75.0], ["M9", 120.0, 81.0], ["M9", 130.0, 69.0], ["M9", 130.0, 75.0], ["M9", 130.0, 81.0],
-  ["M9", 120.0, 119.0], ["M9", 120.0, 125.0], ["M9", 120.0, 131.0], ["M9", 130.0, 119.0], ["M9", 130.0, 125.0], ["M9", 130.0, 131.0],
-  ["M9", 120.0, 169.0], ["M9", 120.0, 175.0], ["M9", 120.0, 181.0], ["M9", 130.0, 169.0], ["M9", 130.0, 175.0], ["M9", 130.0, 181.0],
-  ["M9", 170.0, 19.0], ["M9", 170.0, 25.0], ["M9", 170.0, 31.0], ["M9", 180.0, 19.0], ["M9", 180.0, 25.0], ["M9", 180.0, 31.0],
-  ["M9", 170.0, 69.0], ["M9", 170.0, 75.0], ["M9", 170.0, 81.0], ["M9", 180.0, 69.0], ["M9", 180.0, 75.0], ["M9", 180.0, 81.0],
-  ["M9", 170.0, 119.0], ["M9", 170.0, 125.0], ["M9", 170.0, 131.0], ["M9", 180.0, 119.0], ["M9", 180.0, 125.0], ["M9", 180.0, 131.0],
-  ["M9", 170.0, 169.0], ["M9", 170.0, 175.0], ["M9", 170.0, 181.0], ["M9", 180.0, 169.0], ["M9", 180.0, 175.0], ["M9", 180.0, 181.0],
-  ["M9", 220.0, 19.0], ["M9", 220.0, 25.0], ["M9", 220.0, 31.0], ["M9", 230.0, 19.0], ["M9", 230.0, 25.0], ["M9", 230.0, 31.0],
-  ["M9", 220.0, 69.0], ["M9", 220.0, 75.0], ["M9", 220.0, 81.0], ["M9", 230.0, 69.0], ["M9", 230.0, 75.0], ["M9", 230.0, 81.0],
-  ["M9", 220.0, 119.0], ["M9", 220.0, 125.0], ["M9", 220.0, 131.0], ["M9", 230.0, 119.0], ["M9", 230.0, 125.0], ["M9", 230.0, 131.0],
-  ["M9", 220.0, 169.0], ["M9", 220.0, 175.0], ["M9", 220.0, 181.0], ["M9", 230.0, 169.0], ["M9", 230.0, 175.0], ["M9", 230.0, 181.0],
-  ["M9", 270.0, 19.0], ["M9", 270.0, 25.0], ["M9", 270.0, 31.0], ["M9", 280.0, 19.0], ["M9", 280.0, 25.0], ["M9", 280.0, 31.0],
-  ["M9", 270.0, 69.0], ["M9", 270.0, 75.0], ["M9", 270.0, 81.0], ["M9", 280.0, 69.0], ["M9", 280.0, 75.0], ["M9", 280.0, 81.0],
-  ["M9", 270.0, 119.0], ["M9", 270.0, 125.0], ["M9", 270.0, 131.0], ["M9", 280.0, 119.0], ["M9", 280.0, 125.0], ["M9", 280.0, 131.0],
-  ["M9", 270.0, 169.0], ["M9", 270.0, 175.0], ["M9", 270.0, 181.0], ["M9", 280.0, 169.0], ["M9", 280.0, 175.0], ["M9", 280.0, 181.0],
-  ["M9", 320.0, 19.0], ["M9", 320.0, 25.0], ["M9", 320.0, 31.0], ["M9", 330.0, 19.0], ["M9", 330.0, 25.0], ["M9", 330.0, 31.0],
-  ["M9", 320.0, 69.0], ["M9", 320.0, 75.0], ["M9", 320.0, 81.0], ["M9", 330.0, 69.0], ["M9", 330.0, 75.0], ["M9", 330.0, 81.0],
-  ["M9", 320.0, 119.0], ["M9", 320.0, 125.0], ["M9", 320.0, 131.0], ["M9", 330.0, 119.0], ["M9", 330.0, 125.0], ["M9", 330.0, 131.0],
-  ["M9", 320.0, 169.0], ["M9", 320.0, 175.0], ["M9", 320.0, 181.0], ["M9", 330.0, 169.0], ["M9", 330.0, 175.0], ["M9", 330.0, 181.0],
-  ["M9", 370.0, 19.0], ["M9", 370.0, 25.0], ["M9", 370.0, 31.0], ["M9", 380.0, 19.0], ["M9", 380.0, 25.0], ["M9", 380.0, 31.0],
-  ["M9", 370.0, 69.0], ["M9", 370.0, 75.0], ["M9", 370.0, 81.0], ["M9", 380.0, 69.0], ["M9", 380.0, 75.0], ["M9", 380.0, 81.0],
-  ["M9", 370.0, 119.0], ["M9", 370.0, 125.0], ["M9", 370.0, 131.0], ["M9", 380.0, 119.0], ["M9", 380.0, 125.0], ["M9", 380.0, 131.0],
-  ["M9", 370.0, 169.0], ["M9", 370.0, 175.0], ["M9", 370.0, 181.0], ["M9", 380.0, 169.0], ["M9", 380.0, 175.0], ["M9", 380.0, 181.0],
-  ["M9", 420.0, 19.0], ["M9", 420.0, 25.0], ["M9", 420.0, 31.0], ["M9", 430.0, 19.0], ["M9", 430.0, 25.0], ["M9", 430.0, 31.0],
-  ["M9", 420.0, 69.0], ["M9", 420.0, 75.0], ["M9", 420.0, 81.0], ["M9", 430.0, 69.0], ["M9", 430.0, 75.0], ["M9", 430.0, 81.0],
-  ["M9", 420.0, 119.0], ["M9", 420.0, 125.0], ["M9", 420.0, 131.0], ["M9", 430.0, 119.0], ["M9", 430.0, 125.0], ["M9", 430.0, 131.0],
-  ["M9", 420.0, 169.0], ["M9", 420.0, 175.0], ["M9", 420.0, 181.0], ["M9", 430.0, 169.0], ["M9", 430.0, 175.0], ["M9", 430.0, 181.0],
-  ["M9", 470.0, 19.0], ["M9", 470.0, 25.0], ["M9", 470.0, 31.0], ["M9", 480.0, 19.0], ["M9", 480.0, 25.0], ["M9", 480.0, 31.0],
-  ["M9", 470.0, 69.0], ["M9", 470.0, 75.0], ["M9", 470.0, 81.0], ["M9", 480.0, 69.0], ["M9", 480.0, 75.0], ["M9", 480.0, 81.0],
-  ["M9", 470.0, 119.0], ["M9", 470.0, 125.0], ["M9", 470.0, 131.0], ["M9", 480.0, 119.0], ["M9", 480.0, 125.0], ["M9", 480.0, 131.0],
-  ["M9", 470.0, 169.0], ["M9", 470.0, 175.0], ["M9", 470.0, 181.0], ["M9", 480.0, 169.0], ["M9", 480.0, 175.0], ["M9", 480.0, 181.0],
-  ["M9", 520.0, 19.0], ["M9", 520.0, 25.0], ["M9", 520.0, 31.0], ["M9", 530.0, 19.0], ["M9", 530.0, 25.0], ["M9", 530.0, 31.0],
-  ["M9", 520.0, 69.0], ["M9", 520.0, 75.0], ["M9", 520.0, 81.0], ["M9", 530.0, 69.0], ["M9", 530.0, 75.0], ["M9", 530.0, 81.0],
-  ["M9", 520.0, 119.0], ["M9", 520.0, 125.0], ["M9", 520.0, 131.0], ["M9", 530.0, 119.0], ["M9", 530.0, 125.0], ["M9", 530.0, 131.0],
-  ["M9", 520.0, 169.0], ["M9", 520.0, 175.0], ["M9", 520.0, 181.0], ["M9", 530.0, 169.0], ["M9", 530.0, 175.0], ["M9", 530.0, 181.0],
-  ["M9", 570.0, 19.0], ["M9", 570.0, 25.0], ["M9", 570.0, 31.0],
-  ["M9", 570.0, 69.0], ["M9", 570.0, 75.0], ["M9", 570.0, 81.0],
-  ["M9", 570.0, 119.0], ["M9", 570.0, 125.0], ["M9", 570.0, 131.0],
-  ["M9", 570.0, 169.0], ["M9", 570.0, 175.0], ["M9", 570.0, 181.0],
+  ["M9", 22.00, 25.38], ["M9", 22.00, 31.38], ["M9", 22.00, 37.38], ["M9", 25.00, 25.38], ["M9", 25.00, 31.38], ["M9", 25.00, 37.38], ["M9", 28.00, 25.38], ["M9", 28.00, 31.38], ["M9", 28.00, 37.38],
+  ["M9", 72.00, 25.38], ["M9", 72.00, 31.38], ["M9", 72.00, 37.38], ["M9", 75.00, 25.38], ["M9", 75.00, 31.38], ["M9", 75.00, 37.38], ["M9", 78.00, 25.38], ["M9", 78.00, 31.38], ["M9", 78.00, 37.38],
+  ["M9", 122.00, 25.38], ["M9", 122.00, 31.38], ["M9", 122.00, 37.38], ["M9", 125.00, 25.38], ["M9", 125.00, 31.38], ["M9", 125.00, 37.38], ["M9", 128.00, 25.38], ["M9", 128.00, 31.38], ["M9", 128.00, 37.38],
+  ["M9", 172.00, 25.38], ["M9", 172.00, 31.38], ["M9", 172.00, 37.38], ["M9", 175.00, 25.38], ["M9", 175.00, 31.38], ["M9", 175.00, 37.38], ["M9", 178.00, 25.38], ["M9", 178.00, 31.38], ["M9", 178.00, 37.38],
+  ["M9", 222.00, 25.38], ["M9", 222.00, 31.38], ["M9", 222.00, 37.38], ["M9", 225.00, 25.38], ["M9", 225.00, 31.38], ["M9", 225.00, 37.38], ["M9", 228.00, 25.38], ["M9", 228.00, 31.38], ["M9", 228.00, 37.38],
+  ["M9", 272.00, 25.38], ["M9", 272.00, 31.38], ["M9", 272.00, 37.38], ["M9", 275.00, 25.38], ["M9", 275.00, 31.38], ["M9", 275.00, 37.38], ["M9", 278.00, 25.38], ["M9", 278.00, 31.38], ["M9", 278.00, 37.38],
+  ["M9", 322.00, 25.38], ["M9", 322.00, 31.38], ["M9", 322.00, 37.38], ["M9", 325.00, 25.38], ["M9", 325.00, 31.38], ["M9", 325.00, 37.38], ["M9", 328.00, 25.38], ["M9", 328.00, 31.38], ["M9", 328.00, 37.38],
+  ["M9", 372.00, 25.38], ["M9", 372.00, 31.38], ["M9", 372.00, 37.38], ["M9", 375.00, 25.38], ["M9", 375.00, 31.38], ["M9", 375.00, 37.38], ["M9", 378.00, 25.38], ["M9", 378.00, 31.38], ["M9", 378.00, 37.38],
+  ["M9", 422.00, 25.38], ["M9", 422.00, 31.38], ["M9", 422.00, 37.38], ["M9", 425.00, 25.38], ["M9", 425.00, 31.38], ["M9", 425.00, 37.38], ["M9", 428.00, 25.38], ["M9", 428.00, 31.38], ["M9", 428.00, 37.38],
+  ["M9", 472.00, 25.38], ["M9", 472.00, 31.38], ["M9", 472.00, 37.38], ["M9", 475.00, 25.38], ["M9", 475.00, 31.38], ["M9", 475.00, 37.38], ["M9", 478.00, 25.38], ["M9", 478.00, 31.38], ["M9", 478.00, 37.38],
+  ["M9", 522.00, 25.38], ["M9", 522.00, 31.38], ["M9", 522.00, 37.38], ["M9", 525.00, 25.38], ["M9", 525.00, 31.38], ["M9", 525.00, 37.38], ["M9", 528.00, 25.38], ["M9", 528.00, 31.38], ["M9", 528.00, 37.38],
+  ["M9", 22.00, 75.38], ["M9", 22.00, 81.38], ["M9", 22.00, 87.38], ["M9", 25.00, 75.38], ["M9", 25.00, 81.38], ["M9", 25.00, 87.38], ["M9", 28.00, 75.38], ["M9", 28.00, 81.38], ["M9", 28.00, 87.38],
+  ["M9", 72.00, 75.38], ["M9", 72.00, 81.38], ["M9", 72.00, 87.38], ["M9", 75.00, 75.38], ["M9", 75.00, 81.38], ["M9", 75.00, 87.38], ["M9", 78.00, 75.38], ["M9", 78.00, 81.38], ["M9", 78.00, 87.38],
+  ["M9", 122.00, 75.38], ["M9", 122.00, 81.38], ["M9", 122.00, 87.38], ["M9", 125.00, 75.38], ["M9", 125.00, 81.38], ["M9", 125.00, 87.38], ["M9", 128.00, 75.38], ["M9", 128.00, 81.38], ["M9", 128.00, 87.38],
+  ["M9", 172.00, 75.38], ["M9", 172.00, 81.38], ["M9", 172.00, 87.38], ["M9", 175.00, 75.38], ["M9", 175.00, 81.38], ["M9", 175.00, 87.38], ["M9", 178.00, 75.38], ["M9", 178.00, 81.38], ["M9", 178.00, 87.38],
+  ["M9", 222.00, 75.38], ["M9", 222.00, 81.38], ["M9", 222.00, 87.38], ["M9", 225.00, 75.38], ["M9", 225.00, 81.38], ["M9", 225.00, 87.38], ["M9", 228.00, 75.38], ["M9", 228.00, 81.38], ["M9", 228.00, 87.38],
+  ["M9", 272.00, 75.38], ["M9", 272.00, 81.38], ["M9", 272.00, 87.38], ["M9", 275.00, 75.38], ["M9", 275.00, 81.38], ["M9", 275.00, 87.38], ["M9", 278.00, 75.38], ["M9", 278.00, 81.38], ["M9", 278.00, 87.38],
+  ["M9", 322.00, 75.38], ["M9", 322.00, 81.38], ["M9", 322.00, 87.38], ["M9", 325.00, 75.38], ["M9", 325.00, 81.38], ["M9", 325.00, 87.38], ["M9", 328.00, 75.38], ["M9", 328.00, 81.38], ["M9", 328.00, 87.38],
+  ["M9", 372.00, 75.38], ["M9", 372.00, 81.38], ["M9", 372.00, 87.38], ["M9", 375.00, 75.38], ["M9", 375.00, 81.38], ["M9", 375.00, 87.38], ["M9", 378.00, 75.38], ["M9", 378.00, 81.38], ["M9", 378.00, 87.38],
+  ["M9", 422.00, 75.38], ["M9", 422.00, 81.38], ["M9", 422.00, 87.38], ["M9", 425.00, 75.38], ["M9", 425.00, 81.38], ["M9", 425.00, 87.38], ["M9", 428.00, 75.38], ["M9", 428.00, 81.38], ["M9", 428.00, 87.38],
+  ["M9", 472.00, 75.38], ["M9", 472.00, 81.38], ["M9", 472.00, 87.38], ["M9", 475.00, 75.38], ["M9", 475.00, 81.38], ["M9", 475.00, 87.38], ["M9", 478.00, 75.38], ["M9", 478.00, 81.38], ["M9", 478.00, 87.38],
+  ["M9", 522.00, 75.38], ["M9", 522.00, 81.38], ["M9", 522.00, 87.38], ["M9", 525.00, 75.38], ["M9", 525.00, 81.38], ["M9", 525.00, 87.38], ["M9", 528.00, 75.38], ["M9", 528.00, 81.38], ["M9", 528.00, 87.38],
+  ["M9", 22.00, 125.38], ["M9", 22.00, 131.38], ["M9", 22.00, 137.38], ["M9", 25.00, 125.38], ["M9", 25.00, 131.38], ["M9", 25.00, 137.38], ["M9", 28.00, 125.38], ["M9", 28.00, 131.38], ["M9", 28.00, 137.38],
+  ["M9", 72.00, 125.38], ["M9", 72.00, 131.38], ["M9", 72.00, 137.38], ["M9", 75.00, 125.38], ["M9", 75.00, 131.38], ["M9", 75.00, 137.38], ["M9", 78.00, 125.38], ["M9", 78.00, 131.38], ["M9", 78.00, 137.38],
+  ["M9", 122.00, 125.38], ["M9", 122.00, 131.38], ["M9", 122.00, 137.38], ["M9", 125.00, 125.38], ["M9", 125.00, 131.38], ["M9", 125.00, 137.38], ["M9", 128.00, 125.38], ["M9", 128.00, 131.38], ["M9", 128.00, 137.38],
+  ["M9", 172.00, 125.38], ["M9", 172.00, 131.38], ["M9", 172.00, 137.38], ["M9", 175.00, 125.38], ["M9", 175.00, 131.38], ["M9", 175.00, 137.38], ["M9", 178.00, 125.38], ["M9", 178.00, 131.38], ["M9", 178.00, 137.38],
+  ["M9", 222.00, 125.38], ["M9", 222.00, 131.38], ["M9", 222.00, 137.38], ["M9", 225.00, 125.38], ["M9", 225.00, 131.38], ["M9", 225.00, 137.38], ["M9", 228.00, 125.38], ["M9", 228.00, 131.38], ["M9", 228.00, 137.38],
+  ["M9", 272.00, 125.38], ["M9", 272.00, 131.38], ["M9", 272.00, 137.38], ["M9", 275.00, 125.38], ["M9", 275.00, 131.38], ["M9", 275.00, 137.38], ["M9", 278.00, 125.38], ["M9", 278.00, 131.38], ["M9", 278.00, 137.38],
+  ["M9", 322.00, 125.38], ["M9", 322.00, 131.38], ["M9", 322.00, 137.38], ["M9", 325.00, 125.38], ["M9", 325.00, 131.38], ["M9", 325.00, 137.38], ["M9", 328.00, 125.38], ["M9", 328.00, 131.38], ["M9", 328.00, 137.38],
+  ["M9", 372.00, 125.38], ["M9", 372.00, 131.38], ["M9", 372.00, 137.38], ["M9", 375.00, 125.38], ["M9", 375.00, 131.38], ["M9", 375.00, 137.38], ["M9", 378.00, 125.38], ["M9", 378.00, 131.38], ["M9", 378.00, 137.38],
+  ["M9", 422.00, 125.38], ["M9", 422.00, 131.38], ["M9", 422.00, 137.38], ["M9", 425.00, 125.38], ["M9", 425.00, 131.38], ["M9", 425.00, 137.38], ["M9", 428.00, 125.38], ["M9", 428.00, 131.38], ["M9", 428.00, 137.38],
+  ["M9", 472.00, 125.38], ["M9", 472.00, 131.38], ["M9", 472.00, 137.38], ["M9", 475.00, 125.38], ["M9", 475.00, 131.38], ["M9", 475.00, 137.38], ["M9", 478.00, 125.38], ["M9", 478.00, 131.38], ["M9", 478.00, 137.38],
+  ["M9", 522.00, 125.38], ["M9", 522.00, 131.38], ["M9", 522.00, 137.38], ["M9", 525.00, 125.38], ["M9", 525.00, 131.38], ["M9", 525.00, 137.38], ["M9", 528.00, 125.38], ["M9", 528.00, 131.38], ["M9", 528.00, 137.38],
+  ["M9", 22.00, 175.38], ["M9", 22.00, 181.38], ["M9", 22.00, 187.38], ["M9", 25.00, 175.38], ["M9", 25.00, 181.38], ["M9", 25.00, 187.38], ["M9", 28.00, 175.38], ["M9", 28.00, 181.38], ["M9", 28.00, 187.38],
+  ["M9", 72.00, 175.38], ["M9", 72.00, 181.38], ["M9", 72.00, 187.38], ["M9", 75.00, 175.38], ["M9", 75.00, 181.38], ["M9", 75.00, 187.38], ["M9", 78.00, 175.38], ["M9", 78.00, 181.38], ["M9", 78.00, 187.38],
+  ["M9", 122.00, 175.38], ["M9", 122.00, 181.38], ["M9", 122.00, 187.38], ["M9", 125.00, 175.38], ["M9", 125.00, 181.38], ["M9", 125.00, 187.38], ["M9", 128.00, 175.38], ["M9", 128.00, 181.38], ["M9", 128.00, 187.38],
+  ["M9", 172.00, 175.38], ["M9", 172.00, 181.38], ["M9", 172.00, 187.38], ["M9", 175.00, 175.38], ["M9", 175.00, 181.38], ["M9", 175.00, 187.38], ["M9", 178.00, 175.38], ["M9", 178.00, 181.38], ["M9", 178.00, 187.38],
+  ["M9", 222.00, 175.38], ["M9", 222.00, 181.38], ["M9", 222.00, 187.38], ["M9", 225.00, 175.38], ["M9", 225.00, 181.38], ["M9", 225.00, 187.38], ["M9", 228.00, 175.38], ["M9", 228.00, 181.38], ["M9", 228.00, 187.38],
+  ["M9", 272.00, 175.38], ["M9", 272.00, 181.38], ["M9", 272.00, 187.38], ["M9", 275.00, 175.38], ["M9", 275.00, 181.38], ["M9", 275.00, 187.38], ["M9", 278.00, 175.38], ["M9", 278.00, 181.38], ["M9", 278.00, 187.38],
+  ["M9", 322.00, 175.38], ["M9", 322.00, 181.38], ["M9", 322.00, 187.38], ["M9", 325.00, 175.38], ["M9", 325.00, 181.38], ["M9", 325.00, 187.38], ["M9", 328.00, 175.38], ["M9", 328.00, 181.38], ["M9", 328.00, 187.38],
+  ["M9", 372.00, 175.38], ["M9", 372.00, 181.38], ["M9", 372.00, 187.38], ["M9", 375.00, 175.38], ["M9", 375.00, 181.38], ["M9", 375.00, 187.38], ["M9", 378.00, 175.38], ["M9", 378.00, 181.38], ["M9", 378.00, 187.38],
+  ["M9", 422.00, 175.38], ["M9", 422.00, 181.38], ["M9", 422.00, 187.38], ["M9", 425.00, 175.38], ["M9", 425.00, 181.38], ["M9", 425.00, 187.38], ["M9", 428.00, 175.38], ["M9", 428.00, 181.38], ["M9", 428.00, 187.38],
+  ["M9", 472.00, 175.38], ["M9", 472.00, 181.38], ["M9", 472.00, 187.38], ["M9", 475.00, 175.38], ["M9", 475.00, 181.38], ["M9", 475.00, 187.38], ["M9", 478.00, 175.38], ["M9", 478.00, 181.38], ["M9", 478.00, 187.38],
+  ["M9", 522.00, 175.38], ["M9", 522.00, 181.38], ["M9", 522.00, 187.38], ["M9", 525.00, 175.38], ["M9", 525.00, 181.38], ["M9", 525.00, 187.38], ["M9", 528.00, 175.38], ["M9", 528.00, 181.38], ["M9", 528.00, 187.38],
 ]
 sources.VSS = [
-  ["M9", 45.0, 44.0], ["M9", 45.0, 50.0], ["M9", 45.0, 56.0], ["M9", 55.0, 44.0], ["M9", 55.0, 50.0], ["M9", 55.0, 56.0],
-  ["M9", 45.0, 94.0], ["M9", 45.0, 100.0], ["M9", 45.0, 106.0], ["M9", 55.0, 94.0], ["M9", 55.0, 100.0], ["M9", 55.0, 106.0],
-  ["M9", 45.0, 144.0], ["M9", 45.0, 150.0], ["M9", 45.0, 156.0], ["M9", 55.0, 144.0], ["M9", 55.0, 150.0], ["M9", 55.0, 156.0],
-  ["M9", 45.0, 194.0], ["M9", 45.0, 200.0], ["M9", 45.0, 206.0], ["M9", 55.0, 194.0], ["M9", 55.0, 200.0], ["M9", 55.0, 206.0],
-  ["M9", 95.0, 44.0], ["M9", 95.0, 50.0], ["M9", 95.0, 56.0], ["M9", 105.0, 44.0], ["M9", 105.0, 50.0], ["M9", 105.0, 56.0],
-  ["M9", 95.0, 94.0], ["M9", 95.0, 100.0], ["M9", 95.0, 106.0], ["M9", 105.0, 94.0], ["M9", 105.0, 100.0], ["M9", 105.0, 106.0],
-  ["M9", 95.0, 144.0], ["M9", 95.0, 150.0], ["M9", 95.0, 156.0], ["M9", 105.0, 144.0], ["M9", 105.0, 150.0], ["M9", 105.0, 156.0],
-  ["M9", 95.0, 194.0], ["M9", 95.0, 200.0], ["M9", 95.0, 206.0], ["M9", 105.0, 194.0], ["M9", 105.0, 200.0], ["M9", 105.0, 206.0],
-  ["M9", 145.0, 44.0], ["M9", 145.0, 50.0], ["M9", 145.0, 56.0], ["M9", 155.0, 44.0], ["M9", 155.0, 50.0], ["M9", 155.0, 56.0],
-  ["M9", 145.0, 94.0], ["M9", 145.0, 100.0], ["M9", 145.0, 106.0], ["M9", 155.0, 94.0], ["M9", 155.0, 100.0], ["M9", 155.0, 106.0],
-  ["M9", 145.0, 144.0], ["M9", 145.0, 150.0], ["M9", 145.0, 156.0], ["M9", 155.0, 144.0], ["M9", 155.0, 150.0], ["M9", 155.0, 156.0],
-  ["M9", 145.0, 194.0], ["M9", 145.0, 200.0], ["M9", 145.0, 206.0], ["M9", 155.0, 194.0], ["M9", 155.0, 200.0], ["M9", 155.0, 206.0],
-  ["M9", 195.0, 44.0], ["M9", 195.0, 50.0], ["M9", 195.0, 56.0], ["M9", 205.0, 44.0], ["M9", 205.0, 50.0], ["M9", 205.0, 56.0],
-  ["M9", 195.0, 94.0], ["M9", 195.0, 100.0], ["M9", 195.0, 106.0], ["M9", 205.0, 94.0], ["M9", 205.0, 100.0], ["M9", 205.0, 106.0],
-  ["M9", 195.0, 144.0], ["M9", 195.0, 150.0], ["M9", 195.0, 156.0], ["M9", 205.0, 144.0], ["M9", 205.0, 150.0], ["M9", 205.0, 156.0],
-  ["M9", 195.0, 194.0], ["M9", 195.0, 200.0], ["M9", 195.0, 206.0], ["M9", 205.0, 194.0], ["M9", 205.0, 200.0], ["M9", 205.0, 206.0],
-  ["M9", 245.0, 44.0], ["M9", 245.0, 50.0], ["M9", 245.0, 56.0], ["M9", 255.0, 44.0], ["M9", 255.0, 50.0], ["M9", 255.0, 56.0],
-  ["M9", 245.0, 94.0], ["M9", 245.0, 100.0], ["M9", 245.0, 106.0], ["M9", 255.0, 94.0], ["M9", 255.0, 100.0], ["M9", 255.0, 106.0],
-  ["M9", 245.0, 144.0], ["M9", 245.0, 150.0], ["M9", 245.0, 156.0], ["M9", 255.0, 144.0], ["M9", 255.0, 150.0], ["M9", 255.0, 156.0],
-  ["M9", 245.0, 194.0], ["M9", 245.0, 200.0], ["M9", 245.0, 206.0], ["M9", 255.0, 194.0], ["M9", 255.0, 200.0], ["M9", 255.0, 206.0],
-  ["M9", 295.0, 44.0], ["M9", 295.0, 50.0], ["M9", 295.0, 56.0], ["M9", 305.0, 44.0], ["M9", 305.0, 50.0], ["M9", 305.0, 56.0],
-  ["M9", 295.0, 94.0], ["M9", 295.0, 100.0], ["M9", 295.0, 106.0], ["M9", 305.0, 94.0], ["M9", 305.0, 100.0], ["M9", 305.0, 106.0],
-  ["M9", 295.0, 144.0], ["M9", 295.0, 150.0], ["M9", 295.0, 156.0], ["M9", 305.0, 144.0], ["M9", 305.0, 150.0], ["M9", 305.0, 156.0],
-  ["M9", 295.0, 194.0], ["M9", 295.0, 200.0], ["M9", 295.0, 206.0], ["M9", 305.0, 194.0], ["M9", 305.0, 200.0], ["M9", 305.0, 206.0],
-  ["M9", 345.0, 44.0], ["M9", 345.0, 50.0], ["M9", 345.0, 56.0], ["M9", 355.0, 44.0], ["M9", 355.0, 50.0], ["M9", 355.0, 56.0],
-  ["M9", 345.0, 94.0], ["M9", 345.0, 100.0], ["M9", 345.0, 106.0], ["M9", 355.0, 94.0], ["M9", 355.0, 100.0], ["M9", 355.0, 106.0],
-  ["M9", 345.0, 144.0], ["M9", 345.0, 150.0], ["M9", 345.0, 156.0], ["M9", 355.0, 144.0], ["M9", 355.0, 150.0], ["M9", 355.0, 156.0],
-  ["M9", 345.0, 194.0], ["M9", 345.0, 200.0], ["M9", 345.0, 206.0], ["M9", 355.0, 194.0], ["M9", 355.0, 200.0], ["M9", 355.0, 206.0],
-  ["M9", 395.0, 44.0], ["M9", 395.0, 50.0], ["M9", 395.0, 56.0], ["M9", 405.0, 44.0], ["M9", 405.0, 50.0], ["M9", 405.0, 56.0],
-  ["M9", 395.0, 94.0], ["M9", 395.0, 100.0], ["M9", 395.0, 106.0], ["M9", 405.0, 94.0], ["M9", 405.0, 100.0], ["M9", 405.0, 106.0],
-  ["M9", 395.0, 144.0], ["M9", 395.0, 150.0], ["M9", 395.0, 156.0], ["M9", 405.0, 144.0], ["M9", 405.0, 150.0], ["M9", 405.0, 156.0],
-  ["M9", 395.0, 194.0], ["M9", 395.0, 200.0], ["M9", 395.0, 206.0], ["M9", 405.0, 194.0], ["M9", 405.0, 200.0], ["M9", 405.0, 206.0],
-  ["M9", 445.0, 44.0], ["M9", 445.0, 50.0], ["M9", 445.0, 56.0], ["M9", 455.0, 44.0], ["M9", 455.0, 50.0], ["M9", 455.0, 56.0],
-  ["M9", 445.0, 94.0], ["M9", 445.0, 100.0], ["M9", 445.0, 106.0], ["M9", 455.0, 94.0], ["M9", 455.0, 100.0], ["M9", 455.0, 106.0],
-  ["M9", 445.0, 144.0], ["M9", 445.0, 150.0], ["M9", 445.0, 156.0], ["M9", 455.0, 144.0], ["M9", 455.0, 150.0], ["M9", 455.0, 156.0],
-  ["M9", 445.0, 194.0], ["M9", 445.0, 200.0], ["M9", 445.0, 206.0], ["M9", 455.0, 194.0], ["M9", 455.0, 200.0], ["M9", 455.0, 206.0],
-  ["M9", 495.0, 44.0], ["M9", 495.0, 50.0], ["M9", 495.0, 56.0], ["M9", 505.0, 44.0], ["M9", 505.0, 50.0], ["M9", 505.0, 56.0],
-  ["M9", 495.0, 94.0], ["M9", 495.0, 100.0], ["M9", 495.0, 106.0], ["M9", 505.0, 94.0], ["M9", 505.0, 100.0], ["M9", 505.0, 106.0],
-  ["M9", 495.0, 144.0], ["M9", 495.0, 150.0], ["M9", 495.0, 156.0], ["M9", 505.0, 144.0], ["M9", 505.0, 150.0], ["M9", 505.0, 156.0],
-  ["M9", 495.0, 194.0], ["M9", 495.0, 200.0], ["M9", 495.0, 206.0], ["M9", 505.0, 194.0], ["M9", 505.0, 200.0], ["M9", 505.0, 206.0],
-  ["M9", 545.0, 44.0], ["M9", 545.0, 50.0], ["M9", 545.0, 56.0], ["M9", 555.0, 44.0], ["M9", 555.0, 50.0], ["M9", 555.0, 56.0],
-  ["M9", 545.0, 94.0], ["M9", 545.0, 100.0], ["M9", 545.0, 106.0], ["M9", 555.0, 94.0], ["M9", 555.0, 100.0], ["M9", 555.0, 106.0],
-  ["M9", 545.0, 144.0], ["M9", 545.0, 150.0], ["M9", 545.0, 156.0], ["M9", 555.0, 144.0], ["M9", 555.0, 150.0], ["M9", 555.0, 156.0],
-  ["M9", 545.0, 194.0], ["M9", 545.0, 200.0], ["M9", 545.0, 206.0], ["M9", 555.0, 194.0], ["M9", 555.0, 200.0], ["M9", 555.0, 206.0],
+  ["M9", 47.00, 25.38], ["M9", 47.00, 31.38], ["M9", 47.00, 37.38], ["M9", 50.00, 25.38], ["M9", 50.00, 31.38], ["M9", 50.00, 37.38], ["M9", 53.00, 25.38], ["M9", 53.00, 31.38], ["M9", 53.00, 37.38],
+  ["M9", 97.00, 25.38], ["M9", 97.00, 31.38], ["M9", 97.00, 37.38], ["M9", 100.00, 25.38], ["M9", 100.00, 31.38], ["M9", 100.00, 37.38], ["M9", 103.00, 25.38], ["M9", 103.00, 31.38], ["M9", 103.00, 37.38],
+  ["M9", 147.00, 25.38], ["M9", 147.00, 31.38], ["M9", 147.00, 37.38], ["M9", 150.00, 25.38], ["M9", 150.00, 31.38], ["M9", 150.00, 37.38], ["M9", 153.00, 25.38], ["M9", 153.00, 31.38], ["M9", 153.00, 37.38],
+  ["M9", 197.00, 25.38], ["M9", 197.00, 31.38], ["M9", 197.00, 37.38], ["M9", 200.00, 25.38], ["M9", 200.00, 31.38], ["M9", 200.00, 37.38], ["M9", 203.00, 25.38], ["M9", 203.00, 31.38], ["M9", 203.00, 37.38],
+  ["M9", 247.00, 25.38], ["M9", 247.00, 31.38], ["M9", 247.00, 37.38], ["M9", 250.00, 25.38], ["M9", 250.00, 31.38], ["M9", 250.00, 37.38], ["M9", 253.00, 25.38], ["M9", 253.00, 31.38], ["M9", 253.00, 37.38],
+  ["M9", 297.00, 25.38], ["M9", 297.00, 31.38], ["M9", 297.00, 37.38], ["M9", 300.00, 25.38], ["M9", 300.00, 31.38], ["M9", 300.00, 37.38], ["M9", 303.00, 25.38], ["M9", 303.00, 31.38], ["M9", 303.00, 37.38],
+  ["M9", 347.00, 25.38], ["M9", 347.00, 31.38], ["M9", 347.00, 37.38], ["M9", 350.00, 25.38], ["M9", 350.00, 31.38], ["M9", 350.00, 37.38], ["M9", 353.00, 25.38], ["M9", 353.00, 31.38], ["M9", 353.00, 37.38],
+  ["M9", 397.00, 25.38], ["M9", 397.00, 31.38], ["M9", 397.00, 37.38], ["M9", 400.00, 25.38], ["M9", 400.00, 31.38], ["M9", 400.00, 37.38], ["M9", 403.00, 25.38], ["M9", 403.00, 31.38], ["M9", 403.00, 37.38],
+  ["M9", 447.00, 25.38], ["M9", 447.00, 31.38], ["M9", 447.00, 37.38], ["M9", 450.00, 25.38], ["M9", 450.00, 31.38], ["M9", 450.00, 37.38], ["M9", 453.00, 25.38], ["M9", 453.00, 31.38], ["M9", 453.00, 37.38],
+  ["M9", 497.00, 25.38], ["M9", 497.00, 31.38], ["M9", 497.00, 37.38], ["M9", 500.00, 25.38], ["M9", 500.00, 31.38], ["M9", 500.00, 37.38], ["M9", 503.00, 25.38], ["M9", 503.00, 31.38], ["M9", 503.00, 37.38],
+  ["M9", 547.00, 25.38], ["M9", 547.00, 31.38], ["M9", 547.00, 37.38], ["M9", 550.00, 25.38], ["M9", 550.00, 31.38], ["M9", 550.00, 37.38], ["M9", 553.00, 25.38], ["M9", 553.00, 31.38], ["M9", 553.00, 37.38],
+  ["M9", 47.00, 75.38], ["M9", 47.00, 81.38], ["M9", 47.00, 87.38], ["M9", 50.00, 75.38], ["M9", 50.00, 81.38], ["M9", 50.00, 87.38], ["M9", 53.00, 75.38], ["M9", 53.00, 81.38], ["M9", 53.00, 87.38],
+  ["M9", 97.00, 75.38], ["M9", 97.00, 81.38], ["M9", 97.00, 87.38], ["M9", 100.00, 75.38], ["M9", 100.00, 81.38], ["M9", 100.00, 87.38], ["M9", 103.00, 75.38], ["M9", 103.00, 81.38], ["M9", 103.00, 87.38],
+  ["M9", 147.00, 75.38], ["M9", 147.00, 81.38], ["M9", 147.00, 87.38], ["M9", 150.00, 75.38], ["M9", 150.00, 81.38], ["M9", 150.00, 87.38], ["M9", 153.00, 75.38], ["M9", 153.00, 81.38], ["M9", 153.00, 87.38],
+  ["M9", 197.00, 75.38], ["M9", 197.00, 81.38], ["M9", 197.00, 87.38], ["M9", 200.00, 75.38], ["M9", 200.00, 81.38], ["M9", 200.00, 87.38], ["M9", 203.00, 75.38], ["M9", 203.00, 81.38], ["M9", 203.00, 87.38],
+  ["M9", 247.00, 75.38], ["M9", 247.00, 81.38], ["M9", 247.00, 87.38], ["M9", 250.00, 75.38], ["M9", 250.00, 81.38], ["M9", 250.00, 87.38], ["M9", 253.00, 75.38], ["M9", 253.00, 81.38], ["M9", 253.00, 87.38],
+  ["M9", 297.00, 75.38], ["M9", 297.00, 81.38], ["M9", 297.00, 87.38], ["M9", 300.00, 75.38], ["M9", 300.00, 81.38], ["M9", 300.00, 87.38], ["M9", 303.00, 75.38], ["M9", 303.00, 81.38], ["M9", 303.00, 87.38],
+  ["M9", 347.00, 75.38], ["M9", 347.00, 81.38], ["M9", 347.00, 87.38], ["M9", 350.00, 75.38], ["M9", 350.00, 81.38], ["M9", 350.00, 87.38], ["M9", 353.00, 75.38], ["M9", 353.00, 81.38], ["M9", 353.00, 87.38],
+  ["M9", 397.00, 75.38], ["M9", 397.00, 81.38], ["M9", 397.00, 87.38], ["M9", 400.00, 75.38], ["M9", 400.00, 81.38], ["M9", 400.00, 87.38], ["M9", 403.00, 75.38], ["M9", 403.00, 81.38], ["M9", 403.00, 87.38],
+  ["M9", 447.00, 75.38], ["M9", 447.00, 81.38], ["M9", 447.00, 87.38], ["M9", 450.00, 75.38], ["M9", 450.00, 81.38], ["M9", 450.00, 87.38], ["M9", 453.00, 75.38], ["M9", 453.00, 81.38], ["M9", 453.00, 87.38],
+  ["M9", 497.00, 75.38], ["M9", 497.00, 81.38], ["M9", 497.00, 87.38], ["M9", 500.00, 75.38], ["M9", 500.00, 81.38], ["M9", 500.00, 87.38], ["M9", 503.00, 75.38], ["M9", 503.00, 81.38], ["M9", 503.00, 87.38],
+  ["M9", 547.00, 75.38], ["M9", 547.00, 81.38], ["M9", 547.00, 87.38], ["M9", 550.00, 75.38], ["M9", 550.00, 81.38], ["M9", 550.00, 87.38], ["M9", 553.00, 75.38], ["M9", 553.00, 81.38], ["M9", 553.00, 87.38],
+  ["M9", 47.00, 125.38], ["M9", 47.00, 131.38], ["M9", 47.00, 137.38], ["M9", 50.00, 125.38], ["M9", 50.00, 131.38], ["M9", 50.00, 137.38], ["M9", 53.00, 125.38], ["M9", 53.00, 131.38], ["M9", 53.00, 137.38],
+  ["M9", 97.00, 125.38], ["M9", 97.00, 131.38], ["M9", 97.00, 137.38], ["M9", 100.00, 125.38], ["M9", 100.00, 131.38], ["M9", 100.00, 137.38], ["M9", 103.00, 125.38], ["M9", 103.00, 131.38], ["M9", 103.00, 137.38],
+  ["M9", 147.00, 125.38], ["M9", 147.00, 131.38], ["M9", 147.00, 137.38], ["M9", 150.00, 125.38], ["M9", 150.00, 131.38], ["M9", 150.00, 137.38], ["M9", 153.00, 125.38], ["M9", 153.00, 131.38], ["M9", 153.00, 137.38],
+  ["M9", 197.00, 125.38], ["M9", 197.00, 131.38], ["M9", 197.00, 137.38], ["M9", 200.00, 125.38], ["M9", 200.00, 131.38], ["M9", 200.00, 137.38], ["M9", 203.00, 125.38], ["M9", 203.00, 131.38], ["M9", 203.00, 137.38],
+  ["M9", 247.00, 125.38], ["M9", 247.00, 131.38], ["M9", 247.00, 137.38], ["M9", 250.00, 125.38], ["M9", 250.00, 131.38], ["M9", 250.00, 137.38], ["M9", 253.00, 125.38], ["M9", 253.00, 131.38], ["M9", 253.00, 137.38],
+  ["M9", 297.00, 125.38], ["M9", 297.00, 131.38], ["M9", 297.00, 137.38], ["M9", 300.00, 125.38], ["M9", 300.00, 131.38], ["M9", 300.00, 137.38], ["M9", 303.00, 125.38], ["M9", 303.00, 131.38], ["M9", 303.00, 137.38],
+  ["M9", 347.00, 125.38], ["M9", 347.00, 131.38], ["M9", 347.00, 137.38], ["M9", 350.00, 125.38], ["M9", 350.00, 131.38], ["M9", 350.00, 137.38], ["M9", 353.00, 125.38], ["M9", 353.00, 131.38], ["M9", 353.00, 137.38],
+  ["M9", 397.00, 125.38], ["M9", 397.00, 131.38], ["M9", 397.00, 137.38], ["M9", 400.00, 125.38], ["M9", 400.00, 131.38], ["M9", 400.00, 137.38], ["M9", 403.00, 125.38], ["M9", 403.00, 131.38], ["M9", 403.00, 137.38],
+  ["M9", 447.00, 125.38], ["M9", 447.00, 131.38], ["M9", 447.00, 137.38], ["M9", 450.00, 125.38], ["M9", 450.00, 131.38], ["M9", 450.00, 137.38], ["M9", 453.00, 125.38], ["M9", 453.00, 131.38], ["M9", 453.00, 137.38],
+  ["M9", 497.00, 125.38], ["M9", 497.00, 131.38], ["M9", 497.00, 137.38], ["M9", 500.00, 125.38], ["M9", 500.00, 131.38], ["M9", 500.00, 137.38], ["M9", 503.00, 125.38], ["M9", 503.00, 131.38], ["M9", 503.00, 137.38],
+  ["M9", 547.00, 125.38], ["M9", 547.00, 131.38], ["M9", 547.00, 137.38], ["M9", 550.00, 125.38], ["M9", 550.00, 131.38], ["M9", 550.00, 137.38], ["M9", 553.00, 125.38], ["M9", 553.00, 131.38], ["M9", 553.00, 137.38],
+  ["M9", 47.00, 175.38], ["M9", 47.00, 181.38], ["M9", 47.00, 187.38], ["M9", 50.00, 175.38], ["M9", 50.00, 181.38], ["M9", 50.00, 187.38], ["M9", 53.00, 175.38], ["M9", 53.00, 181.38], ["M9", 53.00, 187.38],
+  ["M9", 97.00, 175.38], ["M9", 97.00, 181.38], ["M9", 97.00, 187.38], ["M9", 100.00, 175.38], ["M9", 100.00, 181.38], ["M9", 100.00, 187.38], ["M9", 103.00, 175.38], ["M9", 103.00, 181.38], ["M9", 103.00, 187.38],
+  ["M9", 147.00, 175.38], ["M9", 147.00, 181.38], ["M9", 147.00, 187.38], ["M9", 150.00, 175.38], ["M9", 150.00, 181.38], ["M9", 150.00, 187.38], ["M9", 153.00, 175.38], ["M9", 153.00, 181.38], ["M9", 153.00, 187.38],
+  ["M9", 197.00, 175.38], ["M9", 197.00, 181.38], ["M9", 197.00, 187.38], ["M9", 200.00, 175.38], ["M9", 200.00, 181.38], ["M9", 200.00, 187.38], ["M9", 203.00, 175.38], ["M9", 203.00, 181.38], ["M9", 203.00, 187.38],
+  ["M9", 247.00, 175.38], ["M9", 247.00, 181.38], ["M9", 247.00, 187.38], ["M9", 250.00, 175.38], ["M9", 250.00, 181.38], ["M9", 250.00, 187.38], ["M9", 253.00, 175.38], ["M9", 253.00, 181.38], ["M9", 253.00, 187.38],
+  ["M9", 297.00, 175.38], ["M9", 297.00, 181.38], ["M9", 297.00, 187.38], ["M9", 300.00, 175.38], ["M9", 300.00, 181.38], ["M9", 300.00, 187.38], ["M9", 303.00, 175.38], ["M9", 303.00, 181.38], ["M9", 303.00, 187.38],
+  ["M9", 347.00, 175.38], ["M9", 347.00, 181.38], ["M9", 347.00, 187.38], ["M9", 350.00, 175.38], ["M9", 350.00, 181.38], ["M9", 350.00, 187.38], ["M9", 353.00, 175.38], ["M9", 353.00, 181.38], ["M9", 353.00, 187.38],
+  ["M9", 397.00, 175.38], ["M9", 397.00, 181.38], ["M9", 397.00, 187.38], ["M9", 400.00, 175.38], ["M9", 400.00, 181.38], ["M9", 400.00, 187.38], ["M9", 403.00, 175.38], ["M9", 403.00, 181.38], ["M9", 403.00, 187.38],
+  ["M9", 447.00, 175.38], ["M9", 447.00, 181.38], ["M9", 447.00, 187.38], ["M9", 450.00, 175.38], ["M9", 450.00, 181.38], ["M9", 450.00, 187.38], ["M9", 453.00, 175.38], ["M9", 453.00, 181.38], ["M9", 453.00, 187.38],
+  ["M9", 497.00, 175.38], ["M9", 497.00, 181.38], ["M9", 497.00, 187.38], ["M9", 500.00, 175.38], ["M9", 500.00, 181.38], ["M9", 500.00, 187.38], ["M9", 503.00, 175.38], ["M9", 503.00, 181.38], ["M9", 503.00, 187.38],
+  ["M9", 547.00, 175.38], ["M9", 547.00, 181.38], ["M9", 547.00, 187.38], ["M9", 550.00, 175.38], ["M9", 550.00, 181.38], ["M9", 550.00, 187.38], ["M9", 553.00, 175.38], ["M9", 553.00, 181.38], ["M9", 553.00, 187.38],
 ]
+# end of bump sources
