@@ -1,0 +1,141 @@
+Top closure: grid, budgets, south pins and clock balance
+=========================================================
+
+T22 routed at +5.7 ps, its static drop on VSS missed the top's 2.0% share, and 230 of 1,952 slice pins were
+over their partition budgets in flat timing. This pass changed the grid first, before any placement, then the
+way the top's layout sees the slices, and left the RTL as frozen. Every run is the top flow at 8 threads,
+``make top-route top-gds top-views`` followed by ``make flat-timing budgets``, on the frozen slice (run 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - routed WNS at SS (ps)
+     - TNS (ps)
+     - hold at FF (ps)
+     - flat timing
+     - budgets
+   * - T22
+     - frozen RTL, first grid
+     - +5.7
+     - 0
+     - +5.5
+     - setup +5.7, hold +4.3
+     - 230 pins over, worst -98.5 ps
+   * - T30
+     - new grid, layout reads the budget view
+     - -35.1
+     - -35.1
+     - +5.3
+     - not run
+     - not run
+   * - T31
+     - a buffer above every south pin, repairs aim at 20 ps
+     - +19.6
+     - 0
+     - +5.2
+     - setup +14.5, hold -1.8
+     - pass, worst margin 12.6 ps
+   * - T32
+     - tree balanced to the slices' mean insertion
+     - -167 after the tree, stopped
+     -
+     -
+     -
+     -
+   * - T33
+     - south pin buffers BUFx12f and sizable
+     - +19.7
+     - 0
+     - +5.6
+     - setup +14.5, hold +5.6 (FF), +19.7 (SS)
+     - pass, worst margin 23.4 ps
+
+Flow WNS from T30 on is against the budget view described below, so for every path between a top register and
+a slice pin it is the margin on that pin's budget, and sign-off, which reads the slices' own views, sees more.
+
+Grid
+----
+
+Sign-off's voltage maps of T22 put the worst VDD point in the upper slice row (``u_slice_0``) and the worst VSS
+point in the lower row (``u_slice_5``, 15.8 mV). The bumps of VDD stood in rows at y = 25, 75, 125 and 175 um and
+those of VSS at 50, 100, 150 and 200 um, so the lower row had two VDD rows over it and one VSS row, and the upper
+row the reverse. The loss was located by analysing variants of the grid on T22's placed database with the same
+layer resistances, feed points and instance powers as sign-off (the first variant, the grid as built, gave
+sign-off's 1.92% and 2.26% to the hundredth):
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - VDD
+     - VSS
+   * - T22: M8 1.6 um on a 10 um pitch, two 1.6 um M9 straps a bump column, rows by rail
+     - 1.92%
+     - 2.24%
+   * - both rails in every bump row, rows symmetric about the spine
+     - 1.86%
+     - 1.82%
+   * - as above, three 2 um M9 straps a bump column
+     - 1.80%
+     - 1.84%
+   * - as above, M8 2 um on a 6 um pitch
+     - 1.55%
+     - 1.51%
+
+The bump pattern accounts for the difference between the rails, and the M8 spread from each slice's M7 straps to
+the M9 columns for most of the rest; widening M9 alone gains little. The kit limits M8 to 2 um, and 1 um is its
+spacing at that width, so 2 um on a 6 um pitch is as dense as M8 goes. The bump map (44 bumps a rail, VDD at
+x = 25 + 50i, VSS at x = 50 + 50i, rows at y = 31.38, 81.38, 131.38 and 181.38 um) is written into sign-off's
+sources by ``flow/top/bumps.py`` and given to chip integration in the integration notes.
+
+T23 had shown that a change of the upper grid moves the top's placement. The via arrays that join M7 to M8 lie
+inside the M7 straps (their M7 enclosure is the strap's 0.544 um), so they take no routing track. A denser M8
+adds such via shapes on M7, and the likely cause is that the placer's routing estimate counts them where they
+overlap the straps; this was read from the grid's via definitions and not tested. Any change of that estimate
+gives another placement, so the grid was fixed before the first placement of this pass and the timing made
+robust to a new placement instead.
+
+Partition budgets
+-----------------
+
+The top's layout timed the slice pins against the slice's own views, which ask far less than the budgets: an
+input of the slice could arrive 440 ps later than its budget allows and still meet the view's setup. The layout
+now reads, at SS, a view written from the budgets by ``flow/top/budget_view.py``: each input's setup and each
+output's clock-to-output delay is set so that a path between a top register and a slice pin meets in the top
+exactly when it meets its budget, counted from the slice's mean register clock arrival. That arrival is the
+slice's mean insertion, 207.9 ps at SS, measured on the routed slice by ``flow/slice/insertion.tcl``. Sign-off,
+flat timing and the budgets check keep the real views.
+
+South pins
+----------
+
+T30 missed by 35 ps on ``scan_out[33]``, the functional-mode output of slice 0's chain. Its net ran from the
+slice pin 95 um west into the west cap, 117 um south and back east: the south pins lie under the lower slices,
+where no cell can stand, so the buffers that repairs put next to them were legalized into the nearest free rows
+of the west cap. Each south pin but the clocks now gets a buffer at the spine's south edge straight above it,
+and its wire over the slice is kept from repairs (373 pins). In T32 that buffer was a fixed BUFx4, which took
+171 ps for the 93 um to the pin; a BUFx12f that repair may size closes it.
+
+Clock balance
+-------------
+
+The tree builder took the slices' latest insertion (the view's clock-tree path, 237 to 250 ps) for their tree,
+so the top's registers sat later than the slices' registers: 529 ps against 491 to 506 ps in T22, 543 against
+505 to 526 in T31. That spends setup on every path into the top and hold on the ports, whose budgets count from
+the mean arrival: T31's flat hold at FF failed by 1.8 ps on ``scan_in[14]`` into a ``cfg_clk`` register, where
+flat timing takes a slice register as the reference of the input delay. The budget view now gives the slices'
+clock pins their mean insertion as their tree, and T33's registers sit at 478 ps against 486 to 494 ps.
+
+Margin
+------
+
+Every setup repair of the top aims at 20 ps (``TOP_SETUP_MARGIN``). Flat timing read the slices' registers
+5 to 15 ps apart from the views, and T23 had lost 7 ps to a small grid change; 20 ps covers both and leaves
+the late change of the slice some room. T33 keeps 19.7 ps in the flow, 14.5 ps in flat timing at SS, and
+23.4 ps on the tightest budget (a functional-mode scan output; 42 ps on every other pin).
+
+Hold buffers: 3,858 after the tree and 6,597 after routing, 10,455 in T33, against about 12,200 in T22.
+
+Not run in this record: sign-off of T33 (runs/signoff-top.rst).
