@@ -729,8 +729,33 @@ The macro read data arrives 218 ps after the read clock in a typical-only model,
 Size plan
 =========
 
-The slice is planned at 36,000 cells and the top at 30,000.
+The requirements estimate 36,000 cells a slice and 30,000 at the top, about 320,000 cells and 72 macros for the assembled block.
 ``QUEUES_PER_PORT`` is set after the first synthesis to the value in 8 to 16 whose slice cell count lies nearest 36,000.
+That is 16, the top of the range, and the frozen slice synthesizes to 26,368 cells, because the estimate assumed more logic per queue than the design needs.
+The size plan is therefore the measured one below, and the design is neither padded nor cut to reach the estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized cells
+     - placed cells
+     - macros
+   * - slice (frozen, run 7)
+     - 26,368
+     - 30,965
+     - 9
+   * - top (T33)
+     - 38,745
+     - 81,560
+     - 8 slices
+   * - assembled block
+     - 249,689
+     - 329,280
+     - 72
+
+Synthesized cells are the synthesis report's count of each level, the top's without the slices.
+Placed cells count every instance of the routed layout but fillers and decaps, taps, clock and hold buffers included (sign-off's ``placed_cells`` for the slice, the targets check's count of the routed DEF for the top).
 At 8 queues per port the slice logic falls by about a third.
 The ECO that adds the color to the merge compare puts two bits into the merge loop, so that loop keeps at least 60 ps of setup slack at SS, and its placement region keeps free sites for about 50 cells.
 
@@ -739,8 +764,9 @@ Scan plan
 
 Both levels use full scan with chains of at most 500 flops, shifted at 100 MHz in mode ``shift``.
 No chain ends on the first stage of a synchronizer.
-The slice has 5,197 flops in 12 chains of at most 434, and each slice chain leaves the block through its own top-level scan port pair.
-The top has 13,183 flops, about twice the first estimate of 7,000 because of the skid FIFOs and response buffers, in 32 chains of at most 412 (scan ports 31 to 0).
+The slice has 5,455 scan flops in 12 chains of at most 455, and each slice chain leaves the block through its own top-level scan port pair.
+The top has 14,551 scan flops, about twice the first estimate of 7,000 because of the skid FIFOs and response buffers, in 32 chains of at most 455 (scan ports 31 to 0).
+These figures are from the scan shift check (``make scan-shift``) on the frozen slice (run 7) and the top's layout T33.
 The slice chains take top scan ports 32 and up.
 
 RTL freeze
@@ -881,9 +907,9 @@ Its runs are listed below.
    * - ``hazards``
      - A, B, A and A, B, C, A on one slice, a two-queue random interleave, an enqueue against the last pop at offsets of -3 to +3 cycles, descriptor reuse across queues, next-pointer word collisions, the pending-refill stall, descriptors per burst in a deep and a shallow queue, and the protocol-model counterexamples; after the late change also every ordered pair of colors on one page of a queue, 1 to 4 cycles apart, with the descriptors taken and the colors answered
    * - ``ecc``
-     - single and double errors in each of the five memories, counts, first-error capture, poisoning, length-0 answers, counted drops, the rate of other queues and the occupancy of a poisoned port
+     - single and double errors in each of the five memories, counts, first-error capture, poisoning, length-0 answers, counted drops, the rate of other queues and the occupancy of a poisoned port, and errors of all eight slices read in one cycle, three times over
    * - ``exhaust``
-     - one slice out of descriptors, ``enq_ready`` on every lane, no loss, recovery and occupancy back to zero
+     - one slice out of descriptors, ``enq_ready`` on every lane, no loss, recovery and occupancy back to zero, then 248 descriptors held at once in every slice
    * - ``range``
      - queue fields from ``QUEUES_PER_PORT`` to 15 on every lane
    * - ``registers``
@@ -898,5 +924,13 @@ Its runs are listed below.
      - ``deq_rsp_ready`` and ``occ_ready`` held low at random
    * - ``random``
      - a random mix of all traffic
+   * - ``shift``
+     - ``scan_en`` high for 32 cycles without traffic: every occupancy word moves although ``occ_ready`` is low, no queue counter keeps its count, and a core reset then restores the empty state
+
+The run ``shift`` tests the test enable of every clock gate.
+It runs on the RTL, which has no scan chains, so ``scan_en`` only opens the clock gates there, and each register behind a gate takes its input at every edge.
+The state of the core domain is undefined after a shift until a core reset.
+In a netlist with scan chains the same input shifts the chains instead, so the run is not part of the gate-level simulation.
+``design.json`` already holds twelve runs, the most that sign-off takes, so the top's sign-off configuration adds ``shift`` as an extra bench of the coverage and mutant checks.
 
 The mark of a packet held for 1 ms against a threshold of 0.5 ms runs for 1.4 million cycles, so it is run outside the sign-off bench, and the reference model covers it in its own tests.
