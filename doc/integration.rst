@@ -98,13 +98,32 @@ Only a core reset clears a poisoned queue.
 Floorplan and power
 ===================
 
-The block is about 574 um wide and 210.5 um high, from a slice outline of 130.8 x 81.75 um and a spine of 46.98 um, and the outline is fixed at RTL freeze.
+The block is 581.472 um wide and 212.760 um high, from a slice outline of 132.624 x 82.890 um and a spine of 46.98 um, and the outline is fixed at RTL freeze.
 The enqueue and occupancy pins lie on the west edge, the dequeue request and response pins on the east edge, and the AXI4-Lite, clock, reset and scan pins on the south edge.
 The block routes signals on M1 to M7 and uses M8 and M9 for power only, and it is fed from a bump pattern on M9.
 The block uses every routing layer, so no chip wire crosses it.
 
+The package must place the block's supply bumps as below, with the block's origin at its lower left corner.
+Each rail has 44 bumps of 16 um on a 50 um pitch in x and y, and power and ground alternate along every row, so that both slice rows see the same bumps of each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - x (um)
+     - y (um)
+   * - VDD
+     - 25 + 50i, i = 0 to 10
+     - 31.38, 81.38, 131.38, 181.38
+   * - VSS
+     - 50 + 50i, i = 0 to 10
+     - 31.38, 81.38, 131.38, 181.38
+
+Under each bump column run three 2 um M9 straps of its rail, 3 um apart, over M8 straps of 2 um on a 6 um pitch.
+The rows lie symmetric about the spine's centre line at y = 106.38 um.
+
 Static IR drop inside the block is limited to 3% per rail, shared as 1.0% in the slice and 2.0% in the top grid.
-The macro power used for that analysis is 1.5 mW per 128x64 macro and 1.0 mW per 64x64 macro, 11 mW per slice, which is an estimate from a typical-only SRAM model.
+The power used for that analysis is 1.5 mW per 128x64 macro and 1.0 mW per 64x64 macro, 11 mW of register files per slice, which is an estimate from a typical-only SRAM model, plus each level's own logic from the workload run.
 
 Hand-off views
 ==============
