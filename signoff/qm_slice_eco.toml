@@ -133,3 +133,22 @@ reason = "unchanged by the late change"
 [[mutants.keep]]
 module = "slice_refill"
 reason = "unchanged by the late change"
+
+# The change is a script on the frozen routed slice (make eco-layout), so the frozen slice is the start.
+# Its ports, pin shapes, pin order on the spine edge and outline stay, since the top places the slice from
+# its frozen abstract. Only the new cells are placed, so every frozen cell keeps its site, and the clock tree
+# keeps its cells and places. Logic, netlist and base layers change with the new compare and its cells.
+[frozen]
+start = "build/qm_slice/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_enqueue.color_forward$_DFF_P_"]
+reason = "the register that the change adds, the color compare of a forwarded run made a cycle ahead, is a new sink of the clock tree"
+
+# the change fits in the free sites kept beside the merge logic, about 50 cells, and moves no frozen cell
+[[goal]]
+figure = "cells_added"
+max = 50
+
+[[goal]]
+figure = "cells_moved"
+max = 0
