@@ -1,0 +1,18 @@
+module tiny(clk, a, b, c, scan_en, scan_in, y);
+  input clk;
+  input a;
+  input b;
+  input c;
+  input scan_en;
+  input scan_in;
+  output y;
+  wire qa;
+  wire qb;
+  wire qc;
+  wire all;
+  DFFHQNx1_ASAP7_75t_R ra (.CLK(clk), .D(a), .QN(qa));
+  DFFHQNx1_ASAP7_75t_R rb (.CLK(clk), .D(b), .QN(qb));
+  DFFHQNx1_ASAP7_75t_R rc (.CLK(clk), .D(c), .QN(qc));
+  NOR3x1_ASAP7_75t_R decide (.A(qa), .B(qb), .C(qc), .Y(all));
+  DFFHQNx1_ASAP7_75t_R ry (.CLK(clk), .D(all), .QN(y));
+endmodule
