@@ -15,7 +15,7 @@ diff -ruN a/tb/qm_top_tb.sv b/tb/qm_top_tb.sv
 diff -ruN a/tb/qm_top_tb_tests.svh b/tb/qm_top_tb_tests.svh
 --- a/tb/qm_top_tb_tests.svh
 +++ b/tb/qm_top_tb_tests.svh
-@@ -441,6 +441,59 @@
+@@ -441,6 +441,68 @@
      end
    endtask
  
@@ -40,42 +40,51 @@ diff -ruN a/tb/qm_top_tb_tests.svh b/tb/qm_top_tb_tests.svh
 +    check_descriptors(0);
 +  endtask
 +
-+  // Each ordered pair of colors on one page of its own queue, behind a stored packet so that no seal
-+  // closes the run. The gaps of 1 to 4 cycles take the earlier run from each forwarding stage and
-+  // from the tail-state memory.
++  // Each ordered pair of colors on one page of its own queue in every slice, behind a stored packet so
++  // that no seal closes the run. The gaps of 1 to 4 cycles take the earlier run from each forwarding
++  // stage and from the tail-state memory. Lane l carries slices l and l + 4, six cycles apart.
 +  task automatic hazard_color_pairs();
++    logic [8:0]  queue;
 +    logic [22:0] page;
-+    int          earlier;
++    int          earlier [SLICES];
 +    int          later;
 +    int          expected;
 +    int          t;
 +
 +    for (int gap = 1; gap <= 4; gap++) begin
-+      for (int pair = 0; pair < 16; pair++)
-+        enqueue(pair % 4, queue_id(0, pair / 4, pair % 4 + 8), new_page(), new_length(), 0);
++      for (int s = 0; s < SLICES; s++)
++        for (int pair = 0; pair < 16; pair++)
++          enqueue(s % 4, queue_id(s, pair / 4, pair % 4 + 8), new_page(), new_length(), 0);
 +      wait_idle();
-+      read_free(0, earlier);
++      for (int s = 0; s < SLICES; s++)
++        read_free(s, earlier[s]);
 +      expected = 0;
-+      t = cycle + 4;
-+      for (int pair = 0; pair < 16; pair++) begin
-+        page = new_page();
-+        enqueue_color(0, queue_id(0, pair / 4, pair % 4 + 8), page, new_length(), 2'(pair / 4), t + 8 * pair);
-+        enqueue_color(0, queue_id(0, pair / 4, pair % 4 + 8), page, new_length(), 2'(pair % 4), t + 8 * pair + gap);
++      for (int pair = 0; pair < 16; pair++)
 +        expected += (pair / 4 == pair % 4) ? 1 : 2;
-+      end
++      t = cycle + 4;
++      for (int pair = 0; pair < 16; pair++)
++        for (int s = 0; s < SLICES; s++) begin
++          queue = queue_id(s, pair / 4, pair % 4 + 8);
++          page = new_page();
++          enqueue_color(s % 4, queue, page, new_length(), 2'(pair / 4), t + 12 * pair + 6 * (s / 4));
++          enqueue_color(s % 4, queue, page, new_length(), 2'(pair % 4), t + 12 * pair + 6 * (s / 4) + gap);
++        end
 +      wait_idle();
-+      read_free(0, later);
-+      if (earlier - later != expected)
-+        mismatch($sformatf("color pairs %0d cycles apart took %0d descriptors, expected %0d", gap, earlier - later, expected));
++      for (int s = 0; s < SLICES; s++) begin
++        read_free(s, later);
++        if (earlier[s] - later != expected)
++          mismatch($sformatf("color pairs %0d cycles apart took %0d descriptors in slice %0d, expected %0d",
++                             gap, earlier[s] - later, s, expected));
++      end
 +      drain();
 +    end
-+    check_descriptors(0);
++    check_all_descriptors();
 +  endtask
 +
    task automatic test_hazards();
      hazard_protocol_cases();
      hazard_enqueue_order();
-@@ -452,6 +505,8 @@
+@@ -452,6 +514,8 @@
      hazard_refill_stall();
      hazard_burst_descriptors();
      hazard_burst_every_queue();
@@ -84,7 +93,7 @@ diff -ruN a/tb/qm_top_tb_tests.svh b/tb/qm_top_tb_tests.svh
    endtask
  
    // error injection
-@@ -847,7 +902,8 @@
+@@ -847,7 +911,8 @@
      for (int s = 0; s < SLICES; s += 3)
        check_counters(queue_id(s, 1, 3));
  
@@ -94,7 +103,7 @@ diff -ruN a/tb/qm_top_tb_tests.svh b/tb/qm_top_tb_tests.svh
      write_threshold(2, 1, 20'd8);
      write_threshold(2, 2, 20'd0);
      q = queue_id(2, 1, 0);
-@@ -858,9 +914,13 @@
+@@ -858,9 +923,13 @@
      page = new_page();
      enqueue_color(0, deep, page, new_length(), 2'd1, 0);
      step(400);
