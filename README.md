@@ -29,6 +29,7 @@ They rest on the kit's typical-only register-file timing, so they are estimates.
 | dequeue latency | at most 9 cycles | 8 cycles | bench run `test=latency` |
 | coverage, slice | 90% of lines and branches | 99.6% and 99.5% | slice sign-off |
 | mutants caught, slice | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | slice sign-off |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7% (93.3% without the shift run, as a release counts), 95.0% | runs/mutants.rst |
 | cells, slice | 72,000 ceiling, about 36,000 planned | 26,368 after synthesis | slice sign-off |
 | QUEUES_PER_PORT | 8 to 16, nearest 36,000 cells | 16 | runs/sizing-slice.rst |
 | slice outline | 1.6:1 at 66% after clock tree and repair | die 132.624 x 82.89 um, core 130.464 x 80.73 um, 66.2% after the tree, 67.5% routed | doc/budgets.rst, slice run 7 |
@@ -45,13 +46,13 @@ The top die that follows is 581.472 x 212.76 um.
 
 ## Status
 
-Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs, all passing, mutant and coverage bars met), constraints of both modes at both levels, scan insertion and stitching, both levels through detailed routing and GDS from the committed files, flat timing across both levels with extracted parasitics, the slice's full sign-off (SIGNOFF PASS), and RTL freeze.
+Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs and the shift run, all passing, mutant and coverage bars met), constraints of both modes at both levels, scan insertion and stitching, both levels through detailed routing and GDS from the committed files, flat timing across both levels with extracted parasitics, the slice's full sign-off (SIGNOFF PASS), and RTL freeze.
 
 Open, each in `signoff/pending` with its figure, or named here:
 - the top's static IR drop (`runs/signoff-top.rst`), and a passing full run of the top to record;
 - partition budgets: 230 of 1,952 slice pins over their budgets on T22 (worst `enq_data` by 98.5 ps), because the top's layout times the slice pins against the slice's timing views rather than its budgets;
 - equivalence of the top's netlist with the RTL by the project's own check ends without an answer, on the placed and the routed netlist alike; sign-off's equiv and rtl checks prove the routed one;
-- four mutants survive the bench at the top (two event-counter saturation and free-list index faults, a clock-gate test enable, and a top-register write taken as a slice access), above the bars but without a test of their own yet;
+- two mutants survive the bench at the top, and no run can catch either of them: the saturation of the corrected-error count, which needs about 2^32 counted errors, and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`);
 - the IR figures rest on the specification's register-file power, an estimate, and the timing on the kit's typical-only register-file views.
 
 ## Building and testing
