@@ -15,3 +15,19 @@ qm_slice,setup_slack_ns,0.03773
 qm_slice,synth_cells,26368
 qm_slice,timed_endpoints,23690
 qm_slice,wire_length_um,238771
+qm_slice_eco,bench_dequeue_latency_cycles,8
+qm_slice_eco,bench_dequeues_per_cycle,4
+qm_slice_eco,bench_enqueues_per_cycle,4
+qm_slice_eco,bench_single_run_dequeues_per_cycle,4
+qm_slice_eco,cell_area_um2,4765.59
+qm_slice_eco,core_area_um2,10532.4
+qm_slice_eco,die_area_um2,10993.2
+qm_slice_eco,excepted_endpoints,0
+qm_slice_eco,exceptions,2
+qm_slice_eco,hold_slack_ns,0.013662
+qm_slice_eco,period_ns,0.909
+qm_slice_eco,power_mw,74.8017
+qm_slice_eco,setup_slack_ns,0.037765
+qm_slice_eco,synth_cells,26295
+qm_slice_eco,timed_endpoints,23694
+qm_slice_eco,wire_length_um,239151
