@@ -158,6 +158,16 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 0
      - 7,108
      - routing-slice.rst
+   * - qm_slice
+     - late change on run 7: 17 cells added, none moved, 50 nets routed again
+     - detailed routing and GDS
+     - +17.7
+     - 0
+     - +14.2
+     - 
+     - 0
+     - 7,110
+     - eco.rst
    * - qm_top
      - T17, slice stations, FIFO output registers, response buffers in the east cap
      - detailed routing and GDS
