@@ -237,6 +237,10 @@ include checks/checks.mk
 # the late change, applied to copies of the frozen design
 -include eco/function.mk
 -include eco/layout.mk
+-include eco/top.mk
+
+# views for chip integration, frozen and after the late change
+-include flow/handoff.mk
 
 # the top's routed netlist against its rtl, with the slices compared at their pins
 $(TOP)/equiv/report.json: $(TOP)/final.odb $(EQUIV_SCRIPT)
