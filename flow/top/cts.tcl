@@ -76,6 +76,8 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
     puts "$name: $stages delay buffers, gating slack [expr {-$need}], launch slack $spare"
   }
 }
+
+source flow/top/scan_order.tcl
 detailed_placement
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 40 -format end > $::env(OUT).hold_before.txt

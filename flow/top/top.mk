@@ -77,7 +77,7 @@ $(TOP)/place.png: $(TOP)/place.odb flow/top/picture.tcl
 	$(LAYOUT_VIEWER) -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1
 
 $(TOP)/cts.sha: $(TOP)/place.odb FORCE
-	@$(STAMP) $@ $< flow/top/cts.tcl flow/top/corners.tcl flow/top/top.mk $(TOP_SDC_FILES) $(SLICE_VIEWS)/qm_slice_ff.lib
+	@$(STAMP) $@ $< flow/top/cts.tcl flow/top/scan_order.tcl flow/top/corners.tcl flow/top/top.mk $(TOP_SDC_FILES) $(SLICE_VIEWS)/qm_slice_ff.lib
 
 $(TOP)/cts.odb: $(TOP)/cts.sha
 	IN=$(TOP)/place OUT=$(TOP)/cts SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
