@@ -228,5 +228,65 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - n/a
      - 94,479
      - placement-top.rst
+   * - qm_top
+     - T22's placement, tree and route stages again at three threads (reference)
+     - global route (estimates)
+     - -12.5
+     - -31
+     - -0.0
+     - 3 tracks (0 short)
+     - n/a
+     - 100,133
+     - hold-buffers.rst
+   * - qm_top
+     - T22's placement, scan chains in clock-tree order
+     - global route (estimates)
+     - -14.2
+     - -17
+     - +8.5
+     - 2 tracks (0 short)
+     - n/a
+     - 99,414
+     - hold-buffers.rst
+   * - qm_top
+     - placement of e27872c, tree and route stages (reference)
+     - global route (estimates)
+     - -22.9
+     - -201
+     - -0.6
+     - 1 track (0 short)
+     - n/a
+     - 99,884
+     - hold-buffers.rst
+   * - qm_top
+     - placement of e27872c, scan chains in clock-tree order
+     - global route (estimates)
+     - -18.0
+     - -114
+     - +2.3
+     - 1 track (0 short)
+     - n/a
+     - 99,076
+     - hold-buffers.rst
+   * - qm_top
+     - T33's placement, tree and route stages (reference)
+     - global route (estimates)
+     - -28.1
+     - -139
+     - -5.2
+     - 5 tracks (0 short)
+     - n/a
+     - 99,761
+     - hold-buffers.rst
+   * - qm_top
+     - T33's placement, scan chains in clock-tree order
+     - global route (estimates)
+     - -51.4
+     - -2,092
+     - +3.5
+     - 15 tracks (0 short)
+     - n/a
+     - 99,309
+     - hold-buffers.rst
 
 The top's area is the die area counted by the layout tool's design-area report, slices included.
