@@ -119,7 +119,7 @@ Each rail has 44 bumps of 16 um on a 50 um pitch in x and y, and power and groun
      - 50 + 50i, i = 0 to 10
      - 31.38, 81.38, 131.38, 181.38
 
-Under each bump column run three 2 um M9 straps of its rail, 3 um apart, over M8 straps of 2 um on a 6 um pitch.
+Under each bump column run two 2 um M9 straps of its rail, their centres 3.5 um either side of the column, over M8 straps of 2 um on a 6 um pitch.
 The rows lie symmetric about the spine's centre line at y = 106.38 um.
 
 Static IR drop inside the block is limited to 3% per rail, shared as 1.0% in the slice and 2.0% in the top grid.

@@ -77,13 +77,14 @@ sign-off's 1.92% and 2.26% to the hundredth):
    * - both rails in every bump row, rows symmetric about the spine
      - 1.86%
      - 1.82%
-   * - as above, three 2 um M9 straps a bump column
+   * - as above, two 2 um M9 straps a bump column, 6 um apart
      - 1.80%
      - 1.84%
    * - as above, M8 2 um on a 6 um pitch
      - 1.55%
      - 1.51%
 
+The variants meant to have three M9 straps a column got two, as T33 did, since the grid generator left out the middle strap; T33's straps stood 4 um west and 2 um east of each column, so its sign-off run found no wire under the configured feed points and its drop check did not run. The grid now places the two straps 3.5 um either side of the column, and that change left the placement as it was (T34's placed DEF equals T33's).
 The bump pattern accounts for the difference between the rails, and the M8 spread from each slice's M7 straps to
 the M9 columns for most of the rest; widening M9 alone gains little. The kit limits M8 to 2 um, and 1 um is its
 spacing at that width, so 2 um on a 6 um pitch is as dense as M8 goes. The bump map (44 bumps a rail, VDD at

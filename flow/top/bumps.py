@@ -3,9 +3,9 @@
 
 Each rail has a bump every 50 um in x and y. Power and ground alternate along every row, power at 25 + 50i
 and ground at 50 + 50i, and the rows lie symmetric about the spine's centre line, so that both slice rows
-see the same bumps of each rail. Under each bump column run three 2 um M9 straps of its rail (flow/top/pdn.tcl),
-and a 16 um bump feeds each of them at three points along its pad. The script rewrites the sources in the
-top's sign-off configuration between its marker lines, or prints the map.
+see the same bumps of each rail. Under each bump column run two 2 um M9 straps of its rail, 3.5 um either side
+of the column (flow/top/pdn.tcl), and a 16 um bump feeds each of them at three points along its pad. The
+script rewrites the sources in the top's sign-off configuration between its marker lines, or prints the map.
 """
 import argparse
 import re
@@ -14,7 +14,7 @@ from pathlib import Path
 
 PITCH = 50.0
 COLUMNS = {"VDD": 25.0, "VSS": 50.0}
-STRAPS = (-3.0, 0.0, 3.0)
+STRAPS = (-3.5, 3.5)
 ALONG_PAD = (-6.0, 0.0, 6.0)
 BEGIN = "# bump sources, written by flow/top/bumps.py"
 END = "# end of bump sources"

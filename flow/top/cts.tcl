@@ -77,7 +77,9 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   }
 }
 
-source flow/top/scan_order.tcl
+if {$::env(SCAN_ORDER)} {
+  source flow/top/scan_order.tcl
+}
 detailed_placement
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 40 -format end > $::env(OUT).hold_before.txt

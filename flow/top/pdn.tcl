@@ -26,11 +26,12 @@ add_pdn_stripe -grid core -layer M7 -width $width -spacing [expr {$pitch / 2 - $
 # takes most of the drop
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 
-# three m9 straps under each bump column: power columns at 25 + 50i, ground columns at 50 + 50i. Every bump
-# row carries both rails, so that both slice rows see the same pattern (integration notes, bump map).
+# two m9 straps under each bump column, their centres 3.5 um either side of it: power columns at 25 + 50i,
+# ground columns at 50 + 50i. Every bump row carries both rails, so that both slice rows see the same pattern
+# (integration notes, bump map). A third strap at the column's centre was not built by the grid generator.
 foreach {net column} {VDD 25.0 VSS 50.0} {
-  foreach shift {-3.0 0.0 3.0} {
-    add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 50.0 -offset [expr {$column + $shift - 1.0}] -nets $net
+  foreach shift {-3.5 3.5} {
+    add_pdn_stripe -grid core -layer M9 -width 2.0 -pitch 50.0 -offset [expr {$column + $shift}] -nets $net
   }
 }
 

@@ -17,6 +17,8 @@ TOP_CLOCK_SKEW = 30
 TOP_HOLD_MARGIN = 10
 # setup margin of the repairs: the flat check and sign-off read the slices and wires a few ps apart from the layout
 TOP_SETUP_MARGIN = 20
+# scan chains stitched again in clock-tree order once the tree is built
+TOP_SCAN_ORDER ?= 1
 TOP_ROUTE_SECONDS = 3600
 SLICE_GDS = $(SLICE)/final.gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -81,7 +83,7 @@ $(TOP)/cts.sha: $(TOP)/place.odb FORCE
 
 $(TOP)/cts.odb: $(TOP)/cts.sha
 	IN=$(TOP)/place OUT=$(TOP)/cts SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
-	MACRO_LEFS="$(TOP_MACRO_LEFS)" CLOCK_SKEW=$(TOP_CLOCK_SKEW) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" CLOCK_SKEW=$(TOP_CLOCK_SKEW) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) SCAN_ORDER=$(TOP_SCAN_ORDER) \
 	$(PNR_RUN) flow/top/cts.tcl > $(TOP)/cts.log 2>&1
 
 $(TOP)/final.sha: $(TOP)/cts.odb FORCE
