@@ -905,7 +905,7 @@ Its runs are listed below.
    * - ``latency``
      - requests without contention and the figure ``dequeue_latency_cycles``
    * - ``hazards``
-     - A, B, A and A, B, C, A on one slice, a two-queue random interleave, an enqueue against the last pop at offsets of -3 to +3 cycles, descriptor reuse across queues, next-pointer word collisions, the pending-refill stall, descriptors per burst in a deep and a shallow queue, and the protocol-model counterexamples; after the late change also every ordered pair of colors on one page of a queue, 1 to 4 cycles apart, with the descriptors taken and the colors answered
+     - A, B, A and A, B, C, A on one slice, a two-queue random interleave, an enqueue against the last pop at offsets of -3 to +3 cycles, descriptor reuse across queues, next-pointer word collisions, the pending-refill stall, descriptors per burst in a deep and a shallow queue, and the protocol-model counterexamples; after the late change also every ordered pair of colors on one page of a queue in every slice, 1 to 4 cycles apart, with the descriptors taken and the colors answered, and pages P, Q, P of one color on one queue with the second P two or three cycles after Q
    * - ``ecc``
      - single and double errors in each of the five memories, counts, first-error capture, poisoning, length-0 answers, counted drops, the rate of other queues and the occupancy of a poisoned port, and errors of all eight slices read in one cycle, three times over
    * - ``exhaust``
