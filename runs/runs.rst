@@ -288,5 +288,55 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - n/a
      - 99,309
      - hold-buffers.rst
+   * - qm_top
+     - T30, new grid, layout reads the slices through their budgets
+     - detailed routing
+     - -35.1
+     - -35.1
+     - +5.3
+     - 
+     - 0
+     - 99,890
+     - closure-top.rst
+   * - qm_top
+     - T31, a buffer above every south pin, repairs aim at 20 ps
+     - detailed routing
+     - +19.6
+     - 0
+     - +5.2
+     - 
+     - 0
+     - 99,881
+     - closure-top.rst
+   * - qm_top
+     - T33, tree balanced to the slices' mean insertion
+     - detailed routing and GDS
+     - +19.7
+     - 0
+     - +5.6
+     - 5 tracks (0 short)
+     - 0
+     - 99,766
+     - closure-top.rst
+   * - qm_top
+     - T34, two M9 straps either side of each bump column, scan chains in clock-tree order
+     - detailed routing and GDS
+     - +1.5
+     - 0
+     - +5.4
+     - 
+     - 0
+     - 99,311
+     - closure-top.rst
+   * - qm_top
+     - T35, T34 with the chains by location (comparison)
+     - detailed routing
+     - +2.4
+     - 0
+     - +5.6
+     - 
+     - 0
+     - 99,768
+     - closure-top.rst
 
 The top's area is the die area counted by the layout tool's design-area report, slices included.
