@@ -25,12 +25,16 @@ $(ECO_TOP)/timing_%.txt: $(ECO_TOP)/final.def eco/top_timing.tcl $(ECO_VIEWS)/qm
 	LIBS="$(ECO_TOP_LIBS_SS)" LIBS_FF="$(ECO_TOP_LIBS_FF)" MACRO_LEFS="$(ECO_TOP_LEFS)" \
 	$(PNR_RUN) eco/top_timing.tcl > $(ECO_TOP)/timing_$*.log 2>&1
 
-# the check stage: no top change is made, so it fails on negative slack, a router violation or an open net
+# the check stage: no top change is made, so it fails on negative slack, a router violation or an open net, and
+# when the top's layout or netlist is no longer the frozen one
 $(ECO_TOP)/check.txt: $(ECO_TOP)/timing_func.txt $(ECO_TOP)/timing_shift.txt checks/routed/routed.py signoff/pending
 	set -o pipefail; for mode in func shift; do \
 	  python3 checks/routed/routed.py --level qm_top_eco --report $(ECO_TOP)/timing_$$mode.txt \
 	    --drc $(ECO_TOP)/final.drc.rpt $(ECO_TOP)/final.drc_final.rpt --def $(ECO_TOP)/final.def || exit 1; \
 	done | tee $@.part
+	cmp $(TOP)/final.def $(ECO_TOP)/final.def
+	cmp $(TOP)/final.v $(ECO_TOP)/final.v
+	echo "qm_top_eco: DEF and netlist equal the frozen top's" >> $@.part
 	mv $@.part $@
 
 # the changed slice's layout merged into every instance

@@ -78,6 +78,15 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
 lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 model = ["build/eco/rtl/macros/fakeregfile_64x64.sv"]
 
+# The top is the frozen routed top as it stands: the slice kept its outline, pins and pin order, and timed with
+# the changed slice's views the top meets in both modes (make eco-top-check), so no cell, wire or pin of the top
+# changes. Its DEF is the frozen DEF byte for byte, which the check refuses as a start ("the final layout itself"),
+# so the start is the frozen routed netlist. The check stage compares both DEFs instead, so placement, pins,
+# pin order and outline are held there.
+[frozen]
+start = "build/qm_top/final.v"
+keep = ["ports", "netlist", "logic", "clock_tree"]
+
 [[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
@@ -104,95 +113,95 @@ reason = "both resets are asserted asynchronously at their pins and enter a two-
 macro_mw.qm_slice = 20.21
 # bump sources, written by flow/top/bumps.py
 sources.VDD = [
-  ["M9", 22.00, 25.38], ["M9", 22.00, 31.38], ["M9", 22.00, 37.38], ["M9", 25.00, 25.38], ["M9", 25.00, 31.38], ["M9", 25.00, 37.38], ["M9", 28.00, 25.38], ["M9", 28.00, 31.38], ["M9", 28.00, 37.38],
-  ["M9", 72.00, 25.38], ["M9", 72.00, 31.38], ["M9", 72.00, 37.38], ["M9", 75.00, 25.38], ["M9", 75.00, 31.38], ["M9", 75.00, 37.38], ["M9", 78.00, 25.38], ["M9", 78.00, 31.38], ["M9", 78.00, 37.38],
-  ["M9", 122.00, 25.38], ["M9", 122.00, 31.38], ["M9", 122.00, 37.38], ["M9", 125.00, 25.38], ["M9", 125.00, 31.38], ["M9", 125.00, 37.38], ["M9", 128.00, 25.38], ["M9", 128.00, 31.38], ["M9", 128.00, 37.38],
-  ["M9", 172.00, 25.38], ["M9", 172.00, 31.38], ["M9", 172.00, 37.38], ["M9", 175.00, 25.38], ["M9", 175.00, 31.38], ["M9", 175.00, 37.38], ["M9", 178.00, 25.38], ["M9", 178.00, 31.38], ["M9", 178.00, 37.38],
-  ["M9", 222.00, 25.38], ["M9", 222.00, 31.38], ["M9", 222.00, 37.38], ["M9", 225.00, 25.38], ["M9", 225.00, 31.38], ["M9", 225.00, 37.38], ["M9", 228.00, 25.38], ["M9", 228.00, 31.38], ["M9", 228.00, 37.38],
-  ["M9", 272.00, 25.38], ["M9", 272.00, 31.38], ["M9", 272.00, 37.38], ["M9", 275.00, 25.38], ["M9", 275.00, 31.38], ["M9", 275.00, 37.38], ["M9", 278.00, 25.38], ["M9", 278.00, 31.38], ["M9", 278.00, 37.38],
-  ["M9", 322.00, 25.38], ["M9", 322.00, 31.38], ["M9", 322.00, 37.38], ["M9", 325.00, 25.38], ["M9", 325.00, 31.38], ["M9", 325.00, 37.38], ["M9", 328.00, 25.38], ["M9", 328.00, 31.38], ["M9", 328.00, 37.38],
-  ["M9", 372.00, 25.38], ["M9", 372.00, 31.38], ["M9", 372.00, 37.38], ["M9", 375.00, 25.38], ["M9", 375.00, 31.38], ["M9", 375.00, 37.38], ["M9", 378.00, 25.38], ["M9", 378.00, 31.38], ["M9", 378.00, 37.38],
-  ["M9", 422.00, 25.38], ["M9", 422.00, 31.38], ["M9", 422.00, 37.38], ["M9", 425.00, 25.38], ["M9", 425.00, 31.38], ["M9", 425.00, 37.38], ["M9", 428.00, 25.38], ["M9", 428.00, 31.38], ["M9", 428.00, 37.38],
-  ["M9", 472.00, 25.38], ["M9", 472.00, 31.38], ["M9", 472.00, 37.38], ["M9", 475.00, 25.38], ["M9", 475.00, 31.38], ["M9", 475.00, 37.38], ["M9", 478.00, 25.38], ["M9", 478.00, 31.38], ["M9", 478.00, 37.38],
-  ["M9", 522.00, 25.38], ["M9", 522.00, 31.38], ["M9", 522.00, 37.38], ["M9", 525.00, 25.38], ["M9", 525.00, 31.38], ["M9", 525.00, 37.38], ["M9", 528.00, 25.38], ["M9", 528.00, 31.38], ["M9", 528.00, 37.38],
-  ["M9", 22.00, 75.38], ["M9", 22.00, 81.38], ["M9", 22.00, 87.38], ["M9", 25.00, 75.38], ["M9", 25.00, 81.38], ["M9", 25.00, 87.38], ["M9", 28.00, 75.38], ["M9", 28.00, 81.38], ["M9", 28.00, 87.38],
-  ["M9", 72.00, 75.38], ["M9", 72.00, 81.38], ["M9", 72.00, 87.38], ["M9", 75.00, 75.38], ["M9", 75.00, 81.38], ["M9", 75.00, 87.38], ["M9", 78.00, 75.38], ["M9", 78.00, 81.38], ["M9", 78.00, 87.38],
-  ["M9", 122.00, 75.38], ["M9", 122.00, 81.38], ["M9", 122.00, 87.38], ["M9", 125.00, 75.38], ["M9", 125.00, 81.38], ["M9", 125.00, 87.38], ["M9", 128.00, 75.38], ["M9", 128.00, 81.38], ["M9", 128.00, 87.38],
-  ["M9", 172.00, 75.38], ["M9", 172.00, 81.38], ["M9", 172.00, 87.38], ["M9", 175.00, 75.38], ["M9", 175.00, 81.38], ["M9", 175.00, 87.38], ["M9", 178.00, 75.38], ["M9", 178.00, 81.38], ["M9", 178.00, 87.38],
-  ["M9", 222.00, 75.38], ["M9", 222.00, 81.38], ["M9", 222.00, 87.38], ["M9", 225.00, 75.38], ["M9", 225.00, 81.38], ["M9", 225.00, 87.38], ["M9", 228.00, 75.38], ["M9", 228.00, 81.38], ["M9", 228.00, 87.38],
-  ["M9", 272.00, 75.38], ["M9", 272.00, 81.38], ["M9", 272.00, 87.38], ["M9", 275.00, 75.38], ["M9", 275.00, 81.38], ["M9", 275.00, 87.38], ["M9", 278.00, 75.38], ["M9", 278.00, 81.38], ["M9", 278.00, 87.38],
-  ["M9", 322.00, 75.38], ["M9", 322.00, 81.38], ["M9", 322.00, 87.38], ["M9", 325.00, 75.38], ["M9", 325.00, 81.38], ["M9", 325.00, 87.38], ["M9", 328.00, 75.38], ["M9", 328.00, 81.38], ["M9", 328.00, 87.38],
-  ["M9", 372.00, 75.38], ["M9", 372.00, 81.38], ["M9", 372.00, 87.38], ["M9", 375.00, 75.38], ["M9", 375.00, 81.38], ["M9", 375.00, 87.38], ["M9", 378.00, 75.38], ["M9", 378.00, 81.38], ["M9", 378.00, 87.38],
-  ["M9", 422.00, 75.38], ["M9", 422.00, 81.38], ["M9", 422.00, 87.38], ["M9", 425.00, 75.38], ["M9", 425.00, 81.38], ["M9", 425.00, 87.38], ["M9", 428.00, 75.38], ["M9", 428.00, 81.38], ["M9", 428.00, 87.38],
-  ["M9", 472.00, 75.38], ["M9", 472.00, 81.38], ["M9", 472.00, 87.38], ["M9", 475.00, 75.38], ["M9", 475.00, 81.38], ["M9", 475.00, 87.38], ["M9", 478.00, 75.38], ["M9", 478.00, 81.38], ["M9", 478.00, 87.38],
-  ["M9", 522.00, 75.38], ["M9", 522.00, 81.38], ["M9", 522.00, 87.38], ["M9", 525.00, 75.38], ["M9", 525.00, 81.38], ["M9", 525.00, 87.38], ["M9", 528.00, 75.38], ["M9", 528.00, 81.38], ["M9", 528.00, 87.38],
-  ["M9", 22.00, 125.38], ["M9", 22.00, 131.38], ["M9", 22.00, 137.38], ["M9", 25.00, 125.38], ["M9", 25.00, 131.38], ["M9", 25.00, 137.38], ["M9", 28.00, 125.38], ["M9", 28.00, 131.38], ["M9", 28.00, 137.38],
-  ["M9", 72.00, 125.38], ["M9", 72.00, 131.38], ["M9", 72.00, 137.38], ["M9", 75.00, 125.38], ["M9", 75.00, 131.38], ["M9", 75.00, 137.38], ["M9", 78.00, 125.38], ["M9", 78.00, 131.38], ["M9", 78.00, 137.38],
-  ["M9", 122.00, 125.38], ["M9", 122.00, 131.38], ["M9", 122.00, 137.38], ["M9", 125.00, 125.38], ["M9", 125.00, 131.38], ["M9", 125.00, 137.38], ["M9", 128.00, 125.38], ["M9", 128.00, 131.38], ["M9", 128.00, 137.38],
-  ["M9", 172.00, 125.38], ["M9", 172.00, 131.38], ["M9", 172.00, 137.38], ["M9", 175.00, 125.38], ["M9", 175.00, 131.38], ["M9", 175.00, 137.38], ["M9", 178.00, 125.38], ["M9", 178.00, 131.38], ["M9", 178.00, 137.38],
-  ["M9", 222.00, 125.38], ["M9", 222.00, 131.38], ["M9", 222.00, 137.38], ["M9", 225.00, 125.38], ["M9", 225.00, 131.38], ["M9", 225.00, 137.38], ["M9", 228.00, 125.38], ["M9", 228.00, 131.38], ["M9", 228.00, 137.38],
-  ["M9", 272.00, 125.38], ["M9", 272.00, 131.38], ["M9", 272.00, 137.38], ["M9", 275.00, 125.38], ["M9", 275.00, 131.38], ["M9", 275.00, 137.38], ["M9", 278.00, 125.38], ["M9", 278.00, 131.38], ["M9", 278.00, 137.38],
-  ["M9", 322.00, 125.38], ["M9", 322.00, 131.38], ["M9", 322.00, 137.38], ["M9", 325.00, 125.38], ["M9", 325.00, 131.38], ["M9", 325.00, 137.38], ["M9", 328.00, 125.38], ["M9", 328.00, 131.38], ["M9", 328.00, 137.38],
-  ["M9", 372.00, 125.38], ["M9", 372.00, 131.38], ["M9", 372.00, 137.38], ["M9", 375.00, 125.38], ["M9", 375.00, 131.38], ["M9", 375.00, 137.38], ["M9", 378.00, 125.38], ["M9", 378.00, 131.38], ["M9", 378.00, 137.38],
-  ["M9", 422.00, 125.38], ["M9", 422.00, 131.38], ["M9", 422.00, 137.38], ["M9", 425.00, 125.38], ["M9", 425.00, 131.38], ["M9", 425.00, 137.38], ["M9", 428.00, 125.38], ["M9", 428.00, 131.38], ["M9", 428.00, 137.38],
-  ["M9", 472.00, 125.38], ["M9", 472.00, 131.38], ["M9", 472.00, 137.38], ["M9", 475.00, 125.38], ["M9", 475.00, 131.38], ["M9", 475.00, 137.38], ["M9", 478.00, 125.38], ["M9", 478.00, 131.38], ["M9", 478.00, 137.38],
-  ["M9", 522.00, 125.38], ["M9", 522.00, 131.38], ["M9", 522.00, 137.38], ["M9", 525.00, 125.38], ["M9", 525.00, 131.38], ["M9", 525.00, 137.38], ["M9", 528.00, 125.38], ["M9", 528.00, 131.38], ["M9", 528.00, 137.38],
-  ["M9", 22.00, 175.38], ["M9", 22.00, 181.38], ["M9", 22.00, 187.38], ["M9", 25.00, 175.38], ["M9", 25.00, 181.38], ["M9", 25.00, 187.38], ["M9", 28.00, 175.38], ["M9", 28.00, 181.38], ["M9", 28.00, 187.38],
-  ["M9", 72.00, 175.38], ["M9", 72.00, 181.38], ["M9", 72.00, 187.38], ["M9", 75.00, 175.38], ["M9", 75.00, 181.38], ["M9", 75.00, 187.38], ["M9", 78.00, 175.38], ["M9", 78.00, 181.38], ["M9", 78.00, 187.38],
-  ["M9", 122.00, 175.38], ["M9", 122.00, 181.38], ["M9", 122.00, 187.38], ["M9", 125.00, 175.38], ["M9", 125.00, 181.38], ["M9", 125.00, 187.38], ["M9", 128.00, 175.38], ["M9", 128.00, 181.38], ["M9", 128.00, 187.38],
-  ["M9", 172.00, 175.38], ["M9", 172.00, 181.38], ["M9", 172.00, 187.38], ["M9", 175.00, 175.38], ["M9", 175.00, 181.38], ["M9", 175.00, 187.38], ["M9", 178.00, 175.38], ["M9", 178.00, 181.38], ["M9", 178.00, 187.38],
-  ["M9", 222.00, 175.38], ["M9", 222.00, 181.38], ["M9", 222.00, 187.38], ["M9", 225.00, 175.38], ["M9", 225.00, 181.38], ["M9", 225.00, 187.38], ["M9", 228.00, 175.38], ["M9", 228.00, 181.38], ["M9", 228.00, 187.38],
-  ["M9", 272.00, 175.38], ["M9", 272.00, 181.38], ["M9", 272.00, 187.38], ["M9", 275.00, 175.38], ["M9", 275.00, 181.38], ["M9", 275.00, 187.38], ["M9", 278.00, 175.38], ["M9", 278.00, 181.38], ["M9", 278.00, 187.38],
-  ["M9", 322.00, 175.38], ["M9", 322.00, 181.38], ["M9", 322.00, 187.38], ["M9", 325.00, 175.38], ["M9", 325.00, 181.38], ["M9", 325.00, 187.38], ["M9", 328.00, 175.38], ["M9", 328.00, 181.38], ["M9", 328.00, 187.38],
-  ["M9", 372.00, 175.38], ["M9", 372.00, 181.38], ["M9", 372.00, 187.38], ["M9", 375.00, 175.38], ["M9", 375.00, 181.38], ["M9", 375.00, 187.38], ["M9", 378.00, 175.38], ["M9", 378.00, 181.38], ["M9", 378.00, 187.38],
-  ["M9", 422.00, 175.38], ["M9", 422.00, 181.38], ["M9", 422.00, 187.38], ["M9", 425.00, 175.38], ["M9", 425.00, 181.38], ["M9", 425.00, 187.38], ["M9", 428.00, 175.38], ["M9", 428.00, 181.38], ["M9", 428.00, 187.38],
-  ["M9", 472.00, 175.38], ["M9", 472.00, 181.38], ["M9", 472.00, 187.38], ["M9", 475.00, 175.38], ["M9", 475.00, 181.38], ["M9", 475.00, 187.38], ["M9", 478.00, 175.38], ["M9", 478.00, 181.38], ["M9", 478.00, 187.38],
-  ["M9", 522.00, 175.38], ["M9", 522.00, 181.38], ["M9", 522.00, 187.38], ["M9", 525.00, 175.38], ["M9", 525.00, 181.38], ["M9", 525.00, 187.38], ["M9", 528.00, 175.38], ["M9", 528.00, 181.38], ["M9", 528.00, 187.38],
+  ["M9", 21.50, 25.38], ["M9", 21.50, 31.38], ["M9", 21.50, 37.38], ["M9", 28.50, 25.38], ["M9", 28.50, 31.38], ["M9", 28.50, 37.38],
+  ["M9", 71.50, 25.38], ["M9", 71.50, 31.38], ["M9", 71.50, 37.38], ["M9", 78.50, 25.38], ["M9", 78.50, 31.38], ["M9", 78.50, 37.38],
+  ["M9", 121.50, 25.38], ["M9", 121.50, 31.38], ["M9", 121.50, 37.38], ["M9", 128.50, 25.38], ["M9", 128.50, 31.38], ["M9", 128.50, 37.38],
+  ["M9", 171.50, 25.38], ["M9", 171.50, 31.38], ["M9", 171.50, 37.38], ["M9", 178.50, 25.38], ["M9", 178.50, 31.38], ["M9", 178.50, 37.38],
+  ["M9", 221.50, 25.38], ["M9", 221.50, 31.38], ["M9", 221.50, 37.38], ["M9", 228.50, 25.38], ["M9", 228.50, 31.38], ["M9", 228.50, 37.38],
+  ["M9", 271.50, 25.38], ["M9", 271.50, 31.38], ["M9", 271.50, 37.38], ["M9", 278.50, 25.38], ["M9", 278.50, 31.38], ["M9", 278.50, 37.38],
+  ["M9", 321.50, 25.38], ["M9", 321.50, 31.38], ["M9", 321.50, 37.38], ["M9", 328.50, 25.38], ["M9", 328.50, 31.38], ["M9", 328.50, 37.38],
+  ["M9", 371.50, 25.38], ["M9", 371.50, 31.38], ["M9", 371.50, 37.38], ["M9", 378.50, 25.38], ["M9", 378.50, 31.38], ["M9", 378.50, 37.38],
+  ["M9", 421.50, 25.38], ["M9", 421.50, 31.38], ["M9", 421.50, 37.38], ["M9", 428.50, 25.38], ["M9", 428.50, 31.38], ["M9", 428.50, 37.38],
+  ["M9", 471.50, 25.38], ["M9", 471.50, 31.38], ["M9", 471.50, 37.38], ["M9", 478.50, 25.38], ["M9", 478.50, 31.38], ["M9", 478.50, 37.38],
+  ["M9", 521.50, 25.38], ["M9", 521.50, 31.38], ["M9", 521.50, 37.38], ["M9", 528.50, 25.38], ["M9", 528.50, 31.38], ["M9", 528.50, 37.38],
+  ["M9", 21.50, 75.38], ["M9", 21.50, 81.38], ["M9", 21.50, 87.38], ["M9", 28.50, 75.38], ["M9", 28.50, 81.38], ["M9", 28.50, 87.38],
+  ["M9", 71.50, 75.38], ["M9", 71.50, 81.38], ["M9", 71.50, 87.38], ["M9", 78.50, 75.38], ["M9", 78.50, 81.38], ["M9", 78.50, 87.38],
+  ["M9", 121.50, 75.38], ["M9", 121.50, 81.38], ["M9", 121.50, 87.38], ["M9", 128.50, 75.38], ["M9", 128.50, 81.38], ["M9", 128.50, 87.38],
+  ["M9", 171.50, 75.38], ["M9", 171.50, 81.38], ["M9", 171.50, 87.38], ["M9", 178.50, 75.38], ["M9", 178.50, 81.38], ["M9", 178.50, 87.38],
+  ["M9", 221.50, 75.38], ["M9", 221.50, 81.38], ["M9", 221.50, 87.38], ["M9", 228.50, 75.38], ["M9", 228.50, 81.38], ["M9", 228.50, 87.38],
+  ["M9", 271.50, 75.38], ["M9", 271.50, 81.38], ["M9", 271.50, 87.38], ["M9", 278.50, 75.38], ["M9", 278.50, 81.38], ["M9", 278.50, 87.38],
+  ["M9", 321.50, 75.38], ["M9", 321.50, 81.38], ["M9", 321.50, 87.38], ["M9", 328.50, 75.38], ["M9", 328.50, 81.38], ["M9", 328.50, 87.38],
+  ["M9", 371.50, 75.38], ["M9", 371.50, 81.38], ["M9", 371.50, 87.38], ["M9", 378.50, 75.38], ["M9", 378.50, 81.38], ["M9", 378.50, 87.38],
+  ["M9", 421.50, 75.38], ["M9", 421.50, 81.38], ["M9", 421.50, 87.38], ["M9", 428.50, 75.38], ["M9", 428.50, 81.38], ["M9", 428.50, 87.38],
+  ["M9", 471.50, 75.38], ["M9", 471.50, 81.38], ["M9", 471.50, 87.38], ["M9", 478.50, 75.38], ["M9", 478.50, 81.38], ["M9", 478.50, 87.38],
+  ["M9", 521.50, 75.38], ["M9", 521.50, 81.38], ["M9", 521.50, 87.38], ["M9", 528.50, 75.38], ["M9", 528.50, 81.38], ["M9", 528.50, 87.38],
+  ["M9", 21.50, 125.38], ["M9", 21.50, 131.38], ["M9", 21.50, 137.38], ["M9", 28.50, 125.38], ["M9", 28.50, 131.38], ["M9", 28.50, 137.38],
+  ["M9", 71.50, 125.38], ["M9", 71.50, 131.38], ["M9", 71.50, 137.38], ["M9", 78.50, 125.38], ["M9", 78.50, 131.38], ["M9", 78.50, 137.38],
+  ["M9", 121.50, 125.38], ["M9", 121.50, 131.38], ["M9", 121.50, 137.38], ["M9", 128.50, 125.38], ["M9", 128.50, 131.38], ["M9", 128.50, 137.38],
+  ["M9", 171.50, 125.38], ["M9", 171.50, 131.38], ["M9", 171.50, 137.38], ["M9", 178.50, 125.38], ["M9", 178.50, 131.38], ["M9", 178.50, 137.38],
+  ["M9", 221.50, 125.38], ["M9", 221.50, 131.38], ["M9", 221.50, 137.38], ["M9", 228.50, 125.38], ["M9", 228.50, 131.38], ["M9", 228.50, 137.38],
+  ["M9", 271.50, 125.38], ["M9", 271.50, 131.38], ["M9", 271.50, 137.38], ["M9", 278.50, 125.38], ["M9", 278.50, 131.38], ["M9", 278.50, 137.38],
+  ["M9", 321.50, 125.38], ["M9", 321.50, 131.38], ["M9", 321.50, 137.38], ["M9", 328.50, 125.38], ["M9", 328.50, 131.38], ["M9", 328.50, 137.38],
+  ["M9", 371.50, 125.38], ["M9", 371.50, 131.38], ["M9", 371.50, 137.38], ["M9", 378.50, 125.38], ["M9", 378.50, 131.38], ["M9", 378.50, 137.38],
+  ["M9", 421.50, 125.38], ["M9", 421.50, 131.38], ["M9", 421.50, 137.38], ["M9", 428.50, 125.38], ["M9", 428.50, 131.38], ["M9", 428.50, 137.38],
+  ["M9", 471.50, 125.38], ["M9", 471.50, 131.38], ["M9", 471.50, 137.38], ["M9", 478.50, 125.38], ["M9", 478.50, 131.38], ["M9", 478.50, 137.38],
+  ["M9", 521.50, 125.38], ["M9", 521.50, 131.38], ["M9", 521.50, 137.38], ["M9", 528.50, 125.38], ["M9", 528.50, 131.38], ["M9", 528.50, 137.38],
+  ["M9", 21.50, 175.38], ["M9", 21.50, 181.38], ["M9", 21.50, 187.38], ["M9", 28.50, 175.38], ["M9", 28.50, 181.38], ["M9", 28.50, 187.38],
+  ["M9", 71.50, 175.38], ["M9", 71.50, 181.38], ["M9", 71.50, 187.38], ["M9", 78.50, 175.38], ["M9", 78.50, 181.38], ["M9", 78.50, 187.38],
+  ["M9", 121.50, 175.38], ["M9", 121.50, 181.38], ["M9", 121.50, 187.38], ["M9", 128.50, 175.38], ["M9", 128.50, 181.38], ["M9", 128.50, 187.38],
+  ["M9", 171.50, 175.38], ["M9", 171.50, 181.38], ["M9", 171.50, 187.38], ["M9", 178.50, 175.38], ["M9", 178.50, 181.38], ["M9", 178.50, 187.38],
+  ["M9", 221.50, 175.38], ["M9", 221.50, 181.38], ["M9", 221.50, 187.38], ["M9", 228.50, 175.38], ["M9", 228.50, 181.38], ["M9", 228.50, 187.38],
+  ["M9", 271.50, 175.38], ["M9", 271.50, 181.38], ["M9", 271.50, 187.38], ["M9", 278.50, 175.38], ["M9", 278.50, 181.38], ["M9", 278.50, 187.38],
+  ["M9", 321.50, 175.38], ["M9", 321.50, 181.38], ["M9", 321.50, 187.38], ["M9", 328.50, 175.38], ["M9", 328.50, 181.38], ["M9", 328.50, 187.38],
+  ["M9", 371.50, 175.38], ["M9", 371.50, 181.38], ["M9", 371.50, 187.38], ["M9", 378.50, 175.38], ["M9", 378.50, 181.38], ["M9", 378.50, 187.38],
+  ["M9", 421.50, 175.38], ["M9", 421.50, 181.38], ["M9", 421.50, 187.38], ["M9", 428.50, 175.38], ["M9", 428.50, 181.38], ["M9", 428.50, 187.38],
+  ["M9", 471.50, 175.38], ["M9", 471.50, 181.38], ["M9", 471.50, 187.38], ["M9", 478.50, 175.38], ["M9", 478.50, 181.38], ["M9", 478.50, 187.38],
+  ["M9", 521.50, 175.38], ["M9", 521.50, 181.38], ["M9", 521.50, 187.38], ["M9", 528.50, 175.38], ["M9", 528.50, 181.38], ["M9", 528.50, 187.38],
 ]
 sources.VSS = [
-  ["M9", 47.00, 25.38], ["M9", 47.00, 31.38], ["M9", 47.00, 37.38], ["M9", 50.00, 25.38], ["M9", 50.00, 31.38], ["M9", 50.00, 37.38], ["M9", 53.00, 25.38], ["M9", 53.00, 31.38], ["M9", 53.00, 37.38],
-  ["M9", 97.00, 25.38], ["M9", 97.00, 31.38], ["M9", 97.00, 37.38], ["M9", 100.00, 25.38], ["M9", 100.00, 31.38], ["M9", 100.00, 37.38], ["M9", 103.00, 25.38], ["M9", 103.00, 31.38], ["M9", 103.00, 37.38],
-  ["M9", 147.00, 25.38], ["M9", 147.00, 31.38], ["M9", 147.00, 37.38], ["M9", 150.00, 25.38], ["M9", 150.00, 31.38], ["M9", 150.00, 37.38], ["M9", 153.00, 25.38], ["M9", 153.00, 31.38], ["M9", 153.00, 37.38],
-  ["M9", 197.00, 25.38], ["M9", 197.00, 31.38], ["M9", 197.00, 37.38], ["M9", 200.00, 25.38], ["M9", 200.00, 31.38], ["M9", 200.00, 37.38], ["M9", 203.00, 25.38], ["M9", 203.00, 31.38], ["M9", 203.00, 37.38],
-  ["M9", 247.00, 25.38], ["M9", 247.00, 31.38], ["M9", 247.00, 37.38], ["M9", 250.00, 25.38], ["M9", 250.00, 31.38], ["M9", 250.00, 37.38], ["M9", 253.00, 25.38], ["M9", 253.00, 31.38], ["M9", 253.00, 37.38],
-  ["M9", 297.00, 25.38], ["M9", 297.00, 31.38], ["M9", 297.00, 37.38], ["M9", 300.00, 25.38], ["M9", 300.00, 31.38], ["M9", 300.00, 37.38], ["M9", 303.00, 25.38], ["M9", 303.00, 31.38], ["M9", 303.00, 37.38],
-  ["M9", 347.00, 25.38], ["M9", 347.00, 31.38], ["M9", 347.00, 37.38], ["M9", 350.00, 25.38], ["M9", 350.00, 31.38], ["M9", 350.00, 37.38], ["M9", 353.00, 25.38], ["M9", 353.00, 31.38], ["M9", 353.00, 37.38],
-  ["M9", 397.00, 25.38], ["M9", 397.00, 31.38], ["M9", 397.00, 37.38], ["M9", 400.00, 25.38], ["M9", 400.00, 31.38], ["M9", 400.00, 37.38], ["M9", 403.00, 25.38], ["M9", 403.00, 31.38], ["M9", 403.00, 37.38],
-  ["M9", 447.00, 25.38], ["M9", 447.00, 31.38], ["M9", 447.00, 37.38], ["M9", 450.00, 25.38], ["M9", 450.00, 31.38], ["M9", 450.00, 37.38], ["M9", 453.00, 25.38], ["M9", 453.00, 31.38], ["M9", 453.00, 37.38],
-  ["M9", 497.00, 25.38], ["M9", 497.00, 31.38], ["M9", 497.00, 37.38], ["M9", 500.00, 25.38], ["M9", 500.00, 31.38], ["M9", 500.00, 37.38], ["M9", 503.00, 25.38], ["M9", 503.00, 31.38], ["M9", 503.00, 37.38],
-  ["M9", 547.00, 25.38], ["M9", 547.00, 31.38], ["M9", 547.00, 37.38], ["M9", 550.00, 25.38], ["M9", 550.00, 31.38], ["M9", 550.00, 37.38], ["M9", 553.00, 25.38], ["M9", 553.00, 31.38], ["M9", 553.00, 37.38],
-  ["M9", 47.00, 75.38], ["M9", 47.00, 81.38], ["M9", 47.00, 87.38], ["M9", 50.00, 75.38], ["M9", 50.00, 81.38], ["M9", 50.00, 87.38], ["M9", 53.00, 75.38], ["M9", 53.00, 81.38], ["M9", 53.00, 87.38],
-  ["M9", 97.00, 75.38], ["M9", 97.00, 81.38], ["M9", 97.00, 87.38], ["M9", 100.00, 75.38], ["M9", 100.00, 81.38], ["M9", 100.00, 87.38], ["M9", 103.00, 75.38], ["M9", 103.00, 81.38], ["M9", 103.00, 87.38],
-  ["M9", 147.00, 75.38], ["M9", 147.00, 81.38], ["M9", 147.00, 87.38], ["M9", 150.00, 75.38], ["M9", 150.00, 81.38], ["M9", 150.00, 87.38], ["M9", 153.00, 75.38], ["M9", 153.00, 81.38], ["M9", 153.00, 87.38],
-  ["M9", 197.00, 75.38], ["M9", 197.00, 81.38], ["M9", 197.00, 87.38], ["M9", 200.00, 75.38], ["M9", 200.00, 81.38], ["M9", 200.00, 87.38], ["M9", 203.00, 75.38], ["M9", 203.00, 81.38], ["M9", 203.00, 87.38],
-  ["M9", 247.00, 75.38], ["M9", 247.00, 81.38], ["M9", 247.00, 87.38], ["M9", 250.00, 75.38], ["M9", 250.00, 81.38], ["M9", 250.00, 87.38], ["M9", 253.00, 75.38], ["M9", 253.00, 81.38], ["M9", 253.00, 87.38],
-  ["M9", 297.00, 75.38], ["M9", 297.00, 81.38], ["M9", 297.00, 87.38], ["M9", 300.00, 75.38], ["M9", 300.00, 81.38], ["M9", 300.00, 87.38], ["M9", 303.00, 75.38], ["M9", 303.00, 81.38], ["M9", 303.00, 87.38],
-  ["M9", 347.00, 75.38], ["M9", 347.00, 81.38], ["M9", 347.00, 87.38], ["M9", 350.00, 75.38], ["M9", 350.00, 81.38], ["M9", 350.00, 87.38], ["M9", 353.00, 75.38], ["M9", 353.00, 81.38], ["M9", 353.00, 87.38],
-  ["M9", 397.00, 75.38], ["M9", 397.00, 81.38], ["M9", 397.00, 87.38], ["M9", 400.00, 75.38], ["M9", 400.00, 81.38], ["M9", 400.00, 87.38], ["M9", 403.00, 75.38], ["M9", 403.00, 81.38], ["M9", 403.00, 87.38],
-  ["M9", 447.00, 75.38], ["M9", 447.00, 81.38], ["M9", 447.00, 87.38], ["M9", 450.00, 75.38], ["M9", 450.00, 81.38], ["M9", 450.00, 87.38], ["M9", 453.00, 75.38], ["M9", 453.00, 81.38], ["M9", 453.00, 87.38],
-  ["M9", 497.00, 75.38], ["M9", 497.00, 81.38], ["M9", 497.00, 87.38], ["M9", 500.00, 75.38], ["M9", 500.00, 81.38], ["M9", 500.00, 87.38], ["M9", 503.00, 75.38], ["M9", 503.00, 81.38], ["M9", 503.00, 87.38],
-  ["M9", 547.00, 75.38], ["M9", 547.00, 81.38], ["M9", 547.00, 87.38], ["M9", 550.00, 75.38], ["M9", 550.00, 81.38], ["M9", 550.00, 87.38], ["M9", 553.00, 75.38], ["M9", 553.00, 81.38], ["M9", 553.00, 87.38],
-  ["M9", 47.00, 125.38], ["M9", 47.00, 131.38], ["M9", 47.00, 137.38], ["M9", 50.00, 125.38], ["M9", 50.00, 131.38], ["M9", 50.00, 137.38], ["M9", 53.00, 125.38], ["M9", 53.00, 131.38], ["M9", 53.00, 137.38],
-  ["M9", 97.00, 125.38], ["M9", 97.00, 131.38], ["M9", 97.00, 137.38], ["M9", 100.00, 125.38], ["M9", 100.00, 131.38], ["M9", 100.00, 137.38], ["M9", 103.00, 125.38], ["M9", 103.00, 131.38], ["M9", 103.00, 137.38],
-  ["M9", 147.00, 125.38], ["M9", 147.00, 131.38], ["M9", 147.00, 137.38], ["M9", 150.00, 125.38], ["M9", 150.00, 131.38], ["M9", 150.00, 137.38], ["M9", 153.00, 125.38], ["M9", 153.00, 131.38], ["M9", 153.00, 137.38],
-  ["M9", 197.00, 125.38], ["M9", 197.00, 131.38], ["M9", 197.00, 137.38], ["M9", 200.00, 125.38], ["M9", 200.00, 131.38], ["M9", 200.00, 137.38], ["M9", 203.00, 125.38], ["M9", 203.00, 131.38], ["M9", 203.00, 137.38],
-  ["M9", 247.00, 125.38], ["M9", 247.00, 131.38], ["M9", 247.00, 137.38], ["M9", 250.00, 125.38], ["M9", 250.00, 131.38], ["M9", 250.00, 137.38], ["M9", 253.00, 125.38], ["M9", 253.00, 131.38], ["M9", 253.00, 137.38],
-  ["M9", 297.00, 125.38], ["M9", 297.00, 131.38], ["M9", 297.00, 137.38], ["M9", 300.00, 125.38], ["M9", 300.00, 131.38], ["M9", 300.00, 137.38], ["M9", 303.00, 125.38], ["M9", 303.00, 131.38], ["M9", 303.00, 137.38],
-  ["M9", 347.00, 125.38], ["M9", 347.00, 131.38], ["M9", 347.00, 137.38], ["M9", 350.00, 125.38], ["M9", 350.00, 131.38], ["M9", 350.00, 137.38], ["M9", 353.00, 125.38], ["M9", 353.00, 131.38], ["M9", 353.00, 137.38],
-  ["M9", 397.00, 125.38], ["M9", 397.00, 131.38], ["M9", 397.00, 137.38], ["M9", 400.00, 125.38], ["M9", 400.00, 131.38], ["M9", 400.00, 137.38], ["M9", 403.00, 125.38], ["M9", 403.00, 131.38], ["M9", 403.00, 137.38],
-  ["M9", 447.00, 125.38], ["M9", 447.00, 131.38], ["M9", 447.00, 137.38], ["M9", 450.00, 125.38], ["M9", 450.00, 131.38], ["M9", 450.00, 137.38], ["M9", 453.00, 125.38], ["M9", 453.00, 131.38], ["M9", 453.00, 137.38],
-  ["M9", 497.00, 125.38], ["M9", 497.00, 131.38], ["M9", 497.00, 137.38], ["M9", 500.00, 125.38], ["M9", 500.00, 131.38], ["M9", 500.00, 137.38], ["M9", 503.00, 125.38], ["M9", 503.00, 131.38], ["M9", 503.00, 137.38],
-  ["M9", 547.00, 125.38], ["M9", 547.00, 131.38], ["M9", 547.00, 137.38], ["M9", 550.00, 125.38], ["M9", 550.00, 131.38], ["M9", 550.00, 137.38], ["M9", 553.00, 125.38], ["M9", 553.00, 131.38], ["M9", 553.00, 137.38],
-  ["M9", 47.00, 175.38], ["M9", 47.00, 181.38], ["M9", 47.00, 187.38], ["M9", 50.00, 175.38], ["M9", 50.00, 181.38], ["M9", 50.00, 187.38], ["M9", 53.00, 175.38], ["M9", 53.00, 181.38], ["M9", 53.00, 187.38],
-  ["M9", 97.00, 175.38], ["M9", 97.00, 181.38], ["M9", 97.00, 187.38], ["M9", 100.00, 175.38], ["M9", 100.00, 181.38], ["M9", 100.00, 187.38], ["M9", 103.00, 175.38], ["M9", 103.00, 181.38], ["M9", 103.00, 187.38],
-  ["M9", 147.00, 175.38], ["M9", 147.00, 181.38], ["M9", 147.00, 187.38], ["M9", 150.00, 175.38], ["M9", 150.00, 181.38], ["M9", 150.00, 187.38], ["M9", 153.00, 175.38], ["M9", 153.00, 181.38], ["M9", 153.00, 187.38],
-  ["M9", 197.00, 175.38], ["M9", 197.00, 181.38], ["M9", 197.00, 187.38], ["M9", 200.00, 175.38], ["M9", 200.00, 181.38], ["M9", 200.00, 187.38], ["M9", 203.00, 175.38], ["M9", 203.00, 181.38], ["M9", 203.00, 187.38],
-  ["M9", 247.00, 175.38], ["M9", 247.00, 181.38], ["M9", 247.00, 187.38], ["M9", 250.00, 175.38], ["M9", 250.00, 181.38], ["M9", 250.00, 187.38], ["M9", 253.00, 175.38], ["M9", 253.00, 181.38], ["M9", 253.00, 187.38],
-  ["M9", 297.00, 175.38], ["M9", 297.00, 181.38], ["M9", 297.00, 187.38], ["M9", 300.00, 175.38], ["M9", 300.00, 181.38], ["M9", 300.00, 187.38], ["M9", 303.00, 175.38], ["M9", 303.00, 181.38], ["M9", 303.00, 187.38],
-  ["M9", 347.00, 175.38], ["M9", 347.00, 181.38], ["M9", 347.00, 187.38], ["M9", 350.00, 175.38], ["M9", 350.00, 181.38], ["M9", 350.00, 187.38], ["M9", 353.00, 175.38], ["M9", 353.00, 181.38], ["M9", 353.00, 187.38],
-  ["M9", 397.00, 175.38], ["M9", 397.00, 181.38], ["M9", 397.00, 187.38], ["M9", 400.00, 175.38], ["M9", 400.00, 181.38], ["M9", 400.00, 187.38], ["M9", 403.00, 175.38], ["M9", 403.00, 181.38], ["M9", 403.00, 187.38],
-  ["M9", 447.00, 175.38], ["M9", 447.00, 181.38], ["M9", 447.00, 187.38], ["M9", 450.00, 175.38], ["M9", 450.00, 181.38], ["M9", 450.00, 187.38], ["M9", 453.00, 175.38], ["M9", 453.00, 181.38], ["M9", 453.00, 187.38],
-  ["M9", 497.00, 175.38], ["M9", 497.00, 181.38], ["M9", 497.00, 187.38], ["M9", 500.00, 175.38], ["M9", 500.00, 181.38], ["M9", 500.00, 187.38], ["M9", 503.00, 175.38], ["M9", 503.00, 181.38], ["M9", 503.00, 187.38],
-  ["M9", 547.00, 175.38], ["M9", 547.00, 181.38], ["M9", 547.00, 187.38], ["M9", 550.00, 175.38], ["M9", 550.00, 181.38], ["M9", 550.00, 187.38], ["M9", 553.00, 175.38], ["M9", 553.00, 181.38], ["M9", 553.00, 187.38],
+  ["M9", 46.50, 25.38], ["M9", 46.50, 31.38], ["M9", 46.50, 37.38], ["M9", 53.50, 25.38], ["M9", 53.50, 31.38], ["M9", 53.50, 37.38],
+  ["M9", 96.50, 25.38], ["M9", 96.50, 31.38], ["M9", 96.50, 37.38], ["M9", 103.50, 25.38], ["M9", 103.50, 31.38], ["M9", 103.50, 37.38],
+  ["M9", 146.50, 25.38], ["M9", 146.50, 31.38], ["M9", 146.50, 37.38], ["M9", 153.50, 25.38], ["M9", 153.50, 31.38], ["M9", 153.50, 37.38],
+  ["M9", 196.50, 25.38], ["M9", 196.50, 31.38], ["M9", 196.50, 37.38], ["M9", 203.50, 25.38], ["M9", 203.50, 31.38], ["M9", 203.50, 37.38],
+  ["M9", 246.50, 25.38], ["M9", 246.50, 31.38], ["M9", 246.50, 37.38], ["M9", 253.50, 25.38], ["M9", 253.50, 31.38], ["M9", 253.50, 37.38],
+  ["M9", 296.50, 25.38], ["M9", 296.50, 31.38], ["M9", 296.50, 37.38], ["M9", 303.50, 25.38], ["M9", 303.50, 31.38], ["M9", 303.50, 37.38],
+  ["M9", 346.50, 25.38], ["M9", 346.50, 31.38], ["M9", 346.50, 37.38], ["M9", 353.50, 25.38], ["M9", 353.50, 31.38], ["M9", 353.50, 37.38],
+  ["M9", 396.50, 25.38], ["M9", 396.50, 31.38], ["M9", 396.50, 37.38], ["M9", 403.50, 25.38], ["M9", 403.50, 31.38], ["M9", 403.50, 37.38],
+  ["M9", 446.50, 25.38], ["M9", 446.50, 31.38], ["M9", 446.50, 37.38], ["M9", 453.50, 25.38], ["M9", 453.50, 31.38], ["M9", 453.50, 37.38],
+  ["M9", 496.50, 25.38], ["M9", 496.50, 31.38], ["M9", 496.50, 37.38], ["M9", 503.50, 25.38], ["M9", 503.50, 31.38], ["M9", 503.50, 37.38],
+  ["M9", 546.50, 25.38], ["M9", 546.50, 31.38], ["M9", 546.50, 37.38], ["M9", 553.50, 25.38], ["M9", 553.50, 31.38], ["M9", 553.50, 37.38],
+  ["M9", 46.50, 75.38], ["M9", 46.50, 81.38], ["M9", 46.50, 87.38], ["M9", 53.50, 75.38], ["M9", 53.50, 81.38], ["M9", 53.50, 87.38],
+  ["M9", 96.50, 75.38], ["M9", 96.50, 81.38], ["M9", 96.50, 87.38], ["M9", 103.50, 75.38], ["M9", 103.50, 81.38], ["M9", 103.50, 87.38],
+  ["M9", 146.50, 75.38], ["M9", 146.50, 81.38], ["M9", 146.50, 87.38], ["M9", 153.50, 75.38], ["M9", 153.50, 81.38], ["M9", 153.50, 87.38],
+  ["M9", 196.50, 75.38], ["M9", 196.50, 81.38], ["M9", 196.50, 87.38], ["M9", 203.50, 75.38], ["M9", 203.50, 81.38], ["M9", 203.50, 87.38],
+  ["M9", 246.50, 75.38], ["M9", 246.50, 81.38], ["M9", 246.50, 87.38], ["M9", 253.50, 75.38], ["M9", 253.50, 81.38], ["M9", 253.50, 87.38],
+  ["M9", 296.50, 75.38], ["M9", 296.50, 81.38], ["M9", 296.50, 87.38], ["M9", 303.50, 75.38], ["M9", 303.50, 81.38], ["M9", 303.50, 87.38],
+  ["M9", 346.50, 75.38], ["M9", 346.50, 81.38], ["M9", 346.50, 87.38], ["M9", 353.50, 75.38], ["M9", 353.50, 81.38], ["M9", 353.50, 87.38],
+  ["M9", 396.50, 75.38], ["M9", 396.50, 81.38], ["M9", 396.50, 87.38], ["M9", 403.50, 75.38], ["M9", 403.50, 81.38], ["M9", 403.50, 87.38],
+  ["M9", 446.50, 75.38], ["M9", 446.50, 81.38], ["M9", 446.50, 87.38], ["M9", 453.50, 75.38], ["M9", 453.50, 81.38], ["M9", 453.50, 87.38],
+  ["M9", 496.50, 75.38], ["M9", 496.50, 81.38], ["M9", 496.50, 87.38], ["M9", 503.50, 75.38], ["M9", 503.50, 81.38], ["M9", 503.50, 87.38],
+  ["M9", 546.50, 75.38], ["M9", 546.50, 81.38], ["M9", 546.50, 87.38], ["M9", 553.50, 75.38], ["M9", 553.50, 81.38], ["M9", 553.50, 87.38],
+  ["M9", 46.50, 125.38], ["M9", 46.50, 131.38], ["M9", 46.50, 137.38], ["M9", 53.50, 125.38], ["M9", 53.50, 131.38], ["M9", 53.50, 137.38],
+  ["M9", 96.50, 125.38], ["M9", 96.50, 131.38], ["M9", 96.50, 137.38], ["M9", 103.50, 125.38], ["M9", 103.50, 131.38], ["M9", 103.50, 137.38],
+  ["M9", 146.50, 125.38], ["M9", 146.50, 131.38], ["M9", 146.50, 137.38], ["M9", 153.50, 125.38], ["M9", 153.50, 131.38], ["M9", 153.50, 137.38],
+  ["M9", 196.50, 125.38], ["M9", 196.50, 131.38], ["M9", 196.50, 137.38], ["M9", 203.50, 125.38], ["M9", 203.50, 131.38], ["M9", 203.50, 137.38],
+  ["M9", 246.50, 125.38], ["M9", 246.50, 131.38], ["M9", 246.50, 137.38], ["M9", 253.50, 125.38], ["M9", 253.50, 131.38], ["M9", 253.50, 137.38],
+  ["M9", 296.50, 125.38], ["M9", 296.50, 131.38], ["M9", 296.50, 137.38], ["M9", 303.50, 125.38], ["M9", 303.50, 131.38], ["M9", 303.50, 137.38],
+  ["M9", 346.50, 125.38], ["M9", 346.50, 131.38], ["M9", 346.50, 137.38], ["M9", 353.50, 125.38], ["M9", 353.50, 131.38], ["M9", 353.50, 137.38],
+  ["M9", 396.50, 125.38], ["M9", 396.50, 131.38], ["M9", 396.50, 137.38], ["M9", 403.50, 125.38], ["M9", 403.50, 131.38], ["M9", 403.50, 137.38],
+  ["M9", 446.50, 125.38], ["M9", 446.50, 131.38], ["M9", 446.50, 137.38], ["M9", 453.50, 125.38], ["M9", 453.50, 131.38], ["M9", 453.50, 137.38],
+  ["M9", 496.50, 125.38], ["M9", 496.50, 131.38], ["M9", 496.50, 137.38], ["M9", 503.50, 125.38], ["M9", 503.50, 131.38], ["M9", 503.50, 137.38],
+  ["M9", 546.50, 125.38], ["M9", 546.50, 131.38], ["M9", 546.50, 137.38], ["M9", 553.50, 125.38], ["M9", 553.50, 131.38], ["M9", 553.50, 137.38],
+  ["M9", 46.50, 175.38], ["M9", 46.50, 181.38], ["M9", 46.50, 187.38], ["M9", 53.50, 175.38], ["M9", 53.50, 181.38], ["M9", 53.50, 187.38],
+  ["M9", 96.50, 175.38], ["M9", 96.50, 181.38], ["M9", 96.50, 187.38], ["M9", 103.50, 175.38], ["M9", 103.50, 181.38], ["M9", 103.50, 187.38],
+  ["M9", 146.50, 175.38], ["M9", 146.50, 181.38], ["M9", 146.50, 187.38], ["M9", 153.50, 175.38], ["M9", 153.50, 181.38], ["M9", 153.50, 187.38],
+  ["M9", 196.50, 175.38], ["M9", 196.50, 181.38], ["M9", 196.50, 187.38], ["M9", 203.50, 175.38], ["M9", 203.50, 181.38], ["M9", 203.50, 187.38],
+  ["M9", 246.50, 175.38], ["M9", 246.50, 181.38], ["M9", 246.50, 187.38], ["M9", 253.50, 175.38], ["M9", 253.50, 181.38], ["M9", 253.50, 187.38],
+  ["M9", 296.50, 175.38], ["M9", 296.50, 181.38], ["M9", 296.50, 187.38], ["M9", 303.50, 175.38], ["M9", 303.50, 181.38], ["M9", 303.50, 187.38],
+  ["M9", 346.50, 175.38], ["M9", 346.50, 181.38], ["M9", 346.50, 187.38], ["M9", 353.50, 175.38], ["M9", 353.50, 181.38], ["M9", 353.50, 187.38],
+  ["M9", 396.50, 175.38], ["M9", 396.50, 181.38], ["M9", 396.50, 187.38], ["M9", 403.50, 175.38], ["M9", 403.50, 181.38], ["M9", 403.50, 187.38],
+  ["M9", 446.50, 175.38], ["M9", 446.50, 181.38], ["M9", 446.50, 187.38], ["M9", 453.50, 175.38], ["M9", 453.50, 181.38], ["M9", 453.50, 187.38],
+  ["M9", 496.50, 175.38], ["M9", 496.50, 181.38], ["M9", 496.50, 187.38], ["M9", 503.50, 175.38], ["M9", 503.50, 181.38], ["M9", 503.50, 187.38],
+  ["M9", 546.50, 175.38], ["M9", 546.50, 181.38], ["M9", 546.50, 187.38], ["M9", 553.50, 175.38], ["M9", 553.50, 181.38], ["M9", 553.50, 187.38],
 ]
 # end of bump sources
