@@ -757,7 +757,9 @@ The size plan is therefore the measured one below, and the design is neither pad
 Synthesized cells are the synthesis report's count of each level, the top's without the slices.
 Placed cells count every instance of the routed layout but fillers and decaps, taps, clock and hold buffers included (sign-off's ``placed_cells`` for the slice, the targets check's count of the routed DEF for the top).
 At 8 queues per port the slice logic falls by about a third.
-The ECO that adds the color to the merge compare puts two bits into the merge loop, so that loop keeps at least 60 ps of setup slack at SS, and its placement region keeps free sites for about 50 cells.
+The ECO that adds the color to the merge compare was planned to put two bits into the merge loop, so that loop keeps at least 60 ps of setup slack at SS, and its placement region keeps free sites for about 50 cells.
+The color is compared in the read stage, like the queue, so the loop gains only one input of its final AND.
+On the frozen routed slice the loop from the open-tail register back to itself keeps 108.1 ps at SS, and 1,394 free sites lie within 2 um of its cells (runs, late change of the slice).
 
 Scan plan
 =========
