@@ -6,8 +6,8 @@ It is built in ASAP7 at two levels: the slice `qm_slice`, hardened once and plac
 
 ![The routed top level: two rows of four slices around the spine](runs/qm_top_final.png)
 
-The RTL is frozen at the commit named under RTL freeze below.
-The slice is signed off (SIGNOFF PASS); the design as a whole is **not signed off**, and what is open is listed under Status.
+The RTL is frozen at the commit named under RTL freeze below, and the late change (the merge also matches color) is applied to copies of it from `eco/`.
+The slice is signed off as frozen and after the late change (SIGNOFF PASS); the top is **not signed off**: its last full run (T33) passed 28 checks, but its drop check could not run, and the current layout T34 has had no full run. What is open is listed under Status.
 
 ## Targets and measured results
 
@@ -16,26 +16,27 @@ They rest on the kit's typical-only register-file timing, so they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core_clk setup, slice | 909 ps, slack >= 0 | +37.7 ps (sign-off) | runs/signoff-slice.rst, frozen slice |
-| hold, slice | slack >= 0 at FF and SS | +13.7 ps at FF (sign-off) | same |
-| core_clk and cfg_clk setup, top | 909 and 1818 ps, slack >= 0 | +25.4 ps at SS (sign-off); +5.7 ps, TNS 0 (layout tool) | runs/signoff-top.rst, T22 |
-| hold, top | slack >= 0 | +3.0 ps at FF (sign-off); +5.5 ps (layout tool) | T22 |
-| flat timing, both levels | slack >= 0 with extracted parasitics | setup +5.7 ps at SS; hold +4.3 ps at FF, +23.3 ps at SS; shift mode +206.6 / +4.3 ps | `make flat-timing` on T22 and slice run 7, runs/flat-timing.rst |
-| partition budgets | flat arrivals within the slice's port budgets | 230 of 1,952 slice pins over, worst `enq_data` by 98.5 ps | `make budgets` on T22 |
-| router violations | none | 0 at both levels | runs/routing-slice.rst, runs/routing-top.rst |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.736%; top 1.92% VDD, 2.26% VSS, not met (sign-off, slices at their specified power) | runs/signoff-slice.rst, runs/signoff-top.rst |
+| core_clk setup, slice | 909 ps, slack >= 0 | +37.7 ps (sign-off); after the late change +37.8 ps | runs/signoff-slice.rst (run 7), runs/eco.rst |
+| hold, slice | slack >= 0 at FF and SS | +13.7 ps at FF (sign-off), the same after the late change | same |
+| core_clk and cfg_clk setup, top | 909 and 1818 ps, slack >= 0 | +49.2 ps (sign-off, T33); T34: +1.5 ps in the layout tool against the slices' budgets | runs/closure-top.rst |
+| hold, top | slack >= 0 | +3.3 ps at FF (sign-off, T33); T34: +5.4 ps (layout tool) | same |
+| flat timing, both levels | slack >= 0 with extracted parasitics | T33: setup +14.5 ps at SS, hold +5.6 ps at FF and +19.7 ps at SS, shift +283.1 / +5.6 ps | `make flat-timing`, runs/closure-top.rst |
+| partition budgets | flat arrivals within the slice's port budgets | T33: every pin within, worst margin 23.4 ps (a functional-mode scan output), 42 ps on all others | `make budgets` |
+| router violations | none | 0 at both levels | runs/routing-slice.rst, runs/closure-top.rst |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.736% (sign-off); top 1.55% VDD, 1.51% VSS in an analysis of the grid on T22's placement; sign-off's check not yet run on a matching layout | runs/closure-top.rst |
 | enqueues per cycle | 4.0 | 4.0 | bench run `test=workload` |
 | dequeues per cycle | 4.0 | 4.0, and 4.0 with one-packet runs | bench run `test=workload` |
 | dequeue latency | at most 9 cycles | 8 cycles | bench run `test=latency` |
 | coverage, slice | 90% of lines and branches | 99.6% and 99.5% | slice sign-off |
 | mutants caught, slice | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | slice sign-off |
 | mutants caught, top | 85% of 30, 70% of 20 in control | 96.7% (93.3% without the shift run, as a release counts), 95.0% | runs/mutants.rst |
-| cells, slice | 72,000 ceiling, about 36,000 planned | 26,368 after synthesis | slice sign-off |
+| cells, as placed | about 320,000 and 72 macros for the block | slice 30,965 (26,368 synthesized), top 81,560, block 329,280 and 72 macros | slice sign-off, `make targets` on T33 |
 | QUEUES_PER_PORT | 8 to 16, nearest 36,000 cells | 16 | runs/sizing-slice.rst |
 | slice outline | 1.6:1 at 66% after clock tree and repair | die 132.624 x 82.89 um, core 130.464 x 80.73 um, 66.2% after the tree, 67.5% routed | doc/budgets.rst, slice run 7 |
-| channels between slices | at most 10 um | 6.006 um | `checks/floorplan_check.py` |
-| scan chains | at most 500 flops | slice 12 chains, longest 455; top 32 chains | `make scan-shift` |
-| macro area, slice | at least 2,293.9 um2 | 2,294.0 um2 | slice sign-off goals |
+| channels between slices | at most 10 um | 6.00 um | `make targets` |
+| scan chains | at most 500 flops | slice 12 chains, 5,455 flops, longest 455; top 32 chains, 14,551 flops, longest 455 | `make scan-shift` on run 7 and T33 |
+| SLVT share | at most 35% a level | slice 4.9%, top 13.0% | `make targets` on T33 |
+| late change | in the slice, outline and pins kept | 17 cells added, 0 removed, 0 resized, 0 moved, 50 nets rerouted, in the master and in each of the eight instances | runs/eco.rst |
 
 ## RTL freeze
 
@@ -46,13 +47,18 @@ The top die that follows is 581.472 x 212.76 um.
 
 ## Status
 
-Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs and the shift run, all passing, mutant and coverage bars met), constraints of both modes at both levels, scan insertion and stitching, both levels through detailed routing and GDS from the committed files, flat timing across both levels with extracted parasitics, the slice's full sign-off (SIGNOFF PASS), and RTL freeze.
+Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs and the shift run, all passing, mutant and coverage bars met), constraints of both modes at both levels, scan insertion and stitching, both levels through detailed routing and GDS from the committed files, flat timing and the partition budgets (T33), equivalence of both routed netlists with the RTL by the project's own check (the top's in about 20 s), the slice's full sign-off, RTL freeze, and the late change in the slice (function, layout and full sign-off, SIGNOFF PASS).
+
+In this pass the top's layout reads each slice at SS through a view written from the slice's port budgets (`flow/top/budget_view.py`), so its timing keeps the slack that the budgets give the slice; sign-off and flat timing keep the slice's own views.
+The top's grid and bump map were redesigned for the drop (`runs/closure-top.rst`), every south pin has a buffer at the spine's edge above it, the top's clock tree is balanced to the slices' mean insertion, and the scan chains are stitched again in clock-tree order once the tree is built, which cut the hold buffers from 12,472 (T22) to 3,187 (T34) (`runs/hold-buffers.rst`).
 
 Open, each in `signoff/pending` with its figure, or named here:
-- the top's static IR drop (`runs/signoff-top.rst`), and a passing full run of the top to record;
-- partition budgets: 230 of 1,952 slice pins over their budgets on T22 (worst `enq_data` by 98.5 ps), because the top's layout times the slice pins against the slice's timing views rather than its budgets;
-- equivalence of the top's netlist with the RTL by the project's own check ends without an answer, on the placed and the routed netlist alike; sign-off's equiv and rtl checks prove the routed one;
+- the top's static drop by sign-off: T33's run could not judge it, since its feed points lay off the straps that were built; T34 matches its feed points and has not had its full run;
+- the top's record: `runs/signoff.csv` holds T33's figures, and T34 differs from T33;
+- T34 keeps 1.5 ps of setup in the layout tool against the slices' budgets (a functional-mode scan output) and 9.9 ps on other paths, short of the 20 ps that the repairs aim at; T33 kept 19.7 ps with the chains stitched by location but 10,455 hold buffers;
 - two mutants survive the bench at the top, and no run can catch either of them: the saturation of the corrected-error count, which needs about 2^32 counted errors, and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`);
+- the late change at the top (`qm_top_eco`), flat timing and budgets after it, and the hand-off views (`make handoff`) are not complete;
+- the merge cycle of the slice keeps 52.1 ps at SS on a refill path into the drained flag, which the late change does not touch, while the loop of the open-tail register keeps 108.1 ps (`runs/eco.rst`);
 - the IR figures rest on the specification's register-file power, an estimate, and the timing on the kit's typical-only register-file views.
 
 ## Building and testing
@@ -61,7 +67,7 @@ The tools that the project needs are the sign-off command `signoff`, which is th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL (the top's ends without an answer and is a listed miss), the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests; about 55 minutes on this machine (run of the tree before the last flow changes, with one part stopped by hand, every other part passing) |
+| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests; about 55 minutes on this machine (run of the tree before the last flow changes, with one part stopped by hand, every other part passing) |
 | `make final views gds`, `make top-route top-gds top-views` | the slice and the top through detailed routing, GDS and the views that the top and flat timing read |
 | `make own-checks` | flat timing, partition budgets and the targets that sign-off does not measure |
 | `make signoff` | every level from its sources to GDS, the full sign-off of each, then the project's own checks (outside CI) |
