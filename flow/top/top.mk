@@ -17,8 +17,9 @@ TOP_CLOCK_SKEW = 30
 TOP_HOLD_MARGIN = 10
 # setup margin of the repairs: the flat check and sign-off read the slices and wires a few ps apart from the layout
 TOP_SETUP_MARGIN = 20
-# scan chains stitched again in clock-tree order once the tree is built
-TOP_SCAN_ORDER ?= 1
+# scan chains stitched again in clock-tree order once the tree is built: a quarter of the hold buffers, but on
+# T33's placement it cost 16 ps of flat setup at an east port and three scan-output budgets (T34), so it is off
+TOP_SCAN_ORDER ?= 0
 TOP_ROUTE_SECONDS = 3600
 SLICE_GDS = $(SLICE)/final.gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
