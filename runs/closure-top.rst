@@ -51,6 +51,20 @@ way the top's layout sees the slices, and left the RTL as frozen. Every run is t
      - +5.6
      - setup +14.5, hold +5.6 (FF), +19.7 (SS)
      - pass, worst margin 23.4 ps
+   * - T34
+     - M9 straps either side of each bump column, chains in clock-tree order
+     - +1.5
+     - 0
+     - +5.4
+     - setup -16.4 (deq_req_ready[6]), hold +5.4
+     - 3 scan outputs over, worst -19.8 ps
+   * - T35
+     - T34 with the chains by location (current layout)
+     - +2.4
+     - 0
+     - +5.6
+     - setup +14.5, hold +5.6 (FF), +19.7 (SS)
+     - 1 scan output over, -13.9 ps
 
 Flow WNS from T30 on is against the budget view described below, so for every path between a top register and
 a slice pin it is the margin on that pin's budget, and sign-off, which reads the slices' own views, sees more.
@@ -137,6 +151,31 @@ Every setup repair of the top aims at 20 ps (``TOP_SETUP_MARGIN``). Flat timing 
 the late change of the slice some room. T33 keeps 19.7 ps in the flow, 14.5 ps in flat timing at SS, and
 23.4 ps on the tightest budget (a functional-mode scan output; 42 ps on every other pin).
 
-Hold buffers: 3,858 after the tree and 6,597 after routing, 10,455 in T33, against about 12,200 in T22.
+Hold buffers: 3,858 after the tree and 6,597 after routing, 10,455 in T33, against 12,472 in T22.
 
-Not run in this record: sign-off of T33 (runs/signoff-top.rst).
+Sign-off of T33
+---------------
+
+The full run on T33 (``signoff run signoff/qm_top.toml --record``) passed 28 checks, drc, lvs, equiv, rtl, gatesim,
+mutants, slack and clocks among them, with setup +49.2 ps at SS, hold +3.3 ps at FF and 189.4 mW. It failed only
+the pending row of the record, whose figures it wrote, and could not judge the drop::
+
+  error drop/VDD: power.sources: ['M9', 25.0, 25.38] lies on no wire of VDD
+
+The grid generator had built two M9 straps a bump column, 4 um west and 2 um east of it, where three were meant,
+so the middle feed points lay on no wire and the outer ones 1 um off their straps. The grid now asks for the two
+straps 3.5 um either side of the column and the feed points follow them. That change left the placement and the
+tree as they were (T34's placed DEF equals T33's), but the routed result moved: T35, with T33's chains, ends at
++2.4 ps in the layout tool on ``scan_out[45]``, a functional-mode scan output, where T33 had +19.7 ps.
+
+Scan order
+----------
+
+T34 takes the scan chains stitched again in clock-tree order (runs/hold-buffers.rst): 3,187 hold buffers against
+10,455 and 457 um2 less area. On this placement it cost setup at the east ports: flat timing missed by 16.4 ps from
+the ``deq_req_ready[6]`` register through eleven buffers to its port, and three slice scan outputs missed their
+budgets by up to 19.8 ps. T35, the same layout with the chains by location, passes flat timing and misses one scan
+output budget by 13.9 ps, so it is the current layout and the clock-tree order stays off (``TOP_SCAN_ORDER``)
+until a placement that is judged with it closes.
+
+Not run in this record: a full sign-off of T35.
