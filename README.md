@@ -7,7 +7,7 @@ It is built in ASAP7 at two levels: the slice `qm_slice`, hardened once and plac
 ![The routed top level: two rows of four slices around the spine](runs/qm_top_final.png)
 
 The RTL is frozen at the commit named under RTL freeze below, and the late change (the merge also matches color) is applied to copies of it from `eco/`.
-The slice is signed off as frozen and after the late change (SIGNOFF PASS); the top is **not signed off**: its last full run (T33) passed 28 checks, but its drop check could not run, and the current layout T34 has had no full run. What is open is listed under Status.
+The slice is signed off as frozen and after the late change (SIGNOFF PASS); the top is **not signed off**: its last full run (T33) passed 28 checks, but its drop check could not run, and the current layout T35 has had no full run. What is open is listed under Status.
 
 ## Targets and measured results
 
@@ -18,10 +18,10 @@ They rest on the kit's typical-only register-file timing, so they are estimates.
 |---|---|---|---|
 | core_clk setup, slice | 909 ps, slack >= 0 | +37.7 ps (sign-off); after the late change +37.8 ps | runs/signoff-slice.rst (run 7), runs/eco.rst |
 | hold, slice | slack >= 0 at FF and SS | +13.7 ps at FF (sign-off), the same after the late change | same |
-| core_clk and cfg_clk setup, top | 909 and 1818 ps, slack >= 0 | +49.2 ps (sign-off, T33); T34: +1.5 ps in the layout tool against the slices' budgets | runs/closure-top.rst |
-| hold, top | slack >= 0 | +3.3 ps at FF (sign-off, T33); T34: +5.4 ps (layout tool) | same |
-| flat timing, both levels | slack >= 0 with extracted parasitics | T33: setup +14.5 ps at SS, hold +5.6 ps at FF and +19.7 ps at SS, shift +283.1 / +5.6 ps | `make flat-timing`, runs/closure-top.rst |
-| partition budgets | flat arrivals within the slice's port budgets | T33: every pin within, worst margin 23.4 ps (a functional-mode scan output), 42 ps on all others | `make budgets` |
+| core_clk and cfg_clk setup, top | 909 and 1818 ps, slack >= 0 | +49.2 ps (sign-off, T33); T35: +2.4 ps in the layout tool against the slices' budgets | runs/closure-top.rst |
+| hold, top | slack >= 0 | +3.3 ps at FF (sign-off, T33); T35: +5.6 ps (layout tool) | same |
+| flat timing, both levels | slack >= 0 with extracted parasitics | T35: setup +14.5 ps at SS, hold +5.6 ps at FF and +19.7 ps at SS, shift +282.7 / +5.6 ps (T33 the same) | `make flat-timing`, runs/closure-top.rst |
+| partition budgets | flat arrivals within the slice's port budgets | T35: `u_slice_1/scan_out[1]`, a functional-mode scan output, over by 13.9 ps; every other pin within by 41 ps or more (T33: all within) | `make budgets` |
 | router violations | none | 0 at both levels | runs/routing-slice.rst, runs/closure-top.rst |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.736% (sign-off); top 1.55% VDD, 1.51% VSS in an analysis of the grid on T22's placement; sign-off's check not yet run on a matching layout | runs/closure-top.rst |
 | enqueues per cycle | 4.0 | 4.0 | bench run `test=workload` |
@@ -47,15 +47,16 @@ The top die that follows is 581.472 x 212.76 um.
 
 ## Status
 
-Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs and the shift run, all passing, mutant and coverage bars met), constraints of both modes at both levels, scan insertion and stitching, both levels through detailed routing and GDS from the committed files, flat timing and the partition budgets (T33), equivalence of both routed netlists with the RTL by the project's own check (the top's in about 20 s), the slice's full sign-off, RTL freeze, and the late change in the slice (function, layout and full sign-off, SIGNOFF PASS).
+Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs and the shift run, all passing, mutant and coverage bars met), constraints of both modes at both levels, scan insertion and stitching, both levels through detailed routing and GDS from the committed files, flat timing (T33, T35), equivalence of both routed netlists with the RTL by the project's own check (the top's in about 20 s), the slice's full sign-off, RTL freeze, and the late change in the slice (function, layout and full sign-off, SIGNOFF PASS).
 
 In this pass the top's layout reads each slice at SS through a view written from the slice's port budgets (`flow/top/budget_view.py`), so its timing keeps the slack that the budgets give the slice; sign-off and flat timing keep the slice's own views.
-The top's grid and bump map were redesigned for the drop (`runs/closure-top.rst`), every south pin has a buffer at the spine's edge above it, the top's clock tree is balanced to the slices' mean insertion, and the scan chains are stitched again in clock-tree order once the tree is built, which cut the hold buffers from 12,472 (T22) to 3,187 (T34) (`runs/hold-buffers.rst`).
+The top's grid and bump map were redesigned for the drop (`runs/closure-top.rst`), every south pin has a buffer at the spine's edge above it, the top's clock tree is balanced to the slices' mean insertion, and hold buffers fell from 12,472 (T22) to 10,455. Stitching the scan chains again in clock-tree order once the tree is built cuts them to 3,187 (T34, `runs/hold-buffers.rst`), but on this placement it cost flat setup at an east port and three scan-output budgets, so it is off by default (`TOP_SCAN_ORDER`).
 
 Open, each in `signoff/pending` with its figure, or named here:
-- the top's static drop by sign-off: T33's run could not judge it, since its feed points lay off the straps that were built; T34 matches its feed points and has not had its full run;
-- the top's record: `runs/signoff.csv` holds T33's figures, and T34 differs from T33;
-- T34 keeps 1.5 ps of setup in the layout tool against the slices' budgets (a functional-mode scan output) and 9.9 ps on other paths, short of the 20 ps that the repairs aim at; T33 kept 19.7 ps with the chains stitched by location but 10,455 hold buffers;
+- the top's static drop by sign-off: T33's run could not judge it, since its feed points lay off the straps that were built; T35 matches its feed points and has not had its full run;
+- partition budgets: one functional-mode scan output of slice 1 over its 600 ps budget by 13.9 ps on T35;
+- the top's record: `runs/signoff.csv` holds T33's figures, and T35 differs from T33;
+- T35 keeps 2.4 ps of setup in the layout tool against the slices' budgets on a functional-mode scan output and 19.5 ps on every other path, short of the 20 ps that the repairs aim at;
 - two mutants survive the bench at the top, and no run can catch either of them: the saturation of the corrected-error count, which needs about 2^32 counted errors, and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`);
 - the late change at the top (`qm_top_eco`), flat timing and budgets after it, and the hand-off views (`make handoff`) are not complete;
 - the merge cycle of the slice keeps 52.1 ps at SS on a refill path into the drained flag, which the late change does not touch, while the loop of the open-tail register keeps 108.1 ps (`runs/eco.rst`);
