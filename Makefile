@@ -223,12 +223,15 @@ tests:
 ci:
 	status=0; for part in bench flow routed early equiv checks xcheck scan-shift tests; do $(MAKE) $$part || status=1; done; exit $$status
 
-# every level from its sources to GDS, the full sign-off of each, then the project's own checks;
-# every part runs, so that one pass shows every miss
+# every level from its sources to GDS, the late change included, the full sign-off of each, then the project's
+# own checks of both designs; every part runs, so that one pass shows every miss
+SIGNOFF_LEVELS := qm_slice qm_top qm_slice_eco qm_top_eco
+
 signoff: flow
 	status=0; \
-	for level in $(LEVELS); do $(SIGNOFF) signoff/$$level.toml -j $(THREADS) || status=1; done; \
-	for part in own-checks scan-shift xcheck; do $(MAKE) $$part || status=1; done; \
+	$(MAKE) eco-layout eco-equiv eco-top || status=1; \
+	for level in $(SIGNOFF_LEVELS); do $(SIGNOFF) signoff/$$level.toml -j $(THREADS) || status=1; done; \
+	for part in own-checks scan-shift xcheck eco-flat-timing eco-budgets; do $(MAKE) $$part || status=1; done; \
 	exit $$status
 
 -include flow/top/top.mk
