@@ -178,4 +178,7 @@ budgets by up to 19.8 ps. T35, the same layout with the chains by location, pass
 output budget by 13.9 ps, so it is the current layout and the clock-tree order stays off (``TOP_SCAN_ORDER``)
 until a placement that is judged with it closes.
 
+A run of sign-off's drop check alone on T35 (``signoff run signoff/qm_top.toml --only ir``) passes: 1.52% on VDD
+and 1.50% on VSS against the top's 2.0%, fed at the 264 points of each rail.
+
 Not run in this record: a full sign-off of T35.

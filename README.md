@@ -7,7 +7,7 @@ It is built in ASAP7 at two levels: the slice `qm_slice`, hardened once and plac
 ![The routed top level: two rows of four slices around the spine](runs/qm_top_final.png)
 
 The RTL is frozen at the commit named under RTL freeze below, and the late change (the merge also matches color) is applied to copies of it from `eco/`.
-The slice is signed off as frozen and after the late change (SIGNOFF PASS); the top is **not signed off**: its last full run (T33) passed 28 checks, but its drop check could not run, and the current layout T35 has had no full run. What is open is listed under Status.
+The slice is signed off as frozen and after the late change (SIGNOFF PASS); the top is **not signed off**: its last full run (T33) passed 28 checks but could not judge the drop, the current layout T35 passes the drop check (1.52%) in a run of that check alone and has had no full run, and one slice pin misses its partition budget. What is open is listed under Status.
 
 ## Targets and measured results
 
@@ -23,7 +23,7 @@ They rest on the kit's typical-only register-file timing, so they are estimates.
 | flat timing, both levels | slack >= 0 with extracted parasitics | T35: setup +14.5 ps at SS, hold +5.6 ps at FF and +19.7 ps at SS, shift +282.7 / +5.6 ps (T33 the same) | `make flat-timing`, runs/closure-top.rst |
 | partition budgets | flat arrivals within the slice's port budgets | T35: `u_slice_1/scan_out[1]`, a functional-mode scan output, over by 13.9 ps; every other pin within by 41 ps or more (T33: all within) | `make budgets` |
 | router violations | none | 0 at both levels | runs/routing-slice.rst, runs/closure-top.rst |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.736% (sign-off); top 1.55% VDD, 1.51% VSS in an analysis of the grid on T22's placement; sign-off's check not yet run on a matching layout | runs/closure-top.rst |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.736% (sign-off); top 1.52% VDD, 1.50% VSS (sign-off's ir check alone on T35, slices at their specified power) | runs/closure-top.rst |
 | enqueues per cycle | 4.0 | 4.0 | bench run `test=workload` |
 | dequeues per cycle | 4.0 | 4.0, and 4.0 with one-packet runs | bench run `test=workload` |
 | dequeue latency | at most 9 cycles | 8 cycles | bench run `test=latency` |
@@ -53,7 +53,7 @@ In this pass the top's layout reads each slice at SS through a view written from
 The top's grid and bump map were redesigned for the drop (`runs/closure-top.rst`), every south pin has a buffer at the spine's edge above it, the top's clock tree is balanced to the slices' mean insertion, and hold buffers fell from 12,472 (T22) to 10,455. Stitching the scan chains again in clock-tree order once the tree is built cuts them to 3,187 (T34, `runs/hold-buffers.rst`), but on this placement it cost flat setup at an east port and three scan-output budgets, so it is off by default (`TOP_SCAN_ORDER`).
 
 Open, each in `signoff/pending` with its figure, or named here:
-- the top's static drop by sign-off: T33's run could not judge it, since its feed points lay off the straps that were built; T35 matches its feed points and has not had its full run;
+- a full sign-off run of T35: T33's run could not judge the drop, since its feed points lay off the straps that were built; on T35 the drop check alone passes at 1.52% VDD and 1.50% VSS;
 - partition budgets: one functional-mode scan output of slice 1 over its 600 ps budget by 13.9 ps on T35;
 - the top's record: `runs/signoff.csv` holds T33's figures, and T35 differs from T33;
 - T35 keeps 2.4 ps of setup in the layout tool against the slices' budgets on a functional-mode scan output and 19.5 ps on every other path, short of the 20 ps that the repairs aim at;
@@ -68,10 +68,10 @@ The tools that the project needs are the sign-off command `signoff`, which is th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests; about 55 minutes on this machine (run of the tree before the last flow changes, with one part stopped by hand, every other part passing) |
+| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests; 3,218 s (54 min) in one complete run from a clean clone with an empty HOME (`.ci/run` on commit `d814169`; later commits turn the top's clock-tree scan order off by default and change documents and the late change's make files) |
 | `make final views gds`, `make top-route top-gds top-views` | the slice and the top through detailed routing, GDS and the views that the top and flat timing read |
 | `make own-checks` | flat timing, partition budgets and the targets that sign-off does not measure |
-| `make signoff` | every level from its sources to GDS, the full sign-off of each, then the project's own checks (outside CI) |
+| `make signoff` | every level from its sources to GDS, the late change at both levels included, the full sign-off of all four configurations, then the project's own checks of both designs (outside CI) |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 
 `build/` holds every generated file and is never committed.
