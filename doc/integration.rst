@@ -128,24 +128,62 @@ The power used for that analysis is 1.5 mW per 128x64 macro and 1.0 mW per 64x64
 Hand-off views
 ==============
 
-The Makefile builds these views of ``qm_top`` and of ``qm_slice``, for the design as frozen and after the ECO that adds the color to the merge compare:
+``make handoff`` builds the views of both levels from their routed databases into two folders of the same files: ``build/handoff/frozen`` for the design as frozen, and ``build/handoff/eco`` after the ECO that adds the color to the merge compare.
+They are built, never committed.
+After the ECO the top is the frozen top unchanged (its DEF and netlist equal the frozen ones), with the changed slice in every instance, so the two folders differ in the slice's files and in the top's timing models, which include the slice's views.
+
+Each Liberty view is written in a session with only its corner loaded, from the functional constraints with ``scan_en`` left free and without the driving cells, because the chip's own drivers are counted in the chip's timing.
+The top's views time each slice through the slice's view of the same corner, so paths inside a slice appear in the slice's views alone.
+The top's constraints source ``constraints/qm_top_interfaces.sdc`` and the sign-off command's ``sdc.tcl``, which places the port budgets at the registers' mean clock arrival, so they are read from the repository's root.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 42 30
 
-   * - View
-     - Content
-   * - GDS
-     - layout, with the slices merged into the top
-   * - LEF
-     - abstract with pins and obstructions
-   * - Liberty
-     - timing model at the SS, TT and FF corners
-   * - Verilog netlist
-     - routed netlist
-   * - SPEF
-     - extracted parasitics
-   * - SDC
-     - constraints of the modes ``func`` and ``shift``
+   * - File
+     - Content and use
+     - Made by
+   * - ``qm_top.gds``
+     - layout of the block, with the slice merged into all eight instances, for the chip's GDS merge; the register files are empty cells
+     - ``make top-gds``, ``make eco-top-gds`` (``flow/top/gds.py``)
+   * - ``qm_slice.gds``
+     - layout of the slice alone
+     - ``make gds``, ``make eco-gds`` (``flow/slice/gds.py``)
+   * - ``qm_top.lef``
+     - abstract of the block for the chip's floorplan and routing: pins on its four edges, and every layer that it uses blocked over the die
+     - ``flow/top/top_abstract.tcl`` with ``VIEW=lef``
+   * - ``qm_slice.lef``
+     - abstract of the slice, which the top places
+     - ``make views``, ``make eco-views`` (``flow/slice/abstract.tcl``)
+   * - ``qm_top_ss.lib``, ``qm_top_tt.lib``, ``qm_top_ff.lib``
+     - timing model of the block at each corner, for the chip's timing
+     - ``flow/top/top_abstract.tcl`` with ``VIEW`` set to the corner
+   * - ``qm_slice_ss.lib``, ``qm_slice_tt.lib``, ``qm_slice_ff.lib``
+     - timing model of the slice at each corner
+     - ``make views``, ``make eco-views`` (``flow/slice/abstract.tcl``)
+   * - ``qm_top.v``
+     - routed netlist of the top, with the slices as instances of ``qm_slice``, for gate-level simulation, equivalence and flat timing
+     - the top's routing stage (``flow/top/route.tcl``), copied
+   * - ``qm_slice.v``
+     - routed netlist of the slice
+     - the slice's final stage, copied
+   * - ``qm_top_ss.spef``, ``qm_top_tt.spef``, ``qm_top_ff.spef``
+     - extracted parasitics of the top's own nets, for flat timing
+     - ``flow/top/views.tcl``
+   * - ``qm_slice_ss.spef``, ``qm_slice_tt.spef``, ``qm_slice_ff.spef``
+     - extracted parasitics of the slice, read once for every instance
+     - ``flow/slice/abstract.tcl``, in the session of the corner's Liberty view
+   * - ``qm_top_func.sdc``, ``qm_top_shift.sdc``, ``qm_top_interfaces.sdc``
+     - constraints of the block in the modes ``func`` and ``shift``, and the port budgets that both share
+     - ``constraints/``, copied
+   * - ``qm_slice_func.sdc``, ``qm_slice_shift.sdc``
+     - constraints of the slice in both modes, with its port budgets
+     - ``constraints/``, copied
+   * - ``flat_timing/flat_timing.txt``
+     - flat timing of the top with all eight slices and both levels' parasitics: setup at SS and hold at SS and FF in both modes, with the worst paths of each session beside it
+     - ``checks/flat_timing/flat_timing.py`` on the netlists and SPEF of this folder
+   * - ``budgets.txt``
+     - the slice's port budgets against the flat arrival times at every slice pin
+     - ``checks/flat_timing/budgets.py`` on ``flat_timing/boundary.txt``
 
-Timing that rests on the SRAM macros uses a typical-only macro model, so every figure that includes a macro path is an estimate.
+The kit's register files have a typical-only timing model, so every figure that includes a macro path is an estimate.
