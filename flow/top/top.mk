@@ -87,13 +87,24 @@ $(TOP)/cts.odb: $(TOP)/cts.sha
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" CLOCK_SKEW=$(TOP_CLOCK_SKEW) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) SCAN_ORDER=$(TOP_SCAN_ORDER) \
 	$(PNR_RUN) flow/top/cts.tcl > $(TOP)/cts.log 2>&1
 
-$(TOP)/final.sha: $(TOP)/cts.odb FORCE
+$(TOP)/route.sha: $(TOP)/cts.odb FORCE
 	@$(STAMP) $@ $< flow/top/route.tcl flow/top/corners.tcl flow/top/top.mk $(TOP_SDC_FILES)
 
-$(TOP)/final.odb: $(TOP)/final.sha
-	IN=$(TOP)/cts OUT=$(TOP)/final SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
+$(TOP)/route.odb: $(TOP)/route.sha
+	IN=$(TOP)/cts OUT=$(TOP)/route SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) \
 	$(PNR_RUN) flow/top/route.tcl > $(TOP)/route.log 2>&1
+
+# last edits on the routed database: stacked buffers on the slice-to-port chains, with their nets routed again
+$(TOP)/final.sha: $(TOP)/route.odb FORCE
+	@$(STAMP) $@ $< flow/top/final.tcl flow/top/corners.tcl $(TOP_SDC_FILES)
+
+$(TOP)/final.odb: $(TOP)/final.sha
+	IN=$(TOP)/route OUT=$(TOP)/final SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) \
+	$(PNR_RUN) flow/top/final.tcl > $(TOP)/final.log 2>&1
+
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
 
 # the slice is merged as drawn once it has a GDS, else it stays an empty cell and the run says so.
 # The kit's register files inside it have no layout and stay empty too.
