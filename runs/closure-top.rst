@@ -181,4 +181,85 @@ until a placement that is judged with it closes.
 A run of sign-off's drop check alone on T35 (``signoff run signoff/qm_top.toml --only ir``) passes: 1.52% on VDD
 and 1.50% on VSS against the top's 2.0%, fed at the 264 points of each rail.
 
-Not run in this record: a full sign-off of T35.
+Stacked buffers on the scan outputs (T36)
+------------------------------------------
+
+T35's one budget miss, ``u_slice_1/scan_out[1]`` at 613.9 ps against 600 ps, and its tightest path in the flow
+(+2.4 ps on ``scan_out[45]``) are the same net. Its path from the slice pin to the port, read on T35 with the
+slices' own views at SS:
+
+.. code-block:: text
+
+  u_slice_1/scan_out[1] (qm_slice)        681.7
+  wire59893      BUFx8    (243.5, 123.4)  750.0
+  wire59884      BUFx8    (243.9, 122.3)  789.2
+  load_slew59874 BUFx2    (244.8, 122.0)  824.4
+  wire59856      BUFx12f  (244.9, 122.6)  851.8
+  load_slew47204 BUFx5    (244.4, 123.1)  889.5
+  rebuffer4104   BUFx5    (238.4, 105.8)  921.3
+  south_buffer   BUFx12f  (217.8,  94.8)  946.9
+  scan_out[45]                            965.6
+
+Five buffers stand within 2 um of each other and four of them drive no wire to speak of. Their names show
+that the electrical repairs of several rounds put them there (wire and slew buffers). Every slice's
+``scan_out[1]`` had such a stack, two to five buffers deep. The repairs add buffers but never take one out, so the flow now ends with a stage of its own on
+the routed database (``flow/top/final.tcl``, after ``flow/top/route.tcl``). On each chain of buffers from a slice
+output to a top output port, the first buffer is kept, and every later one goes that stands within 5 um of the
+last one kept and is not held (the south pins' buffers are). The nets around them are routed again.
+
+.. code-block:: text
+
+  stacked buffers: 22 on 9 slice-to-port chains
+  nets to route again: 9
+  [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T35
+     - T36 (T35 and the final stage)
+   * - worst slack in the flow (budget view, SS)
+     - +2.4 ps (``scan_out[45]``)
+     - +19.5 ps
+   * - flat timing: func setup SS, hold FF
+     - +14.5, +5.6 ps
+     - +14.5, +5.6 ps
+   * - ``u_slice_1/scan_out[1]`` outside the slice
+     - 613.9 ps
+     - 477.9 ps
+   * - budgets
+     - 1 pin over, by 13.9 ps
+     - BUDGETS PASS, tightest 42.0 ps (``u_slice_2/reg_req_address[7]``)
+   * - design area
+     - 99,768 um2
+     - 99,764 um2
+
+The stage takes 25 s at eight threads. The rebuilt route stage gives T35's DEF byte for byte, from synthesis on.
+
+The stage treats only chains that start at a slice pin. T36 has 31 more buffers within 5 um of the one before
+on 16 chains from the top's own output inverters to east ports (``deq_rsp_data``, ``deq_rsp_valid``,
+``deq_req_ready[7]``). Those paths meet timing, and they are left as they are.
+
+Scan order with the final stage (T37)
+-------------------------------------
+
+T37 is T36's flow with the chains stitched again in clock-tree order (``TOP_SCAN_ORDER=1``, build folder of its
+own, eight threads). The final stage removed 22 stacked buffers on 10 chains, and the scan-output budgets that T34
+missed now pass (tightest ``u_slice_7/ecc_event_valid``, 16.3 ps). It keeps 3,187 hold buffers against
+T36's 10,455 and 454 um2 less area, but flat setup still fails at the same east port as T34:
+
+.. code-block:: text
+
+  func   ss     setup      -16.4       -23.3
+  Startpoint: u_dequeue_router.deq_req_ready[6]$_DFF_P_
+  Endpoint: deq_req_ready[6] (output port clocked by core_clk)
+  101.07  621.01 v u_dequeue_router.deq_req_ready[6]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+  ... nine buffers of 30 to 47 ps each, none of them stacked ...
+  45.07 1018.60 ^ rebuffer6960/Y (BUFx2_ASAP7_75t_SL)
+         -16.41   slack (VIOLATED)
+
+The buffers on this path stand apart, so the stage does not touch them. The register stands at x = 399 um in
+both T36 and T37, about 180 um from its port on the east edge, and in T36 the same path meets. The cause (a port
+register placed far from its port, with a margin that the repairs after the tree spend differently once the
+chains change) is not fixed here, so the clock-tree order stays off and T36 is the frozen top.

@@ -338,5 +338,25 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 0
      - 99,768
      - closure-top.rst
+   * - qm_top
+     - T36, T35 and the final stage (stacked buffers on slice-to-port chains removed)
+     - detailed routing and GDS
+     - +19.5
+     - 0
+     - +5.6
+     - 
+     - 0
+     - 99,764
+     - closure-top.rst
+   * - qm_top
+     - T37, T36's flow with scan chains in clock-tree order
+     - detailed routing
+     - +9.9
+     - 0
+     - +5.4
+     - 
+     - 0
+     - 99,310
+     - closure-top.rst
 
 The top's area is the die area counted by the layout tool's design-area report, slices included.
