@@ -219,9 +219,16 @@ scan-shift: final top-route
 tests:
 	python3 -m pytest -q tests
 
-# every part runs, and ci fails if any failed
+# every part runs, and ci fails if any failed. The bench reads only the rtl and the testbench, so it runs beside
+# the layout on threads of its own, and its log follows the others.
 ci:
-	status=0; for part in bench flow routed early equiv checks xcheck scan-shift tests; do $(MAKE) $$part || status=1; done; exit $$status
+	mkdir -p $(BUILD)
+	status=0; \
+	$(MAKE) bench > $(BUILD)/ci_bench.log 2>&1 & bench=$$!; \
+	for part in flow routed early equiv checks xcheck scan-shift tests; do $(MAKE) $$part || status=1; done; \
+	wait $$bench || status=1; \
+	cat $(BUILD)/ci_bench.log; \
+	exit $$status
 
 # every level from its sources to GDS, the late change included, the full sign-off of each, then the project's
 # own checks of both designs; every part runs, so that one pass shows every miss

@@ -187,3 +187,16 @@ The top's constraints source ``constraints/qm_top_interfaces.sdc`` and the sign-
      - ``checks/flat_timing/budgets.py`` on ``flat_timing/boundary.txt``
 
 The kit's register files have a typical-only timing model, so every figure that includes a macro path is an estimate.
+
+Late change
+===========
+
+The design after the late change adds the color to the merge compare of the slice.
+A packet that follows on the open page with another color closes the open run and starts a run of its own, so every response carries the packet's own color and its mark is measured from the packet's own arrival.
+Packets of one color are stored and answered exactly as in the frozen design, with the same throughput and latency.
+A stream that alternates colors on one page takes one descriptor per packet, which the admission contract above already allows for, since it counts one-packet runs.
+
+The change is made in the slice alone: 17 cells added, none removed, resized or moved, and 50 nets routed again, in the slice master and so in each of the eight instances.
+The slice keeps its outline, pins, pin order and clock tree, and its LEF is the frozen one.
+The top's layout and netlist are the frozen ones, and the top timed with the changed slice's views gives the same reports as with the frozen views, so the block's ports, pin map, bump map, constraints and timing at the ports are unchanged.
+The slice's GDS, netlist, SPEF and Liberty views change, and so do the block's GDS and Liberty views, which include them.
