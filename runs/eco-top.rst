@@ -2,7 +2,7 @@ The top after the late change
 =============================
 
 The late change touches the slice alone, and the changed slice keeps the frozen slice's outline, pins and pin order (its LEF is identical to the frozen one).
-The top after the change is therefore the frozen routed top (T35) as it stands, with the changed slice's views and GDS in every instance (``make eco-top``, ``eco/top.mk``, four threads).
+The top after the change is therefore the frozen routed top (T36) as it stands, with the changed slice's views and GDS in every instance (``make eco-top``, ``eco/top.mk``, four threads).
 Its DEF and netlist are copies of the frozen ones, and the check stage compares them byte for byte.
 
 Timing with the changed slice
@@ -10,7 +10,7 @@ Timing with the changed slice
 
 The top's layout times the slice at SS through the budget view.
 Sign-off reads the slice's own views instead, so the check stage times the routed top with those views at SS and FF, on extracted wires, in each mode (``eco/top_timing.tcl``).
-The same script was run on T35 with the frozen slice's views for comparison.
+The same script was run on T36 with the frozen slice's views for comparison.
 
 .. list-table::
    :header-rows: 1
@@ -28,11 +28,11 @@ The same script was run on T35 with the frozen slice's views for comparison.
      - +5.63 ps
      - +5.63 ps
    * - into slice pins: setup SS, hold SS, hold FF
-     - +193.24, +79.48, +37.51 ps
-     - +193.24, +79.48, +37.51 ps
+     - +193.26, +79.48, +37.51 ps
+     - +193.26, +79.48, +37.51 ps
    * - out of slice pins: setup SS, hold SS, hold FF
-     - +96.89, +29.41, +10.31 ps
-     - +96.89, +29.41, +10.31 ps
+     - +197.31, +29.41, +10.31 ps
+     - +197.31, +29.41, +10.31 ps
 
 Every report of the two runs is identical, because the change leaves the slice's boundary arcs as they were.
 No top change is called for, so the ECO has no repair or routing stage at the top.
@@ -53,7 +53,7 @@ Flat timing and budgets
 -----------------------
 
 Flat timing reads both changed netlists and the parasitics of both levels (``make eco-flat-timing``, ``make eco-budgets``, into ``build/qm_top_eco/flat_timing``).
-The same scripts ran on the frozen views of T35 and the frozen slice in ``make handoff``.
+The same scripts ran on the frozen views of T36 and the frozen slice in ``make handoff``.
 
 .. list-table::
    :header-rows: 1
@@ -76,18 +76,18 @@ The same scripts ran on the frozen views of T35 and the frozen slice in ``make h
    * - ``shift``, FF, hold
      - +5.6 ps
      - +5.6 ps
-   * - budgets: pins over, worst
-     - 1, ``u_slice_1/scan_out[1]`` by 13.9 ps
-     - 1, ``u_slice_1/scan_out[1]`` by 13.9 ps
+   * - budgets: tightest pin, margin
+     - ``u_slice_2/reg_req_address[7]``, 42.0 ps
+     - ``u_slice_2/reg_req_address[7]``, 42.0 ps
 
 The worst flat setup path lies inside a slice in both, from ``u_refill.c_valid`` to ``u_enqueue.drained_now`` (``u_slice_1`` frozen, ``u_slice_0`` after the change), the merge-cycle path that the change does not touch.
-The budget miss is the frozen top's, and it is listed in ``signoff/pending`` under ``budgets``.
+On T35 both had missed the budget of ``u_slice_1/scan_out[1]`` by 13.9 ps; the top's final stage removed that
+cause (runs/closure-top.rst, T36).
 
 .. code-block:: text
 
-  FLAT TIMING PASS
-  fail: u_slice_1/scan_out[1] (output): 613.9 ps outside the slice, budget 600 ps
-  BUDGETS FAIL
+  build/handoff/eco/flat_timing/flat_timing.txt: FLAT TIMING PASS
+  build/handoff/eco/budgets.txt: BUDGETS PASS
 
 Sign-off
 --------
@@ -101,24 +101,25 @@ The check refused it, because the start equals the final layout byte for byte:
           error run: frozen.start is the final layout itself
 
 The start is now the frozen routed netlist, with ports, netlist, logic and clock tree kept (0 cells added, removed or resized), and the check stage above holds placement, pins, pin order and outline by comparing the DEFs.
-A second run was stopped when the frozen top moved from T34 to T35, and the change was copied and checked again on T35.
+A second run was stopped when the frozen top moved from T34 to T35. A full run on T35 (four jobs, 2 h 45 min)
+passed 30 checks and failed only ``record``, since ``runs/signoff.csv`` had no row of ``qm_top_eco`` yet.
 
-The full run on T35 (``build/signoff/qm_top_eco``, four jobs, 2 h 45 min, most of it DRC and mutants) passed 30 checks and failed only ``record``, since ``runs/signoff.csv`` had no row of ``qm_top_eco`` yet:
+The full run with ``--record`` on T36 (``signoff run signoff/qm_top_eco.toml -j 6 --record``, beside the frozen
+top's run, 2 h 1 min) passed every check:
 
 .. code-block:: text
 
-  PASS  frozen       4 of 4 items passed, 231 s
-  PASS  slack        36 of 36 items passed, 1768 s
-  PASS  drc          3 of 3 items passed, 9892 s
+  PASS  frozen       4 of 4 items passed, 288 s
+  PASS  slack        36 of 36 items passed
+  PASS  drc          3 of 3 items passed, 7266 s
   PASS  levels       1 of 1 items passed, 0 s
-  ERROR record       0 of 1 items passed, 0 s
-          error run: runs/signoff.csv has no row for qm_top_eco: run once with --record, and commit it
-  SIGNOFF FAIL qm_top_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS qm_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (sign-off, T35 with the changed slice)
+   * - figure (sign-off, T36 with the changed slice)
      - value
    * - setup, ``func``, SS
      - +48.5 ps
@@ -139,6 +140,8 @@ The full run on T35 (``build/signoff/qm_top_eco``, four jobs, 2 h 45 min, most o
    * - power of the workload
      - 189.4 mW
 
-Another full run with ``--record`` was started on the same layout to write those rows; its verdict is not part of this record.
+Every figure equals the frozen top's run on T36 (runs/signoff-top.rst), apart from the deck's stock markers
+(283,580 against 283,560) and the coverage's last digits.
 
-Not checked here: the changed top was not run through the layout flow's own final report, since no stage of the flow ran on it, and the budget miss of ``u_slice_1/scan_out[1]`` stays open with the frozen top.
+Not checked here: the changed top was not run through the layout flow's own final report, since no stage of the
+flow ran on it.

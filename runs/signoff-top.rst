@@ -90,3 +90,62 @@ With the slices counted at their specified 20.21 mW (``signoff run signoff/qm_to
           fail drop/VSS: 2.2614 % (at most 2), 15.8 mV at u_slice_5 (221.352, 43.497)
 
 VDD reads 1.92%, within the top's 2.0% share, and VSS 2.26%, which stays open in the pending list.
+
+Full run on T33
+---------------
+
+T33's run (28 checks passed, ir not judged because the feed points lay off the M9 straps) is recorded in
+runs/closure-top.rst, Sign-off of T33.
+
+Full run on T36, the frozen top
+-------------------------------
+
+``signoff run signoff/qm_top.toml -j 6 --record`` on T36, beside the run of the top after the late change
+(2 h 1 min, drc 2 h of it). Every check passed:
+
+::
+
+  PASS  slack        36 of 36 items passed, 1488 s
+  PASS  clocks       16 of 16 items passed, 2800 s
+  PASS  ir           2 of 2 items passed, 2893 s
+  PASS  gatesim      24 of 24 items passed, 2968 s
+  PASS  mutants      2 of 2 items passed, 4691 s
+  PASS  drc          3 of 3 items passed, 7268 s
+          note: the deck ran on 260 of the die's 1298 windows; --seed draws others
+  PASS  goals        4 of 4 items passed, 0 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS qm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T33
+     - T36
+   * - setup at SS, ``func`` (``shift``)
+     - +49.2 ps
+     - +48.5 ps (+286.7 ps)
+   * - hold at FF (SS)
+     - +3.3 ps
+     - +3.3 ps (+17.8 ps)
+   * - clock latency, skew, port skew at SS
+     - 
+     - 485.7 ps, 52.9 ps, 27.4 ps
+   * - static IR drop
+     - not judged
+     - 1.52% (10.6 mV)
+   * - power of the workload
+     - 189.4 mW
+     - 189.4 mW, 161.7 mW of it in the slices
+   * - placed cells, synthesized cells
+     - 81,560
+     - 81,547, 38,737
+   * - deck and router violations
+     - 0, 0
+     - 0, 0
+   * - lines, branches covered; mutants caught
+     - 
+     - 99.6%, 99.2%; 96.7%, 95.0%
+
+The drc check samples 260 of the die's 1,298 windows, as it states. The two surviving mutants are those listed in
+runs/mutants.rst (the corrected-error count's saturation and the ``DEQ_RANGE_REQUESTS`` clear).
