@@ -7,36 +7,38 @@ It is built in ASAP7 at two levels: the slice `qm_slice`, hardened once and plac
 ![The routed top level: two rows of four slices around the spine](runs/qm_top_final.png)
 
 The RTL is frozen at the commit named under RTL freeze below, and the late change (the merge also matches color) is applied to copies of it from `eco/`.
-The slice is signed off as frozen and after the late change (SIGNOFF PASS); the top is **not signed off**: its last full run (T33) passed 28 checks but could not judge the drop, the current layout T35 passes the drop check (1.52%) in a run of that check alone and has had no full run, and one slice pin misses its partition budget. What is open is listed under Status.
+Both levels are signed off as frozen and after the late change: `signoff run` gives SIGNOFF PASS on `qm_slice` (run 7), `qm_top` (T36), `qm_slice_eco` and `qm_top_eco`, and flat timing and the partition budgets pass on both designs.
+These four runs were made one by one on the layouts in `build/`. The release run, `make signoff` from a clean clone, has not been made yet, so release 1.0 is not declared. What is open is listed under Status.
 
 ## Targets and measured results
 
 Timing figures are at SS for setup and FF for hold, with 5% OCV and 27 ps setup uncertainty, on extracted wires.
 They rest on the kit's typical-only register-file timing, so they are estimates.
+After the late change the top's layout is the frozen one, with the changed slice in every instance.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core_clk setup, slice | 909 ps, slack >= 0 | +37.7 ps (sign-off); after the late change +37.8 ps | runs/signoff-slice.rst (run 7), runs/eco.rst |
-| hold, slice | slack >= 0 at FF and SS | +13.7 ps at FF (sign-off), the same after the late change | same |
-| core_clk and cfg_clk setup, top | 909 and 1818 ps, slack >= 0 | +49.2 ps (sign-off, T33); T35: +2.4 ps in the layout tool against the slices' budgets | runs/closure-top.rst |
-| hold, top | slack >= 0 | +3.3 ps at FF (sign-off, T33); T35: +5.6 ps (layout tool) | same |
-| flat timing, both levels | slack >= 0 with extracted parasitics | T35: setup +14.5 ps at SS, hold +5.6 ps at FF and +19.7 ps at SS, shift +282.7 / +5.6 ps (T33 the same) | `make flat-timing`, runs/closure-top.rst |
-| partition budgets | flat arrivals within the slice's port budgets | T35: `u_slice_1/scan_out[1]`, a functional-mode scan output, over by 13.9 ps; every other pin within by 41 ps or more (T33: all within) | `make budgets` |
-| router violations | none | 0 at both levels | runs/routing-slice.rst, runs/closure-top.rst |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.736% (sign-off); top 1.52% VDD, 1.50% VSS (sign-off's ir check alone on T35, slices at their specified power) | runs/closure-top.rst |
-| enqueues per cycle | 4.0 | 4.0 | bench run `test=workload` |
-| dequeues per cycle | 4.0 | 4.0, and 4.0 with one-packet runs | bench run `test=workload` |
-| dequeue latency | at most 9 cycles | 8 cycles | bench run `test=latency` |
-| coverage, slice | 90% of lines and branches | 99.6% and 99.5% | slice sign-off |
-| mutants caught, slice | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | slice sign-off |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7% (93.3% without the shift run, as a release counts), 95.0% | runs/mutants.rst |
-| cells, as placed | about 320,000 and 72 macros for the block | slice 30,965 (26,368 synthesized), top 81,560, block 329,280 and 72 macros | slice sign-off, `make targets` on T33 |
-| QUEUES_PER_PORT | 8 to 16, nearest 36,000 cells | 16 | runs/sizing-slice.rst |
-| slice outline | 1.6:1 at 66% after clock tree and repair | die 132.624 x 82.89 um, core 130.464 x 80.73 um, 66.2% after the tree, 67.5% routed | doc/budgets.rst, slice run 7 |
-| channels between slices | at most 10 um | 6.00 um | `make targets` |
-| scan chains | at most 500 flops | slice 12 chains, 5,455 flops, longest 455; top 32 chains, 14,551 flops, longest 455 | `make scan-shift` on run 7 and T33 |
-| SLVT share | at most 35% a level | slice 4.9%, top 13.0% | `make targets` on T33 |
-| late change | in the slice, outline and pins kept | 17 cells added, 0 removed, 0 resized, 0 moved, 50 nets rerouted, in the master and in each of the eight instances | runs/eco.rst |
+| target | specification | measured, frozen | after the late change | run |
+|---|---|---|---|---|
+| core_clk setup, slice | 909 ps, slack >= 0 | +37.7 ps | +37.8 ps | runs/signoff-slice.rst (run 7), runs/eco.rst |
+| hold, slice | slack >= 0 at FF and SS | +13.7 ps at FF | +13.7 ps at FF | same |
+| core_clk and cfg_clk setup, top | 909 and 1818 ps, slack >= 0 | +48.5 ps (shift +286.7 ps) | +48.5 ps | runs/signoff-top.rst, runs/eco-top.rst (T36) |
+| hold, top | slack >= 0 at FF and SS | +3.3 ps at FF, +17.8 ps at SS | the same | same |
+| flat timing, both levels | slack >= 0 with extracted parasitics | setup +14.5 ps at SS, hold +5.6 ps at FF and +19.7 ps at SS, shift +282.7 / +5.6 ps | setup +14.6 ps, hold +5.6 / +19.7 ps, shift +282.7 / +5.6 ps | `make handoff` on T36, runs/eco-top.rst |
+| partition budgets | flat arrivals within the slice's port budgets | BUDGETS PASS, tightest pin 42.0 ps inside (`u_slice_2/reg_req_address[7]`) | the same | same |
+| router violations | none | 0 at both levels | 0 | runs/routing-slice.rst, runs/closure-top.rst |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.736%, top 1.52% | slice unchanged in power, top 1.52% | slice and top sign-off |
+| enqueues per cycle | 4.0 | 4.0 | 4.0 | bench run `test=workload` |
+| dequeues per cycle | 4.0 | 4.0, and 4.0 with one-packet runs | 4.0, 4.0 | bench run `test=workload` |
+| dequeue latency | at most 9 cycles | 8 cycles | 8 cycles | bench run `test=latency` |
+| coverage, slice | 90% of lines and branches | 99.6% and 99.5% | 99.6% and 99.5% | slice sign-off |
+| mutants caught, slice | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | 90.0%, 90.0% (the draw is kept to the changed unit) | slice sign-off, runs/eco.rst |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7% (93.3% without the shift run, as a release counts), 95.0% | the same | runs/mutants.rst, top sign-off |
+| cells, as placed | about 320,000 and 72 macros for the block | slice 30,965 (26,368 synthesized), top 81,547 (38,737 synthesized), block 329,267 and 72 macros | slice 30,982, block 329,403 | sign-off's placed_cells, runs/eco.rst |
+| QUEUES_PER_PORT | 8 to 16, nearest 36,000 cells | 16 | 16 | runs/sizing-slice.rst |
+| slice outline | 1.6:1 at 66% after clock tree and repair | die 132.624 x 82.89 um, core 130.464 x 80.73 um, 66.2% after the tree, 67.5% routed | kept | doc/budgets.rst, slice run 7 |
+| channels between slices | at most 10 um | 6.00 um | kept | `make targets` on T36 |
+| scan chains | at most 500 flops | slice 12 chains, 5,455 flops, longest 455; top 32 chains, 14,551 flops, longest 455 | kept | `make scan-shift` on run 7 and T33 (T36 has T33's chains) |
+| SLVT share | at most 35% a level | slice 4.9%, top 13.0% | slice 4.9% | `make targets` on T36 |
+| late change | in the slice, outline and pins kept | | 17 cells added, 0 removed, 0 resized, 0 moved, 50 nets rerouted, in the master and in each of the eight instances; 0 top cells added, removed or resized | runs/eco.rst, runs/eco-top.rst |
 
 ## RTL freeze
 
@@ -47,19 +49,19 @@ The top die that follows is 581.472 x 212.76 um.
 
 ## Status
 
-Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs and the shift run, all passing, mutant and coverage bars met), constraints of both modes at both levels, scan insertion and stitching, both levels through detailed routing and GDS from the committed files, flat timing (T33, T35), equivalence of both routed netlists with the RTL by the project's own check (the top's in about 20 s), the slice's full sign-off, RTL freeze, and the late change in the slice (function, layout and full sign-off, SIGNOFF PASS).
+Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs and the shift run, all passing, mutant and coverage bars met), constraints of both modes at both levels, scan insertion and stitching, both levels through detailed routing and GDS from the committed files, RTL freeze, full sign-off of both levels as frozen and after the late change (SIGNOFF PASS, with `--record`), flat timing and partition budgets of both designs, equivalence of both routed netlists with the RTL by the project's own check (the top's in about 20 s), the late change in the slice (function, layout, equivalence with the patched RTL), and the hand-off views of both designs (`make handoff`, exit 0 on T36).
 
-In this pass the top's layout reads each slice at SS through a view written from the slice's port budgets (`flow/top/budget_view.py`), so its timing keeps the slack that the budgets give the slice; sign-off and flat timing keep the slice's own views.
-The top's grid and bump map were redesigned for the drop (`runs/closure-top.rst`), every south pin has a buffer at the spine's edge above it, the top's clock tree is balanced to the slices' mean insertion, and hold buffers fell from 12,472 (T22) to 10,455. Stitching the scan chains again in clock-tree order once the tree is built cuts them to 3,187 (T34, `runs/hold-buffers.rst`), but on this placement it cost flat setup at an east port and three scan-output budgets, so it is off by default (`TOP_SCAN_ORDER`).
+The top's layout reads each slice at SS through a view written from the slice's port budgets (`flow/top/budget_view.py`), so its timing keeps the slack that the budgets give the slice; sign-off and flat timing keep the slice's own views.
+Its grid and bump map were redesigned for the drop, every south pin has a buffer at the spine's edge above it, its clock tree is balanced to the slices' mean insertion, and every repair aims at 20 ps of setup (`runs/closure-top.rst`).
+A final stage on the routed top (`flow/top/final.tcl`) removes the buffers that successive repairs stacked on the slice outputs that run straight to top ports; that closed the last budget miss (T36).
 
-Open, each in `signoff/pending` with its figure, or named here:
-- a full sign-off run of T35: T33's run could not judge the drop, since its feed points lay off the straps that were built; on T35 the drop check alone passes at 1.52% VDD and 1.50% VSS;
-- partition budgets: one functional-mode scan output of slice 1 over its 600 ps budget by 13.9 ps on T35;
-- the top's record: `runs/signoff.csv` holds T33's figures, and T35 differs from T33;
-- T35 keeps 2.4 ps of setup in the layout tool against the slices' budgets on a functional-mode scan output and 19.5 ps on every other path, short of the 20 ps that the repairs aim at;
+Open:
+- the release run: `make signoff` from a clean clone has not been run, so release 1.0 is not declared;
+- hold buffers: 10,455 in the frozen top. Stitching the scan chains again in clock-tree order cuts them to 3,187 (T37), but T37 misses flat setup by 16.4 ps at the `deq_req_ready[6]` port, so the clock-tree order stays off (`TOP_SCAN_ORDER`, `runs/closure-top.rst`);
 - two mutants survive the bench at the top, and no run can catch either of them: the saturation of the corrected-error count, which needs about 2^32 counted errors, and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`);
-- the late change at the top (`qm_top_eco`), flat timing and budgets after it, and the hand-off views (`make handoff`) are not complete;
 - the merge cycle of the slice keeps 52.1 ps at SS on a refill path into the drained flag, which the late change does not touch, while the loop of the open-tail register keeps 108.1 ps (`runs/eco.rst`);
+- flat setup keeps 14.5 ps at SS, against the 20 ps that the top's repairs aim at, on a path inside the slices (`u_refill.c_valid` to `u_enqueue.drained_now`);
+- sign-off's DRC samples 260 of the top's 1,298 windows, as it states;
 - the IR figures rest on the specification's register-file power, an estimate, and the timing on the kit's typical-only register-file views.
 
 ## Building and testing
@@ -69,9 +71,10 @@ The tools that the project needs are the sign-off command `signoff`, which is th
 | command | what it does |
 |---|---|
 | `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests; 3,218 s (54 min) in one complete run from a clean clone with an empty HOME (`.ci/run` on commit `d814169`; later commits turn the top's clock-tree scan order off by default and change documents and the late change's make files) |
-| `make final views gds`, `make top-route top-gds top-views` | the slice and the top through detailed routing, GDS and the views that the top and flat timing read |
+| `make final views gds`, `make top-route top-gds top-views` | the slice and the top through detailed routing and the top's final stage, GDS and the views that the top and flat timing read |
 | `make own-checks` | flat timing, partition budgets and the targets that sign-off does not measure |
-| `make signoff` | every level from its sources to GDS, the late change at both levels included, the full sign-off of all four configurations, then the project's own checks of both designs (outside CI) |
+| `make signoff` | every level from its sources to GDS, the late change at both levels included, the full sign-off of all four configurations side by side (`SIGNOFF_JOBS` cores each) with the project's own checks of both designs beside them (outside CI) |
+| `make handoff` | the views for chip integration of both designs into `build/handoff/frozen` and `build/handoff/eco`, listed in the integration notes |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 
 `build/` holds every generated file and is never committed.
