@@ -70,7 +70,7 @@ The tools that the project needs are the sign-off command `signoff`, which is th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests; 3,218 s (54 min) in one complete run from a clean clone with an empty HOME (`.ci/run` on commit `d814169`; later commits turn the top's clock-tree scan order off by default and change documents and the late change's make files) |
+| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests, with the sign-off bench beside the layout; 1,607 s (27 min) in one complete run from a clean clone with an empty HOME (`.ci/run` on commit `6af9ffb`, EXIT 0, both equivalences EQUIVALENT, 127 tests passed) |
 | `make final views gds`, `make top-route top-gds top-views` | the slice and the top through detailed routing and the top's final stage, GDS and the views that the top and flat timing read |
 | `make own-checks` | flat timing, partition budgets and the targets that sign-off does not measure |
 | `make signoff` | every level from its sources to GDS, the late change at both levels included, the full sign-off of all four configurations side by side (`SIGNOFF_JOBS` cores each) with the project's own checks of both designs beside them (outside CI) |
