@@ -234,19 +234,22 @@ ci:
 # own checks of both designs; every part runs, so that one pass shows every miss
 SIGNOFF_LEVELS := qm_slice qm_top qm_slice_eco qm_top_eco
 
-# The four sign-off runs go side by side, each on cores of its own, and their logs follow in order. The own
-# checks come after them, since the targets check reads the top's bench figures from its sign-off report.
+# The sign-off runs go two by two, each on cores of its own: the slices first, since the top's levels check
+# needs a passing run of the slice on the same GDS, which a top run beside it did not see. The own checks come
+# after them, since the targets check reads the top's bench figures from its sign-off report.
 SIGNOFF_JOBS ?= 4
 
 signoff: flow
 	status=0; \
 	$(MAKE) eco-function eco-layout eco-equiv eco-top || status=1; \
 	mkdir -p $(BUILD)/signoff; \
-	runs=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$$level.log 2>&1 & runs="$$runs $$!"; \
+	for group in "qm_slice qm_slice_eco" "qm_top qm_top_eco"; do \
+	  runs=""; \
+	  for level in $$group; do \
+	    $(SIGNOFF) signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$$level.log 2>&1 & runs="$$runs $$!"; \
+	  done; \
+	  for run in $$runs; do wait $$run || status=1; done; \
 	done; \
-	for run in $$runs; do wait $$run || status=1; done; \
 	for level in $(SIGNOFF_LEVELS); do cat $(BUILD)/signoff/$$level.log; done; \
 	for part in own-checks scan-shift xcheck eco-flat-timing eco-budgets; do $(MAKE) $$part || status=1; done; \
 	exit $$status

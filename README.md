@@ -8,7 +8,7 @@ It is built in ASAP7 at two levels: the slice `qm_slice`, hardened once and plac
 
 The RTL is frozen at the commit named under RTL freeze below, and the late change (the merge also matches color) is applied to copies of it from `eco/`.
 Both levels are signed off as frozen and after the late change: `signoff run` gives SIGNOFF PASS on `qm_slice` (run 7), `qm_top` (T36), `qm_slice_eco` and `qm_top_eco`, and flat timing and the partition budgets pass on both designs.
-These four runs were made one by one on the layouts in `build/`. The release run, `make signoff` from a clean clone, has not been made yet, so release 1.0 is not declared. What is open is listed under Status.
+These four runs were made on the layouts in `build/`. A first clean-clone run of `make signoff` (runs/release.rst) reproduced every figure but stopped on three faults of the target, since fixed, so release 1.0 is not declared. What is open is listed under Status.
 
 ## Targets and measured results
 
@@ -56,7 +56,7 @@ Its grid and bump map were redesigned for the drop, every south pin has a buffer
 A final stage on the routed top (`flow/top/final.tcl`) removes the buffers that successive repairs stacked on the slice outputs that run straight to top ports; that closed the last budget miss (T36).
 
 Open:
-- the release run: `make signoff` from a clean clone has not been run, so release 1.0 is not declared;
+- the release run: the fixed `make signoff` has not yet run in one piece from a clean clone, so release 1.0 is not declared (runs/release.rst);
 - hold buffers: 10,455 in the frozen top. Stitching the scan chains again in clock-tree order cuts them to 3,187 (T37), but T37 misses flat setup by 16.4 ps at the `deq_req_ready[6]` port, so the clock-tree order stays off (`TOP_SCAN_ORDER`, `runs/closure-top.rst`);
 - two mutants survive the bench at the top, and no run can catch either of them: the saturation of the corrected-error count, which needs about 2^32 counted errors, and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`);
 - the merge cycle of the slice keeps 52.1 ps at SS on a refill path into the drained flag, which the late change does not touch, while the loop of the open-tail register keeps 108.1 ps (`runs/eco.rst`);
@@ -73,7 +73,7 @@ The tools that the project needs are the sign-off command `signoff`, which is th
 | `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests, with the sign-off bench beside the layout; 1,607 s (27 min) in one complete run from a clean clone with an empty HOME (`.ci/run` on commit `6af9ffb`, EXIT 0, both equivalences EQUIVALENT, 127 tests passed) |
 | `make final views gds`, `make top-route top-gds top-views` | the slice and the top through detailed routing and the top's final stage, GDS and the views that the top and flat timing read |
 | `make own-checks` | flat timing, partition budgets and the targets that sign-off does not measure |
-| `make signoff` | every level from its sources to GDS, the late change at both levels included, the full sign-off of all four configurations side by side (`SIGNOFF_JOBS` cores each) with the project's own checks of both designs beside them (outside CI) |
+| `make signoff` | every level from its sources to GDS, the late change at both levels included, the full sign-off of all four configurations, the slices and then the tops two by two (`SIGNOFF_JOBS` cores each), then the project's own checks of both designs (outside CI) |
 | `make handoff` | the views for chip integration of both designs into `build/handoff/frozen` and `build/handoff/eco`, listed in the integration notes |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 
