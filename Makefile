@@ -239,6 +239,9 @@ SIGNOFF_LEVELS := qm_slice qm_top qm_slice_eco qm_top_eco
 # after them, since the targets check reads the top's bench figures from its sign-off report.
 SIGNOFF_JOBS ?= 4
 
+# release bars: the design's own bench alone counts, and no item may stand open
+SIGNOFF_RELEASE ?= --release
+
 signoff: flow
 	status=0; \
 	$(MAKE) eco-function eco-layout eco-equiv eco-top || status=1; \
@@ -246,7 +249,7 @@ signoff: flow
 	for group in "qm_slice qm_slice_eco" "qm_top qm_top_eco"; do \
 	  runs=""; \
 	  for level in $$group; do \
-	    $(SIGNOFF) signoff/$$level.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$$level.log 2>&1 & runs="$$runs $$!"; \
+	    $(SIGNOFF) signoff/$$level.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$$level.log 2>&1 & runs="$$runs $$!"; \
 	  done; \
 	  for run in $$runs; do wait $$run || status=1; done; \
 	done; \
