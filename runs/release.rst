@@ -1,29 +1,153 @@
 Release run
 ===========
 
-The release run is ``make signoff`` in one clean clone. Its first attempt used a clone of ``6af9ffb`` that had
-just passed CI, so its layouts were already built from the clone's own sources. They equal the layouts in
-``runs/`` byte for byte (both DEFs). The run took 10,771 s and ended with EXIT 2, so release 1.0 is not declared.
-
-It showed three faults of the target, and all three are fixed in the Makefile. The fixed target has not been run
-in one piece.
-
-- The late change's sign-off runs read the patched bench copy, and the target did not make it first.
-  Both runs stopped with ``there is no file build/eco/tb/qm_tb_pkg.sv`` and were stopped by hand. In the same
-  clone, ``make eco-function`` then made the copy and both runs were started again by hand.
-- The targets check ran before the top's sign-off report existed (``missing source:
-  build/signoff/qm_top/report.json``), because the own checks ran beside the sign-off runs. They now follow them.
-- The tops ran beside the slices, and their levels check found no passing run of the slice on that GDS. The
-  slices now run first, two side by side, and then the tops.
+Release 1.0 is commit ``7629383``. Its release run was ``make signoff SIGNOFF_JOBS=6`` in a clean clone of that
+commit with an empty HOME. It rebuilt both levels from the RTL to GDS, applied the late change at both levels,
+ran the full sign-off of ``qm_slice``, ``qm_slice_eco``, ``qm_top`` and ``qm_top_eco`` with the release bars
+(``--release``), and then the project's own checks of both designs. It ended with EXIT 0 after 5,676 s
+(1 h 35 min): about 9 minutes to rebuild, 19 minutes for the two slice runs side by side, 62 minutes for the
+two top runs side by side (most of it in the top's DRC), and 4 minutes for the own checks.
 
 .. code-block:: text
 
   SIGNOFF PASS qm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   SIGNOFF PASS qm_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-  SIGNOFF FAIL qm_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults
-          fail qm_slice: no run of its own has judged this GDS; see 'signoff help levels'
-  SIGNOFF FAIL qm_top_eco (not signed off): 30 passed; failed: levels; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS qm_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  FLAT TIMING PASS
+  BUDGETS PASS
+  TARGETS PASS
+  scan shift qm_slice: PASS (12 chains, 5455 scan flops, longest 455, 1.7 s)
+  scan shift qm_top: PASS (128 chains, 14551 scan flops, longest 455, 4.1 s)
+  xcheck qm_slice: PASS (346 cycles checked, 0.1 s, ...)
+  xcheck qm_top: PASS (347 cycles checked, 0.3 s, ...)
+  FLAT TIMING PASS
+  BUDGETS PASS
+  EXIT 0
 
-Apart from levels, every check passed in all four runs, record among them. So the clone reproduced the figures
-in ``runs/signoff.csv`` to within 2% (the tops: setup +48.5 ps, hold +3.3 ps, 189.4 mW). Flat timing and the
-budgets passed for both designs.
+The top's ``levels`` check passed in both top runs, because the slices' runs had passed on the same GDS before
+the tops started. Every report says ``release: true`` and lists no check left out.
+
+At a release only the design's own bench counts for mutants and coverage, so the top's shift run (an extra bench)
+does not. The top's mutant figure is then 93.3% (28 of 30) instead of 96.7%, with the same three survivors that
+``runs/mutants.rst`` explains.
+
+.. list-table:: Sign-off figures of the release run
+   :header-rows: 1
+
+   * - Figure
+     - ``qm_slice``
+     - ``qm_slice_eco``
+     - ``qm_top``
+     - ``qm_top_eco``
+   * - Setup slack at SS
+     - +37.7 ps
+     - +37.8 ps
+     - +48.5 ps
+     - +48.5 ps
+   * - Hold slack at FF, at SS
+     - +13.7 ps, +24.9 ps
+     - +13.7 ps, +23.1 ps
+     - +3.3 ps, +17.8 ps
+     - +3.3 ps, +17.8 ps
+   * - Shift setup at SS
+     - +7,591 ps
+     - +7,589 ps
+     - +286.7 ps
+     - +286.7 ps
+   * - Static IR drop
+     - 0.736%
+     - 0.736%
+     - 1.52%
+     - 1.52%
+   * - Power
+     - 74.8 mW
+     - 74.8 mW
+     - 189.4 mW
+     - 189.4 mW
+   * - Placed cells
+     - 30,965
+     - 30,982
+     - 81,547
+     - 81,547
+   * - Lines, branches covered
+     - 99.6%, 99.5%
+     - 99.6%, 99.5%
+     - 99.6%, 99.2%
+     - 99.6%, 99.2%
+   * - Mutants caught, all and control
+     - 96.7%, 95.0%
+     - 90.0%, 90.0%
+     - 93.3%, 95.0%
+     - 93.3%, 95.0%
+   * - DRC and router violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - Late change
+     -
+     - 17 added, 0 removed, 0 resized, 0 moved, 50 nets rerouted
+     -
+     - 0 added, 0 removed, 0 resized
+
+Every figure equals its row in ``runs/signoff.csv`` (the record check passed in all four runs), and the top's
+setup slack is the same to the femtosecond, 0.048504 ns. The rebuild is deterministic, so the clone's layouts are
+those of the frozen design (slice run 7, top T36) and of the late change.
+
+The project's own checks gave the figures below, for the frozen design and after the late change.
+
+.. list-table:: Own checks of the release run
+   :header-rows: 1
+
+   * - Check
+     - Frozen
+     - After the late change
+   * - Flat timing, func, SS setup and hold
+     - +14.5 ps, +19.7 ps
+     - +14.6 ps, +19.7 ps
+   * - Flat timing, func, FF hold
+     - +5.6 ps
+     - +5.6 ps
+   * - Flat timing, shift, SS setup and FF hold
+     - +282.7 ps, +5.6 ps
+     - +282.7 ps, +5.6 ps
+   * - Partition budgets, tightest pin
+     - 42.0 ps inside, ``u_slice_2/reg_req_address[7]``
+     - 42.0 ps inside, the same pin
+   * - Clock mismatch between levels
+     - 15.5 ps (``u_slice_6`` against ``qm_top``), limit 60 ps
+     - not checked; the budgets report gives the same clock latency at every level
+   * - Equivalence of the changed slice with the patched RTL
+     -
+     - EQUIVALENT (exit 0)
+
+``make handoff`` was then run in the same clone, after the release run; it is not part of ``make signoff``.
+
+Limits of the run
+-----------------
+
+- Sign-off's DRC of the top ran on 260 of its 1,298 windows of 10 um and that of the slice on 36 of 126, as it
+  states; the other windows were not checked.
+- The register files have typical-only timing views and the specification's power, so every timing and IR figure
+  that involves them is an estimate.
+- The project's scan shift ran on the routed netlists of the frozen design, and its four-state reset check on the
+  frozen RTL. The release run left out both for the design after the late change. The scan shift of the changed
+  slice's routed netlist was run afterwards in the same clone (``checks/scan_shift/scan_shift.py
+  build/qm_slice_eco/final.v``) and passed: 12 chains, 5,456 scan flops, longest 456. The four-state reset check
+  was not run on the patched RTL.
+
+First attempt
+-------------
+
+The first attempt ran on ``6af9ffb`` without the release bars and ended with EXIT 2 after 10,771 s. It showed
+three faults of the target, all fixed before the release run:
+
+- The late change's sign-off runs read the patched bench copy, and the target did not make it first. Both runs
+  stopped with ``there is no file build/eco/tb/qm_tb_pkg.sv``. The target now makes the copy first.
+- The targets check ran before the top's sign-off report existed (``missing source:
+  build/signoff/qm_top/report.json``), because the own checks ran beside the sign-off runs. They now follow them.
+- The tops ran beside the slices, and their levels check found no passing run of the slice on that GDS
+  (``fail qm_slice: no run of its own has judged this GDS``). The slices now run first, and then the tops.
+
+Apart from levels, every check passed in all four runs of that attempt.

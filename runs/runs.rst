@@ -358,5 +358,25 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 0
      - 99,310
      - closure-top.rst
+   * - qm_slice
+     - release 1.0, run 7 rebuilt from a clean clone of 7629383, sign-off with the release bars
+     - sign-off, SIGNOFF PASS (ECO slice too)
+     - +37.7
+     - 0
+     - +13.7
+     - 
+     - 0
+     - 7,108
+     - release.rst
+   * - qm_top
+     - release 1.0, T36 rebuilt from a clean clone of 7629383, sign-off with the release bars
+     - sign-off, SIGNOFF PASS (ECO top too)
+     - +48.5
+     - 0
+     - +3.3
+     - 
+     - 0
+     - 99,764
+     - release.rst
 
 The top's area is the die area counted by the layout tool's design-area report, slices included.

@@ -7,11 +7,14 @@ It is built in ASAP7 at two levels: the slice `qm_slice`, hardened once and plac
 ![The routed top level: two rows of four slices around the spine](runs/qm_top_final.png)
 
 The RTL is frozen at the commit named under RTL freeze below, and the late change (the merge also matches color) is applied to copies of it from `eco/`.
-Both levels are signed off as frozen and after the late change: `signoff run` gives SIGNOFF PASS on `qm_slice` (run 7), `qm_top` (T36), `qm_slice_eco` and `qm_top_eco`, and flat timing and the partition budgets pass on both designs.
-These four runs were made on the layouts in `build/`. A first clean-clone run of `make signoff` (runs/release.rst) reproduced every figure but stopped on three faults of the target, since fixed, so release 1.0 is not declared. What is open is listed under Status.
+
+**Release 1.0 is commit `7629383`.**
+Its release run, `make signoff` in a clean clone of that commit, rebuilt both levels to GDS with the late change and gave SIGNOFF PASS with the release bars on `qm_slice`, `qm_top`, `qm_slice_eco` and `qm_top_eco`, and flat timing, the partition budgets, the targets check, the scan shift and the four-state reset check all passed (EXIT 0 in 5,676 s, runs/release.rst).
+The design is signed off as frozen and after the late change. What stays open is listed under Status.
 
 ## Targets and measured results
 
+Every measured figure below was given again by the release run on commit `7629383` (runs/release.rst), which rebuilt the same layouts (slice run 7, top T36). The run column names the record that explains each figure.
 Timing figures are at SS for setup and FF for hold, with 5% OCV and 27 ps setup uncertainty, on extracted wires.
 They rest on the kit's typical-only register-file timing, so they are estimates.
 After the late change the top's layout is the frozen one, with the changed slice in every instance.
@@ -31,7 +34,7 @@ After the late change the top's layout is the frozen one, with the changed slice
 | dequeue latency | at most 9 cycles | 8 cycles | 8 cycles | bench run `test=latency` |
 | coverage, slice | 90% of lines and branches | 99.6% and 99.5% | 99.6% and 99.5% | slice sign-off |
 | mutants caught, slice | 85% of 30, 70% of 20 in control | 96.7%, 95.0% | 90.0%, 90.0% (the draw is kept to the changed unit) | slice sign-off, runs/eco.rst |
-| mutants caught, top | 85% of 30, 70% of 20 in control | 96.7% (93.3% without the shift run, as a release counts), 95.0% | the same | runs/mutants.rst, top sign-off |
+| mutants caught, top | 85% of 30, 70% of 20 in control | 93.3% at the release, where the shift run does not count (96.7% with it), 95.0% | the same | runs/mutants.rst, runs/release.rst |
 | cells, as placed | about 320,000 and 72 macros for the block | slice 30,965 (26,368 synthesized), top 81,547 (38,737 synthesized), block 329,267 and 72 macros | slice 30,982, block 329,403 | sign-off's placed_cells, runs/eco.rst |
 | QUEUES_PER_PORT | 8 to 16, nearest 36,000 cells | 16 | 16 | runs/sizing-slice.rst |
 | slice outline | 1.6:1 at 66% after clock tree and repair | die 132.624 x 82.89 um, core 130.464 x 80.73 um, 66.2% after the tree, 67.5% routed | kept | doc/budgets.rst, slice run 7 |
@@ -49,14 +52,13 @@ The top die that follows is 581.472 x 212.76 um.
 
 ## Status
 
-Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs and the shift run, all passing, mutant and coverage bars met), constraints of both modes at both levels, scan insertion and stitching, both levels through detailed routing and GDS from the committed files, RTL freeze, full sign-off of both levels as frozen and after the late change (SIGNOFF PASS, with `--record`), flat timing and partition budgets of both designs, equivalence of both routed netlists with the RTL by the project's own check (the top's in about 20 s), the late change in the slice (function, layout, equivalence with the patched RTL), and the hand-off views of both designs (`make handoff`, exit 0 on T36).
+Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs and the shift run, all passing, mutant and coverage bars met), constraints of both modes at both levels, scan insertion and stitching, both levels through detailed routing and GDS from the committed files, RTL freeze, full sign-off of both levels as frozen and after the late change (SIGNOFF PASS, with `--record`), flat timing and partition budgets of both designs, equivalence of both routed netlists with the RTL by the project's own check (the top's in about 20 s), the late change in the slice (function, layout, equivalence with the patched RTL), the hand-off views of both designs (`make handoff`, exit 0 on T36), and release 1.0 (`make signoff` from a clean clone of `7629383`, SIGNOFF PASS with the release bars at all four configurations).
 
 The top's layout reads each slice at SS through a view written from the slice's port budgets (`flow/top/budget_view.py`), so its timing keeps the slack that the budgets give the slice; sign-off and flat timing keep the slice's own views.
 Its grid and bump map were redesigned for the drop, every south pin has a buffer at the spine's edge above it, its clock tree is balanced to the slices' mean insertion, and every repair aims at 20 ps of setup (`runs/closure-top.rst`).
 A final stage on the routed top (`flow/top/final.tcl`) removes the buffers that successive repairs stacked on the slice outputs that run straight to top ports; that closed the last budget miss (T36).
 
 Open:
-- the release run: the fixed `make signoff` has not yet run in one piece from a clean clone, so release 1.0 is not declared (runs/release.rst);
 - hold buffers: 10,455 in the frozen top. Stitching the scan chains again in clock-tree order cuts them to 3,187 (T37), but T37 misses flat setup by 16.4 ps at the `deq_req_ready[6]` port, so the clock-tree order stays off (`TOP_SCAN_ORDER`, `runs/closure-top.rst`);
 - two mutants survive the bench at the top, and no run can catch either of them: the saturation of the corrected-error count, which needs about 2^32 counted errors, and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`);
 - the merge cycle of the slice keeps 52.1 ps at SS on a refill path into the drained flag, which the late change does not touch, while the loop of the open-tail register keeps 108.1 ps (`runs/eco.rst`);
@@ -73,7 +75,7 @@ The tools that the project needs are the sign-off command `signoff`, which is th
 | `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests, with the sign-off bench beside the layout; 1,607 s (27 min) in one complete run from a clean clone with an empty HOME (`.ci/run` on commit `6af9ffb`, EXIT 0, both equivalences EQUIVALENT, 127 tests passed) |
 | `make final views gds`, `make top-route top-gds top-views` | the slice and the top through detailed routing and the top's final stage, GDS and the views that the top and flat timing read |
 | `make own-checks` | flat timing, partition budgets and the targets that sign-off does not measure |
-| `make signoff` | every level from its sources to GDS, the late change at both levels included, the full sign-off of all four configurations, the slices and then the tops two by two (`SIGNOFF_JOBS` cores each), then the project's own checks of both designs (outside CI) |
+| `make signoff` | every level from its sources to GDS, the late change at both levels included, the full sign-off of all four configurations with the release bars (`SIGNOFF_RELEASE=` leaves them off), the slices and then the tops two by two (`SIGNOFF_JOBS` cores each), then the project's own checks of both designs (outside CI); 5,676 s with `SIGNOFF_JOBS=6` in the release run |
 | `make handoff` | the views for chip integration of both designs into `build/handoff/frozen` and `build/handoff/eco`, listed in the integration notes |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 
