@@ -122,13 +122,50 @@ The project's own checks gave the figures below, for the frozen design and after
      -
      - EQUIVALENT (exit 0)
 
-``make handoff`` was then run in the same clone, after the release run; it is not part of ``make signoff``.
+``make handoff`` was then run in the same clone, after the release run, since it is not part of ``make signoff``.
+It ended with exit 0, with FLAT TIMING PASS and BUDGETS PASS for both designs. Each corner's view is written in a
+session of its own, and the first clock-to-output arc of the top's view reads 436 ps at SS, 307 ps at TT and 232 ps at
+FF (the slice's 190, 135 and 102 ps), so no view carries another corner's delays.
+
+More DRC draws
+--------------
+
+After the release run, sign-off's DRC was run again in the same clone on other draws of windows
+(``signoff run ... --only drc --seed N``), each on the GDS that the release run had signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Draws
+     - Windows a draw
+     - Violations
+     - Time a draw
+   * - ``qm_top``
+     - 5: the release run's and seeds 2 to 5
+     - 260 of 1,298
+     - 0 in each
+     - 2,783 to 3,128 s at ``-j 5``
+   * - ``qm_slice``
+     - 7: the release run's and seeds 2 to 7
+     - 36 of 126
+     - 0 in each
+     - 465 to 515 s at ``-j 3``
+   * - ``qm_slice_eco``
+     - 6: the release run's and seeds 2 to 6
+     - 36 of 126
+     - 0 in each
+     - 419 to 464 s at ``-j 3``
+
+The draws overlap. Counted by the centres of the window clips that each run left in its folder, the slice's seven
+draws cover 92 of its 126 windows, and the changed slice's six draws cover 88 and hold all 17 added cells. The
+number of distinct windows of the top's draws was not established, since that count merged windows there.
 
 Limits of the run
 -----------------
 
 - Sign-off's DRC of the top ran on 260 of its 1,298 windows of 10 um and that of the slice on 36 of 126, as it
-  states; the other windows were not checked.
+  states. The release run's draw of the changed slice held none of the 17 added cells.
 - The register files have typical-only timing views and the specification's power, so every timing and IR figure
   that involves them is an estimate.
 - The project's scan shift ran on the routed netlists of the frozen design, and its four-state reset check on the

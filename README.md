@@ -60,10 +60,10 @@ A final stage on the routed top (`flow/top/final.tcl`) removes the buffers that 
 
 Open:
 - hold buffers: 10,455 in the frozen top. Stitching the scan chains again in clock-tree order cuts them to 3,187 (T37), but T37 misses flat setup by 16.4 ps at the `deq_req_ready[6]` port, so the clock-tree order stays off (`TOP_SCAN_ORDER`, `runs/closure-top.rst`);
-- two mutants survive the bench at the top, and no run can catch either of them: the saturation of the corrected-error count, which needs about 2^32 counted errors, and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`);
+- two mutants survive the bench at the top, and no run can catch either of them: the saturation of the corrected-error count, which needs about 2^32 counted errors, and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`). At a release a third one counts, the test enable of a clock gate held at 0, since only the shift run catches it and the release counts the design's own bench alone (93.3% against the bar of 85%);
 - the merge cycle of the slice keeps 52.1 ps at SS on a refill path into the drained flag, which the late change does not touch, while the loop of the open-tail register keeps 108.1 ps (`runs/eco.rst`);
 - flat setup keeps 14.5 ps at SS, against the 20 ps that the top's repairs aim at, on a path inside the slices (`u_refill.c_valid` to `u_enqueue.drained_now`);
-- sign-off's DRC samples 260 of the top's 1,298 windows, as it states;
+- sign-off's DRC samples 260 of the top's 1,298 windows and 36 of the slice's 126, as it states. Further draws on the release GDS found 0 violations: five of the top, seven of the slice (92 windows in all) and six of the changed slice, which hold all 17 added cells (runs/release.rst);
 - the IR figures rest on the specification's register-file power, an estimate, and the timing on the kit's typical-only register-file views.
 
 ## Building and testing
@@ -72,7 +72,7 @@ The tools that the project needs are the sign-off command `signoff`, which is th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests, with the sign-off bench beside the layout; 1,607 s (27 min) in one complete run from a clean clone with an empty HOME (`.ci/run` on commit `6af9ffb`, EXIT 0, both equivalences EQUIVALENT, 127 tests passed) |
+| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests, with the sign-off bench beside the layout; 1,280 s (21 min) in one complete run from a clean clone with an empty HOME (`.ci/run` on commit `d23b095`, EXIT 0, both equivalences EQUIVALENT, 127 tests passed) |
 | `make final views gds`, `make top-route top-gds top-views` | the slice and the top through detailed routing and the top's final stage, GDS and the views that the top and flat timing read |
 | `make own-checks` | flat timing, partition budgets and the targets that sign-off does not measure |
 | `make signoff` | every level from its sources to GDS, the late change at both levels included, the full sign-off of all four configurations with the release bars (`SIGNOFF_RELEASE=` leaves them off), the slices and then the tops two by two (`SIGNOFF_JOBS` cores each), then the project's own checks of both designs (outside CI); 5,676 s with `SIGNOFF_JOBS=6` in the release run |
