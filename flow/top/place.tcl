@@ -55,28 +55,126 @@ foreach slice [get_cells -filter "ref_name == qm_slice"] {
   }
 }
 
-# output registers and pointers of the response buffers in the east cap beside their ports. Placed freely
-# they settled halfway between the stations of the west slices and the east edge, so the port ready
-# reached their clock gates late. The entries and the write pointer that enables their gates stay free,
-# since neither depends on the ready.
+# port registers in the caps and the spine centre, one region an edge. Each register stays within the reach
+# that the port budgets give its interface (TOP_PORT_REACH, um), counted along x and y from its port. A region
+# is as deep as its cap, or as the tightest reach less the span of its pins along the edge, whichever is less.
+# Placed freely, the dequeue request registers sat beside the far slices' stations, up to 460 um from their
+# ports. The response buffers' output registers and pointers keep to the east cap as before, since the port
+# ready reaches their clock gates late; their entries and write pointer stay free.
+source flow/top/port_chains.tcl
+set reach_of [dict create {*}$::env(PORT_REACH)]
+set die [$block getDieArea]
+set west [$die xMax]
 set east 0
 foreach slice [get_cells -filter "ref_name == qm_slice"] {
-  set east [expr {max($east, [[[$block findInst [get_full_name $slice]] getBBox] xMax])}]
+  set outline [[$block findInst [get_full_name $slice]] getBBox]
+  set west [expr {min($west, [$outline xMin])}]
+  set east [expr {max($east, [$outline xMax])}]
 }
-set die [$block getDieArea]
-set region [odb::dbRegion_create $block response]
-odb::dbBox_create $region [expr {$east + $halo}] [$die yMin] [expr {[$die xMax] - $halo}] [$die yMax]
-set group [odb::dbGroup_create $region response]
-set members 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string first "u_dequeue_router.gen_lane" $name] == 0 && [string first "u_response_buffer." $name] > 0
-      && [string first ".gen_entry" $name] < 0 && [string first ".write_pointer" $name] < 0} {
+set edges [dict create]
+set cap_blockages {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set reach ""
+  dict for {prefix distance} $reach_of {
+    if {[string first $prefix $name] == 0} {
+      set reach [expr {round($distance * $micron)}]
+    }
+  }
+  if {$reach eq ""} continue
+  set registers [port_registers $bterm]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x <= [$die xMin] + $halo} {
+    set edge west
+  } elseif {$x >= [$die xMax] - $halo} {
+    set edge east
+  } else {
+    set edge south
+  }
+  dict lappend edges $edge [list $x $y $reach $registers]
+}
+
+set spine_low [expr {round([lindex $::spine_box 1] * $micron)}]
+set spine_high [expr {round([lindex $::spine_box 3] * $micron)}]
+set band [expr {round((10.5 + $::slice_halo) * $micron)}]
+dict for {edge ports} $edges {
+  set xs [lmap port $ports { lindex $port 0 }]
+  set ys [lmap port $ports { lindex $port 1 }]
+  set reach [tcl::mathfunc::min {*}[lmap port $ports { lindex $port 2 }]]
+  set registers [concat {*}[lmap port $ports { lindex $port 3 }]]
+  set low [tcl::mathfunc::min {*}$ys]
+  set high [tcl::mathfunc::max {*}$ys]
+  set left [tcl::mathfunc::min {*}$xs]
+  set right [tcl::mathfunc::max {*}$xs]
+  switch $edge {
+    west {
+      set box [list [$die xMin] $low [expr {min($west - $halo, [$die xMin] + $reach - ($high - $low))}] $high]
+    }
+    east {
+      set box [list [expr {max($east + $halo, [$die xMax] - $reach + ($high - $low))}] $low [$die xMax] $high]
+    }
+    south {
+      # the spine centre between the bands, above the pins, sized for its registers at about 30%
+      set area 0
+      foreach inst $registers {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+      }
+      set right [expr {max($right, $left + 10 * $micron)}]
+      set height [expr {min($spine_high - $spine_low - 2 * $band, round($area / 0.3 / ($right - $left)))}]
+      set middle [expr {($spine_low + $spine_high) / 2}]
+      set box [list $left [expr {$middle - $height / 2}] $right [expr {$middle + $height / 2}]]
+    }
+  }
+
+  # the far corner of the region from each pin must lie within the reach
+  lassign $box x0 y0 x1 y1
+  foreach port $ports {
+    lassign $port x y distance
+    set farthest [expr {max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1))}]
+    if {$farthest > $distance} {
+      error "region $edge: [expr {$farthest / double($micron)}] um from a port whose reach is [expr {$distance / double($micron)}] um"
+    }
+  }
+
+  # the cap above and below the region is kept empty. Other cells, pushed out of the region, went there,
+  # up to 100 um from the spine, and the occupancy sums missed setup by 64 ps
+  if {$edge eq "west"} {
+    set cap [list [$die xMin] [expr {$west - $halo}]]
+  } elseif {$edge eq "east"} {
+    set cap [list [expr {$east + $halo}] [$die xMax]]
+  }
+  if {$edge ne "south"} {
+    lappend cap_blockages [odb::dbBlockage_create $block [lindex $cap 0] [$die yMin] [lindex $cap 1] $y0]
+    lappend cap_blockages [odb::dbBlockage_create $block [lindex $cap 0] $y1 [lindex $cap 1] [$die yMax]]
+  }
+
+  set region [odb::dbRegion_create $block ports_$edge]
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region ports_$edge]
+  set members 0
+  foreach inst [lsort -unique $registers] {
+    if {[$inst getGroup] ne "NULL"} {
+      error "[$inst getName] is a port register and already in region [[$inst getGroup] getName]"
+    }
     $group addInst $inst
     incr members
   }
+  if {$edge eq "east"} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string first "u_dequeue_router.gen_lane" $name] == 0 && [string first "u_response_buffer." $name] > 0
+          && [string first ".gen_entry" $name] < 0 && [string first ".write_pointer" $name] < 0
+          && [$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        incr members
+      }
+    }
+  }
+  puts "region ports_$edge: [llength [lsort -unique $registers]] port registers, $members cells, box [lmap value $box { expr {$value / double($micron)} }] um"
 }
-puts "region response: $members cells"
 
 # timing-driven placement, then scan chains by location. Stitched after a placement without timing,
 # the chains held the spine-centre stations where that placement had left them, 150 um off their path.
@@ -118,6 +216,12 @@ repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 optimize_mirroring
+
+# the caps' taps and end caps lie under the blockages, which the placement check refuses, so they go once
+# every cell has its place
+foreach blockage $cap_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -17,9 +17,11 @@ TOP_CLOCK_SKEW = 30
 TOP_HOLD_MARGIN = 10
 # setup margin of the repairs: the flat check and sign-off read the slices and wires a few ps apart from the layout
 TOP_SETUP_MARGIN = 20
-# scan chains stitched again in clock-tree order once the tree is built: a quarter of the hold buffers, but on
-# T33's placement it cost 16 ps of flat setup at an east port and three scan-output budgets (T34), so it is off
-TOP_SCAN_ORDER ?= 0
+# scan chains stitched again in clock-tree order once the tree is built, which takes a quarter of the hold buffers
+TOP_SCAN_ORDER ?= 1
+# reach of the port registers from their ports in um, by interface, derived from the port budgets in the
+# partition budgets document
+TOP_PORT_REACH = enq_ 116 occ_ 116 deq_req_ 162 deq_rsp_ 139 s_axi_ 370
 TOP_ROUTE_SECONDS = 3600
 SLICE_GDS = $(SLICE)/final.gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -68,12 +70,12 @@ $(TOP)/pdn.odb: $(TOP)/pdn.sha
 	$(PNR_RUN) flow/top/pdn.tcl > $(TOP)/pdn.log 2>&1
 
 $(TOP)/place.sha: $(TOP)/pdn.odb FORCE
-	@$(STAMP) $@ $< flow/top/place.tcl flow/top/top.mk flow/common/scan_stitch.tcl $(TOP_SDC_FILES)
+	@$(STAMP) $@ $< flow/top/place.tcl flow/top/port_chains.tcl flow/top/top.mk flow/common/scan_stitch.tcl $(TOP_SDC_FILES)
 
 $(TOP)/place.odb: $(TOP)/place.sha
 	IN=$(TOP)/pdn OUT=$(TOP)/place SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 	SIZES=$(TOP)/floorplan_sizes.tcl PLACE_DENSITY=$(TOP_PLACE_DENSITY) SCAN_CHAINS=$(TOP_SCAN_CHAINS) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
-	$(PNR_RUN) flow/top/place.tcl > $(TOP)/place.log 2>&1
+	PORT_REACH="$(TOP_PORT_REACH)" $(PNR_RUN) flow/top/place.tcl > $(TOP)/place.log 2>&1
 
 $(TOP)/place.png: $(TOP)/place.odb flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/place.def LEFS="$(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS)" OUT=$@ \
@@ -88,7 +90,7 @@ $(TOP)/cts.odb: $(TOP)/cts.sha
 	$(PNR_RUN) flow/top/cts.tcl > $(TOP)/cts.log 2>&1
 
 $(TOP)/route.sha: $(TOP)/cts.odb FORCE
-	@$(STAMP) $@ $< flow/top/route.tcl flow/top/corners.tcl flow/top/top.mk $(TOP_SDC_FILES)
+	@$(STAMP) $@ $< flow/top/route.tcl flow/top/port_chains.tcl flow/top/corners.tcl flow/top/top.mk $(TOP_SDC_FILES)
 
 $(TOP)/route.odb: $(TOP)/route.sha
 	IN=$(TOP)/cts OUT=$(TOP)/route SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
@@ -97,7 +99,7 @@ $(TOP)/route.odb: $(TOP)/route.sha
 
 # last edits on the routed database: stacked buffers on the slice-to-port chains, with their nets routed again
 $(TOP)/final.sha: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $< flow/top/final.tcl flow/top/corners.tcl $(TOP_SDC_FILES)
+	@$(STAMP) $@ $< flow/top/final.tcl flow/top/port_chains.tcl flow/top/corners.tcl $(TOP_SDC_FILES)
 
 $(TOP)/final.odb: $(TOP)/final.sha
 	IN=$(TOP)/route OUT=$(TOP)/final SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
