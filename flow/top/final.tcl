@@ -5,57 +5,14 @@ set block [ord::get_db_block]
 set out $::env(OUT)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-# buffers stacked back to back on the slice outputs that run straight to a top output port (the functional
-# scan outputs). Each repair round put its own buffer beside the last one, so up to five stand within 3 um
-# and cost some 130 ps on a path that the budgets hold to 300 ps outside the slice. The first buffer after
-# the slice pin drives the wire, the others go unless they stand farther than that from the last one kept.
-set reach [ord::microns_to_dbu 5.0]
-
-proc chain_to_slice {bterm} {
-  set chain {}
-  set net [$bterm getNet]
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      return {}
-    }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] getName] eq "qm_slice"} {
-      return $chain
-    }
-    if {![string match BUF* [[$inst getMaster] getName]] || [llength [$net getITerms]] > 2} {
-      return {}
-    }
-    set chain [linsert $chain 0 $inst]
-    set net [[$inst findITerm A] getNet]
-  }
-  return {}
-}
-
-set stacked {}
-set chains 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} continue
-  set chain [chain_to_slice $bterm]
-  if {[llength $chain] < 3} continue
-  incr chains
-  set kept [lindex $chain 0]
-  foreach inst [lrange $chain 1 end] {
-    lassign [$kept getLocation] x0 y0
-    lassign [$inst getLocation] x1 y1
-    if {[$inst isDoNotTouch] || abs($x1 - $x0) + abs($y1 - $y0) > $reach} {
-      set kept $inst
-    } else {
-      lappend stacked [$inst getName]
-    }
-  }
-}
-puts "stacked buffers: [llength $stacked] on $chains slice-to-port chains"
+# buffers stacked back to back on the chains that drive output ports. The route stage takes off those of the
+# repairs on global routes; this stage finds those that the repairs after detailed routing add, and removes
+# them with their nets routed again. On each chain the first buffer is kept, and every later one goes that
+# stands within 5 um of the last one kept and is not held. Hold buffers are delay and stay.
+source flow/top/port_chains.tcl
+set stacks [stacked_buffers $block [ord::microns_to_dbu 5.0]]
+set stacked [concat {*}[dict values $stacks]]
+puts "stacked buffers: [llength $stacked] in [dict size $stacks] stacks on output port chains"
 
 # the nets around the removed buffers lose their wires and get new global routes
 set touched {}

@@ -41,6 +41,13 @@ if {[llength $port_buffers]} {
   set_dont_touch $port_buffers
 }
 
+# the electrical repair above buffers a net, then the new buffer's own net, and so on, up to five buffers
+# within 3 um on one output chain, each too weak to meet the sharper edges that it sets for a net near the
+# slices. Each such stack on a chain to an output port becomes its first buffer, sized as the strongest.
+source flow/top/port_chains.tcl
+lassign [unstack_output_chains $block [ord::microns_to_dbu 5.0]] removed stacks
+puts "stacked buffers after the repairs on global routes: $removed in $stacks stacks, removed"
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
