@@ -15,6 +15,9 @@ LEVELS = {
         "channel_max": 10.0,
         "slices": 8,
         "top_chains": 32,
+        # reach of the port registers from their ports in um, derived from the port budgets
+        "port_reach": [("enq_", 116.0), ("occ_", 116.0), ("deq_req_", 162.0), ("deq_rsp_", 139.0),
+                       ("s_axi_", 370.0)],
         "pin_sides": [
             (r"(enq|occ)_", "west"),
             (r"deq_", "east"),
@@ -83,7 +86,9 @@ def read_def(path):
         name = item.split()[1].replace("\\", "")
         layer = re.search(r"\+\s*LAYER\s+(\S+)", item)
         place = re.search(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(\S+)\s+(\S+)\s*\)", item)
+        direction = re.search(r"\+\s*DIRECTION\s+(\S+)", item)
         pins[name] = {
+            "direction": direction.group(1) if direction else None,
             "layer": layer.group(1) if layer else None,
             "x": float(place.group(2)) / scale if place else None,
             "y": float(place.group(3)) / scale if place else None,
@@ -240,6 +245,77 @@ def check_scan(design, chains_expected, problems, figures):
         problems.append(f"{len(flops) - sum(lengths)} scan flops lie on no chain of this level")
 
 
+def passes_through(master):
+    return master.startswith(("BUF", "INV", "HB"))
+
+
+def port_registers(port, design):
+    # registers that take the port, or drive it, through buffers and inverters only
+    components, nets = design["components"], design["nets"]
+    net_of, loads, driver = {}, {}, {}
+    for net, terms in nets.items():
+        for inst, pin in terms:
+            net_of[(inst, pin)] = net
+            if inst == "PIN" or inst not in components:
+                continue
+            if pin in ("Y", "QN", "Q"):
+                driver[net] = inst
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    start = net_of.get(("PIN", port))
+    if start is None:
+        return []
+    found = []
+    if design["pins"][port]["direction"] == "OUTPUT":
+        net = start
+        for _ in range(256):
+            inst = driver.get(net)
+            if inst is None:
+                return []
+            master = components[inst]["master"]
+            if "DF" in master:
+                return [inst]
+            if not passes_through(master) or (inst, "A") not in net_of:
+                return []
+            net = net_of[(inst, "A")]
+        return []
+    frontier, seen = [start], set()
+    while frontier:
+        net = frontier.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in loads.get(net, []):
+            master = components[inst]["master"]
+            if "DF" in master and pin == "D":
+                found.append(inst)
+            elif passes_through(master) and (inst, "Y") in net_of:
+                frontier.append(net_of[(inst, "Y")])
+    return found
+
+
+def check_port_registers(design, reaches, problems, figures):
+    count = 0
+    worst = None
+    for port, pin in sorted(design["pins"].items()):
+        reach = next((distance for prefix, distance in reaches if port.startswith(prefix)), None)
+        if reach is None or pin["x"] is None:
+            continue
+        for inst in port_registers(port, design):
+            component = design["components"][inst]
+            if not component["placed"]:
+                continue
+            count += 1
+            distance = abs(component["x"] - pin["x"]) + abs(component["y"] - pin["y"])
+            margin = reach - distance
+            worst = margin if worst is None else min(worst, margin)
+            if margin < 0:
+                problems.append(f"port register {inst} of {port} stands {distance:.1f} um from its port, "
+                                f"over its reach of {reach:.0f} um")
+    figures["port_registers"] = count
+    figures["port_reach_margin"] = round(worst, 1) if worst is not None else None
+
+
 def check_level(level, def_path, lef_paths, root):
     target = LEVELS[level]
     problems = []
@@ -382,6 +458,8 @@ def check_level(level, def_path, lef_paths, root):
         if high and (level != "qm_top" or net not in ("VDD", "VSS")):
             problems.append(f"net {net} has wires on {', '.join(sorted(high))}")
 
+    if "port_reach" in target:
+        check_port_registers(design, target["port_reach"], problems, figures)
     check_scan(design, target["top_chains"], problems, figures)
     return problems, figures
 

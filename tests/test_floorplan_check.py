@@ -19,6 +19,7 @@ def test_planned_top_passes():
     result = run_check("floorplan_top_good.def")
     assert result.returncode == 0, result.stdout + result.stderr
     assert "qm_top: PASS" in result.stdout
+    assert "port_registers=2 " in result.stdout
 
 
 def test_broken_top_fails_on_each_fault():
@@ -28,7 +29,9 @@ def test_broken_top_fails_on_each_fault():
                   "channel between u_slice_6 and u_slice_7 is 12.000 um wide",
                   "stray_buffer (BUFx2_ASAP7_75t_R) lies in a channel",
                   "pin enq_valid[0] is on the south edge, planned west",
-                  "scan chain 3 ends on the synchronizer stage"):
+                  "scan chain 3 ends on the synchronizer stage",
+                  "port register ready_register of deq_req_ready[6] stands 203.9 um from its port, "
+                  "over its reach of 162 um"):
         assert fault in result.stdout, result.stdout
 
 

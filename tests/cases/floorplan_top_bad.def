@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN qm_top ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 603072 219780 ) ;
-COMPONENTS 41 ;
+COMPONENTS 45 ;
 - u_slice_0 qm_slice + FIRM ( 16416 133380 ) N ;
 - u_slice_1 qm_slice + FIRM ( 160416 133380 ) N ;
 - u_slice_2 qm_slice + FIRM ( 304416 133380 ) N ;
@@ -46,8 +46,12 @@ COMPONENTS 41 ;
 - chain29_flop SDFHx1_ASAP7_75t_R + PLACED ( 410000 110000 ) N ;
 - chain30_flop SDFHx1_ASAP7_75t_R + PLACED ( 440000 110000 ) N ;
 - chain31_flop SDFHx1_ASAP7_75t_R + PLACED ( 470000 110000 ) N ;
+- enq_buffer BUFx2_ASAP7_75t_R + PLACED ( 2000 120000 ) N ;
+- enq_register DFFHQNx1_ASAP7_75t_R + PLACED ( 5000 120000 ) N ;
+- ready_register DFFHQNx1_ASAP7_75t_R + PLACED ( 399000 120000 ) N ;
+- ready_inverter INVx1_ASAP7_75t_R + PLACED ( 598000 120000 ) N ;
 END COMPONENTS
-PINS 67 ;
+PINS 69 ;
 - enq_valid[0] + NET enq_valid[0] + DIRECTION INPUT + USE SIGNAL
   + PORT
     + LAYER M4 ( -16 -200 ) ( 16 200 )
@@ -316,8 +320,16 @@ PINS 67 ;
   + PORT
     + LAYER M7 ( -16 -200 ) ( 16 200 )
     + PLACED ( 287936 200 ) N ;
+- enq_data[0] + NET enq_data[0] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 200 120000 ) N ;
+- deq_req_ready[6] + NET deq_req_ready[6] + DIRECTION OUTPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -16 -200 ) ( 16 200 )
+    + PLACED ( 602872 120000 ) N ;
 END PINS
-NETS 64 ;
+NETS 68 ;
 - scan_in[0] ( PIN scan_in[0] ) ( chain0_flop SI ) ;
 - chain0_out ( chain0_flop QN ) ( PIN scan_out[0] ) ;
 - scan_in[1] ( PIN scan_in[1] ) ( chain1_flop SI ) ;
@@ -382,5 +394,9 @@ NETS 64 ;
 - chain30_out ( chain30_flop QN ) ( PIN scan_out[30] ) ;
 - scan_in[31] ( PIN scan_in[31] ) ( chain31_flop SI ) ;
 - chain31_out ( chain31_flop QN ) ( PIN scan_out[31] ) ;
+- enq_data[0] ( PIN enq_data[0] ) ( enq_buffer A ) ;
+- enq_buffered ( enq_buffer Y ) ( enq_register D ) ;
+- ready_state ( ready_register QN ) ( ready_inverter A ) ;
+- deq_req_ready[6] ( ready_inverter Y ) ( PIN deq_req_ready[6] ) ;
 END NETS
 END DESIGN
