@@ -104,6 +104,15 @@ from = ["core_rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously at their pins and enter a two-flop synchronizer of their own domain"
 
+# the top's cells once the scan chains follow the clock tree and the port registers stand at their ports
+[[goal]]
+figure = "cell_area_um2"
+max = 11299.9
+
+[[goal]]
+figure = "power_mw"
+max = 189.4
+
 # bumps of 16 um, each rail on a 50 um pitch: power and ground alternate along every row and the rows lie symmetric
 # about the spine (integration notes, bump map). Each bump feeds the three m9 straps under it along its pad.
 [power]
