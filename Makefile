@@ -254,7 +254,7 @@ signoff: flow
 	  for run in $$runs; do wait $$run || status=1; done; \
 	done; \
 	for level in $(SIGNOFF_LEVELS); do cat $(BUILD)/signoff/$$level.log; done; \
-	for part in own-checks scan-shift xcheck eco-flat-timing eco-budgets; do $(MAKE) $$part || status=1; done; \
+	for part in own-checks scan-shift xcheck eco-xcheck eco-flat-timing eco-budgets; do $(MAKE) $$part || status=1; done; \
 	exit $$status
 
 -include flow/top/top.mk

@@ -6,7 +6,7 @@ ECO_TB := $(ECO)/tb
 ECO_PATCH = patch -p1 -d $(ECO) --forward --force --fuzz=0 --no-backup-if-mismatch --reject-file=-
 ECO_LEVELS := qm_slice_eco qm_top_eco
 
-.PHONY: eco-function eco-bench
+.PHONY: eco-function eco-bench eco-xcheck
 
 # patched rtl and a file list that names it
 $(ECO)/rtl.stamp: eco/rtl.patch $(shell find rtl -type f)
@@ -33,3 +33,8 @@ eco-bench: eco-function
 	  $(SIGNOFF) signoff/$$level.toml --only lock,design,bench,mutants,coverage -j $(SIDE_THREADS) \
 	    --out $(ECO)/signoff/$$level.bench || status=1; \
 	done; exit $$status
+
+# four-state reset check of the changed design at both levels
+eco-xcheck: eco-function
+	SIDE_THREADS=$(SIDE_THREADS) python3 checks/xcheck/xcheck.py qm_slice qm_top --out $(ECO)/xcheck \
+	  --sources $$(grep -v '^#' $(ECO)/files.f) $(ECO_RTL)/macros/*.sv
