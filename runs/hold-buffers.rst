@@ -170,7 +170,7 @@ The flop-to-flop scan wire falls from 46,791 to 38,078 um.
 Results
 -------
 
-Each stage was run from the placement named, with the stage scripts and settings of ``flow/top/top.mk``, at three threads, in ``build/helper_hold``.
+Each stage was run from the placement named, with the stage scripts and settings of ``flow/top/top.mk``, at three threads, in ``build/hold_study``.
 The repeat of T22 at three threads gave T22's tree-stage DEF byte for byte and its global-route report.
 T22's placement ran the scripts of T22; the placements of e27872c and T33 ran the scripts of their commits, with the budget view of the slice and a setup margin of 20 ps.
 Hold buffers are those the repairs report as inserted, and slack is that of the stage's own report (placement estimates after the tree, global routes at global route).

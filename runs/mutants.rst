@@ -30,8 +30,9 @@ That run now also holds 248 descriptors at once in every slice and then drains t
 With the mutant, slice 7 answers with the packets of another queue.
 
 Mutant 2 would make ``ECC_CORRECTED`` saturate from 0xFFF7FFF0 on, instead of from 0xFFFFFFF0.
-The count starts at 0 after every core reset and cannot be preloaded, and each corrected error needs a register write to arm it, with at most one error per slice in a cycle.
-About 2^32 errors must therefore be counted before the mutated input takes effect, which would take more than 5 x 10^8 cycles, so no bench run can reach it.
+The count starts at 0 after every core reset, no register loads it, and each corrected error needs a register write to arm it, with at most one error per slice in a cycle.
+A run that counts its way there needs about 2^32 errors, more than 5 x 10^8 cycles.
+A run that sets the counter near 2^32 from the testbench (a deposit on the count register) and then injects a few errors could catch the mutant, but the bench has no such run yet, and the bench stays as released in this revision.
 The ``ecc`` run now checks the part of that counter that a run can reach.
 Errors in the head state of all eight slices are read by requests of one cycle, three times over, so the count carries past its low four bits (24 are expected) and ``ECC_FIRST`` must capture slice 0.
 
@@ -44,7 +45,7 @@ Sign-off did not try to prove the equivalence ("survivors were not tried for dif
 Runs
 ----
 
-The mutated copies were run in Verilator in ``build/helper_mut``: ``shift`` with mutant 24 failed (``queue 104 packet counter kept 1 with scan_en high``), and ``exhaust`` with mutant 27 failed (``lane 7 queue 7.0.4 ... page 4bea10 length 13894, expected page 2e59e9 length 2713``).
+The mutated copies were run in Verilator in ``build/mutants``: ``shift`` with mutant 24 failed (``queue 104 packet counter kept 1 with scan_en high``), and ``exhaust`` with mutant 27 failed (``lane 7 queue 7.0.4 ... page 4bea10 length 13894, expected page 2e59e9 length 2713``).
 ``ecc`` with mutant 2 and ``registers`` and ``range`` with mutant 109 passed.
 On the real RTL, all twelve runs and ``shift`` passed in Verilator and in the simulator.
 Sign-off was then run on the committed bench, with ``env -u LIBS -u SYNTH_LIBS signoff run signoff/qm_top.toml --only lock,design,bench,mutants,coverage -j 3`` and the same command on ``signoff/qm_slice.toml``.
