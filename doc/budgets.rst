@@ -72,3 +72,53 @@ the input budget.
 All hold budgets are 0 ps. Every port has a BUFx4_ASAP7_75t_R driver and a 10 fF load.
 
 In the shift mode every clock runs at 10 ns and every port has a budget of 2 ns, a fifth of the period.
+
+Port registers of the top
+-------------------------
+
+Every register of the top that takes an input port, or drives an output port, through buffers and
+inverters only is a port register. The layout finds them on the netlist and places them in one region
+on each edge: the west cap for enqueue and occupancy, the east cap for the dequeue request and response,
+and the spine centre above the south pins for AXI4-Lite. Each region lies within the reach of its
+interface, counted along x and y from every one of its pins, and the floorplan check in CI holds every
+port register to that reach.
+
+The reach is the length of wire that the port path can take within its budget. An output path is the
+register's clock-to-output, the wire with its buffers and the port buffer. An input path is the port
+buffer, the wire and the register's setup. The time left for the wire is the period less the external
+budget, the setup uncertainty, the clock arrival mismatch between the top's registers and the budget's
+reference (the 60 ps of the slice budgets), the 20 ps that the top's repairs keep in hand, and the
+register's clock-to-output (95 ps) or setup (30 ps). The wire is counted at 2.2 ps/um at SS, the rate
+of the slowest port path seen in the layout: the ``deq_req_ready[6]`` path of run T37 took 397.6 ps from
+its register's output to the port, about 180 um away, through eleven repair buffers.
+
+=================  ========  ==========  ============  =========  ==========
+Interface          Period    Budget      Direction     Wire time  Reach
+=================  ========  ==========  ============  =========  ==========
+Enqueue            909 ps    450 ps      in            322 ps     146 um
+Enqueue ready      909 ps    450 ps      out           257 ps     116 um
+Occupancy          909 ps    450 ps      out           257 ps     116 um
+Dequeue request    909 ps    350 ps      in            422 ps     191 um
+Dequeue ready      909 ps    350 ps      out           357 ps     162 um
+Dequeue response   909 ps    400 ps      out           307 ps     139 um
+AXI4-Lite          1818 ps   800 ps      out           816 ps     370 um
+AXI4-Lite          1818 ps   800 ps      in            881 ps     400 um
+=================  ========  ==========  ============  =========  ==========
+
+Each interface takes the smaller reach of its two directions (``TOP_PORT_REACH``): 116 um for enqueue
+and occupancy, 162 um for the dequeue request, 139 um for the response and 370 um for AXI4-Lite. A region
+is as deep as its cap, or as the reach less the span of its pins along the edge, whichever is less. The
+occupancy pins span 102.5 um of the west edge, so the west region is 13.3 um deep. The ready inputs and
+valid inputs of every interface meet logic before a register and have no port register.
+
+A port register whose inputs come from far away carries that wire on its input side, where it has the
+whole cycle. The ``deq_req_ready`` register of lane ``i`` takes the credit of the station at slice ``i``,
+up to about 470 um west of the east cap, through the credit adders and compares. That side has the
+period less the uncertainty, the clock-to-output of the station register, the register's setup and the
+repairs' margin, 909 - 27 - 95 - 30 - 20 = 737 ps. A long wire gets strong repeaters from the repairs:
+the longest request input of the rebuilt release 1.0 layout took 256 ps for 462 um through BUFx12f
+buffers, 0.55 ps/um, so 470 um takes about 260 ps and leaves about 480 ps for the credit logic. Its port
+side keeps 357 ps for at most 162 um. The request registers carry their wire on the output side in the
+same way, towards the station at the slice's column, with the same 737 ps. The occupancy lane registers
+take their sums from the band beside each slice, at most about 460 um from the west cap, with the same
+time.
