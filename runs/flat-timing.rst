@@ -71,3 +71,48 @@ The mean clock arrival is 529.1 ps at the top's registers and 491.1 to 505.6 ps 
 The top's layout times the slice pins against the slice's timing views, which ask far less than the budgets, so the top spends the slack that the budgets keep for the slice.
 For example ``enq_ready`` reaches the 45 enables of its FIFO's output register through six small repair buffers with 123 ps of slack at the top, and the FIFO output registers of the eastern slices lie up to 30 um from their slice pins.
 The fix is to give the top's layout the budgets as constraints on the slice pins, or views written from the budgets, and it is not done.
+
+The merge cycle in flat timing and in the slice's own timing
+------------------------------------------------------------
+
+The slice's merge cycle, ``u_refill.c_valid`` to ``u_enqueue.drained_now``, has +52.1 ps in the slice's own
+timing and +14.5 ps in the flat run, on the release 1.0 layout rebuilt on this machine. Both reports were
+taken with the layout tool's timer on the same netlist and the same SS parasitics of the slice, the flat one
+with the top's constraints and all eight slices (``u_slice_1`` below), the slice's own with the slice's
+constraints.
+
+The clock side is the same in both. The launch and capture branches inside the slice have the same buffers
+and delays, and clock reconvergence pessimism removal gives back the whole common path, which in the flat run
+includes the top's tree (8.75 ps in the slice's own run, 39.41 ps flat):
+
+.. code-block:: text
+
+                               slice's own     flat
+  launch clock at c_valid          243.64    517.69
+  capture clock at drained_now    1114.36   1357.76
+  clock reconvergence pessimism      8.75     39.41
+  capture less launch, with it     879.47    879.48
+
+The 37.6 ps are in the data path, on four gates whose input slews and loads are equal in both runs:
+
+.. code-block:: text
+
+                                          load (fF)  slice's own    flat
+  u_slice_1/_47630_/Y (AO32x1_ASAP7_75t_R)      0.68       48.54      57.78
+  u_slice_1/_47631_/Y (AO331x1_ASAP7_75t_L)     1.71       50.07      62.26
+  u_slice_1/_47636_/Y (OR5x1_ASAP7_75t_SL)      1.79       46.89      56.44
+  u_slice_1/_47647_/Y (OR4x1_ASAP7_75t_SL)      0.71       35.92      42.51
+
+The timer's delay calculation for ``_47630_`` from B2 falling shows the difference. Both runs take 46.2 ps
+from the table at an input slew of 17.9 ps and 0.68 fF; the flat run then adds 8.8 ps for inputs that switch
+together, which the slice's own run does not add::
+
+  Inputs that switch together: delay 8.799, slew 1.840
+
+The arrival windows of the five inputs of that gate are the same in both runs, shifted by the slice's clock
+insertion (A1 477 to 636 ps, A2 449 to 779 ps, B2 472 to 821 ps in the slice's own run, and 243.4 ps later
+flat), so the windows do not explain why the slice's own run leaves the term out. The cause was not found.
+The term is a real effect of inputs that switch together, so the flat figure is the more pessimistic one
+and the slice's own layout timing is the optimistic side by 37.6 ps on this path. That is a finding against
+the slice's figures from the layout tool (the +52.1 ps of the merge cycle, runs/eco.rst). Sign-off's own
+timing of the slice (+37.7 ps at SS) was not compared path by path, and nothing was changed on either side.

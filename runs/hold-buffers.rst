@@ -259,3 +259,52 @@ Not run or not checked
 
 Detailed routing, the repair after it, sign-off, flat timing and the power of the new chains were not run.
 The functional hold buffers at the slice pins and ports (about 4,500 in every run) are unchanged in number and were not studied further.
+
+Hold buffers in T39
+-------------------
+
+T39 stitches the chains in clock-tree order and places the port registers at their ports
+(runs/ports-top.rst). It holds 3,499 hold buffers, against 10,455 in T36. Here each buffer is counted by the
+net structure on which it stands, followed through buffers back to its driver and on to its load on the
+routed netlist, not by its worst hold path, since the path counting used for T22 was not run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - T36
+     - T39
+   * - top register
+     - scan input of a top register (shift hops)
+     - 7,592
+     - 141
+   * - input port
+     - D pin of a port register
+     - 1,693
+     - 1,498
+   * - slice output pin
+     - D pin of a top register
+     - 554
+     - 1,301
+   * - top logic
+     - D pin of a top register
+     - 356
+     - 365
+   * - top register or logic
+     - other logic
+     - 167
+     - 120
+   * - top logic
+     - output port
+     - 41
+     - 31
+   * - input port, or top logic
+     - other logic, a scan input, or a D pin and logic
+     - 52
+     - 43
+
+The shift hops are gone. What remains holds the inputs at their port registers, whose input delay has no
+minimum beyond 0 ps, and the paths from slice outputs into the stations, where the slices' clock arrives
+later than the top's. The slice outputs gained about 750 buffers, since their stations now see the top's
+tree as built with the new chains.

@@ -378,5 +378,55 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 0
      - 99,764
      - release.rst
+   * - qm_top
+     - T38a, port registers in regions of their edges, chains in clock-tree order
+     - placement, stopped
+     - -62.2
+     - -1,270.9
+     - 
+     - 
+     - n/a
+     - 97,398
+     - ports-top.rst
+   * - qm_top
+     - T38b, T38a with the caps around the regions blocked
+     - placement, failed the placement check
+     - 
+     - 
+     - 
+     - 
+     - n/a
+     - 
+     - ports-top.rst
+   * - qm_top
+     - T38c, T38b with the blockages taken off after placement, output chains stripped before the route repairs
+     - global routing, failed (held south pin net)
+     - 
+     - 
+     - 
+     - 
+     - n/a
+     - 
+     - ports-top.rst
+   * - qm_top
+     - T38d, T38c keeping held buffers
+     - detailed routing and GDS
+     - +6.2
+     - 0
+     - +7.2
+     - 
+     - 0
+     - 99,318
+     - ports-top.rst
+   * - qm_top
+     - T39, T38b with stacks taken off after the repairs on global routes
+     - detailed routing and GDS
+     - +20.2
+     - 0
+     - +5.9
+     - 
+     - 0
+     - 99,253
+     - ports-top.rst
 
 The top's area is the die area counted by the layout tool's design-area report, slices included.
