@@ -48,6 +48,22 @@ source flow/top/port_chains.tcl
 lassign [unstack_output_chains $block [ord::microns_to_dbu 5.0]] removed stacks
 puts "stacked buffers after the repairs on global routes: $removed in $stacks stacks, removed"
 
+# the chains are held from here on, so the repairs on extracted wires may size their buffers but add none
+set chain_nets {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  foreach inst [output_chain $bterm] {
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      lappend chain_nets [$net getName]
+    }
+  }
+}
+puts "output chain nets held: [llength $chain_nets]"
+if {[llength $chain_nets]} {
+  set_dont_touch [get_nets $chain_nets]
+}
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
