@@ -105,7 +105,14 @@ the final stage removes:
   stacked buffers after the repairs on global routes: 1004 in 581 stacks, removed
   stacked buffers: 6 in 6 stacks on output port chains
 
-So the final stage still finds 6, not 0. No change of the repairs after detailed routing was tried.
+So T39's final stage still found 6. T40 holds the nets of the output chains once their stacks are taken off,
+so that the repairs on extracted wires may size the chains' buffers but add none, and its final stage finds
+none. Its routed figures and its 3,499 hold buffers equal T39's.
+
+.. code-block:: text
+
+  output chain nets held: 1539
+  stacked buffers: 0 in 0 stacks on output port chains
 
 Results
 -------
@@ -115,7 +122,7 @@ Results
 
    * - figure
      - T36 (release 1.0)
-     - T39
+     - T39 (T40 where it differs)
    * - routed WNS in the flow, SS
      - +19.5 ps
      - +20.2 ps
@@ -139,16 +146,15 @@ Results
      - +328.3 ps
    * - partition budgets
      - pass, tightest 42.0 ps
-     - pass, tightest 26.6 ps (``u_slice_2/reg_rsp_rdata[22]``)
+     - pass, tightest 26.6 ps (``u_slice_2/reg_rsp_rdata[22]``; T40: 26.5 ps)
    * - port registers beyond their reach
      - 123
      - 0
    * - stacked buffers found by the final stage
      - 31 on 16 chains from the top's own inverters (not removed), 22 on 9 slice chains (removed)
-     - 6 in 6 stacks, removed
+     - 6 in 6 stacks, removed (T40: 0)
 
 ``deq_req_ready[6]``, T37's failing path, is not among the 20 worst paths of T39's flat run, all of which
 have at least 13.7 ps. Flat setup is 0.8 ps below release 1.0's, on an input path inside the east cap, and
-short of the 20 ps that the repairs aim at. The T39 layout was rebuilt in the project's own build folder
-from the committed scripts, with the same 3,499 hold buffers. Its sign-off run is recorded in
-runs/signoff-top.rst where it finished.
+short of the 20 ps that the repairs aim at. T40's flat run gives the same figures as T39's (setup +13.7 ps, hold +5.9 ps
+at FF and +18.4 ps at SS, shift +328.3 ps).

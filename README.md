@@ -12,6 +12,20 @@ The RTL is frozen at the commit named under RTL freeze below, and the late chang
 Its release run, `make signoff` in a clean clone of that commit, rebuilt both levels to GDS with the late change and gave SIGNOFF PASS with the release bars on `qm_slice`, `qm_top`, `qm_slice_eco` and `qm_top_eco`, and flat timing, the partition budgets, the targets check, the scan shift and the four-state reset check all passed (EXIT 0 in 5,676 s, runs/release.rst).
 The design is signed off as frozen and after the late change. What stays open is listed under Status.
 
+**Release 1.1 is in progress and not released.** From commit `ce5be5d` on, the top's flow places every port register within a reach of its port derived from the port budgets (doc/budgets.rst), stitches the scan chains in clock-tree order, and takes stacked repair buffers off the output chains in the route stage (runs/ports-top.rst).
+Only the top's layout changes: the RTL, the slice and the changed slice are as in release 1.0, which stays buildable from its commit.
+No clean-clone release run of this flow has been made, so release 1.0 is the signed-off design.
+
+| figure | release 1.0 (T36) | current flow (T40) |
+|---|---|---|
+| top hold buffers | 10,455 | 3,499 |
+| port registers beyond their reach | 123 | 0 |
+| stacked buffers found by the final stage | 31 on 16 chains, and 22 on 9 slice chains | 0 |
+| top design area | 99,764 um2 | 99,253 um2 |
+| routed setup and hold in the flow | +19.5, +5.6 ps | +20.2, +5.9 ps |
+| flat setup at SS, hold at FF | +14.5, +5.6 ps | +13.7, +5.9 ps (FLAT TIMING PASS) |
+| partition budgets | pass, tightest 42.0 ps | pass, tightest 26.5 ps (`u_slice_2/reg_rsp_rdata[22]`) |
+
 ## Targets and measured results
 
 Every measured figure below was given again by the release run on commit `7629383` (runs/release.rst), which rebuilt the same layouts (slice run 7, top T36). The run column names the record that explains each figure.
@@ -59,10 +73,10 @@ Its grid and bump map were redesigned for the drop, every south pin has a buffer
 A final stage on the routed top (`flow/top/final.tcl`) removes the buffers that successive repairs stacked on the slice outputs that run straight to top ports; that closed the last budget miss (T36).
 
 Open:
-- hold buffers: 10,455 in the frozen top. Stitching the scan chains again in clock-tree order cuts them to 3,187 (T37), but T37 misses flat setup by 16.4 ps at the `deq_req_ready[6]` port, so the clock-tree order stays off (`TOP_SCAN_ORDER`, `runs/closure-top.rst`);
+- hold buffers: 10,455 in the released top. The current flow has 3,499 (T40), with the scan chains in clock-tree order and the port registers at their ports, which cured T37's flat setup miss at `deq_req_ready[6]`; it is not released (runs/ports-top.rst);
 - two mutants survive the bench at the top: the saturation of the corrected-error count, which a run would reach only by counting about 2^32 errors or by setting the count near 2^32 from the testbench, and the bench has no such run yet; and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`). At a release a third one counts, the test enable of a clock gate held at 0, since only the shift run catches it and the release counts the design's own bench alone (93.3% against the bar of 85%);
 - the merge cycle of the slice keeps 52.1 ps at SS on a refill path into the drained flag, which the late change does not touch, while the loop of the open-tail register keeps 108.1 ps (`runs/eco.rst`);
-- flat setup keeps 14.5 ps at SS, against the 20 ps that the top's repairs aim at, on a path inside the slices (`u_refill.c_valid` to `u_enqueue.drained_now`);
+- flat setup keeps 14.5 ps at SS in release 1.0, against the 20 ps that the top's repairs aim at, on a path inside the slices (`u_refill.c_valid` to `u_enqueue.drained_now`). That path has 52.1 ps in the slice's own layout timing; the 37.6 ps between them are the timer's term for inputs that switch together, which the flat run adds on four gates and the slice's own run leaves out, for a cause not found, so the slice's own layout timing is the optimistic side on this path (runs/flat-timing.rst). The current flow's worst flat path, +13.7 ps (T40), runs from `deq_rsp_ready[7]` to a response buffer count in the east cap, 0.8 ps below release 1.0's figure;
 - sign-off's DRC samples 260 of the top's 1,298 windows and 36 of the slice's 126, as it states. Further draws on the release GDS found 0 violations: five of the top, seven of the slice (92 windows in all) and six of the changed slice, which hold all 17 added cells (runs/release.rst);
 - the IR figures rest on the specification's register-file power, an estimate, and the timing on the kit's typical-only register-file views.
 
