@@ -428,7 +428,6 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 0
      - 99,253
      - ports-top.rst
-
    * - qm_top
      - T40, T39 with the output chains held after their stacks are taken off
      - detailed routing and GDS
@@ -439,4 +438,5 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 0
      - 99,253
      - ports-top.rst
+
 The top's area is the die area counted by the layout tool's design-area report, slices included.
