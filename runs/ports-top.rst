@@ -1,5 +1,5 @@
 Top port registers, scan order and stacked buffers (T38 to T40)
-==============================================================
+===============================================================
 
 T37 cut the top's hold buffers to a third by stitching the scan chains in clock-tree order, but missed flat
 setup by 16.4 ps from the ``deq_req_ready[6]`` register, which stood about 180 um from its port. This pass
