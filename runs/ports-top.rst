@@ -158,3 +158,25 @@ Results
 have at least 13.7 ps. Flat setup is 0.8 ps below release 1.0's, on an input path inside the east cap, and
 short of the 20 ps that the repairs aim at. T40's flat run gives the same figures as T39's (setup +13.7 ps, hold +5.9 ps
 at FF and +18.4 ps at SS, shift +328.3 ps).
+
+Checks of T40
+-------------
+
+T40 was rebuilt in the project's own build folder from the committed scripts (``make flow``), with the same
+3,499 hold buffers and 0 stacked buffers, and the slice's DEF and GDS equal to those of the copy that T40 was
+first built beside (same SHA-256).
+
+* Slice sign-off on that slice (``signoff run signoff/qm_slice.toml``): SIGNOFF PASS, 29 passed, setup
+  +37.7 ps, hold +13.7 ps, as in release 1.0.
+* Top, ``signoff run signoff/qm_top.toml --early build/qm_top/place.def``: SIGNOFF PARTIAL with lock,
+  placement, constrained, exceptions and sdc passed.
+* Equivalence of the routed top with the RTL: EQUIVALENT (exit 0). Scan shift of the routed top: PASS, 32
+  chains, 14,551 flops, longest 455.
+* ``checks/floorplan_check.py``: PASS for both levels, 948 port registers on the placed top, the farthest
+  57.6 um inside its reach. ``checks/routed/routed.py``: ROUTED PASS, +20.15 ps, +5.85 ps, 0 violations.
+* Top sign-off with ``--record``: every check that had finished when the run was cut short passed
+  (lock, size, placement, structure, design, crossings, grid, parasitics, electrical, slack, corners, equiv,
+  macros, rtl, bench, coverage, lvs, power, ir, routing, exceptions, constrained, clocks, sdc, gatesim,
+  mutants). drc, which took about two hours on earlier tops, had not finished, so levels, the goals and the
+  record were not judged and runs/signoff.csv keeps release 1.0's rows. The new goals on cell area and power
+  are therefore not yet measured by sign-off.
