@@ -103,11 +103,9 @@ The 37.6 ps are in the data path, on four gates whose input slews and loads are 
   u_slice_1/_47636_/Y (OR5x1_ASAP7_75t_SL)      1.79       46.89      56.44
   u_slice_1/_47647_/Y (OR4x1_ASAP7_75t_SL)      0.71       35.92      42.51
 
-The timer's delay calculation for ``_47630_`` from B2 falling shows the difference. Both runs take 46.2 ps
-from the table at an input slew of 17.9 ps and 0.68 fF; the flat run then adds 8.8 ps for inputs that switch
-together, which the slice's own run does not add::
-
-  Inputs that switch together: delay 8.799, slew 1.840
+The timer's delay calculation for ``_47630_`` from B2 falling (``report_dcalc``) shows the difference.
+Both runs take 46.2 ps from the table at an input slew of 17.9 ps and 0.68 fF. The flat run then adds
+8.8 ps of delay and 1.8 ps of slew for inputs that switch together, which the slice's own run does not add.
 
 The arrival windows of the five inputs of that gate are the same in both runs, shifted by the slice's clock
 insertion (A1 477 to 636 ps, A2 449 to 779 ps, B2 472 to 821 ps in the slice's own run, and 243.4 ps later
