@@ -99,11 +99,11 @@ $(TOP)/route.odb: $(TOP)/route.sha
 
 # last edits on the routed database: stacked buffers on the slice-to-port chains, with their nets routed again
 $(TOP)/final.sha: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $< flow/top/final.tcl flow/top/port_chains.tcl flow/top/corners.tcl $(TOP_SDC_FILES)
+	@$(STAMP) $@ $< flow/top/final.tcl flow/top/port_chains.tcl flow/top/corners.tcl flow/top/top.mk $(TOP_SDC_FILES)
 
 $(TOP)/final.odb: $(TOP)/final.sha
 	IN=$(TOP)/route OUT=$(TOP)/final SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
-	MACRO_LEFS="$(TOP_MACRO_LEFS)" ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) \
+	MACRO_LEFS="$(TOP_MACRO_LEFS)" ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
 	$(PNR_RUN) flow/top/final.tcl > $(TOP)/final.log 2>&1
 
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
