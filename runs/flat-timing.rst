@@ -114,3 +114,25 @@ The term is a real effect of inputs that switch together, so the flat figure is 
 and the slice's own layout timing is the optimistic side by 37.6 ps on this path. That is a finding against
 the slice's figures from the layout tool (the +52.1 ps of the merge cycle, runs/eco.rst). Sign-off's own
 timing of the slice (+37.7 ps at SS) was not compared path by path, and nothing was changed on either side.
+
+The term switched off
+^^^^^^^^^^^^^^^^^^^^^
+
+The layout tool's timer has a setting for that term (on by default). Flat sessions with the slices' netlists
+linked, as ``make flat-timing`` reads them, on T40 and on T41c (runs/power-top.rst), with the term on and off:
+
+.. code-block:: text
+
+                                                        term on   term off
+  T40, merge cycle of u_slice_1                           +14.49     +52.62
+  T40, worst of the design                                +13.74     +13.74
+  T41c, u_occupancy.deq_port[4] to gen_port[11].bytes[23]  +11.62     +28.31
+
+With the term off, the merge cycle comes within 0.5 ps of the slice's own +52.1 ps, so the whole gap of
+37.6 ps is that term. The occupancy path is inside the top, and has +28.31 ps with the term on in a session of
+the top alone with the slices as timing views (one corner, T41c's SPEF), and in the layout's own two-corner
+session. The term is therefore added where the slices' netlists are linked, on a slice's path and on a top
+path alike; why the top alone and the slice alone leave it out was not found. Sign-off times each level alone,
+with the slices as timing views at the top, so none of its figures comes from a session that links the
+slices' netlists; only the project's flat check does. That check stays as it is, the stricter side. The top flow's power recovery keeps twice the
+setup margin for it (runs/power-top.rst).

@@ -438,5 +438,75 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 0
      - 99,253
      - ports-top.rst
+   * - qm_top
+     - T40, full sign-off with --record
+     - sign-off, SIGNOFF FAIL (goal power_mw 189.67 over 189.4)
+     - +14.0
+     - 0
+     - +4.9
+     - 
+     - 0
+     - 99,253
+     - power-top.rst
+   * - qm_top
+     - T41a, T40 with a power recovery call after the repairs on global routes
+     - detailed routing and GDS, 189.68 mW
+     - +19.6
+     - 0
+     - +5.2
+     - 
+     - 0
+     - 
+     - power-top.rst
+   * - qm_top
+     - T41b, T40 with core_clk input paths held 8 ps over their budgets
+     - detailed routing and GDS, 189.70 mW
+     - +6.3
+     - 0
+     - +6.1
+     - 
+     - 0
+     - 
+     - power-top.rst
+   * - qm_top
+     - T41c, upsized registers to the smallest size at the setup margin
+     - detailed routing and GDS, 189.50 mW, flat +11.6
+     - +19.1
+     - 0
+     - +5.8
+     - 
+     - 0
+     - 99,228
+     - power-top.rst
+   * - qm_top
+     - T41d, T41c at twice the margin, repairs pricing power at 2 %
+     - detailed routing and GDS
+     - +13.4
+     - 0
+     - +5.3
+     - 
+     - 0
+     - 99,234
+     - power-top.rst
+   * - qm_top
+     - T41e, as T41d at 5 %
+     - detailed routing and GDS
+     - +2.3
+     - 0
+     - +6.6
+     - 
+     - 0
+     - 99,242
+     - power-top.rst
+   * - qm_top
+     - T41, registers and thresholds recovered at twice the setup margin
+     - detailed routing and GDS, 189.09 mW, flat +14.49
+     - +19.0
+     - 0
+     - +5.9
+     - 
+     - 0
+     - 99,231
+     - power-top.rst
 
 The top's area is the die area counted by the layout tool's design-area report, slices included.
