@@ -308,3 +308,7 @@ The shift hops are gone. What remains holds the inputs at their port registers, 
 minimum beyond 0 ps, and the paths from slice outputs into the stations, where the slices' clock arrives
 later than the top's. The slice outputs gained about 750 buffers, since their stations now see the top's
 tree as built with the new chains.
+
+T40 and T41 keep T39's 3,499 hold buffers and their classes: T40 changes only how the output chains are held,
+and T41's final stage (power recovery, runs/power-top.rst) sizes registers and swaps thresholds but adds or
+removes no hold buffer (3,499 counted in T41's routed netlist).
