@@ -1,6 +1,89 @@
 Release run
 ===========
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``3b90456``. Its release run was ``make signoff SIGNOFF_JOBS=7`` in a clean clone of that
+commit with an empty HOME, in a folder outside the work folder. It rebuilt both levels from the RTL to GDS with
+the late change, ran the full sign-off of the four configurations with the release bars, and then the project's
+own checks of both designs. It ended with EXIT 0 after 5,315 s (1 h 29 min).
+
+.. code-block:: text
+
+  SIGNOFF PASS qm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS qm_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qm_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  FLAT TIMING PASS
+  BUDGETS PASS
+  TARGETS PASS
+  scan shift qm_slice: PASS (12 chains, 5455 scan flops, longest 455, 1.9 s)
+  scan shift qm_top: PASS (128 chains, 14551 scan flops, longest 455, 2.9 s)
+  xcheck qm_slice: PASS (346 cycles checked, ...)    frozen RTL
+  xcheck qm_top: PASS (347 cycles checked, ...)
+  xcheck qm_slice: PASS (346 cycles checked, ...)    patched RTL of the late change
+  xcheck qm_top: PASS (347 cycles checked, ...)
+  FLAT TIMING PASS
+  BUDGETS PASS
+  EXIT 0
+
+- The top's goals (cell area below 11,300 um2, power at most 189.4 mW), levels and record passed in both top
+  runs. Record compared 19 figures with runs/signoff.csv, whose top rows come from the ``--record`` runs of T41
+  (``qm_top`` in the project's own build folder, ``qm_top_eco`` in a first clone), both SIGNOFF PASS with 29
+  checks passed.
+- The lock check was not applicable in the clone: the locked list lies beside the work folder, and the clone
+  stood elsewhere. ``signoff lock`` in the work folder at the same commit gave LOCK PASS (0 of 5 locked files
+  missing or changed, 0 pending rows).
+- DRC ran on 260 of the top's 1,298 windows, as it states. No further draw was made for this release.
+- The clone's slice and changed slice DEF and GDS are byte-equal (``cmp``) to those of release 1.0 rebuilt from
+  ``7629383`` in a clone of its own, and its top DEF equals T41's.
+
+.. list-table:: The top in release 1.0 and 1.1 (sign-off and own checks of the release runs)
+   :header-rows: 1
+
+   * - Figure
+     - release 1.0
+     - release 1.1
+   * - Setup at SS, hold at FF (sign-off)
+     - +48.5 ps, +3.3 ps
+     - +11.2 ps, +5.0 ps
+   * - Cell area, power
+     - 11,682.2 um2, 189.44 mW
+     - 11,148.5 um2, 189.09 mW
+   * - Wire
+     - 905,419 um
+     - 877,289 um
+   * - Flat setup at SS, hold at FF and SS (frozen)
+     - +14.5, +5.6, +19.7 ps
+     - +14.49, +5.90, +26.19 ps
+   * - Flat setup at SS after the late change
+     - +14.6 ps
+     - +14.58 ps
+   * - Flat shift setup at SS
+     - +282.7 ps
+     - +317.7 ps
+   * - Partition budgets, tightest pin
+     - 42.0 ps (``u_slice_2/reg_req_address[7]``)
+     - 26.2 ps (``u_slice_2/reg_rsp_rdata[22]``)
+   * - Mutants at the release
+     - three survivors (runs/mutants.rst)
+     - the same three
+
+The slice figures equal release 1.0's, since the slice is the same layout.
+
+``make handoff`` was then run in the same clone and ended with exit 0, with FLAT TIMING PASS and BUDGETS PASS
+for both designs.
+
+A first attempt, on the preceding commit ``4be4f45``, passed ``--release --record`` to every run. Sign-off
+refused that in all four (``CI and releases compare figures with the record; write it in a run of your own``),
+so no configuration was signed off there; the own checks passed except the targets check, which lacked the
+top's report. The record runs of T41 were then made on their own, their rows committed as ``3b90456``, and the
+release run above made from it.
+
+Release 1.0
+-----------
+
 Release 1.0 is commit ``7629383``. Its release run was ``make signoff SIGNOFF_JOBS=6`` in a clean clone of that
 commit with an empty HOME. It rebuilt both levels from the RTL to GDS, applied the late change at both levels,
 ran the full sign-off of ``qm_slice``, ``qm_slice_eco``, ``qm_top`` and ``qm_top_eco`` with the release bars

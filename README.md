@@ -12,23 +12,31 @@ The RTL is frozen at the commit named under RTL freeze below, and the late chang
 Its release run, `make signoff` in a clean clone of that commit, rebuilt both levels to GDS with the late change and gave SIGNOFF PASS with the release bars on `qm_slice`, `qm_top`, `qm_slice_eco` and `qm_top_eco`, and flat timing, the partition budgets, the targets check, the scan shift and the four-state reset check all passed (EXIT 0 in 5,676 s, runs/release.rst).
 The design is signed off as frozen and after the late change. What stays open is listed under Status.
 
-**Release 1.1 is in progress and not released.** From commit `ce5be5d` on, the top's flow places every port register within a reach of its port derived from the port budgets (doc/budgets.rst), stitches the scan chains in clock-tree order, and takes stacked repair buffers off the output chains in the route stage (runs/ports-top.rst).
-Only the top's layout changes: the RTL, the slice and the changed slice are as in release 1.0, which stays buildable from its commit.
-No clean-clone release run of this flow has been made, so release 1.0 is the signed-off design.
+**Release 1.1 is commit `3b90456`.**
+It changes the top's layout only: every port register stands within a reach of its port derived from the port budgets (doc/budgets.rst), the scan chains are stitched in clock-tree order, stacked repair buffers are taken off the output chains in the route stage (runs/ports-top.rst), and the final stage recovers power on the extracted wires (runs/power-top.rst).
+The RTL, the slice and the changed slice are those of release 1.0: their DEF and GDS from the release run are byte-equal to those of release 1.0 rebuilt from `7629383`, which stays buildable.
+Its release run, `make signoff` in a clean clone of `3b90456` with an empty HOME, gave SIGNOFF PASS with the release bars on `qm_slice`, `qm_top`, `qm_slice_eco` and `qm_top_eco`, and every own check passed (EXIT 0 in 5,315 s, runs/release.rst); `make handoff` then ended with exit 0 in the same clone.
 
-| figure | release 1.0 (T36) | current flow (T40) |
+![The routed top of release 1.1 (T41)](runs/qm_top_t41.png)
+
+| figure | release 1.0 (T36) | release 1.1 (T41) |
 |---|---|---|
 | top hold buffers | 10,455 | 3,499 |
-| port registers beyond their reach | 123 | 0 |
+| port registers beyond their reach | not measured (123 in the rebuilt layout) | 0 |
 | stacked buffers found by the final stage | 31 on 16 chains, and 22 on 9 slice chains | 0 |
-| top design area | 99,764 um2 | 99,253 um2 |
-| routed setup and hold in the flow | +19.5, +5.6 ps | +20.2, +5.9 ps |
-| flat setup at SS, hold at FF | +14.5, +5.6 ps | +13.7, +5.9 ps (FLAT TIMING PASS) |
-| partition budgets | pass, tightest 42.0 ps | pass, tightest 26.5 ps (`u_slice_2/reg_rsp_rdata[22]`) |
+| `qm_top` cell_area_um2 (goal below 11,300) | 11,682.2 | 11,148.5 |
+| `qm_top` power_mw (goal at most 189.4) | 189.44 | 189.09 |
+| top setup at SS, hold at FF (sign-off) | +48.5, +3.3 ps | +11.2, +5.0 ps |
+| flat setup at SS, hold at FF | +14.5, +5.6 ps | +14.5, +5.9 ps (the slice's merge cycle in both; the top's own paths +19.6 ps and up) |
+| partition budgets | pass, tightest 42.0 ps | pass, tightest 26.2 ps (`u_slice_2/reg_rsp_rdata[22]`) |
+| slice and changed slice | run 7 and its late change | byte-equal DEF and GDS to 1.0's rebuild |
+
+The top's own setup slack in sign-off fell from +48.5 to +11.2 ps (T40, before the power recovery, had +14.0 ps); its worst path was not traced in the records, and the target of release 1.1 is slack >= 0.
+Flat setup cannot exceed the slice's merge cycle, +14.49 ps in both releases, without changing the released slice, so the aim of +20 ps is met by the top's own paths only.
 
 ## Targets and measured results
 
-Every measured figure below was given again by the release run on commit `7629383` (runs/release.rst), which rebuilt the same layouts (slice run 7, top T36). The run column names the record that explains each figure.
+Every measured figure below is release 1.0's, given by its release run on commit `7629383` (runs/release.rst), which rebuilt the same layouts (slice run 7, top T36); release 1.1's top figures are in the table above and in runs/release.rst. The run column names the record that explains each figure.
 Timing figures are at SS for setup and FF for hold, with 5% OCV and 27 ps setup uncertainty, on extracted wires.
 They rest on the kit's typical-only register-file timing, so they are estimates.
 After the late change the top's layout is the frozen one, with the changed slice in every instance.
@@ -66,17 +74,17 @@ The top die that follows is 581.472 x 212.76 um.
 
 ## Status
 
-Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs and the shift run, all passing, mutant and coverage bars met), constraints of both modes at both levels, scan insertion and stitching, both levels through detailed routing and GDS from the committed files, RTL freeze, full sign-off of both levels as frozen and after the late change (SIGNOFF PASS, with `--record`), flat timing and partition budgets of both designs, equivalence of both routed netlists with the RTL by the project's own check (the top's in about 20 s), the late change in the slice (function, layout, equivalence with the patched RTL), the hand-off views of both designs (`make handoff`, exit 0 on T36), and release 1.0 (`make signoff` from a clean clone of `7629383`, SIGNOFF PASS with the release bars at all four configurations).
+Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs and the shift run, all passing, mutant and coverage bars met), constraints of both modes at both levels, scan insertion and stitching, both levels through detailed routing and GDS from the committed files, RTL freeze, full sign-off of both levels as frozen and after the late change (SIGNOFF PASS, with `--record`), flat timing and partition budgets of both designs, equivalence of both routed netlists with the RTL by the project's own check (the top's in about 20 s), the late change in the slice (function, layout, equivalence with the patched RTL), the hand-off views of both designs (`make handoff`, exit 0 on T36 and on T41), release 1.0 (`make signoff` from a clean clone of `7629383`, SIGNOFF PASS with the release bars at all four configurations), and release 1.1 (the same from `3b90456`, with the top's new layout).
 
 The top's layout reads each slice at SS through a view written from the slice's port budgets (`flow/top/budget_view.py`), so its timing keeps the slack that the budgets give the slice; sign-off and flat timing keep the slice's own views.
 Its grid and bump map were redesigned for the drop, every south pin has a buffer at the spine's edge above it, its clock tree is balanced to the slices' mean insertion, and every repair aims at 20 ps of setup (`runs/closure-top.rst`).
 A final stage on the routed top (`flow/top/final.tcl`) removes the buffers that successive repairs stacked on the slice outputs that run straight to top ports; that closed the last budget miss (T36).
 
 Open:
-- hold buffers: 10,455 in the released top. The current flow has 3,499 (T40), with the scan chains in clock-tree order and the port registers at their ports, which cured T37's flat setup miss at `deq_req_ready[6]`; it is not released (runs/ports-top.rst);
+- hold buffers: 3,499 in release 1.1's top (10,455 in release 1.0), counted by class in runs/hold-buffers.rst by net structure, not by worst hold path;
 - two mutants survive the bench at the top: the saturation of the corrected-error count, which a run would reach only by counting about 2^32 errors or by setting the count near 2^32 from the testbench, and the bench has no such run yet; and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`). At a release a third one counts, the test enable of a clock gate held at 0, since only the shift run catches it and the release counts the design's own bench alone (93.3% against the bar of 85%);
 - the merge cycle of the slice keeps 52.1 ps at SS on a refill path into the drained flag, which the late change does not touch, while the loop of the open-tail register keeps 108.1 ps (`runs/eco.rst`);
-- flat setup keeps 14.5 ps at SS in release 1.0, against the 20 ps that the top's repairs aim at, on a path inside the slices (`u_refill.c_valid` to `u_enqueue.drained_now`). That path has 52.1 ps in the slice's own layout timing; the 37.6 ps between them are the timer's term for inputs that switch together, which the flat run adds on four gates and the slice's own run leaves out, for a cause not found, so the slice's own layout timing is the optimistic side on this path (runs/flat-timing.rst). The current flow's worst flat path, +13.7 ps (T40), runs from `deq_rsp_ready[7]` to a response buffer count in the east cap, 0.8 ps below release 1.0's figure;
+- flat setup keeps 14.5 ps at SS in both releases, against the 20 ps that the top's repairs aim at, on a path inside the slices (`u_refill.c_valid` to `u_enqueue.drained_now`). That path has 52.1 ps in the slice's own timing; the 37.6 ps between them are the flat timer's term for inputs that switch together, which is added only where the slices' netlists are linked (+52.6 ps with it switched off), so the slice's own layout timing is the optimistic side on this path; why the slice alone leaves it out was not found (runs/flat-timing.rst);
 - sign-off's DRC samples 260 of the top's 1,298 windows and 36 of the slice's 126, as it states. Further draws on the release GDS found 0 violations: five of the top, seven of the slice (92 windows in all) and six of the changed slice, which hold all 17 added cells (runs/release.rst);
 - the IR figures rest on the specification's register-file power, an estimate, and the timing on the kit's typical-only register-file views.
 
@@ -89,7 +97,7 @@ The tools that the project needs are the sign-off command `signoff`, which is th
 | `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests, with the sign-off bench beside the layout; 1,280 s (21 min) in one complete run from a clean clone with an empty HOME (`.ci/run` on commit `d23b095`, EXIT 0, both equivalences EQUIVALENT, 127 tests passed) |
 | `make final views gds`, `make top-route top-gds top-views` | the slice and the top through detailed routing and the top's final stage, GDS and the views that the top and flat timing read |
 | `make own-checks` | flat timing, partition budgets and the targets that sign-off does not measure |
-| `make signoff` | every level from its sources to GDS, the late change at both levels included, the full sign-off of all four configurations with the release bars (`SIGNOFF_RELEASE=` leaves them off), the slices and then the tops two by two (`SIGNOFF_JOBS` cores each), then the project's own checks of both designs (outside CI); 5,676 s with `SIGNOFF_JOBS=6` in the release run |
+| `make signoff` | every level from its sources to GDS, the late change at both levels included, the full sign-off of all four configurations with the release bars (`SIGNOFF_RELEASE=` leaves them off), the slices and then the tops two by two (`SIGNOFF_JOBS` cores each), then the project's own checks of both designs (outside CI); 5,676 s with `SIGNOFF_JOBS=6` in release 1.0's release run, 5,315 s with `SIGNOFF_JOBS=7` in release 1.1's |
 | `make handoff` | the views for chip integration of both designs into `build/handoff/frozen` and `build/handoff/eco`, listed in the integration notes |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 
