@@ -508,5 +508,15 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 0
      - 99,231
      - power-top.rst
+   * - qm_top
+     - release 1.1, T41 rebuilt from a clean clone of 3b90456, sign-off with the release bars
+     - sign-off, SIGNOFF PASS (ECO top too)
+     - +11.2
+     - 0
+     - +5.0
+     - 
+     - 0
+     - 99,231
+     - release.rst
 
 The top's area is the die area counted by the layout tool's design-area report, slices included.
