@@ -31,8 +31,8 @@ With the mutant, slice 7 answers with the packets of another queue.
 
 Mutant 2 would make ``ECC_CORRECTED`` saturate from 0xFFF7FFF0 on, instead of from 0xFFFFFFF0.
 The count starts at 0 after every core reset, no register loads it, and each corrected error needs a register write to arm it, with at most one error per slice in a cycle.
-A run that counts its way there needs about 2^32 errors, more than 5 x 10^8 cycles.
-A run that sets the counter near 2^32 from the testbench (a deposit on the count register) and then injects a few errors could catch the mutant, but the bench has no such run yet, and the bench stays as released in this revision.
+A run that counts its way there needs about 2^32 errors, more than 5 x 10^8 cycles, and a bench may only reach the count through the ports, so no short run can catch the mutant.
+It is a long counter whose top bits no run within the bench's time reaches, and the mutant bars of the specification allow for such survivors.
 The ``ecc`` run now checks the part of that counter that a run can reach.
 Errors in the head state of all eight slices are read by requests of one cycle, three times over, so the count carries past its low four bits (24 are expected) and ``ECC_FIRST`` must capture slice 0.
 
