@@ -96,10 +96,36 @@ foreach bterm [$block getBTerms] {
   dict lappend edges $edge [list $x $y $reach $registers]
 }
 
+# an edge whose pins span too much of its reach for one region 10 um deep is split along the edge, each
+# region over a run of pins in order; the first keeps the edge's name
+set min_depth [expr {round(10 * $micron)}]
+set regions {}
+dict for {edge ports} $edges {
+  if {$edge eq "south"} {
+    lappend regions ports_$edge $edge $ports
+    continue
+  }
+  set reach [tcl::mathfunc::min {*}[lmap port $ports { lindex $port 2 }]]
+  set run {}
+  set region_name ports_$edge
+  set count 0
+  foreach port [lsort -integer -index 1 $ports] {
+    if {[llength $run] && [lindex $port 1] - [lindex $run 0 1] > $reach - $min_depth} {
+      lappend regions $region_name $edge $run
+      incr count
+      set region_name ports_${edge}_$count
+      set run {}
+    }
+    lappend run $port
+  }
+  lappend regions $region_name $edge $run
+}
+
 set spine_low [expr {round([lindex $::spine_box 1] * $micron)}]
 set spine_high [expr {round([lindex $::spine_box 3] * $micron)}]
 set band [expr {round((10.5 + $::slice_halo) * $micron)}]
-dict for {edge ports} $edges {
+set cap_spans [dict create]
+foreach {region_name edge ports} $regions {
   set xs [lmap port $ports { lindex $port 0 }]
   set ys [lmap port $ports { lindex $port 1 }]
   set reach [tcl::mathfunc::min {*}[lmap port $ports { lindex $port 2 }]]
@@ -147,13 +173,12 @@ dict for {edge ports} $edges {
     set cap [list [expr {$east + $halo}] [$die xMax]]
   }
   if {$edge ne "south"} {
-    lappend cap_blockages [odb::dbBlockage_create $block [lindex $cap 0] [$die yMin] [lindex $cap 1] $y0]
-    lappend cap_blockages [odb::dbBlockage_create $block [lindex $cap 0] $y1 [lindex $cap 1] [$die yMax]]
+    dict lappend cap_spans $edge [list {*}$cap $y0 $y1]
   }
 
-  set region [odb::dbRegion_create $block ports_$edge]
+  set region [odb::dbRegion_create $block $region_name]
   odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region ports_$edge]
+  set group [odb::dbGroup_create $region $region_name]
   set members 0
   foreach inst [lsort -unique $registers] {
     if {[$inst getGroup] ne "NULL"} {
@@ -173,7 +198,16 @@ dict for {edge ports} $edges {
       }
     }
   }
-  puts "region ports_$edge: [llength [lsort -unique $registers]] port registers, $members cells, box [lmap value $box { expr {$value / double($micron)} }] um"
+  puts "region $region_name: [llength [lsort -unique $registers]] port registers, $members cells, box [lmap value $box { expr {$value / double($micron)} }] um"
+}
+dict for {edge spans} $cap_spans {
+  set bottom [$die yMin]
+  foreach span [lsort -integer -index 2 $spans] {
+    lassign $span cap_left cap_right y0 y1
+    lappend cap_blockages [odb::dbBlockage_create $block $cap_left $bottom $cap_right $y0]
+    set bottom $y1
+  }
+  lappend cap_blockages [odb::dbBlockage_create $block $cap_left $bottom $cap_right [$die yMax]]
 }
 
 # timing-driven placement, then scan chains by location. Stitched after a placement without timing,
