@@ -68,6 +68,8 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source flow/common/port_reference.tcl
+read_port_reference
 
 # the leaves that took a register file are buffered and evened out again
 repair_clock_nets

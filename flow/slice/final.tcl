@@ -5,6 +5,8 @@ set fill {DECAPx*_ASAP7_75t_* FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # hold on extracted wires, at the fast corner; the estimate at global route misses port nets by about 10 ps
 flow_extract $rules
+source flow/common/port_reference.tcl
+read_port_reference
 report_checks -path_delay min -scenes fast -format slack_only > $out.before.txt
 remove_fillers
 global_route -start_incremental

@@ -24,6 +24,8 @@ foreach inst [$block getInsts] {
 # global route
 global_route -congestion_report_file $out.congestion.rpt -verbose
 estimate_parasitics -global_routing
+source flow/common/port_reference.tcl
+read_port_reference
 report_worst_slack -max > $out.wns.txt
 report_checks -path_delay min -scenes fast -format slack_only >> $out.wns.txt
 

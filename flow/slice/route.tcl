@@ -17,6 +17,8 @@ write_verilog $out.v
 
 # timing on extracted wires
 flow_extract $::env(PLATFORM_DIR)/rcx_patterns.rules
+source flow/common/port_reference.tcl
+read_port_reference
 report_worst_slack -max > $out.wns.txt
 report_tns >> $out.wns.txt
 report_checks -path_delay min -scenes fast -format slack_only >> $out.wns.txt

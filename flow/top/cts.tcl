@@ -83,6 +83,8 @@ if {$::env(SCAN_ORDER)} {
 detailed_placement
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 40 -format end > $::env(OUT).hold_before.txt
+source flow/common/port_reference.tcl
+read_port_reference
 
 # setup at ss, hold at both corners
 flow_close_reachable

@@ -9,6 +9,8 @@ set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.1
 flow_extract $rules
+source flow/common/port_reference.tcl
+read_port_reference
 
 # Power recovery on the extracted wires. The repairs size cells up and to faster thresholds, and never back.
 # Registers that they made larger take the smallest size again, and cells of the low and super-low thresholds

@@ -7,6 +7,8 @@ set block [ord::get_db_block]
 set_global_routing_layer_adjustment M2-M7 0.10
 global_route -guide_file $::env(OUT).guide -congestion_report_file $::env(OUT).congestion.rpt -verbose
 estimate_parasitics -global_routing
+source flow/common/port_reference.tcl
+read_port_reference
 
 # repair on global routes
 flow_close_reachable
