@@ -6,10 +6,13 @@ include flow/common/platform.mk
 
 BUILD := build
 STAMP := flow/common/stamp.sh
-RTL_FILES = $(shell cat rtl/files.f)
 
 export PLATFORM_DIR TECH_LEF CELL_LEFS MACRO_LEFS PNR_DONT_USE THREADS SYNTH_DONT_USE
 export LIBS = $(LIBS_SS)
+
+# where port delays count from in the layout, see flow/common/port_reference.tcl
+PORT_REFERENCE ?= names
+export PORT_REFERENCE
 export SYNTH_LIBS = $(LIBS_SS)
 
 .PHONY: all synth floorplan pdn place cts grt route final gds views abstract picture model bench early equiv checks xcheck scan-shift tests flow routed ci signoff FORCE
@@ -21,12 +24,14 @@ SLICE_SDC := constraints/qm_slice_func.sdc
 SLICE_SHIFT_SDC := constraints/qm_slice_shift.sdc
 include flow/slice/slice.mk
 
+SLICE_SYNTH_FILES ?= rtl/files.f
+
 $(SLICE)/synth.sha: FORCE
-	@$(STAMP) $@ rtl/files.f $(RTL_FILES) $(SYNTH_SCRIPT) $(SLICE_SDC) flow/common/platform.mk
+	@$(STAMP) $@ $(SLICE_SYNTH_FILES) $(shell cat $(SLICE_SYNTH_FILES)) $(SYNTH_SCRIPT) $(SLICE_SDC) flow/common/platform.mk
 
 $(SLICE)/synth.v: $(SLICE)/synth.sha
 	rm -rf $(SLICE)/stages
-	SYNTH_TOP=qm_slice SYNTH_FILES=rtl/files.f SYNTH_SDC=$(SLICE_SDC) SYNTH_OUT=$@ \
+	SYNTH_TOP=qm_slice SYNTH_FILES=$(SLICE_SYNTH_FILES) SYNTH_SDC=$(SLICE_SDC) SYNTH_OUT=$@ \
 	SYNTH_REPORT=$(SLICE)/synth.counts.txt SYNTH_STAGES=$(SLICE)/stages \
 	$(SYNTH_RUN) > $(SLICE)/synth.log 2>&1
 
@@ -57,28 +62,28 @@ $(SLICE)/place.odb: $(SLICE)/place.sha
 	$(PNR_RUN) flow/slice/place.tcl > $(SLICE)/place.log 2>&1
 
 $(SLICE)/cts.sha: $(SLICE)/place.odb FORCE
-	@$(STAMP) $@ $< flow/slice/cts.tcl flow/slice/slice.mk $(SLICE_SDC)
+	@$(STAMP) $@ $< flow/slice/cts.tcl flow/slice/slice.mk flow/common/port_reference.tcl $(SLICE_SDC)
 
 $(SLICE)/cts.odb: $(SLICE)/cts.sha
 	IN=$(SLICE)/place OUT=$(SLICE)/cts SDC=$(SLICE_SDC) HOLD_MARGIN=$(HOLD_MARGIN) \
 	$(PNR_RUN) flow/slice/cts.tcl > $(SLICE)/cts.log 2>&1
 
 $(SLICE)/grt.sha: $(SLICE)/cts.odb FORCE
-	@$(STAMP) $@ $< flow/slice/global_route.tcl flow/slice/corners.tcl flow/slice/slice.mk $(SLICE_SDC)
+	@$(STAMP) $@ $< flow/slice/global_route.tcl flow/slice/corners.tcl flow/slice/slice.mk flow/common/port_reference.tcl $(SLICE_SDC)
 
 $(SLICE)/grt.odb: $(SLICE)/grt.sha
 	IN=$(SLICE)/cts OUT=$(SLICE)/grt SDC=$(SLICE_SDC) HOLD_MARGIN=$(HOLD_MARGIN) \
 	$(PNR_RUN) flow/slice/global_route.tcl > $(SLICE)/grt.log 2>&1
 
 $(SLICE)/route.sha: $(SLICE)/grt.odb FORCE
-	@$(STAMP) $@ $< flow/slice/route.tcl flow/slice/corners.tcl $(SLICE_SDC)
+	@$(STAMP) $@ $< flow/slice/route.tcl flow/slice/corners.tcl flow/common/port_reference.tcl $(SLICE_SDC)
 
 $(SLICE)/route.odb: $(SLICE)/route.sha
 	IN=$(SLICE)/grt OUT=$(SLICE)/route SDC=$(SLICE_SDC) \
 	$(PNR_RUN) flow/slice/route.tcl > $(SLICE)/route.log 2>&1
 
 $(SLICE)/final.sha: $(SLICE)/route.odb FORCE
-	@$(STAMP) $@ $< flow/slice/final.tcl flow/slice/corners.tcl flow/slice/slice.mk $(SLICE_SDC)
+	@$(STAMP) $@ $< flow/slice/final.tcl flow/slice/corners.tcl flow/slice/slice.mk flow/common/port_reference.tcl $(SLICE_SDC)
 
 $(SLICE)/final.odb: $(SLICE)/final.sha
 	IN=$(SLICE)/route OUT=$(SLICE)/final SDC=$(SLICE_SDC) HOLD_MARGIN=$(HOLD_MARGIN) \
@@ -167,7 +172,7 @@ gds: $(SLICE)/final.gds $(SLICE)/final.png
 
 # equivalence of the routed netlist with the rtl
 $(SLICE)/equiv/report.json: $(SLICE)/final.odb $(EQUIV_SCRIPT)
-	THREADS=$(SIDE_THREADS) $(EQUIV_SCRIPT) qm_slice $(SLICE)/final.v $(SLICE)/stages $(SLICE)/equiv rtl/files.f
+	THREADS=$(SIDE_THREADS) $(EQUIV_SCRIPT) qm_slice $(SLICE)/final.v $(SLICE)/stages $(SLICE)/equiv $(SLICE_SYNTH_FILES)
 
 
 # protocol models, outside ci
@@ -271,7 +276,20 @@ include checks/checks.mk
 # the top's routed netlist against its rtl, with the slices compared at their pins
 $(TOP)/equiv/report.json: $(TOP)/final.odb $(EQUIV_SCRIPT)
 	EQUIV_CLOCKS="core_clk cfg_clk" EQUIV_BLACKBOX=qm_slice EQUIV_WALL=600 THREADS=$(SIDE_THREADS) \
-	$(EQUIV_SCRIPT) qm_top $(TOP)/final.v $(TOP)/stages $(TOP)/equiv rtl/files.f
+	$(EQUIV_SCRIPT) qm_top $(TOP)/final.v $(TOP)/stages $(TOP)/equiv $(TOP_SYNTH_FILES)
 
 equiv:
 	status=0; for level in $(SLICE) $(TOP); do $(MAKE) $$level/equiv/report.json || status=1; done; exit $$status
+
+# the 1.2 GHz grade: the function after the late change, built afresh at 833 ps in the released outline and
+# pins. Every stage, view and check of the flow runs again with these settings, in folders of its own.
+GRADE_SLICE := $(BUILD)/qm_slice_1g2
+GRADE_TOP := $(BUILD)/qm_top_1g2
+GRADE_SETTINGS = SLICE=$(GRADE_SLICE) TOP=$(GRADE_TOP) CHECKS_OUT=$(BUILD)/checks_1g2 \
+  SLICE_SDC=constraints/qm_slice_1g2_func.sdc TOP_SDC=constraints/qm_top_1g2_func.sdc \
+  SLICE_SYNTH_FILES=$(ECO)/files.f TOP_SYNTH_FILES=$(ECO)/files.f \
+  TOP_PORT_REACH="enq_ 82 occ_ 82 deq_req_ 128 deq_rsp_ 105 s_axi_ 302" \
+  TARGET_BENCH=$(BUILD)/signoff/qm_top_1g2/report.json PORT_REFERENCE=tree TOP_CLOCK_SKEW=20
+
+grade-%: $(ECO)/rtl.stamp FORCE
+	$(MAKE) $(GRADE_SETTINGS) $*

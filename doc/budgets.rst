@@ -122,3 +122,52 @@ side keeps 357 ps for at most 162 um. The request registers carry their wire on 
 same way, towards the station at the slice's column, with the same 737 ps. The occupancy lane registers
 take their sums from the band beside each slice, at most about 460 um from the west cap, with the same
 time.
+
+The 1.2 GHz grade
+-----------------
+
+The grade (``qm_slice_1g2``, ``qm_top_1g2``) keeps the outline, the pins and the floorplan of the released
+design and runs ``core_clk`` at 833 ps and ``cfg_clk`` at 1,666 ps. The terms of the slice budgets above are
+set by the top's cells and wires, which do not change with the period, so every slice budget keeps its value
+in ps and the 76 ps that the period loses come off the slice's side of each port path. Those paths are a
+register and its pin, with the ready outputs the only logic between them.
+
+The scan data input is the exception. Its budget covers the top's 300 ps of external delay and the wire to
+the slice, and at 833 ps a budget of 600 ps left the slice 206 ps for the hold buffers between its pin and
+the first register of the chain, which sign-off of the first grade layout missed by 8.7 ps. The flat run of
+that layout reached the slices' scan inputs at most 510 ps after the mean clock arrival, so the grade gives
+them 550 ps and keeps 600 ps for the scan outputs.
+
+=====================  =========  ==========  ==================
+Port                   Released   Grade       Constraint file
+=====================  =========  ==========  ==================
+Inputs                 250 ps     250 ps      ``input_budget``
+Outputs                250 ps     250 ps      ``output_budget``
+Ready outputs          450 ps     450 ps      ``ready_budget``
+Scan data input        600 ps     550 ps      ``scan_in_budget``
+Scan data output       600 ps     600 ps      ``scan_out_budget``
+=====================  =========  ==========  ==================
+
+The reach of the top's port registers follows from the same terms as above at the shorter period:
+
+=================  ========  ==========  ============  =========  ==========
+Interface          Period    Budget      Direction     Wire time  Reach
+=================  ========  ==========  ============  =========  ==========
+Enqueue            833 ps    450 ps      in            246 ps     112 um
+Enqueue ready      833 ps    450 ps      out           181 ps     82 um
+Occupancy          833 ps    450 ps      out           181 ps     82 um
+Dequeue request    833 ps    350 ps      in            346 ps     157 um
+Dequeue ready      833 ps    350 ps      out           281 ps     128 um
+Dequeue response   833 ps    400 ps      out           231 ps     105 um
+AXI4-Lite          1666 ps   800 ps      out           664 ps     302 um
+AXI4-Lite          1666 ps   800 ps      in            729 ps     331 um
+=================  ========  ==========  ============  =========  ==========
+
+The grade's ``TOP_PORT_REACH`` is therefore 82 um for enqueue and occupancy, 128 um for the dequeue request,
+105 um for the response and 302 um for AXI4-Lite. The occupancy pins span 102.5 um of the west edge, more
+than the reach, so no single region can serve them. The west edge is split along the edge into regions at
+least 10 um deep, each over a run of pins that lies within the reach of its far corner. The released reaches
+give one region an edge, as before.
+
+The far-fed ``deq_req_ready`` registers have 833 - 27 - 95 - 30 - 20 = 661 ps on their input side at the
+grade, about 400 ps for the credit logic after 470 um of wire at 0.55 ps/um.

@@ -82,7 +82,8 @@ $(TOP)/place.png: $(TOP)/place.odb flow/top/picture.tcl
 	$(LAYOUT_VIEWER) -no_init -no_splash -exit flow/top/picture.tcl > $(TOP)/picture.log 2>&1
 
 $(TOP)/cts.sha: $(TOP)/place.odb FORCE
-	@$(STAMP) $@ $< flow/top/cts.tcl flow/top/scan_order.tcl flow/top/corners.tcl flow/top/top.mk $(TOP_SDC_FILES) $(SLICE_VIEWS)/qm_slice_ff.lib
+	@$(STAMP) $@ $< flow/top/cts.tcl flow/top/scan_order.tcl flow/top/corners.tcl flow/top/top.mk flow/common/port_reference.tcl \
+	  $(TOP_SDC_FILES) $(SLICE_VIEWS)/qm_slice_ff.lib
 
 $(TOP)/cts.odb: $(TOP)/cts.sha
 	IN=$(TOP)/place OUT=$(TOP)/cts SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
@@ -90,7 +91,8 @@ $(TOP)/cts.odb: $(TOP)/cts.sha
 	$(PNR_RUN) flow/top/cts.tcl > $(TOP)/cts.log 2>&1
 
 $(TOP)/route.sha: $(TOP)/cts.odb FORCE
-	@$(STAMP) $@ $< flow/top/route.tcl flow/top/port_chains.tcl flow/top/corners.tcl flow/top/top.mk $(TOP_SDC_FILES)
+	@$(STAMP) $@ $< flow/top/route.tcl flow/top/port_chains.tcl flow/top/corners.tcl flow/top/top.mk flow/common/port_reference.tcl \
+	  $(TOP_SDC_FILES)
 
 $(TOP)/route.odb: $(TOP)/route.sha
 	IN=$(TOP)/cts OUT=$(TOP)/route SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
@@ -99,7 +101,8 @@ $(TOP)/route.odb: $(TOP)/route.sha
 
 # last edits on the routed database: stacked buffers on the slice-to-port chains, with their nets routed again
 $(TOP)/final.sha: $(TOP)/route.odb FORCE
-	@$(STAMP) $@ $< flow/top/final.tcl flow/top/port_chains.tcl flow/top/corners.tcl flow/top/top.mk $(TOP_SDC_FILES)
+	@$(STAMP) $@ $< flow/top/final.tcl flow/top/port_chains.tcl flow/top/corners.tcl flow/top/top.mk flow/common/port_reference.tcl \
+	  $(TOP_SDC_FILES)
 
 $(TOP)/final.odb: $(TOP)/final.sha
 	IN=$(TOP)/route OUT=$(TOP)/final SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
