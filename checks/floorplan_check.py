@@ -35,6 +35,11 @@ LEVELS = {
         "macros": 9,
     },
 }
+# the 1.2 GHz grade keeps the released outline and pins; its port reaches follow from the 833 ps period
+LEVELS["qm_top_1g2"] = dict(LEVELS["qm_top"], port_reach=[
+    ("enq_", 82.0), ("occ_", 82.0), ("deq_req_", 128.0), ("deq_rsp_", 105.0), ("s_axi_", 302.0)])
+LEVELS["qm_slice_1g2"] = dict(LEVELS["qm_slice"])
+RELEASED = {"qm_top_1g2": "qm_top", "qm_slice_1g2": "qm_slice"}
 MAX_CHAIN = 500
 SYNC_FIRST = "stage_first"
 
@@ -85,11 +90,13 @@ def read_def(path):
     for item in statements(text, "PINS"):
         name = item.split()[1].replace("\\", "")
         layer = re.search(r"\+\s*LAYER\s+(\S+)", item)
+        shape = re.search(r"\+\s*LAYER\s+\S+\s*(\([^)]*\)\s*\([^)]*\))", item)
         place = re.search(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(\S+)\s+(\S+)\s*\)", item)
         direction = re.search(r"\+\s*DIRECTION\s+(\S+)", item)
         pins[name] = {
             "direction": direction.group(1) if direction else None,
             "layer": layer.group(1) if layer else None,
+            "shape": " ".join(shape.group(1).split()) if shape else None,
             "x": float(place.group(2)) / scale if place else None,
             "y": float(place.group(3)) / scale if place else None,
         }
@@ -316,7 +323,30 @@ def check_port_registers(design, reaches, problems, figures):
     figures["port_reach_margin"] = round(worst, 1) if worst is not None else None
 
 
-def check_level(level, def_path, lef_paths, root):
+def check_same_outline_and_pins(design, released_path, problems, figures):
+    if not os.path.isfile(released_path):
+        problems.append(f"released layout {released_path} is missing")
+        return
+    released = read_def(released_path)
+    if [round(v, 4) for v in design["die"]] != [round(v, 4) for v in released["die"]]:
+        problems.append(f"die {design['die']} differs from the released {released['die']}")
+    keys = ("direction", "layer", "shape", "x", "y")
+    moved = []
+    for name in sorted(set(design["pins"]) | set(released["pins"])):
+        ours = design["pins"].get(name)
+        theirs = released["pins"].get(name)
+        if ours is None or theirs is None:
+            moved.append(f"pin {name} is {'missing' if ours is None else 'not in the released layout'}")
+        elif any(ours[key] != theirs[key] for key in keys):
+            moved.append(f"pin {name} at {ours['layer']} ({ours['x']}, {ours['y']}) {ours['shape']}, "
+                         f"released {theirs['layer']} ({theirs['x']}, {theirs['y']}) {theirs['shape']}")
+    problems.extend(moved[:20])
+    if len(moved) > 20:
+        problems.append(f"and {len(moved) - 20} more pins differ from the released layout")
+    figures["pins_as_released"] = len(design["pins"]) - len(moved)
+
+
+def check_level(level, def_path, lef_paths, root, released_path=None):
     target = LEVELS[level]
     problems = []
     figures = {}
@@ -353,7 +383,7 @@ def check_level(level, def_path, lef_paths, root):
             blocked += size[0] * size[1]
         else:
             cells += size[0] * size[1]
-    if level == "qm_top":
+    if level.startswith("qm_top"):
         channel_area = sum((c[2] - c[0]) * (c[3] - c[1]) for c in top_channels(design, lef))
         utilization = cells / (core_area - blocked - channel_area)
     else:
@@ -370,7 +400,7 @@ def check_level(level, def_path, lef_paths, root):
 
     # blocks, orientation and channels
     blocks = {name: c for name, c in components.items() if lef.get(c["master"], {}).get("class") == "BLOCK"}
-    if level == "qm_top":
+    if level.startswith("qm_top"):
         slices = {name: c for name, c in blocks.items() if c["master"] == "qm_slice"}
         if len(slices) != target["slices"]:
             problems.append(f"{len(slices)} slices placed, planned {target['slices']}")
@@ -455,12 +485,14 @@ def check_level(level, def_path, lef_paths, root):
             problems.append(f"signal wires on {layer}, above {target['top_layer']}")
     for net, layers in design["special_layers"].items():
         high = [layer for layer in layers if LAYERS.index(layer) > limit]
-        if high and (level != "qm_top" or net not in ("VDD", "VSS")):
+        if high and (not level.startswith("qm_top") or net not in ("VDD", "VSS")):
             problems.append(f"net {net} has wires on {', '.join(sorted(high))}")
 
     if "port_reach" in target:
         check_port_registers(design, target["port_reach"], problems, figures)
     check_scan(design, target["top_chains"], problems, figures)
+    if released_path:
+        check_same_outline_and_pins(design, released_path, problems, figures)
     return problems, figures
 
 
@@ -470,22 +502,26 @@ def main():
     parser.add_argument("--def", dest="def_path", help="placed design, with --level")
     parser.add_argument("--lef", action="append", default=[], help="LEF files for sizes, with --def")
     parser.add_argument("--root", default=".")
+    parser.add_argument("--released", help="layout whose outline and pins a grade keeps, with --level")
     args = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
     cells = [f"{platform}/lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
     registers = [f"{platform}/lef/fakeregfile_{size}.lef" for size in ("128x64", "64x64")]
-    slice_lef = os.path.join(args.root, "build/qm_slice/views/qm_slice.lef")
-    defaults = {
-        "qm_slice": (os.path.join(args.root, "build/qm_slice/place.def"), cells + registers),
-        "qm_top": (os.path.join(args.root, "build/qm_top/place.def"), cells + [slice_lef]),
-    }
+    defaults = {}
+    for level in LEVELS:
+        slice_lef = os.path.join(args.root, f"build/{level.replace('qm_top', 'qm_slice')}/views/qm_slice.lef")
+        lefs = cells + registers if level.startswith("qm_slice") else cells + [slice_lef]
+        defaults[level] = (os.path.join(args.root, f"build/{level}/place.def"), lefs)
     failed = False
     for level in args.level or ["qm_slice", "qm_top"]:
         def_path, lefs = defaults[level]
         if args.def_path:
             def_path, lefs = args.def_path, args.lef or lefs
-        problems, figures = check_level(level, def_path, lefs, args.root)
+        released = args.released
+        if level in RELEASED and not released:
+            released = defaults[RELEASED[level]][0]
+        problems, figures = check_level(level, def_path, lefs, args.root, released)
         summary = " ".join(f"{key}={value}" for key, value in figures.items())
         for problem in problems:
             print(f"{level}: FAIL {problem}")

@@ -39,3 +39,33 @@ def test_missing_design_fails():
     result = run_check("no_such_design.def")
     assert result.returncode == 1
     assert "is missing" in result.stdout
+
+
+def run_grade_check(design, released):
+    command = [sys.executable, os.path.join(ROOT, "checks", "floorplan_check.py"), "--root", ROOT,
+               "--level", "qm_top_1g2", "--def", design, "--released", released,
+               "--lef", os.path.join(PLATFORM, "lef", "asap7sc7p5t_28_R_1x_220121a.lef"),
+               "--lef", os.path.join(CASES, "floorplan_slice_outline.lef")]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+def test_grade_keeps_released_pins():
+    good = os.path.join(CASES, "floorplan_top_good.def")
+    result = run_grade_check(good, good)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "pins_as_released=" in result.stdout
+
+
+def test_grade_with_a_moved_pin_fails(tmp_path):
+    good = os.path.join(CASES, "floorplan_top_good.def")
+    text = open(good).read()
+    start = text.index("- enq_valid[0]")
+    end = text.index(";", start)
+    pin = text[start:end]
+    moved = pin.replace("PLACED ( 200 110000 )", "PLACED ( 200 120000 )", 1)
+    assert moved != pin
+    released = tmp_path / "released.def"
+    released.write_text(text.replace(pin, moved))
+    result = run_grade_check(good, str(released))
+    assert result.returncode == 1
+    assert "pin enq_valid[0] at" in result.stdout, result.stdout
