@@ -23,6 +23,8 @@ TOP_SCAN_ORDER ?= 1
 # partition budgets document
 TOP_PORT_REACH = enq_ 116 occ_ 116 deq_req_ 162 deq_rsp_ 139 s_axi_ 370
 TOP_ROUTE_SECONDS = 3600
+# clock gates also delayed for their registers' inputs (data), or for their enables alone (empty)
+TOP_GATE_SKEW ?=
 SLICE_GDS = $(SLICE)/final.gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TOP_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -88,6 +90,7 @@ $(TOP)/cts.sha: $(TOP)/place.odb FORCE
 $(TOP)/cts.odb: $(TOP)/cts.sha
 	IN=$(TOP)/place OUT=$(TOP)/cts SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" CLOCK_SKEW=$(TOP_CLOCK_SKEW) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) SCAN_ORDER=$(TOP_SCAN_ORDER) \
+	GATE_SKEW=$(TOP_GATE_SKEW) \
 	$(PNR_RUN) flow/top/cts.tcl > $(TOP)/cts.log 2>&1
 
 $(TOP)/route.sha: $(TOP)/cts.odb FORCE
