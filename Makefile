@@ -19,6 +19,8 @@ export SYNTH_LIBS = $(LIBS_SS)
 all: cts
 
 # slice
+SLICE_LEVEL := qm_slice
+TOP_LEVEL := qm_top
 SLICE := $(BUILD)/qm_slice
 SLICE_SDC := constraints/qm_slice_func.sdc
 SLICE_SHIFT_SDC := constraints/qm_slice_shift.sdc
@@ -191,13 +193,13 @@ bench:
 
 early: cts abstract top-place
 	status=0; \
-	$(SIGNOFF) signoff/qm_slice.toml --early $(SLICE)/cts.def -j $(SIDE_THREADS) --out $(SLICE)/early || status=1; \
-	$(SIGNOFF) signoff/qm_top.toml --early $(TOP)/place.def -j $(SIDE_THREADS) --out $(TOP)/early || status=1; \
+	$(SIGNOFF) signoff/$(SLICE_LEVEL).toml --early $(SLICE)/cts.def -j $(SIDE_THREADS) --out $(SLICE)/early || status=1; \
+	$(SIGNOFF) signoff/$(TOP_LEVEL).toml --early $(TOP)/place.def -j $(SIDE_THREADS) --out $(TOP)/early || status=1; \
 	exit $$status
 
+# floorplan and scan targets of the placed levels; a grade's pins and outline against the released ones
 checks: cts top-place
-	ls checks/*.py > /dev/null
-	for script in checks/*.py; do python3 $$script || exit 1; done
+	python3 checks/floorplan_check.py --level $(SLICE_LEVEL) --level $(TOP_LEVEL)
 
 # both levels through detailed routing, with the views that the top and flat timing read
 flow: final views gds top-route top-gds top-views
@@ -205,9 +207,9 @@ flow: final views gds top-route top-gds top-views
 # slack, router violations and unrouted nets of both routed levels, against the pending list
 routed: flow
 	status=0; \
-	python3 checks/routed/routed.py --level qm_slice --report $(SLICE)/final.wns.txt \
+	python3 checks/routed/routed.py --level $(SLICE_LEVEL) --report $(SLICE)/final.wns.txt \
 	  --drc $(SLICE)/final.drc.rpt --def $(SLICE)/final.def || status=1; \
-	python3 checks/routed/routed.py --level qm_top --report $(TOP)/final.report.txt \
+	python3 checks/routed/routed.py --level $(TOP_LEVEL) --report $(TOP)/final.report.txt \
 	  --drc $(TOP)/final.drc.rpt $(TOP)/final.drc_final.rpt --def $(TOP)/final.def || status=1; \
 	exit $$status
 
@@ -230,16 +232,16 @@ ci:
 	mkdir -p $(BUILD)
 	status=0; \
 	$(MAKE) bench > $(BUILD)/ci_bench.log 2>&1 & bench=$$!; \
-	for part in flow routed early equiv checks xcheck scan-shift tests; do $(MAKE) $$part || status=1; done; \
+	for part in flow routed early equiv checks xcheck scan-shift tests $(GRADE_CI); do $(MAKE) $$part || status=1; done; \
 	wait $$bench || status=1; \
 	cat $(BUILD)/ci_bench.log; \
 	exit $$status
 
-# every level from its sources to GDS, the late change included, the full sign-off of each, then the project's
-# own checks of both designs; every part runs, so that one pass shows every miss
-SIGNOFF_LEVELS := qm_slice qm_top qm_slice_eco qm_top_eco
+# every level from its sources to GDS, the late change and the 1.2 GHz grade included, the full sign-off of
+# each, then the project's own checks of the three designs; every part runs, so that one pass shows every miss
+SIGNOFF_LEVELS := qm_slice qm_top qm_slice_eco qm_top_eco qm_slice_1g2 qm_top_1g2
 
-# The sign-off runs go two by two, each on cores of its own: the slices first, since the top's levels check
+# The sign-off runs go three by three, each on cores of its own: the slices first, since the top's levels check
 # needs a passing run of the slice on the same GDS, which a top run beside it did not see. The own checks come
 # after them, since the targets check reads the top's bench figures from its sign-off report.
 SIGNOFF_JOBS ?= 4
@@ -250,8 +252,9 @@ SIGNOFF_RELEASE ?= --release
 signoff: flow
 	status=0; \
 	$(MAKE) eco-function eco-layout eco-equiv eco-top || status=1; \
+	$(MAKE) grade-flow || status=1; \
 	mkdir -p $(BUILD)/signoff; \
-	for group in "qm_slice qm_slice_eco" "qm_top qm_top_eco"; do \
+	for group in "qm_slice qm_slice_eco qm_slice_1g2" "qm_top qm_top_eco qm_top_1g2"; do \
 	  runs=""; \
 	  for level in $$group; do \
 	    $(SIGNOFF) signoff/$$level.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$$level.log 2>&1 & runs="$$runs $$!"; \
@@ -259,7 +262,7 @@ signoff: flow
 	  for run in $$runs; do wait $$run || status=1; done; \
 	done; \
 	for level in $(SIGNOFF_LEVELS); do cat $(BUILD)/signoff/$$level.log; done; \
-	for part in own-checks scan-shift xcheck eco-xcheck eco-flat-timing eco-budgets; do $(MAKE) $$part || status=1; done; \
+	for part in own-checks scan-shift xcheck eco-xcheck eco-flat-timing eco-budgets $(GRADE_CHECKS); do $(MAKE) $$part || status=1; done; \
 	exit $$status
 
 -include flow/top/top.mk
@@ -285,11 +288,26 @@ equiv:
 # pins. Every stage, view and check of the flow runs again with these settings, in folders of its own.
 GRADE_SLICE := $(BUILD)/qm_slice_1g2
 GRADE_TOP := $(BUILD)/qm_top_1g2
-GRADE_SETTINGS = SLICE=$(GRADE_SLICE) TOP=$(GRADE_TOP) CHECKS_OUT=$(BUILD)/checks_1g2 \
+GRADE_SETTINGS = SLICE_LEVEL=qm_slice_1g2 TOP_LEVEL=qm_top_1g2 SLICE=$(GRADE_SLICE) TOP=$(GRADE_TOP) CHECKS_OUT=$(BUILD)/checks_1g2 \
   SLICE_SDC=constraints/qm_slice_1g2_func.sdc TOP_SDC=constraints/qm_top_1g2_func.sdc \
   SLICE_SYNTH_FILES=$(ECO)/files.f TOP_SYNTH_FILES=$(ECO)/files.f \
   TOP_PORT_REACH="enq_ 82 occ_ 82 deq_req_ 128 deq_rsp_ 105 s_axi_ 302" \
-  TARGET_BENCH=$(BUILD)/signoff/qm_top_1g2/report.json PORT_REFERENCE=tree TOP_CLOCK_SKEW=20
+  TARGET_BENCH=$(BUILD)/signoff/qm_top_1g2/report.json PORT_REFERENCE=tree TOP_CLOCK_SKEW=20 TOP_GATE_SKEW=data \
+  HANDOFF=$(BUILD)/handoff_1g2 HANDOFF_VARIANTS=grade HANDOFF_GRADE=
 
 grade-%: $(ECO)/rtl.stamp FORCE
 	$(MAKE) $(GRADE_SETTINGS) $*
+
+# lock and design checks of the grade's configurations
+grade-design: $(ECO)/rtl.stamp $(ECO)/tb.stamp
+	status=0; for level in qm_slice_1g2 qm_top_1g2; do \
+	  $(SIGNOFF) signoff/$$level.toml --only lock,design -j $(SIDE_THREADS) --out $(BUILD)/signoff/$$level.design || status=1; \
+	done; exit $$status
+
+# The grade in ci: its configurations' lock and design checks, and its flow through detailed routing with the
+# checks of the routed levels. Its function is the late change's, which eco-xcheck and the eco sign-off cover.
+GRADE_CI := grade-design grade-flow grade-routed grade-early grade-equiv grade-checks
+
+# the grade's own checks in make signoff: flat timing, budgets and targets, scan shift, equivalence, and the
+# floorplan and scan check with the pins against the released layout; the four-state check is eco-xcheck's
+GRADE_CHECKS := grade-own-checks grade-scan-shift grade-equiv grade-checks

@@ -14,6 +14,12 @@ frozen_top := $(TOP)
 eco_slice := $(ECO_SLICE)
 eco_slice_views := $(ECO_VIEWS)
 eco_top := $(ECO_TOP)
+grade_slice := $(SLICE)
+grade_slice_views := $(SLICE)/views
+grade_top := $(TOP)
+
+# the 1.2 GHz grade hands off by the same rules under its own settings, in a folder of its own
+HANDOFF_GRADE ?= grade-handoff
 
 .PHONY: handoff
 $(HANDOFF)/%: THREADS = 4
@@ -99,4 +105,6 @@ handoff: $(foreach variant,$(HANDOFF_VARIANTS),$(call handoff_files,$(variant)))
 	  $(HANDOFF)/$(variant)/budgets.txt); do \
 	  echo "$$report: $$(tail -1 $$report)"; \
 	  tail -1 $$report | grep -q -x -e "FLAT TIMING PASS" -e "BUDGETS PASS" || status=1; \
-	done; exit $$status
+	done; \
+	$(if $(HANDOFF_GRADE),$(MAKE) $(HANDOFF_GRADE) || status=1;) \
+	exit $$status
