@@ -304,10 +304,12 @@ grade-design: $(ECO)/rtl.stamp $(ECO)/tb.stamp
 	  $(SIGNOFF) signoff/$$level.toml --only lock,design -j $(SIDE_THREADS) --out $(BUILD)/signoff/$$level.design || status=1; \
 	done; exit $$status
 
-# The grade in ci: its configurations' lock and design checks, and its flow through detailed routing with the
-# checks of the routed levels. Its function is the late change's, which eco-xcheck and the eco sign-off cover.
-GRADE_CI := grade-design grade-flow grade-routed grade-early grade-equiv grade-checks
+# The grade in ci: its configurations' lock and design checks. Its flow with the checks of the routed levels
+# (grade-flow grade-routed grade-early grade-equiv grade-checks) takes some 20 minutes more, which would carry
+# ci well past its 30, so make signoff runs it.
+GRADE_CI := grade-design
 
-# the grade's own checks in make signoff: flat timing, budgets and targets, scan shift, equivalence, and the
-# floorplan and scan check with the pins against the released layout; the four-state check is eco-xcheck's
-GRADE_CHECKS := grade-own-checks grade-scan-shift grade-equiv grade-checks
+# the grade's own checks in make signoff: flat timing, budgets and targets, scan shift, equivalence, the
+# floorplan and scan check with the pins against the released layout, the routed levels' check and the early
+# sign-off of its placed levels; the four-state check is eco-xcheck's
+GRADE_CHECKS := grade-own-checks grade-scan-shift grade-equiv grade-checks grade-routed grade-early
