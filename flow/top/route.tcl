@@ -10,6 +10,14 @@ estimate_parasitics -global_routing
 source flow/common/port_reference.tcl
 read_port_reference
 
+# spine crossings that global routes leave short of twice the setup margin go to the upper layers (grade)
+if {[info exists ::env(CROSSING_LAYERS)] && $::env(CROSSING_LAYERS) ne ""} {
+  source flow/top/crossings.tcl
+  promote_crossings 300 [expr {2 * $::env(SETUP_MARGIN)}] $::env(CROSSING_LAYERS)
+  global_route -guide_file $::env(OUT).guide -congestion_report_file $::env(OUT).congestion.rpt -verbose
+  estimate_parasitics -global_routing
+}
+
 # repair on global routes
 flow_close_reachable
 repair_design

@@ -25,6 +25,8 @@ TOP_PORT_REACH = enq_ 116 occ_ 116 deq_req_ 162 deq_rsp_ 139 s_axi_ 370
 TOP_ROUTE_SECONDS = 3600
 # clock gates also delayed for their registers' inputs (data), or for their enables alone (empty)
 TOP_GATE_SKEW ?=
+# layers for the spine crossings that global routes leave short of setup, empty for none
+TOP_CROSSING_LAYERS ?=
 SLICE_GDS = $(SLICE)/final.gds
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TOP_CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -95,11 +97,13 @@ $(TOP)/cts.odb: $(TOP)/cts.sha
 
 $(TOP)/route.sha: $(TOP)/cts.odb FORCE
 	@$(STAMP) $@ $< flow/top/route.tcl flow/top/port_chains.tcl flow/top/corners.tcl flow/top/top.mk flow/common/port_reference.tcl \
+	  flow/top/crossings.tcl \
 	  $(TOP_SDC_FILES)
 
 $(TOP)/route.odb: $(TOP)/route.sha
 	IN=$(TOP)/cts OUT=$(TOP)/route SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) \
+	CROSSING_LAYERS=$(TOP_CROSSING_LAYERS) \
 	$(PNR_RUN) flow/top/route.tcl > $(TOP)/route.log 2>&1
 
 # last edits on the routed database: stacked buffers on the slice-to-port chains, with their nets routed again
