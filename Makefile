@@ -241,10 +241,12 @@ ci:
 # each, then the project's own checks of the three designs; every part runs, so that one pass shows every miss
 SIGNOFF_LEVELS := qm_slice qm_top qm_slice_eco qm_top_eco qm_slice_1g2 qm_top_1g2
 
-# The sign-off runs go three by three, each on cores of its own: the slices first, since the top's levels check
-# needs a passing run of the slice on the same GDS, which a top run beside it did not see. The own checks come
-# after them, since the targets check reads the top's bench figures from its sign-off report.
-SIGNOFF_JOBS ?= 4
+# The sign-off runs go in groups, sharing SIGNOFF_CORES: the slices first, since the top's levels check needs a
+# passing run of the slice on the same GDS, which a top run beside it did not see, then the tops two at a time,
+# since a top's run holds some 13 GB. The own checks come after them, since the targets check reads the top's
+# bench figures from its sign-off report.
+SIGNOFF_CORES ?= 14
+SIGNOFF_GROUPS := "qm_slice qm_slice_eco qm_slice_1g2" "qm_top qm_top_eco" "qm_top_1g2"
 
 # release bars: the design's own bench alone counts, and no item may stand open
 SIGNOFF_RELEASE ?= --release
@@ -254,10 +256,11 @@ signoff: flow
 	$(MAKE) eco-function eco-layout eco-equiv eco-top || status=1; \
 	$(MAKE) grade-flow || status=1; \
 	mkdir -p $(BUILD)/signoff; \
-	for group in "qm_slice qm_slice_eco qm_slice_1g2" "qm_top qm_top_eco qm_top_1g2"; do \
+	for group in $(SIGNOFF_GROUPS); do \
 	  runs=""; \
+	  jobs=$$(( $(SIGNOFF_CORES) / $$(echo $$group | wc -w) )); \
 	  for level in $$group; do \
-	    $(SIGNOFF) signoff/$$level.toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) > $(BUILD)/signoff/$$level.log 2>&1 & runs="$$runs $$!"; \
+	    $(SIGNOFF) signoff/$$level.toml $(SIGNOFF_RELEASE) -j $$jobs > $(BUILD)/signoff/$$level.log 2>&1 & runs="$$runs $$!"; \
 	  done; \
 	  for run in $$runs; do wait $$run || status=1; done; \
 	done; \
