@@ -518,5 +518,105 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 0
      - 99,231
      - release.rst
+   * - qm_slice_1g2
+     - G1, released settings at 833 ps
+     - detailed routing; sign-off setup -8.7 on scan_in[1]
+     - +4.7
+     - 0
+     - +13.9
+     - 
+     - not checked
+     - 7,117
+     - grade-1g2.rst
+   * - qm_top_1g2
+     - G1, released settings at 833 ps, placement trial
+     - placement -97.7, TNS -2,705; routed, flat -1.7
+     - +17.4
+     - 0
+     - +7.3
+     - 
+     - 0
+     - 97,280 placed
+     - grade-1g2.rst
+   * - qm_slice_1g2
+     - G2 and G3, scan input budget 550 ps, port reference on the tree; G3 takes out the hold buffer at the router's violations
+     - detailed routing, SIGNOFF PASS (28 passed)
+     - +16.2
+     - 0
+     - +15.3
+     - 
+     - 3 (G2), 0 (G3)
+     - 7,129
+     - grade-1g2.rst
+   * - qm_top_1g2
+     - G2, tree skew bound 20 ps
+     - detailed routing, flat +0.2
+     - +7.7
+     - 0
+     - +8.3
+     - 
+     - 0
+     - 
+     - grade-1g2.rst
+   * - qm_top_1g2
+     - G3, on G3's slice
+     - detailed routing, flat -25.1
+     - -24.9
+     - -119.4
+     - +6.6
+     - 
+     - 0
+     - 
+     - grade-1g2.rst
+   * - qm_top_1g2
+     - G4, signal wires at M4 while placing, taken back
+     - detailed routing
+     - -35.0
+     - -906.2
+     - +5.0
+     - 
+     - 
+     - 
+     - grade-1g2.rst
+   * - qm_top_1g2
+     - G5 and G6, gates delayed for their registers' inputs (none delayed)
+     - detailed routing, flat -4.3
+     - +4.0
+     - 0
+     - +6.9
+     - 
+     - 0
+     - 
+     - grade-1g2.rst
+   * - qm_top_1g2
+     - G7, gates take their buffer's place, then delayed
+     - detailed routing, flat +3.8, sign-off -9.9
+     - +4.3
+     - 0
+     - +6.3
+     - 
+     - 0
+     - 
+     - grade-1g2.rst
+   * - qm_top_1g2
+     - G8, route and final timed as sign-off reads, taken back
+     - route stage
+     - -153.6
+     - -33,590
+     - +1.1
+     - 
+     - 
+     - 
+     - grade-1g2.rst
+   * - qm_top_1g2
+     - G9, spine crossings short of setup held to M6-M7
+     - detailed routing and GDS, flat +11.1
+     - +5.9
+     - 0
+     - +6.1
+     - 
+     - 0
+     - 
+     - grade-1g2.rst
 
 The top's area is the die area counted by the layout tool's design-area report, slices included.
