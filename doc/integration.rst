@@ -203,6 +203,23 @@ The slice keeps its outline, pins, pin order and clock tree, and its LEF is the 
 The top's layout and netlist are the frozen ones, and the top timed with the changed slice's views gives the same reports as with the frozen views, so the block's ports, pin map, bump map, constraints and timing at the ports are unchanged.
 The slice's GDS, netlist, SPEF and Liberty views change, and so do the block's GDS and Liberty views, which include them.
 
+1.2 GHz grade
+=============
+
+The grade runs ``core_clk`` at 833 ps and ``cfg_clk`` at 1,666 ps, still divided by two from ``core_clk``
+and aligned to every second edge. Its function is that of the late change, so the interfaces, the admission
+contract, the resets and the dequeue latency of 8 cycles are those described above.
+At four enqueues and four dequeues per cycle it carries 4.8 Gpps, line rate for 3.2 Tb/s at 64-byte packets.
+
+The grade drops into the released chip floorplan: the slice and the block keep their outlines, pin positions,
+layers, power grid and bump map, and the floorplan check compares every pin with the released layout. Only
+the timing views and the layouts inside the outline differ. The port budgets of the block are the
+specification's in ps, as before.
+
+``make handoff`` builds the grade's views with the same rules into ``build/handoff_1g2/grade``, with the
+file names of the table above. Its functional constraints are ``qm_top_1g2_func.sdc`` and
+``qm_slice_1g2_func.sdc``; the shift-mode constraints and ``qm_top_interfaces.sdc`` are the released ones.
+
 Open items
 ==========
 
