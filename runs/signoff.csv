@@ -64,6 +64,23 @@ qm_top,setup_slack_ns,0.011164
 qm_top,synth_cells,38737
 qm_top,timed_endpoints,61958
 qm_top,wire_length_um,877289
+qm_top_1g2,bench_dequeue_latency_cycles,8
+qm_top_1g2,bench_dequeues_per_cycle,4
+qm_top_1g2,bench_enqueues_per_cycle,4
+qm_top_1g2,bench_single_run_dequeues_per_cycle,4
+qm_top_1g2,cell_area_um2,11215
+qm_top_1g2,core_area_um2,123714
+qm_top_1g2,die_area_um2,123714
+qm_top_1g2,excepted_endpoints,8
+qm_top_1g2,exceptions,4
+qm_top_1g2,hold_slack_ns,0.005872
+qm_top_1g2,max_delays_ns,0.45
+qm_top_1g2,period_ns,0.833
+qm_top_1g2,power_mw,201.259
+qm_top_1g2,setup_slack_ns,0.010259
+qm_top_1g2,synth_cells,39257
+qm_top_1g2,timed_endpoints,61958
+qm_top_1g2,wire_length_um,910474
 qm_top_eco,bench_dequeue_latency_cycles,8
 qm_top_eco,bench_dequeues_per_cycle,4
 qm_top_eco,bench_enqueues_per_cycle,4
