@@ -1,6 +1,50 @@
 Release run
 ===========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``f7367ee``. It adds the 1.2 GHz grade (``qm_slice_1g2``, ``qm_top_1g2``) and leaves the
+released design as it was. Its release run was ``make signoff`` (``SIGNOFF_CORES=14``) in a clean clone with
+an empty HOME, outside the work folder. The clone was made at ``bca6102`` and brought forward to ``f7367ee``
+while the slices were signed off, before the tops: the commits between them change runs/ and doc/ only, among
+them the grade top's record rows, which its sign-off compares. The run rebuilt every level from the RTL to GDS,
+the late change and the grade included, signed off the six configurations with the release bars, and ran the
+own checks of the three designs. It ended with EXIT 0 after 9,067 s (2 h 31 min).
+
+.. code-block:: text
+
+  SIGNOFF PASS qm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS qm_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qm_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  SIGNOFF PASS qm_slice_1g2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qm_top_1g2: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  FLAT TIMING PASS, BUDGETS PASS, TARGETS PASS                       frozen design
+  scan shift qm_slice: PASS (12 chains, 5455 scan flops, longest 455)
+  scan shift qm_top: PASS (128 chains, 14551 scan flops, longest 455)
+  xcheck qm_slice, qm_top: PASS (346 and 347 cycles)                 frozen and patched RTL
+  FLAT TIMING PASS, BUDGETS PASS                                     after the late change
+  FLAT TIMING PASS, BUDGETS PASS, TARGETS PASS                       grade: setup +11.1, hold +22.2 ps at SS
+  scan shift qm_slice: PASS (12 chains, 5456 scan flops, longest 455)    grade
+  scan shift qm_top: PASS (128 chains, 14551 scan flops, longest 455)
+  equiv qm_slice, qm_top: EQUIVALENT (exit 0)                        grade's routed netlists against the patched RTL
+  qm_slice_1g2: PASS ... pins_as_released=260                        floorplan and scan, pins as released
+  qm_top_1g2: PASS ... port_reach_margin=37.6 ... pins_as_released=1313
+  qm_slice_1g2, qm_top_1g2: ROUTED PASS                              0 router violations, 0 unrouted nets
+  EXIT 0
+
+- The clone's frozen slice, changed slice, top and changed top have DEF and GDS byte-equal (``cmp``) to those of
+  release 1.1's release run (clone of ``3b90456``), and the grade's equal those of run G9, whose ``--record``
+  runs gave the rows in runs/signoff.csv (both SIGNOFF PASS, 28 and 29 checks passed).
+- The lock check was not applicable in the clone, as for release 1.1; ``signoff lock`` in the work folder at
+  the same commit gave LOCK PASS (0 of 7 locked files missing or changed, 0 pending rows).
+- DRC ran on the windows that it samples, as it states; no further draw was made.
+- ``make handoff`` then ended with exit 0 in the same clone, with FLAT TIMING PASS and BUDGETS PASS in
+  ``build/handoff/frozen``, ``build/handoff/eco`` and ``build/handoff_1g2/grade``.
+- Releases 1.0 and 1.1 were not rebuilt from their own commits in this session; this run rebuilt release 1.1's
+  layouts byte-equal from the new commit.
+
 Release 1.1
 -----------
 

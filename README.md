@@ -34,6 +34,34 @@ Its release run, `make signoff` in a clean clone of `3b90456` with an empty HOME
 The top's own setup slack in sign-off fell from +48.5 to +11.2 ps (T40, before the power recovery, had +14.0 ps); its worst path was not traced in the records, and the target of release 1.1 is slack >= 0.
 Flat setup cannot exceed the slice's merge cycle, +14.49 ps in both releases, without changing the released slice, so the aim of +20 ps is met by the top's own paths only.
 
+**Release 1.2 adds a 1.2 GHz grade, commit `f7367ee`.**
+The grade (`qm_slice_1g2`, `qm_top_1g2`) is the function after the late change, built afresh at 833 ps (`make grade-flow`) in release 1.1's outlines, pin positions, layers, power grid and bump map, so it drops into the same chip floorplan; at four enqueues and four dequeues per cycle it carries 4.8 Gpps, line rate for 3.2 Tb/s at 64-byte packets.
+Its budgets and port reaches are derived in doc/budgets.rst, and its runs G1 to G9 are recorded in runs/grade-1g2.rst: the scan input budget of the slice, port delays read on the propagated tree (runs/correlation-top.rst), clock gates that take their buffer's place and are delayed for their enables and inputs, and the spine crossings that stay short of setup held to M6 and M7.
+The released design is unchanged: the frozen design, its late change and release 1.1's top keep byte-equal DEF and GDS.
+Its release run, `make signoff` in a clean clone with an empty HOME, gave SIGNOFF PASS with the release bars on all six configurations, `qm_slice`, `qm_top`, `qm_slice_eco`, `qm_top_eco`, `qm_slice_1g2` and `qm_top_1g2`, and every own check of the three designs passed (EXIT 0 in 9,067 s, runs/release.rst); `make handoff` then ended with exit 0 in the same clone.
+
+![The routed top of the 1.2 GHz grade (G9)](runs/qm_top_1g2.png)
+
+| figure | release 1.1, 1.1 GHz | grade, 1.2 GHz (G9) | target of the grade |
+|---|---|---|---|
+| setup at SS, slice and top (sign-off) | +37.7, +11.2 ps at 909 ps | +23.3, +10.3 ps at 833 ps | slack >= 0 |
+| hold at FF, slice and top (sign-off) | +13.7, +5.0 ps | +15.3, +5.9 ps | slack >= 0 |
+| flat setup at SS, hold at FF and SS | +14.5, +5.9, +26.2 ps | +11.1, +6.2, +22.2 ps (shift mode +262.6 ps setup) | slack >= 0, with the term for inputs that switch together |
+| partition budgets | pass, tightest 26.2 ps | pass, tightest 6.6 ps (`u_slice_1/occ_enq_bytes[4]`) | pass |
+| SLVT share, slice and top | 4.9%, 13.0% | 14.2%, 5.6% | at most 35% |
+| static IR drop, slice and top | 0.736%, 1.52% | 0.793%, 1.61% | at most 1.0%, 2.0% |
+| enqueues, dequeues a cycle; dequeue latency | 4.0, 4.0; 8 cycles | 4.0, 4.0; 8 cycles | 4.0, 4.0; at most 9 |
+| router violations, unrouted nets | 0, 0 | 0, 0 | 0, 0 |
+| longest scan chain | 455 | 455 | at most 500 |
+| port registers beyond reach, stacked buffers | 0, 0 | 0 (closest 37.6 um inside), 0 | 0, 0 |
+| top hold buffers | 3,499 | 4,192: 1,759 input port to register, 1,665 slice output to register, 491 logic to register, 140 scan, 137 others | reported by class |
+| power, slice and top | 75.04, 189.09 mW | 80.85, 201.26 mW | reported |
+| cell area, slice and top | 4,763.6, 11,148.5 um2 | 4,784.5, 11,215.0 um2 | reported |
+| utilization, slice after the tree; top placed | 66.2%; 28.6% | 66.4%; 28.7% | reported |
+
+Of the 12.2 mW that the block draws more, 9.2 mW follow from the clock alone: the released logic power of the top (27.4 mW) and of eight slices (8 x 9.21 mW) times 1.2/1.1. The register files count at the specification's fixed estimate in both.
+The grade's sign-off setup margins are thin (+10.3 ps at the top, +11.1 ps flat), and the slice's budgets keep 6.6 ps.
+
 ## Targets and measured results
 
 Every measured figure below is release 1.0's, given by its release run on commit `7629383` (runs/release.rst), which rebuilt the same layouts (slice run 7, top T36); release 1.1's top figures are in the table above and in runs/release.rst. The run column names the record that explains each figure.
@@ -87,6 +115,8 @@ Open:
 - flat setup keeps 14.5 ps at SS in both releases, against the 20 ps that the top's repairs aim at, on a path inside the slices (`u_refill.c_valid` to `u_enqueue.drained_now`). That path has 52.1 ps in the slice's own timing; the 37.6 ps between them are the flat timer's term for inputs that switch together, which is added only where the slices' netlists are linked (+52.6 ps with it switched off), so the slice's own layout timing is the optimistic side on this path; why the slice alone leaves it out was not found (runs/flat-timing.rst);
 - sign-off's DRC samples 260 of the top's 1,298 windows and 36 of the slice's 126, as it states. Further draws on the release GDS found 0 violations: five of the top, seven of the slice (92 windows in all) and six of the changed slice, which hold all 17 added cells (runs/release.rst);
 - the IR figures rest on the specification's register-file power, an estimate, and the timing on the kit's typical-only register-file views.
+- the 1.2 GHz grade keeps thin margins: +10.3 ps of setup at the top's sign-off, +11.1 ps flat and 6.6 ps in the slice's budgets, and the top's results moved by tens of ps between layouts that differed little (runs/grade-1g2.rst); its top holds 4,192 hold buffers;
+- why the flat timer adds its term for inputs that switch together only with the top linked is still not found; a wrapper around the slice and a wide clock source latency leave the slice's figure unchanged, and in the grade the term does not touch the slices' worst path (runs/grade-1g2.rst).
 
 ## Building and testing
 
@@ -94,11 +124,12 @@ The tools that the project needs are the sign-off command `signoff`, which is th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, and the Python tests, with the sign-off bench beside the layout; 1,280 s (21 min) in one complete run from a clean clone with an empty HOME (`.ci/run` on commit `d23b095`, EXIT 0, both equivalences EQUIVALENT, 127 tests passed) |
+| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, the Python tests, and sign-off's lock and design checks of the 1.2 GHz grade, with the sign-off bench beside the layout; 1,714 s (29 min) from a clean clone of `a8ee170` with an empty HOME, EXIT 0, run at low priority beside a sign-off run. The grade's own flow and checks would add some 20 minutes, so `make signoff` runs them and CI does not |
 | `make final views gds`, `make top-route top-gds top-views` | the slice and the top through detailed routing and the top's final stage, GDS and the views that the top and flat timing read |
 | `make own-checks` | flat timing, partition budgets and the targets that sign-off does not measure |
-| `make signoff` | every level from its sources to GDS, the late change at both levels included, the full sign-off of all four configurations with the release bars (`SIGNOFF_RELEASE=` leaves them off), the slices and then the tops two by two (`SIGNOFF_JOBS` cores each), then the project's own checks of both designs (outside CI); 5,676 s with `SIGNOFF_JOBS=6` in release 1.0's release run, 5,315 s with `SIGNOFF_JOBS=7` in release 1.1's |
-| `make handoff` | the views for chip integration of both designs into `build/handoff/frozen` and `build/handoff/eco`, listed in the integration notes |
+| `make signoff` | every level from its sources to GDS, the late change at both levels and the 1.2 GHz grade included, the full sign-off of all six configurations with the release bars (`SIGNOFF_RELEASE=` leaves them off), the slices three at a time and then the tops two at a time on `SIGNOFF_CORES` cores, then the project's own checks of the three designs (outside CI); 5,676 s in release 1.0's release run, 5,315 s in release 1.1's, 9,067 s with `SIGNOFF_CORES=14` in release 1.2's |
+| `make handoff` | the views for chip integration of the three designs into `build/handoff/frozen`, `build/handoff/eco` and `build/handoff_1g2/grade`, listed in the integration notes |
+| `make grade-TARGET` | any target above for the 1.2 GHz grade, in folders of its own (`build/qm_slice_1g2`, `build/qm_top_1g2`, `build/checks_1g2`), for example `make grade-flow` or `make grade-own-checks` |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
 
 `build/` holds every generated file and is never committed.
