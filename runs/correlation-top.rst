@@ -3,7 +3,7 @@ Layout timing against sign-off at the top
 
 Release 1.1's top (T41) read +18.97 ps of setup in its final layout report and +11.2 ps in sign-off on the
 same routes. Sign-off's timing alone was run again on the release build
-(``signoff run signoff/qm_top.toml --only timing -j 4 --out build/signoff/r16_top``, run R16), and its worst
+(``signoff run signoff/qm_top.toml --only timing -j 4 --out build/signoff/r16_top``, run C1), and its worst
 path was timed in a layout session on the same database (``build/qm_top/final.odb``, extracted as the final
 stage extracts).
 
