@@ -15,7 +15,7 @@ PORT_REFERENCE ?= names
 export PORT_REFERENCE
 export SYNTH_LIBS = $(LIBS_SS)
 
-.PHONY: all synth floorplan pdn place cts grt route final gds views abstract picture model bench early equiv checks xcheck scan-shift tests flow routed ci signoff FORCE
+.PHONY: all synth floorplan pdn place cts grt route final gds views abstract picture model bench early equiv checks xcheck scan-shift tests flow routed ci signoff signoff-space FORCE
 all: cts
 
 # slice
@@ -226,15 +226,26 @@ scan-shift: final top-route
 tests:
 	python3 -m pytest -q tests
 
+# free space that a run needs in the build folder, in GB; on a full disk the stages stop far from the cause
+CI_SPACE_GB ?= 10
+SIGNOFF_SPACE_GB ?= 40
+define check_space
+	@free=$$(df -P -BG $(BUILD) | awk 'NR == 2 {sub("G", "", $$4); print $$4}'); \
+	echo "build folder $(BUILD): $$free GB free, about $(1) GB needed"; \
+	if [ -z "$$free" ] || [ "$$free" -lt $(1) ]; then echo "not enough free space in $(BUILD)"; exit 1; fi
+endef
+
 # every part runs, and ci fails if any failed. The bench reads only the rtl and the testbench, so it runs beside
 # the layout on threads of its own, and its log follows the others.
 ci:
 	mkdir -p $(BUILD)
+	$(call check_space,$(CI_SPACE_GB))
 	status=0; \
 	$(MAKE) bench > $(BUILD)/ci_bench.log 2>&1 & bench=$$!; \
 	for part in flow routed early equiv checks xcheck scan-shift tests $(GRADE_CI); do $(MAKE) $$part || status=1; done; \
 	wait $$bench || status=1; \
 	cat $(BUILD)/ci_bench.log; \
+	if [ $$status -ne 0 ]; then grep -H -m 3 -E '\[ERROR|No space left' $(BUILD)/*/*.log; fi; \
 	exit $$status
 
 # every level from its sources to GDS, the late change and the 1.2 GHz grade included, the full sign-off of
@@ -251,7 +262,11 @@ SIGNOFF_GROUPS := "qm_slice qm_slice_eco qm_slice_1g2" "qm_top qm_top_eco" "qm_t
 # release bars: the design's own bench alone counts, and no item may stand open
 SIGNOFF_RELEASE ?= --release
 
-signoff: flow
+signoff-space:
+	mkdir -p $(BUILD)
+	$(call check_space,$(SIGNOFF_SPACE_GB))
+
+signoff: signoff-space flow
 	status=0; \
 	$(MAKE) eco-function eco-layout eco-equiv eco-top || status=1; \
 	$(MAKE) grade-flow || status=1; \
