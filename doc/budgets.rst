@@ -47,9 +47,9 @@ wire crosses at most the 6 um channel and about 30 um of spine. At 20 ohm/um and
 such a wire adds about 6 fF and 3 ps, and the BUFx4 station driver adds about 35 ps into the 10 fF load.
 Figures are at SS with the 5% derate.
 
-=====================================  ==========  ==========  =================
+======================================  ==========  ==========  =================
 Term                                    Inputs      Outputs     Ready outputs
-=====================================  ==========  ==========  =================
+======================================  ==========  ==========  =================
 Station clock to output (SDFHx2)        95 ps
 Station driver and wire                 40 ps       40 ps       40 ps
 Station setup                                       30 ps
@@ -57,7 +57,7 @@ Credit and skid logic at the top                                200 ps
 Clock arrival mismatch between levels   60 ps       60 ps       60 ps
 Margin                                  55 ps       120 ps      150 ps
 **Budget (external delay)**             **250 ps**  **250 ps**  **450 ps**
-=====================================  ==========  ==========  =================
+======================================  ==========  ==========  =================
 
 The ready outputs (``enq_ready``, ``deq_req_ready``) leave a slice register, but at the top they meet the
 credit counters and skid FIFO logic before a register, so they carry the larger budget. The clock arrival

@@ -92,4 +92,5 @@ The survivors at the slice are in logic that the change leaves as it was, and no
 - the reset of ``e2_valid``, which differs only after a reset shorter than the specified minimum,
 - the reset input of ``u_dequeue`` held low, and an inverted error injection select in ``qm_slice``,
 - bit 0 of the timestamp of the run three entries back, whose error of one time-base unit lies inside the tolerance of the bench's mark check.
+
 The survivors at the top are the saturation of the corrected-error counter, which needs about 2^32 errors, and the clear of ``DEQ_RANGE_REQUESTS`` by a slice register access.

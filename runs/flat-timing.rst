@@ -132,7 +132,47 @@ With the term off, the merge cycle comes within 0.5 ps of the slice's own +52.1 
 37.6 ps is that term. The occupancy path is inside the top, and has +28.31 ps with the term on in a session of
 the top alone with the slices as timing views (one corner, T41c's SPEF), and in the layout's own two-corner
 session. The term is therefore added where the slices' netlists are linked, on a slice's path and on a top
-path alike; why the top alone and the slice alone leave it out was not found. Sign-off times each level alone,
+path alike; where the term is added is found below. Sign-off times each level alone,
 with the slices as timing views at the top, so none of its figures comes from a session that links the
 slices' netlists; only the project's flat check does. That check stays as it is, the stricter side. The top flow's power recovery keeps twice the
 setup margin for it (runs/power-top.rst).
+
+Where the term is added
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Sessions of the layout timer on release 1.1's netlists and SS wires (the work folder's build at ``82cf597``),
+reading the delay calculation of ``_47630_`` from B2 and, where given, the merge cycle's slack. The simple
+constraints are the clock at 909 ps with 27 ps of setup uncertainty and no derates; the constant is
+``scan_en`` at 0 by case analysis.
+
+.. code-block:: text
+
+  design linked               constraints                                  term   merge cycle
+  qm_slice alone              the slice's own (constant on its port)       no     +52.14
+  qm_slice alone              clock only                                   no     +132.81
+  qm_slice alone              clock, constant on the port's buffer input   no
+  qm_slice alone              clock, scan_en held at logic 0               no
+  wrapper around one slice    clock only                                   no     +105.81
+  wrapper around one slice    clock, constant on the slice's scan_en pin   yes    +69.96
+  wrapper around one slice    clock, constant on the same buffer input     yes    +69.96
+  wrapper around eight slices clock, constant on the slices' scan_en pins  yes    +69.96
+  qm_top with the slices      the top's own (constant on its port)         yes
+  qm_top with the slices      the top's own, clocks ideal                  yes
+  qm_top with the slices      clocks, uncertainty, derates, drivers,       no
+                              port delays (all but the constant)
+  qm_top with the slices      clocks, constant on the slices' scan_en pins yes
+
+The timer adds the term only in a session whose design holds a module instance below the linked top and
+in which a constant is set by case analysis. Where either is missing it leaves the term out, for the same
+gate with the same input windows. The slice alone, and the top alone with the slices as timing views, hold
+no module instance, so their sessions never add it; the flat check and the slice under a wrapper add it.
+The wrapper session recorded in runs/grade-1g2.rst read +52.14 ps, without the term; its script was not
+kept, so whether a constant reached its slice is not known. The arrival windows, the clock tree, the top's own
+wires, the second clock, the derates and the port delays play no part, and neither does the number of
+slices. The merge cycle loses 35.9 ps to the term under the simple constraints, and 37.6 ps in the flat
+runs above.
+
+The physical effect does not depend on how the design is linked, so the flat figure is the one with the
+term and the slice's own layout figures are the optimistic side. Nothing in the released or the grade's
+flow was changed for this finding.
+

@@ -105,7 +105,8 @@ by tens of ps between layouts that differ this little, so each fix below was jud
                  to u_dequeue_router.gen_lane[4].u_response_buffer.out_data[24]$_DFF_P_/D; 1 of 30142 endpoints miss
 
   Its output registers already clocked 34 ps after the mean on global routes, so the tree had no more to give.
-- G8 had the route and final stages time the design as sign-off would read it (``set_signoff_aim -ports 0``).
+- G8 had the route and final stages time the design as sign-off would read it (the layout
+  tool's own setting for that, with port delays not taken as shares of the period).
   The route stage then read -153.6 ps and TNS -33,590 ps, far below sign-off's own reading of G7, and the run
   was stopped there and taken back.
 - G9 takes the crossing itself to the upper layers, as the plan asks of a spine crossing that misses: on
@@ -115,20 +116,20 @@ by tens of ps between layouts that differ this little, so each fix below was jud
   +5.1 ps, the final layout +5.9 ps, and flat timing +11.1 ps, where the enqueue inputs now come first and the
   response crossings have left the worst paths.
 
-=================================  ============  ============  ============  ============  ============  ============
-Figure                             G1            G2            G3            G5, G6        G7            G9
-=================================  ============  ============  ============  ============  ============  ============
-slice setup, layout / sign-off     +4.7 / -8.7   +16.2 / +23.3 +16.2 / +23.3 as G3         as G3         as G3
-slice hold at FF, sign-off         +14.3         +15.3         +15.3         as G3         as G3         as G3
-slice router violations            not checked   3             0             0             0             0
-top setup, layout                  +17.4         +7.7          -24.9         +4.0          +4.3          +5.9
-top hold at FF, layout             +7.3          +8.3          +6.6          +6.9          +6.3          +6.1
-top setup, hold at FF, sign-off    +10.8, +3.7   +8.5, +8.5    not run       not run       -9.9, n/a     see sign-off
-top port skew (at most 41.65 ps)   45.8          28.5          not run       not run       passed        see sign-off
-flat setup at SS                   -1.7          +0.2          -25.1         -4.3          +3.8          +11.1
-flat hold at FF / SS               +1.9 / +23.7  +8.4 / +25.4  +6.7 / +23.3  +6.9 / +24.5  +6.5 / +22.8  +6.2 / +22.2
-partition budgets, tightest        37.9          15.2          not kept      not kept      11.2          see sign-off
-=================================  ============  ============  ============  ============  ============  ============
+================================  ============  =============  =============  ============  ============  ============
+Figure                            G1            G2             G3             G5, G6        G7            G9
+================================  ============  =============  =============  ============  ============  ============
+slice setup, layout / sign-off    +4.7 / -8.7   +16.2 / +23.3  +16.2 / +23.3  as G3         as G3         as G3
+slice hold at FF, sign-off        +14.3         +15.3          +15.3          as G3         as G3         as G3
+slice router violations           not checked   3              0              0             0             0
+top setup, layout                 +17.4         +7.7           -24.9          +4.0          +4.3          +5.9
+top hold at FF, layout            +7.3          +8.3           +6.6           +6.9          +6.3          +6.1
+top setup, hold at FF, sign-off   +10.8, +3.7   +8.5, +8.5     not run        not run       -9.9, n/a     see sign-off
+top port skew (at most 41.65 ps)  45.8          28.5           not run        not run       passed        see sign-off
+flat setup at SS                  -1.7          +0.2           -25.1          -4.3          +3.8          +11.1
+flat hold at FF / SS              +1.9 / +23.7  +8.4 / +25.4   +6.7 / +23.3   +6.9 / +24.5  +6.5 / +22.8  +6.2 / +22.2
+partition budgets, tightest       37.9          15.2           not kept       not kept      11.2          see sign-off
+================================  ============  =============  =============  ============  ============  ============
 
 G4 and G8 are left out of the table: their tops missed in their own layouts, and nothing after them was timed.
 
@@ -161,9 +162,10 @@ release 1.1's slice, each in a session of the layout timer that reads the slice'
 - the clock's arrival windows: a source latency of 285 to 315 ps, or 250 to 350 ps, on the slice's clock
   changes no figure.
 
-In the full flat design the same path reads +14.49 ps, so the term depends on something that only the linked
-top brings, and the cause is still not found. For the grade it does not bind. Flat timing of G7 with the term
-and without it (``set_joint_inputs``, one session on the grade's netlists and SS wires):
+In the full flat design the same path reads +14.49 ps. The cause was found afterwards (runs/flat-timing.rst,
+Where the term is added): the timer adds the term only where the linked design holds a module instance and a
+constant is set by case analysis, which the flat check has and the slice alone never has. For the grade it
+does not bind. Flat timing of G7 with the term and without it (the layout timer's setting for the term, one session on the grade's netlists and SS wires):
 
 =========================================  ==============  ==============
 Worst setup slack at SS                    term on         term off

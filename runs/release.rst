@@ -42,8 +42,19 @@ own checks of the three designs. It ended with EXIT 0 after 9,067 s (2 h 31 min)
 - DRC ran on the windows that it samples, as it states; no further draw was made.
 - ``make handoff`` then ended with exit 0 in the same clone, with FLAT TIMING PASS and BUDGETS PASS in
   ``build/handoff/frozen``, ``build/handoff/eco`` and ``build/handoff_1g2/grade``.
-- Releases 1.0 and 1.1 were not rebuilt from their own commits in this session; this run rebuilt release 1.1's
-  layouts byte-equal from the new commit.
+- Releases 1.0 and 1.1 were rebuilt afterwards from their own commits, each in a clean clone with an empty
+  HOME (``make flow eco-layout eco-top``, 9 min each, EXIT 0). Release 1.1's slice, changed slice, top and
+  changed top have DEF and GDS byte-equal to this run's. Release 1.0's slice and changed slice are byte-equal
+  too; its top, T36, is another layout, and its routed figures equal its records at that commit (setup
+  +19.48 ps, hold +5.63 ps).
+
+The first CI run on the work after this release (``82cf597``) failed after 63 s. The machine's disk was full
+with the build folders of earlier runs, so the slice's stages could not write their databases (the layout program's log says the device has no
+space left, seen again on a clean clone in that state) and every later part failed on them.
+With those folders removed, ``.ci/run`` on a clean clone of the same commit with an empty HOME ended with EXIT
+0 after 1,283 s. ``make ci`` and ``make signoff`` now check the build folder's free space first (10 GB and
+40 GB; a CI build takes 3.9 GB and this release run's clone 31 GB), and a failed CI prints the stages' error
+lines. The check was seen to fail with ``SIGNOFF_SPACE_GB=100`` on a disk with 58 GB free.
 
 Release 1.1
 -----------

@@ -112,11 +112,11 @@ Open:
 - hold buffers: 3,499 in release 1.1's top (10,455 in release 1.0), counted by class in runs/hold-buffers.rst by net structure, not by worst hold path;
 - two mutants survive the bench at the top: the saturation of the corrected-error count, a long counter that a run reaches only by counting about 2^32 errors through the ports, which the mutant bars allow for; and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`). At a release a third one counts, the test enable of a clock gate held at 0, since only the shift run catches it and the release counts the design's own bench alone (93.3% against the bar of 85%);
 - the merge cycle of the slice keeps 52.1 ps at SS on a refill path into the drained flag, which the late change does not touch, while the loop of the open-tail register keeps 108.1 ps (`runs/eco.rst`);
-- flat setup keeps 14.5 ps at SS in both releases, against the 20 ps that the top's repairs aim at, on a path inside the slices (`u_refill.c_valid` to `u_enqueue.drained_now`). That path has 52.1 ps in the slice's own timing; the 37.6 ps between them are the flat timer's term for inputs that switch together, which is added only where the slices' netlists are linked (+52.6 ps with it switched off), so the slice's own layout timing is the optimistic side on this path; why the slice alone leaves it out was not found (runs/flat-timing.rst);
+- flat setup keeps 14.5 ps at SS in both releases, against the 20 ps that the top's repairs aim at, on a path inside the slices (`u_refill.c_valid` to `u_enqueue.drained_now`). That path has 52.1 ps in the slice's own timing; the 37.6 ps between them are the flat timer's term for inputs that switch together, which is added only where the slices' netlists are linked (+52.6 ps with it switched off), so the slice's own layout timing is the optimistic side on this path (runs/flat-timing.rst);
 - sign-off's DRC samples 260 of the top's 1,298 windows and 36 of the slice's 126, as it states. Further draws on the release GDS found 0 violations: five of the top, seven of the slice (92 windows in all) and six of the changed slice, which hold all 17 added cells (runs/release.rst);
 - the IR figures rest on the specification's register-file power, an estimate, and the timing on the kit's typical-only register-file views.
 - the 1.2 GHz grade keeps thin margins: +10.3 ps of setup at the top's sign-off, +11.1 ps flat and 6.6 ps in the slice's budgets, and the top's results moved by tens of ps between layouts that differed little (runs/grade-1g2.rst); its top holds 4,192 hold buffers;
-- why the flat timer adds its term for inputs that switch together only with the top linked is still not found; a wrapper around the slice and a wide clock source latency leave the slice's figure unchanged, and in the grade the term does not touch the slices' worst path (runs/grade-1g2.rst).
+- the flat timer adds its term for inputs that switch together only in a session whose design holds a module instance and a constant set by case analysis, which the slice alone and the top alone with the slices' views never have (runs/flat-timing.rst, Where the term is added), so the slices' own layout timing stays the optimistic side; the slice's flow was not changed for it, and in the grade the term does not touch the slices' worst path (runs/grade-1g2.rst).
 
 ## Building and testing
 
