@@ -36,3 +36,8 @@ proc flow_repair_routed {hold_margin rules seconds {setup_margin 0}} {
     -repair_args [list -skip_pin_swap -setup_margin $setup_margin] -hold_args -skip_pin_swap \
     -route_args [list -droute_time_limit $seconds]
 }
+
+# holds the given nets to a range of routing layers, for global and detailed routing alike
+proc flow_route_layers {layers nets} {
+  set_net_routing -layers $layers $nets
+}
