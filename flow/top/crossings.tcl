@@ -59,7 +59,7 @@ proc promote_crossings {min_span aim layers} {
   foreach item $promoted {
     lassign $item inst pin
     set net [[$inst findITerm $pin] getNet]
-    set_net_routing -layers $layers [get_nets [$net getName]]
+    flow_route_layers $layers [get_nets [$net getName]]
   }
   puts "spine crossings held to $layers: [llength $promoted], [llength [lsort -unique $removed]] buffers taken out"
 }
