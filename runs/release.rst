@@ -4,13 +4,71 @@ Release run
 Release 1.2
 -----------
 
-Release 1.2 is commit ``f7367ee``. It adds the 1.2 GHz grade (``qm_slice_1g2``, ``qm_top_1g2``) and leaves the
-released design as it was. Its release run was ``make signoff`` (``SIGNOFF_CORES=14``) in a clean clone with
-an empty HOME, outside the work folder. The clone was made at ``bca6102`` and brought forward to ``f7367ee``
-while the slices were signed off, before the tops: the commits between them change runs/ and doc/ only, among
-them the grade top's record rows, which its sign-off compares. The run rebuilt every level from the RTL to GDS,
-the late change and the grade included, signed off the six configurations with the release bars, and ran the
-own checks of the three designs. It ended with EXIT 0 after 9,067 s (2 h 31 min).
+Release 1.2 adds the 1.2 GHz grade (``qm_slice_1g2``, ``qm_top_1g2``) and leaves the released design as it was.
+Its release run is the second below, on commit ``136f4f5``; the commits after it add ``make release-sums``, the
+sums that it wrote and these records, and change no input of a stage. The first release run, on ``f7367ee``,
+gave the same results on the machine that the project ran on before; its build folder went with that machine.
+The design, the constraints and the flow of ``136f4f5`` are those of ``f7367ee``, except that the spine
+crossings' layers are set through a procedure of the layout hooks (the same command as before) and ``make ci``
+and ``make signoff`` check the free space first (a failed ``make ci`` also prints the stages' error lines). A
+clean clone of ``1dd36f7``, which has both changes, had rebuilt all six levels (``make flow eco-layout eco-top
+grade-flow``) with DEF and GDS byte-equal (``cmp``) to the first run's.
+
+Second run, commit ``136f4f5``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` (``SIGNOFF_CORES=14``) in a clean clone with an empty HOME, outside the work folder, on a
+machine of 15 cores and 48 GiB. It rebuilt every level from the RTL to GDS, the late change and the grade
+included, signed off the six configurations with the release bars and ran the own checks of the three designs.
+It ended with EXIT 0 after 7,806 s (2 h 10 min).
+
+.. code-block:: text
+
+  SIGNOFF PASS qm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS qm_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qm_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  SIGNOFF PASS qm_slice_1g2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS qm_top_1g2: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  FLAT TIMING PASS, BUDGETS PASS, TARGETS PASS        frozen: setup +14.5, hold +5.9 FF / +26.2 SS, shift +317.7 ps
+  scan shift qm_slice: PASS (12 chains, 5455 scan flops, longest 455)
+  scan shift qm_top: PASS (128 chains, 14551 scan flops, longest 455)
+  xcheck qm_slice, qm_top: PASS (346 and 347 cycles)  frozen and patched RTL
+  FLAT TIMING PASS, BUDGETS PASS                      after the late change: setup +14.6, hold +5.9 / +26.2 ps
+  FLAT TIMING PASS, BUDGETS PASS, TARGETS PASS        grade: setup +11.1, hold +6.2 FF / +22.2 SS, shift +262.6 ps
+  scan shift qm_slice: PASS (12 chains, 5456 scan flops, longest 455)    grade
+  scan shift qm_top: PASS (128 chains, 14551 scan flops, longest 455)
+  equiv qm_slice, qm_top: EQUIVALENT (exit 0)         grade's routed netlists against the patched RTL
+  qm_slice_1g2: PASS ... pins_as_released=260         floorplan and scan, pins as released
+  qm_top_1g2: PASS ... port_reach_margin=37.6 ... pins_as_released=1313
+  qm_slice_1g2: setup +16.22 ps, hold +15.30 ps, 0 router violations, 0 unrouted nets   layout timing, routed
+  qm_top_1g2: setup +5.91 ps, hold +6.09 ps, 0 router violations, 0 unrouted nets
+  EXIT 0
+
+- ``make handoff`` then ended with exit 0 in the same clone in 177 s, with FLAT TIMING PASS and BUDGETS PASS
+  in ``build/handoff/frozen``, ``build/handoff/eco`` and ``build/handoff_1g2/grade``.
+- The clone was then brought forward to ``4173057`` (the release-sums targets alone), where ``make
+  release-sums`` wrote runs/release-1.2.sha256 without redoing a stage. ``make release-sums-check`` passed on
+  that clone and failed (exit 2, one sum that did not match) on a copy of the file with one digit changed.
+- Every figure in the six sign-off reports equals its row in runs/signoff.csv to the row's rounding, except the
+  frozen slice's power: 74.79 mW against the row's 75.04 mW, with the same cell area and wire length. The
+  changed slice reads 74.80 mW as its row does, and the top's power grid was sized for a slice of 74.79 mW
+  (runs/routing-top.rst, Top power grid); the 0.25 mW between this run and the frozen slice's row were not
+  traced.
+- The lock check was not applicable in the clone, as for release 1.1; ``signoff lock`` in the work folder gave
+  LOCK PASS (0 of 7 locked files missing or changed, 0 pending rows).
+- DRC ran on the windows that it samples, as it states; no further draw was made.
+- The run's DEF and GDS could not be compared byte for byte with the first run's, which were on the earlier
+  machine. Its flat figures and own checks equal the first run's where these records give them (below, in
+  runs/grade-1g2.rst and in the README's release 1.1 table).
+
+First run, commit ``f7367ee``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run was ``make signoff`` (``SIGNOFF_CORES=14``) in a clean clone with an empty HOME, outside the work
+folder, on the earlier machine. The clone was made at ``bca6102`` and brought forward to ``f7367ee`` while the
+slices were signed off, before the tops: the commits between them change runs/ and doc/ only, among them the
+grade top's record rows, which its sign-off compares. It ended with EXIT 0 after 9,067 s (2 h 31 min).
 
 .. code-block:: text
 

@@ -34,11 +34,11 @@ Its release run, `make signoff` in a clean clone of `3b90456` with an empty HOME
 The top's own setup slack in sign-off fell from +48.5 to +11.2 ps (T40, before the power recovery, had +14.0 ps); its worst path was not traced in the records, and the target of release 1.1 is slack >= 0.
 Flat setup cannot exceed the slice's merge cycle, +14.49 ps in both releases, without changing the released slice, so the aim of +20 ps is met by the top's own paths only.
 
-**Release 1.2 adds a 1.2 GHz grade, commit `f7367ee`.**
+**Release 1.2 adds a 1.2 GHz grade; its release run is on commit `136f4f5`.**
 The grade (`qm_slice_1g2`, `qm_top_1g2`) is the function after the late change, built afresh at 833 ps (`make grade-flow`) in release 1.1's outlines, pin positions, layers, power grid and bump map, so it drops into the same chip floorplan; at four enqueues and four dequeues per cycle it carries 4.8 Gpps, line rate for 3.2 Tb/s at 64-byte packets.
 Its budgets and port reaches are derived in doc/budgets.rst, and its runs G1 to G9 are recorded in runs/grade-1g2.rst: the scan input budget of the slice, port delays read on the propagated tree (runs/correlation-top.rst), clock gates that take their buffer's place and are delayed for their enables and inputs, and the spine crossings that stay short of setup held to M6 and M7.
 The released design is unchanged: the frozen design, its late change and release 1.1's top keep byte-equal DEF and GDS.
-Its release run, `make signoff` in a clean clone with an empty HOME, gave SIGNOFF PASS with the release bars on all six configurations, `qm_slice`, `qm_top`, `qm_slice_eco`, `qm_top_eco`, `qm_slice_1g2` and `qm_top_1g2`, and every own check of the three designs passed (EXIT 0 in 9,067 s, runs/release.rst); `make handoff` then ended with exit 0 in the same clone.
+Its release run, `make signoff` in a clean clone with an empty HOME, gave SIGNOFF PASS with the release bars on all six configurations, `qm_slice`, `qm_top`, `qm_slice_eco`, `qm_top_eco`, `qm_slice_1g2` and `qm_top_1g2`, and every own check of the three designs passed (EXIT 0 in 7,806 s on `136f4f5`, and in 9,067 s on `f7367ee` on the machine before; runs/release.rst); `make handoff` then ended with exit 0 in the same clone. The SHA-256 sums of its six levels' final DEF and GDS are in runs/release-1.2.sha256, and `make release-sums-check` compares a build with them.
 
 ![The routed top of the 1.2 GHz grade (G9)](runs/qm_top_1g2.png)
 
@@ -102,7 +102,7 @@ The top die that follows is 581.472 x 212.76 um.
 
 ## Status
 
-Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs and the shift run, all passing, mutant and coverage bars met), constraints of both modes at both levels, scan insertion and stitching, both levels through detailed routing and GDS from the committed files, RTL freeze, full sign-off of both levels as frozen and after the late change (SIGNOFF PASS, with `--record`), flat timing and partition budgets of both designs, equivalence of both routed netlists with the RTL by the project's own check (the top's in about 20 s), the late change in the slice (function, layout, equivalence with the patched RTL), the hand-off views of both designs (`make handoff`, exit 0 on T36 and on T41), release 1.0 (`make signoff` from a clean clone of `7629383`, SIGNOFF PASS with the release bars at all four configurations), and release 1.1 (the same from `3b90456`, with the top's new layout).
+Closed: specification and interface manual, design review table, protocol models, reference model, full RTL at both levels, the self-checking testbench (twelve runs and the shift run, all passing, mutant and coverage bars met), constraints of both modes at both levels, scan insertion and stitching, both levels through detailed routing and GDS from the committed files, RTL freeze, full sign-off of both levels as frozen and after the late change (SIGNOFF PASS, with `--record`), flat timing and partition budgets of both designs, equivalence of both routed netlists with the RTL by the project's own check (the top's in about 20 s), the late change in the slice (function, layout, equivalence with the patched RTL), the hand-off views of both designs (`make handoff`, exit 0 on T36 and on T41), release 1.0 (`make signoff` from a clean clone of `7629383`, SIGNOFF PASS with the release bars at all four configurations), release 1.1 (the same from `3b90456`, with the top's new layout), and release 1.2 (the same from `136f4f5` with the 1.2 GHz grade, six configurations).
 
 The top's layout reads each slice at SS through a view written from the slice's port budgets (`flow/top/budget_view.py`), so its timing keeps the slack that the budgets give the slice; sign-off and flat timing keep the slice's own views.
 Its grid and bump map were redesigned for the drop, every south pin has a buffer at the spine's edge above it, its clock tree is balanced to the slices' mean insertion, and every repair aims at 20 ps of setup (`runs/closure-top.rst`).
@@ -124,10 +124,11 @@ The tools that the project needs are the sign-off command `signoff`, which is th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, the Python tests, and sign-off's lock and design checks of the 1.2 GHz grade, with the sign-off bench beside the layout; 1,373 s (23 min) from a clean clone of `1dd36f7` with an empty HOME, EXIT 0, run at low priority beside the flow of a release run. It first checks that the build folder has 10 GB free, since a full disk stops the stages far from the cause; a CI build takes 3.9 GB. The grade's own flow and checks would add some 20 minutes, so `make signoff` runs them and CI does not |
+| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, the Python tests, and sign-off's lock and design checks of the 1.2 GHz grade, with the sign-off bench beside the layout; 1,495 s (25 min) from a clean clone of `136f4f5` with an empty HOME, EXIT 0, run at low priority beside the flow of a release run (1,373 s on `1dd36f7` on the machine before). It first checks that the build folder has 10 GB free, since a full disk stops the stages far from the cause; a CI build takes 3.9 GB. The grade's own flow and checks would add some 20 minutes, so `make signoff` runs them and CI does not |
 | `make final views gds`, `make top-route top-gds top-views` | the slice and the top through detailed routing and the top's final stage, GDS and the views that the top and flat timing read |
 | `make own-checks` | flat timing, partition budgets and the targets that sign-off does not measure |
-| `make signoff` | every level from its sources to GDS, the late change at both levels and the 1.2 GHz grade included, the full sign-off of all six configurations with the release bars (`SIGNOFF_RELEASE=` leaves them off), the slices three at a time and then the tops two at a time on `SIGNOFF_CORES` cores, then the project's own checks of the three designs (outside CI); 5,676 s in release 1.0's release run, 5,315 s in release 1.1's, 9,067 s with `SIGNOFF_CORES=14` in release 1.2's |
+| `make signoff` | every level from its sources to GDS, the late change at both levels and the 1.2 GHz grade included, the full sign-off of all six configurations with the release bars (`SIGNOFF_RELEASE=` leaves them off), the slices three at a time and then the tops two at a time on `SIGNOFF_CORES` cores, then the project's own checks of the three designs (outside CI); 5,676 s in release 1.0's release run, 5,315 s in release 1.1's, 9,067 s and 7,806 s with `SIGNOFF_CORES=14` in release 1.2's two. It first checks that the build folder has 40 GB free; a release run's clone takes 31 GB |
+| `make release-sums`, `make release-sums-check` | the SHA-256 sums of the six levels' final DEF and GDS into `build/release.sha256`, and a comparison of the build folder with `RELEASE_SUMS` (runs/release-1.2.sha256 unless given), so that a rebuild on another machine can be compared with the release run |
 | `make handoff` | the views for chip integration of the three designs into `build/handoff/frozen`, `build/handoff/eco` and `build/handoff_1g2/grade`, listed in the integration notes |
 | `make grade-TARGET` | any target above for the 1.2 GHz grade, in folders of its own (`build/qm_slice_1g2`, `build/qm_top_1g2`, `build/checks_1g2`), for example `make grade-flow` or `make grade-own-checks` |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package rumur) |
