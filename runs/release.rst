@@ -53,8 +53,9 @@ It ended with EXIT 0 after 7,806 s (2 h 10 min).
 - Every figure in the six sign-off reports equals its row in runs/signoff.csv to the row's rounding, except the
   frozen slice's power: 74.79 mW against the row's 75.04 mW, with the same cell area and wire length. The
   changed slice reads 74.80 mW as its row does, and the top's power grid was sized for a slice of 74.79 mW
-  (runs/routing-top.rst, Top power grid); the 0.25 mW between this run and the frozen slice's row were not
-  traced.
+  (runs/routing-top.rst, Top power grid). The row was recorded at ``7592317``, before three commits to the bench
+  (``fe938fc``, ``0dd7d14``, ``e42bba6``) that change the workload whose activity sign-off's power reads; no run
+  was made to show that they make the 0.25 mW.
 - The lock check was not applicable in the clone, as for release 1.1; ``signoff lock`` in the work folder gave
   LOCK PASS (0 of 7 locked files missing or changed, 0 pending rows).
 - DRC ran on the windows that it samples, as it states; no further draw was made.
