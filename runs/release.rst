@@ -50,6 +50,8 @@ It ended with EXIT 0 after 7,806 s (2 h 10 min).
 - The clone was then brought forward to ``4173057`` (the release-sums targets alone), where ``make
   release-sums`` wrote runs/release-1.2.sha256 without redoing a stage. ``make release-sums-check`` passed on
   that clone and failed (exit 2, one sum that did not match) on a copy of the file with one digit changed.
+- A clean clone of ``4408ec9`` with an empty HOME then rebuilt all six levels (``make flow eco-layout eco-top
+  grade-flow``, 880 s, EXIT 0), and ``make release-sums-check`` found all twelve files equal to the sums.
 - Every figure in the six sign-off reports equals its row in runs/signoff.csv to the row's rounding, except the
   frozen slice's power: 74.79 mW against the row's 75.04 mW, with the same cell area and wire length. The
   changed slice reads 74.80 mW as its row does, and the top's power grid was sized for a slice of 74.79 mW
