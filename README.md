@@ -124,7 +124,7 @@ The tools that the project needs are the sign-off command `signoff`, which is th
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, the Python tests, and sign-off's lock and design checks of the 1.2 GHz grade, with the sign-off bench beside the layout; 1,495 s (25 min) from a clean clone of `136f4f5` with an empty HOME, EXIT 0, run at low priority beside the flow of a release run (1,373 s on `1dd36f7` on the machine before). It first checks that the build folder has 10 GB free, since a full disk stops the stages far from the cause; a CI build takes 3.9 GB. The grade's own flow and checks would add some 20 minutes, so `make signoff` runs them and CI does not |
+| `make ci` | the test command of this repository: sign-off's lock, design, bench, mutant and coverage checks at both levels, the flow at full size through detailed routing and GDS at both levels, the routed-level check (slack, router violations and unrouted nets against `signoff/pending`), `signoff --early` on each level's placed database, equivalence of both routed netlists with the RTL, the floorplan and scan target check, the four-state reset check, the scan shift through every chain, the Python tests, and sign-off's lock and design checks of the 1.2 GHz grade, with the sign-off bench beside the layout; 1,203 s (20 min) from a clean clone of `c4e5858` with an empty HOME, EXIT 0, run at low priority on an idle machine (1,495 s on `136f4f5` beside a release run's flow, and 1,373 s on `1dd36f7` on the machine before). It first checks that the build folder has 10 GB free, since a full disk stops the stages far from the cause; a CI build takes 3.9 GB. The grade's own flow and checks would add some 20 minutes, so `make signoff` runs them and CI does not |
 | `make final views gds`, `make top-route top-gds top-views` | the slice and the top through detailed routing and the top's final stage, GDS and the views that the top and flat timing read |
 | `make own-checks` | flat timing, partition budgets and the targets that sign-off does not measure |
 | `make signoff` | every level from its sources to GDS, the late change at both levels and the 1.2 GHz grade included, the full sign-off of all six configurations with the release bars (`SIGNOFF_RELEASE=` leaves them off), the slices three at a time and then the tops two at a time on `SIGNOFF_CORES` cores, then the project's own checks of the three designs (outside CI); 5,676 s in release 1.0's release run, 5,315 s in release 1.1's, 9,067 s and 7,806 s with `SIGNOFF_CORES=14` in release 1.2's two. It first checks that the build folder has 40 GB free; a release run's clone takes 31 GB |
