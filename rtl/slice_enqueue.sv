@@ -347,13 +347,15 @@ module slice_enqueue
   assign next_write_data = {4{3'b0, pointer_code}};
   assign next_write_byte_mask = 8'b11 << (2 * e3_link_old[1:0]);
 
-  // Every enqueue in flight and the next one must find a descriptor. An open ready counts as an
-  // accepted enqueue, which keeps enq_valid off this path.
-  logic [2:0] descriptors_needed;
+  // descriptor stop: five free after every enqueue in flight. The accepted enqueue itself is
+  // counted, not the open ready, so that the ready does not fall and rise with no input.
+  localparam int DESCRIPTOR_RESERVE = 5;
+
+  logic [2:0] in_flight;
   logic       descriptors_ok;
 
-  assign descriptors_needed = 3'(e0_valid) + 3'(e1_valid) + 3'(e2_valid) + 3'(enq_ready) + 3'd1;
-  assign descriptors_ok = free_count >= 9'(descriptors_needed);
+  assign in_flight = 3'(e0_valid) + 3'(e1_valid) + 3'(e2_valid) + 3'(accept);
+  assign descriptors_ok = free_count >= 9'(in_flight) + 9'(DESCRIPTOR_RESERVE);
   assign exhaustion_event = enq_ready & ready_allowed & ~descriptors_ok;
 
   always_ff @(posedge clk)
