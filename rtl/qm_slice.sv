@@ -588,13 +588,14 @@ module qm_slice
     .poisoned         (poisoned)
   );
 
-  // occupancy events
+  // occupancy events. The top counts an enqueue from its skid fifo, so the enqueue side reports only the
+  // packets that a poisoned queue drops.
   always_ff @(posedge clk)
     if (rst) begin
       occ_enq_valid <= 1'b0;
       occ_deq_valid <= 1'b0;
     end else begin
-      occ_enq_valid <= enqueue_stored;
+      occ_enq_valid <= poison_drop;
       occ_deq_valid <= dequeue_sent;
     end
 

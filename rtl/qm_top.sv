@@ -192,20 +192,23 @@ module qm_top (
 
   // occupancy
   top_occupancy u_occupancy (
-    .core_clk        (core_clk),
-    .reset_early     (core_reset_early),
-    .core_ready      (core_ready),
-    .scan_en         (scan_en),
-    .enq_event_valid (occ_enq_valid),
-    .enq_event_port  (occ_enq_port),
-    .enq_event_bytes (occ_enq_bytes),
-    .deq_event_valid (occ_deq_valid),
-    .deq_event_port  (occ_deq_port),
-    .deq_event_bytes (occ_deq_bytes),
-    .poisoned_ports  (poisoned_ports),
-    .occ_valid       (occ_valid),
-    .occ_ready       (occ_ready),
-    .occ_data        (occ_data)
+    .core_clk         (core_clk),
+    .reset_early      (core_reset_early),
+    .core_ready       (core_ready),
+    .scan_en          (scan_en),
+    .write_valid      (fifo_write_valid),
+    .near_write_data  (near_write_data),
+    .far_write_data   (far_write_data),
+    .drop_event_valid (occ_enq_valid),
+    .drop_event_port  (occ_enq_port),
+    .drop_event_bytes (occ_enq_bytes),
+    .deq_event_valid  (occ_deq_valid),
+    .deq_event_port   (occ_deq_port),
+    .deq_event_bytes  (occ_deq_bytes),
+    .poisoned_ports   (poisoned_ports),
+    .occ_valid        (occ_valid),
+    .occ_ready        (occ_ready),
+    .occ_data         (occ_data)
   );
 
   // registers and error log

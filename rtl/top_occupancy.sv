@@ -4,9 +4,12 @@ module top_occupancy (
   input  logic         core_ready,
   input  logic         scan_en,
 
-  input  logic [7:0]   enq_event_valid,
-  input  logic [15:0]  enq_event_port,
-  input  logic [111:0] enq_event_bytes,
+  input  logic [31:0]  write_valid,
+  input  logic [179:0] near_write_data,
+  input  logic [179:0] far_write_data,
+  input  logic [7:0]   drop_event_valid,
+  input  logic [15:0]  drop_event_port,
+  input  logic [111:0] drop_event_bytes,
   input  logic [7:0]   deq_event_valid,
   input  logic [15:0]  deq_event_port,
   input  logic [111:0] deq_event_bytes,
@@ -20,107 +23,167 @@ module top_occupancy (
   localparam logic [7:0] FAR_SLICES = 8'b1100_1100;
 
   logic        reset;
-  wire  [31:0][13:0] port_packets;
-  wire  [31:0][23:0] port_bytes;
-  logic [39:0]       lane_word [8];
+  logic [39:0] lane_word [8];
+  logic        fix [8];
+  logic        fix_seen [8];
 
   always_ff @(posedge core_clk)
     reset <= reset_early;
 
-  // slice events are taken into flops first, since a slice output reaches the spine late in the cycle
-  logic [7:0]   enq_valid;
-  logic [15:0]  enq_port;
-  logic [111:0] enq_bytes;
-  logic [7:0]   deq_valid;
-  logic [15:0]  deq_port;
-  logic [111:0] deq_bytes;
+  // Per port sums beside each slice. An enqueue counts from its write into the skid fifo, so a wait in the
+  // fifo does not delay it, and an answered packet or an enqueue that a poisoned queue drops leaves when
+  // the slice reports it. The reports are taken into flops first, since a slice output reaches the spine
+  // late in the cycle. The fifo writes are added as they arrive, without registers of their own, to keep
+  // the top's flops within its 32 scan chains of 500.
+  for (genvar slice = 0; slice < 8; slice++) begin : gen_lane
+    localparam bit FAR = FAR_SLICES[slice];
 
-  always_ff @(posedge core_clk) begin
-    if (reset) begin
-      enq_valid <= '0;
-      deq_valid <= '0;
-    end else begin
-      enq_valid <= enq_event_valid;
-      deq_valid <= deq_event_valid;
+    logic [179:0]    write_data;
+    logic            drop_valid;
+    logic [1:0]      drop_port;
+    logic [13:0]     drop_bytes;
+    logic            deq_valid;
+    logic [1:0]      deq_port;
+    logic [13:0]     deq_bytes;
+    wire [3:0][13:0] port_packets;
+    wire [3:0][23:0] port_bytes;
+
+    assign write_data = FAR ? far_write_data : near_write_data;
+
+    always_ff @(posedge core_clk) begin
+      if (reset) begin
+        drop_valid <= 1'b0;
+        deq_valid <= 1'b0;
+      end else begin
+        drop_valid <= drop_event_valid[slice];
+        deq_valid <= deq_event_valid[slice];
+      end
+      drop_port <= drop_event_port[2*slice +: 2];
+      drop_bytes <= drop_event_bytes[14*slice +: 14];
+      deq_port <= deq_event_port[2*slice +: 2];
+      deq_bytes <= deq_event_bytes[14*slice +: 14];
     end
-    enq_port <= enq_event_port;
-    enq_bytes <= enq_event_bytes;
-    deq_port <= deq_event_port;
-    deq_bytes <= deq_event_bytes;
-  end
 
-  // per port sums beside each slice
-  for (genvar index = 0; index < 32; index++) begin : gen_port
-    localparam int SLICE = index / 4;
-    localparam int PORT = index % 4;
+    for (genvar port = 0; port < 4; port++) begin : gen_port
+      logic [3:0]  hit;
+      logic [13:0] lane_add [4];
+      logic [2:0]  added_packets;
+      logic [15:0] added_bytes;
+      logic        drop;
+      logic        answer;
+      logic [1:0]  removed_packets;
+      logic [14:0] removed_bytes;
+      logic [13:0] packets;
+      logic [23:0] bytes;
 
-    logic [13:0] packets;
-    logic [23:0] bytes;
-    logic        add;
-    logic        remove;
-    logic [13:0] add_bytes;
-    logic [13:0] remove_bytes;
-    logic        step_up;
-    logic        step_down;
+      // fifo writes of this port
+      always_comb
+        for (int lane = 0; lane < 4; lane++) begin
+          hit[lane] = write_valid[4*slice + lane] & (write_data[45*lane + 4 +: 2] == 2'(port));
+          lane_add[lane] = hit[lane] ? write_data[45*lane + 29 +: 14] : 14'd0;
+        end
 
-    assign add = enq_valid[SLICE] & (enq_port[2*SLICE +: 2] == 2'(PORT));
-    assign remove = deq_valid[SLICE] & (deq_port[2*SLICE +: 2] == 2'(PORT));
-    assign add_bytes = add ? enq_bytes[14*SLICE +: 14] : 14'd0;
-    assign remove_bytes = remove ? deq_bytes[14*SLICE +: 14] : 14'd0;
-    assign step_up = add & ~remove & (packets != '1);
-    assign step_down = remove & ~add & (packets != '0);
+      assign added_packets = 3'(hit[0]) + 3'(hit[1]) + 3'(hit[2]) + 3'(hit[3]);
+      assign added_bytes = (16'(lane_add[0]) + 16'(lane_add[1])) + (16'(lane_add[2]) + 16'(lane_add[3]));
+
+      assign drop = drop_valid & (drop_port == 2'(port));
+      assign answer = deq_valid & (deq_port == 2'(port));
+      assign removed_packets = 2'(drop) + 2'(answer);
+      assign removed_bytes = (drop ? 15'(drop_bytes) : 15'd0) + (answer ? 15'(deq_bytes) : 15'd0);
+
+      always_ff @(posedge core_clk)
+        if (reset) begin
+          packets <= '0;
+          bytes <= '0;
+        end else begin
+          packets <= packets + 14'(added_packets) - 14'(removed_packets);
+          bytes <= bytes + 24'(added_bytes) - 24'(removed_bytes);
+        end
+
+      assign port_packets[port] = packets;
+      assign port_bytes[port] = bytes;
+    end
+
+    // Report one port a cycle, in turn. Once its lane has moved on two edges running, the west end reports
+    // whether the ports arriving there are off the port that its lane loads next, and the turn then repeats
+    // a port once, which brings them one port closer. A lane that transfers every cycle thus takes every word
+    // as it arrives, and no port waits more than five cycles for its report. The cooldown covers the cycles
+    // until a repeat shows at the west end and its report comes back.
+    localparam int COOLDOWN = FAR ? 5 : 3;
+
+    logic [1:0]  report_port;
+    logic [2:0]  cooldown;
+    logic [39:0] report;
 
     always_ff @(posedge core_clk)
       if (reset) begin
-        packets <= '0;
-        bytes <= '0;
+        report_port <= '0;
+        cooldown <= '0;
+      end else if (fix_seen[slice] && cooldown == '0) begin
+        cooldown <= 3'(COOLDOWN);
       end else begin
-        if (step_up)
-          packets <= packets + 1'b1;
-        else if (step_down)
-          packets <= packets - 1'b1;
-        bytes <= bytes + 24'(add_bytes) - 24'(remove_bytes);
+        report_port <= report_port + 1'b1;
+        if (cooldown != '0)
+          cooldown <= cooldown - 1'b1;
       end
 
-    assign port_packets[index] = packets;
-    assign port_bytes[index] = bytes;
-  end
-
-  // report one port per cycle, all ones in packets while the port is poisoned
-  for (genvar slice = 0; slice < 8; slice++) begin : gen_lane
-    logic [1:0]  report_port;
-    logic [39:0] report;
-
-    always_ff @(posedge core_clk) begin
-      if (reset)
-        report_port <= '0;
-      else
-        report_port <= report_port + 1'b1;
+    // all ones in packets while the port has a poisoned queue
+    always_ff @(posedge core_clk)
       report <= {report_port,
-                 poisoned_ports[4*slice + report_port] ? 14'h3fff : port_packets[4*slice + report_port],
-                 port_bytes[4*slice + report_port]};
-    end
+                 poisoned_ports[4*slice + report_port] ? 14'h3fff : port_packets[report_port],
+                 port_bytes[report_port]};
 
-    // east half lanes pass a station at the spine centre
-    if (FAR_SLICES[slice]) begin : gen_station
+    // east half lanes pass a station at the spine centre, both ways
+    if (FAR) begin : gen_station
       logic [39:0] station;
+      logic        fix_station;
 
-      always_ff @(posedge core_clk)
+      always_ff @(posedge core_clk) begin
         station <= report;
+        fix_station <= ~reset & fix[slice];
+      end
 
       assign lane_word[slice] = station;
+      assign fix_seen[slice] = fix_station;
     end else begin : gen_direct
       assign lane_word[slice] = report;
+      assign fix_seen[slice] = fix[slice];
     end
   end
 
-  // west port registers, a lane holds its word until taken
+  // west port registers
   always_ff @(posedge core_clk)
     occ_valid <= {8{~reset_early & ~reset & core_ready}};
 
-  // occ_ready reaches only the gate enable, not the 40 data bits
+  // Each lane loads the word of the next port in turn at every transfer, so the rotation follows the
+  // transfers and not the cycles. It takes the arriving word when that is of the port due, and otherwise
+  // the last word of that port to arrive, kept in one register a port. occ_ready reaches only the gate
+  // enables, not the 40 data bits.
   for (genvar slice = 0; slice < 8; slice++) begin : gen_output
-    logic output_clk;
+    logic             output_clk;
+    logic [1:0]       next_port;
+    logic [1:0]       arriving_port;
+    wire [3:0][37:0]  kept;
+    logic [1:0]       moved;
+
+    assign arriving_port = lane_word[slice][39:38];
+
+    for (genvar port = 0; port < 4; port++) begin : gen_kept
+      logic        kept_clk;
+      logic [37:0] word;
+
+      qm_clock_gate u_clock_gate (
+        .clk         (core_clk),
+        .enable      (arriving_port == 2'(port)),
+        .test_enable (scan_en),
+        .gated_clk   (kept_clk)
+      );
+
+      always_ff @(posedge kept_clk)
+        word <= lane_word[slice][37:0];
+
+      assign kept[port] = word;
+    end
 
     qm_clock_gate u_clock_gate (
       .clk         (core_clk),
@@ -130,7 +193,23 @@ module top_occupancy (
     );
 
     always_ff @(posedge output_clk)
-      occ_data[40*slice +: 40] <= lane_word[slice];
+      if (reset)
+        next_port <= '0;
+      else
+        next_port <= next_port + 1'b1;
+
+    always_ff @(posedge output_clk)
+      occ_data[40*slice +: 40] <= {next_port, arriving_port == next_port ? lane_word[slice][37:0] : kept[next_port]};
+
+    // ports arriving off the port due, sent east after two transfers running
+    always_ff @(posedge core_clk)
+      if (reset) begin
+        moved <= '0;
+        fix[slice] <= 1'b0;
+      end else begin
+        moved <= {moved[0], occ_valid[slice] & occ_ready[slice]};
+        fix[slice] <= &moved & (arriving_port != next_port);
+      end
   end
 
 endmodule
