@@ -17,10 +17,9 @@ foreach slice [get_cells -filter "ref_name == qm_slice"] {
   set outline [[$block findInst $name] getBBox]
   set third [expr {[$outline getDX] / 3}]
 
-  set occupancy [list "u_occupancy.gen_lane\\\[$index\\\].report" "gen_station\\\[$index\\\]." \
-    "u_reset.slice_rst_n\\\[$index\\\]" "u_reset.slice_reset_stage\\\[$index\\\]"]
-  for {set port [expr {4 * $index}]} {$port < 4 * $index + 4} {incr port} {
-    lappend occupancy "u_occupancy.gen_port\\\[$port\\\]."
+  set occupancy [list "u_reset.slice_rst_n\\\[$index\\\]" "u_reset.slice_reset_stage\\\[$index\\\]"]
+  foreach part {gen_port report drop_ deq_ cooldown} {
+    lappend occupancy "u_occupancy.gen_lane\\\[$index\\\].$part"
   }
   set bands [list \
     fifo 0 10.5 [list "gen_fifo\\\[$index\\\]."] \
