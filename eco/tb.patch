@@ -1,7 +1,7 @@
 diff -ruN a/tb/qm_top_tb.sv b/tb/qm_top_tb.sv
 --- a/tb/qm_top_tb.sv
 +++ b/tb/qm_top_tb.sv
-@@ -283,8 +283,9 @@
+@@ -300,8 +300,9 @@
  
      older = model_queue[queue].size() - tail_remaining[queue];
      if (!tail_exists[queue] || tail_remaining[queue] == 0 || tail_page[queue] != page ||

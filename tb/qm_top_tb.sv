@@ -19,6 +19,7 @@ module qm_top_tb;
   localparam int LATENCY = 8;
   localparam int LATENCY_LIMIT = 9;
   localparam int REPORT_DELAY = 8;
+  localparam int OCCUPANCY_DELAY = 16;
   localparam int SETTLE_CYCLES = 24;
   localparam int AXI_TIMEOUT = 400;
 
@@ -140,11 +141,12 @@ module qm_top_tb;
   int cycle = 0;
   int cfg_cycle = 0;
   string test_name = "workload";
+  int mismatch_limit = 20;
 
   function automatic void mismatch(string text);
     mismatches++;
     $display("MISMATCH cycle %0d (%s): %s", cycle, test_name, text);
-    if (mismatches >= 20) begin
+    if (mismatches >= mismatch_limit) begin
       $display("BENCH FAIL: %0d mismatches, stopped", mismatches);
       $error("too many mismatches");
       $finish;
@@ -195,6 +197,19 @@ module qm_top_tb;
   int            occupancy_last [SLICES];
   int            occupancy_count [SLICES];
   int            occupancy_seen [SLICES][4];
+  int            occupancy_transfers [SLICES];
+  bit            occupancy_held [SLICES];
+  logic [39:0]   occupancy_word [SLICES];
+  int            occupancy_period [SLICES];
+  int            occupancy_phase [SLICES];
+
+  // enqueues of one queue whose inclusion in the occupancy of its port is timed
+  int            fresh_port = -1;
+  logic [8:0]    fresh_queue = '0;
+  int            fresh_time [$];
+  int            fresh_length [$];
+  int            fresh_words = 0;
+  int            fresh_complete_words = 0;
   int            poisoned_since [PORTS];
 
   // figures
@@ -221,6 +236,8 @@ module qm_top_tb;
       slice_leaks[s] = 1'b0;
       occupancy_last[s] = cycle;
       occupancy_count[s] = 0;
+      occupancy_held[s] = 1'b0;
+      occupancy_transfers[s] = 0;
       for (int p = 0; p < 4; p++) begin
         threshold[s][p] = 20'hFFFFF;
         occupancy_seen[s][p] = 0;
@@ -317,7 +334,13 @@ module qm_top_tb;
     queue_used[queue] = 1'b1;
     port_enqueued_packets[port]++;
     port_enqueued_bytes[port] += int'(length);
-    visible_time[port].push_back(packet.visible_by);
+    if (queue == fresh_queue && port == fresh_port) begin
+      fresh_time.push_back(cycle);
+      fresh_length.push_back(int'(length));
+    end
+
+    // the sums count a packet from its handshake, whatever waits ahead of it in the skid FIFO
+    visible_time[port].push_back(cycle + OCCUPANCY_DELAY - REPORT_DELAY - 1);
     visible_length[port].push_back(int'(length));
   endfunction
 
@@ -446,24 +469,23 @@ module qm_top_tb;
     int lowest_bytes = 1 << 30;
     int highest_bytes = -1;
     int poison = port_poison(port);
-    logic [3:0] covered;
 
     if ($isunknown(word)) begin
       mismatch($sformatf("occupancy lane %0d: unknown word %h", lane, word));
       return;
     end
+    if (port == fresh_port)
+      check_fresh(port, packets, bytes);
 
-    // the first word of a run of transfers may have been held, so the four after it cover every port
+    // every transfer is followed by the next port, whatever the cycles without a transfer between them
     occupancy_count[lane]++;
+    occupancy_transfers[lane]++;
     for (int k = 3; k > 0; k--)
       occupancy_seen[lane][k] = occupancy_seen[lane][k - 1];
     occupancy_seen[lane][0] = int'(word[39:38]);
-    covered = '0;
-    for (int k = 0; k < 4; k++)
-      covered[occupancy_seen[lane][k]] = 1'b1;
-    if (occupancy_count[lane] >= 5 && covered != 4'hF)
-      mismatch($sformatf("occupancy lane %0d: ports %0d %0d %0d %0d in four cycles", lane,
-                         occupancy_seen[lane][3], occupancy_seen[lane][2], occupancy_seen[lane][1], occupancy_seen[lane][0]));
+    if (occupancy_count[lane] >= 2 && occupancy_seen[lane][0] != (occupancy_seen[lane][1] + 1) % 4)
+      mismatch($sformatf("occupancy lane %0d: port %0d taken after port %0d, expected port %0d", lane,
+                         occupancy_seen[lane][0], occupancy_seen[lane][1], (occupancy_seen[lane][1] + 1) % 4));
 
     if (first < history_start)
       first = history_start;
@@ -720,11 +742,18 @@ module qm_top_tb;
     if (occ_valid !== 8'hFF)
       mismatch($sformatf("occ_valid %b while the core is ready", occ_valid));
 
-    for (int l = 0; l < SLICES; l++)
+    // a held word stays as it is, and scan shift moves the words without a transfer
+    for (int l = 0; l < SLICES; l++) begin
+      if (scan_en)
+        occupancy_count[l] = 0;
+      else if (occupancy_held[l] && occ_valid[l] === 1'b1 && occ_data[40 * l +: 40] !== occupancy_word[l])
+        mismatch($sformatf("occupancy lane %0d: word %h changed to %h while occ_ready was low", l, occupancy_word[l],
+                           occ_data[40 * l +: 40]));
       if (occ_valid[l] === 1'b1 && occ_ready[l])
         model_occupancy(l, occ_data[40 * l +: 40]);
-      else
-        occupancy_count[l] = 0;
+      occupancy_held[l] = occ_valid[l] === 1'b1 && !occ_ready[l] && !scan_en;
+      occupancy_word[l] = occ_data[40 * l +: 40];
+    end
 
     for (int l = 0; l < 4; l++)
       if (enq_valid[l] && enq_ready[l] === 1'b1) begin
@@ -791,7 +820,10 @@ module qm_top_tb;
 
     for (int l = 0; l < SLICES; l++) begin
       deq_rsp_ready[l] = chance(ready_percent);
-      occ_ready[l] = chance(ready_percent);
+      if (occupancy_period[l] > 0)
+        occ_ready[l] = (cycle + 1 + occupancy_phase[l]) % occupancy_period[l] == 0;
+      else
+        occ_ready[l] = chance(ready_percent);
     end
   endtask
 
@@ -1207,6 +1239,7 @@ module qm_top_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("mismatch_limit=%d", mismatch_limit));
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ (64'(seed) * 64'h2545_F491_4F6C_DD1D);
     // gate-level runs fill every variable without an initial value
@@ -1214,6 +1247,8 @@ module qm_top_tb;
       request_busy[s] = 1'b0;
       request_credit[s] = 0;
       request_turn[s] = 0;
+      occupancy_period[s] = 0;
+      occupancy_phase[s] = 0;
       for (int p = 0; p < 4; p++)
         threshold[s][p] = 20'hFFFFF;
     end
@@ -1234,6 +1269,7 @@ module qm_top_tb;
 
     case (test_name)
       "hazards":      watchdog_cycles = 36000;
+      "exhaust":      watchdog_cycles = 14000;
       "ecc":          watchdog_cycles = 20000;
       "reset_both":   watchdog_cycles = 16000;
       "registers":    watchdog_cycles = 60000;
@@ -1242,21 +1278,37 @@ module qm_top_tb;
       default:        watchdog_cycles = 8000;
     endcase
 
+    // a bench holds twelve runs at most, so three runs end with a test of their own after a core reset
     case (test_name)
       "workload":     test_workload();
-      "latency":      test_latency();
+      "latency":      begin
+        test_latency();
+        restart_core();
+        test_occupancy_fresh();
+      end
       "hazards":      test_hazards();
       "ecc":          test_ecc();
-      "exhaust":      test_exhaust();
+      "exhaust":      begin
+        test_exhaust();
+        restart_core();
+        test_descriptor_stop();
+      end
       "range":        test_range();
       "registers":    test_registers();
       "reset_core":   test_reset_core();
       "reset_cfg":    test_reset_cfg();
       "reset_both":   test_reset_both();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        restart_core();
+        test_occupancy_rotation();
+      end
       "random":       test_random();
       "mark_long":    test_mark_long();
       "shift":        test_shift();
+      "occupancy_rotation": test_occupancy_rotation();
+      "occupancy_fresh":    test_occupancy_fresh();
+      "descriptor_stop":    test_descriptor_stop();
       default:        mismatch($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1237,3 +1237,187 @@
     expect_register(ECC_FIRST, first_word(0, 3, 1'b0, 8'(q[5:0])), 32'hFFFF_FFFF, "first of errors of eight slices in one cycle");
     check_all_descriptors();
   endtask
+
+  // the next run starts from the state after reset, as after power-up
+  task automatic restart_core();
+    core_reset_pulse(CORE_RESET_CYCLES);
+    wait_core_open();
+    step(4);
+  endtask
+
+  // occupancy lanes under occ_ready patterns
+  task automatic occupancy_pattern(string what, int transfers);
+    int waited = 0;
+    bit short;
+
+    for (int s = 0; s < SLICES; s++)
+      occupancy_transfers[s] = 0;
+    do begin
+      step(1);
+      waited++;
+      short = 1'b0;
+      for (int s = 0; s < SLICES; s++)
+        if (occupancy_transfers[s] < transfers)
+          short = 1'b1;
+    end while (short && waited < 2000);
+    if (short)
+      mismatch($sformatf("occupancy lanes with occ_ready %s: fewer than %0d transfers in %0d cycles", what, transfers, waited));
+  endtask
+
+  // every lane names the next port after each transfer, so the ports follow in turn whatever the pattern
+  task automatic test_occupancy_rotation();
+    int periods [3] = '{2, 4, 3};
+
+    // the lanes together, as in the case of the fault
+    foreach (periods[k]) begin
+      for (int s = 0; s < SLICES; s++) begin
+        occupancy_period[s] = periods[k];
+        occupancy_phase[s] = 0;
+      end
+      occupancy_pattern($sformatf("high every %0d cycles", periods[k]), 40);
+    end
+
+    // each lane with a pattern of its own, and one always high
+    for (int s = 0; s < SLICES; s++) begin
+      occupancy_period[s] = s % 5 + 1;
+      occupancy_phase[s] = s;
+    end
+    occupancy_pattern("high every 1 to 5 cycles by lane", 40);
+    for (int s = 0; s < SLICES; s++)
+      occupancy_period[s] = 1;
+    occupancy_pattern("always high", 40);
+
+    // random occ_ready under traffic, so the words are also held to their bounds
+    for (int s = 0; s < SLICES; s++)
+      occupancy_period[s] = 0;
+    ready_percent = 40;
+    start_random_traffic();
+    occupancy_pattern("random under traffic", 200);
+    stop_traffic();
+    wait_idle();
+    drain();
+    ready_percent = 100;
+    step(REPORT_DELAY * 4);
+    check_all_descriptors();
+  endtask
+
+  // a word counts every enqueue of the timed queue from OCCUPANCY_DELAY edges after its handshake
+  function automatic void check_fresh(int port, int packets, int bytes);
+    int least_packets = 0;
+    int least_bytes = 0;
+    int total_bytes = 0;
+
+    for (int k = 0; k < fresh_time.size(); k++) begin
+      total_bytes += fresh_length[k];
+      if (fresh_time[k] <= cycle - OCCUPANCY_DELAY) begin
+        least_packets++;
+        least_bytes += fresh_length[k];
+      end
+    end
+    if (fresh_time.size() == 0)
+      return;
+    fresh_words++;
+    if (least_packets == fresh_time.size())
+      fresh_complete_words++;
+    if (packets < least_packets || bytes < least_bytes || packets > fresh_time.size() || bytes > total_bytes)
+      mismatch($sformatf("occupancy port %0d taken at edge %0d: %0d packets and %0d bytes, expected %0d to %0d packets and %0d to %0d bytes for enqueues at edges %0d to %0d",
+                         port, cycle, packets, bytes, least_packets, fresh_time.size(), least_bytes, total_bytes,
+                         fresh_time[0], fresh_time[fresh_time.size() - 1]));
+  endfunction
+
+  // all four lanes send to one empty queue for four cycles, so the last packets wait in the skid FIFO
+  task automatic occupancy_burst(int slice, int port);
+    logic [8:0] queue = queue_id(slice, port, QUEUES - 2);
+    int         t = cycle + 4;
+
+    fresh_time.delete();
+    fresh_length.delete();
+    fresh_words = 0;
+    fresh_complete_words = 0;
+    fresh_queue = queue;
+    fresh_port = port_of(queue);
+    for (int k = 0; k < 4; k++)
+      for (int l = 0; l < 4; l++)
+        enqueue(l, queue, new_page(), new_length(), t + k);
+    wait_idle();
+    if (fresh_time.size() != 16)
+      mismatch($sformatf("occupancy burst to slice %0d port %0d: %0d of 16 enqueues taken", slice, port, fresh_time.size()));
+    else if (fresh_time[15] - fresh_time[0] != 3)
+      mismatch($sformatf("occupancy burst to slice %0d port %0d: enqueues taken over %0d cycles, expected 4",
+                         slice, port, fresh_time[15] - fresh_time[0] + 1));
+    if (fresh_complete_words < 4)
+      mismatch($sformatf("occupancy burst to slice %0d port %0d: %0d words taken after the last inclusion bound, expected 4 or more",
+                         slice, port, fresh_complete_words));
+    $display("bench occupancy_fresh: slice %0d port %0d, %0d words checked, %0d with every packet due", slice, port,
+             fresh_words, fresh_complete_words);
+    fresh_port = -1;
+    drain();
+  endtask
+
+  task automatic test_occupancy_fresh();
+    occupancy_burst(1, 2);
+    occupancy_burst(6, 1);
+    occupancy_burst(3, 0);
+    check_all_descriptors();
+  endtask
+
+  // one-packet runs offered slowly until the slice stops for lack of descriptors
+  task automatic test_descriptor_stop();
+    logic [8:0]  queue = queue_id(2, 1, 7);
+    logic [31:0] data;
+    int          lowest = 256;
+    int          waited = 0;
+    int          t;
+
+    // the packets that wait in the skid FIFO are stored only after the stop
+    settle_cycles = 100000;
+    for (int k = 0; k < 232; k++)
+      enqueue(0, queue, new_page(), new_length(), 0);
+    while (enqueue_items[0].size() > 0 || enqueue_busy[0])
+      step(1);
+    step(40);
+    expect_register(slice_address(2, FREE_DESCRIPTORS), 32'd24, 32'hFFFF_FFFF, "free descriptors after 232 one-packet runs");
+    expect_register(slice_address(2, EXHAUSTION), 32'd0, 32'hFFFF_FFFF, "exhaustion count with 24 descriptors free");
+
+    // one packet every ten cycles, free descriptors read throughout
+    t = cycle + 4;
+    for (int k = 0; k < 48; k++)
+      enqueue(0, queue, new_page(), new_length(), t + 10 * k);
+    while (enqueue_stall < 64 && waited < 1500) begin
+      read_free(2, data);
+      if (int'(data) < lowest)
+        lowest = int'(data);
+      waited = cycle - t;
+    end
+    if (enqueue_stall < 64)
+      mismatch("enq_ready never stayed low for lack of descriptors");
+    if (lowest < 4)
+      mismatch($sformatf("slice 2 took enqueues down to %0d free descriptors, expected the stop at 4", lowest));
+
+    // one stop, counted once
+    for (int k = 0; k < 4; k++) begin
+      expect_register(slice_address(2, EXHAUSTION), 32'd1, 32'hFFFF_FFFF, $sformatf("exhaustion count, read %0d while stalled", k));
+      read_free(2, data);
+      if (int'(data) < 4)
+        mismatch($sformatf("slice 2 has %0d free descriptors while stalled, read %0d, expected 4 or more", data, k));
+      step(32);
+    end
+    if (enqueue_stall < 100)
+      mismatch($sformatf("enq_ready rose again after %0d cycles with no request", enqueue_stall));
+
+    // requests free descriptors and the waiting packets are taken
+    settle_cycles = SETTLE_CYCLES;
+    for (int k = 0; k < 64; k++)
+      request(queue, 0);
+    waited = 0;
+    while ((enqueue_items[0].size() > 0 || enqueue_busy[0]) && waited < 3000) begin
+      step(1);
+      waited++;
+    end
+    if (waited >= 3000)
+      mismatch("enqueues still stalled after requests freed descriptors");
+    step(200);
+    settle_all_now();
+    drain();
+    check_descriptors(2);
+  endtask
