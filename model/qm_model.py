@@ -10,7 +10,7 @@ TIME_BITS = 20
 TIME_UNIT_CYCLES = 16
 CORE_PERIOD_PS = 909
 
-# slice back-pressure: five enqueues can still take a descriptor when ready falls
+# slice back-pressure: an enqueue is taken only while five descriptors are free
 DESCRIPTOR_RESERVE = 5
 SKID_DEPTH = 16
 
@@ -450,8 +450,10 @@ class QueueManager:
     def occupancy(self, slice_index, port):
         slice_ = self.slices[slice_index]
         queues = slice_.queues[16 * port:16 * port + 16]
-        packets = min(sum(queue.packets for queue in queues), PACKETS_POISONED)
-        stored_bytes = sum(queue.bytes for queue in queues)
+        # an accepted enqueue counts from its handshake, also while it waits in the skid fifo
+        waiting = [length for local_queue, _, length, _ in slice_.skid if local_queue >> 4 == port]
+        packets = min(sum(queue.packets for queue in queues) + len(waiting), PACKETS_POISONED)
+        stored_bytes = sum(queue.bytes for queue in queues) + sum(waiting)
         if any(queue.poisoned for queue in queues):
             packets = PACKETS_POISONED
         return packets, stored_bytes

@@ -641,3 +641,25 @@ def test_next_pointer_error_reports_its_word():
     assert len(drain(manager, 0, queue)) == 7
     status, first = manager.read(0x001C)
     assert first & 0xFF == tail_before >> 2
+
+
+def test_occupancy_counts_enqueues_waiting_in_the_skid_fifo():
+    manager = qm.QueueManager()
+    for packet in range(4):
+        manager.enqueue(qm.queue_number(1, 2, 14), packet, 100)
+    assert manager.occupancy(1, 2) == (4, 400)
+    manager.step()
+    assert manager.occupancy(1, 2) == (4, 400)
+    manager.settle()
+    assert manager.occupancy(1, 2) == (4, 400)
+
+
+def test_descriptor_stop_keeps_four_free_and_counts_once():
+    manager = qm.QueueManager()
+    for packet in range(260):
+        if manager.enq_ready:
+            manager.enqueue(qm.queue_number(2, 1, 7), packet, 64)
+        manager.step(10)
+    assert free_descriptors(manager, 2) == 4
+    _, exhaustions = manager.read(slice_register(2, 0x014))
+    assert exhaustions == 1
