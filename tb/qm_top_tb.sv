@@ -355,9 +355,12 @@ module qm_top_tb;
     if (int'(field[3:0]) >= QUEUES) begin
       range_requests++;
     end else begin
-      if (outstanding[queue] < model_queue[queue].size())
-        request.bytes_bound = int'(model_queue[queue][outstanding[queue]].length);
-      else
+      // an earlier request answered with length 0 leaves its packet to this one, so take the largest it can remove
+      if (outstanding[queue] < model_queue[queue].size()) begin
+        for (int k = 0; k <= outstanding[queue]; k++)
+          if (int'(model_queue[queue][k].length) > request.bytes_bound)
+            request.bytes_bound = int'(model_queue[queue][k].length);
+      end else
         request.bytes_bound = 16383;
       outstanding[queue]++;
       port_asked_packets[port]++;
