@@ -125,7 +125,7 @@ Enqueue lanes
    * - 47:46
      - color
    * - 45:32
-     - length in bytes
+     - length in bytes, 1 to 16,383
    * - 31:9
      - page handle
    * - 8:6
@@ -136,9 +136,10 @@ Enqueue lanes
      - queue
 
 Every lane can carry an enqueue to any queue of the block.
+An enqueue of length 0 is forbidden.
 The four ``enq_ready`` outputs are registered, always equal, and never depend on ``enq_valid`` or ``enq_data``.
 Every slice has a skid FIFO of 16 entries at the top, which takes up to four enqueues per cycle and gives the slice one.
-Counting the enqueues accepted for it and not yet written, every FIFO must have at least eight free entries for ``enq_ready`` to stay high, and at least four for it to rise again.
+``enq_ready`` is high at edge ``n + 1`` only while every FIFO, counting the enqueues accepted up to edge ``n - 1`` and not yet written, has at least eight free entries, or at least four where ``enq_ready`` was low at edge ``n``.
 ``enq_ready`` therefore falls on all four lanes together when one FIFO fills, for example while its slice is out of descriptors, and no accepted enqueue ever finds its FIFO full.
 A lane may raise or drop ``enq_valid`` and change its data in any cycle without a transfer.
 
@@ -155,6 +156,7 @@ Dequeue lanes
 Request lane ``i`` carries {port[1:0], queue[3:0]} of a queue of slice ``i``.
 ``deq_req_ready`` is registered and never depends on ``deq_req_valid`` or ``deq_req_queue``.
 It falls when the lane has no room for another request in its spine station or no free slot for its response at the east edge, and it may fall for some cycles when the slice holds requests back while a refill of the head of a requested queue is pending.
+A lane may drop ``deq_req_valid`` or change ``deq_req_queue`` in any cycle without a transfer.
 
 Every accepted request is answered exactly once on the response lane of the same number, and the responses of a lane come in request order.
 Responses of different lanes are independent.
@@ -213,7 +215,7 @@ Lane ``i`` reports the four ports of slice ``i`` in turn.
 While ``occ_ready`` is high a lane gives a new word every cycle, so every port is reported at least once in every four cycles.
 
 The sums count packets that were stored and not yet answered, and their bytes.
-With ``occ_ready`` high, the word of a port includes a stored packet at most 16 cycles after its enqueue handshake and drops an answered packet at most 13 cycles after its request handshake.
+With ``occ_ready`` high, the word of a port includes a stored packet at most 16 cycles after its enqueue handshake and drops an answered packet at most 13 cycles after its request handshake, plus the cycles for which the request is held behind a pending refill.
 Dropped enqueues and responses with length 0 change no sum.
 A slice holds at most 1,024 packets of at most 16,383 bytes, so neither field can overflow, and the packets field reads 14'h3FFF only for a port with a poisoned queue.
 
@@ -222,13 +224,15 @@ AXI4-Lite slave
 
 The slave takes one access at a time.
 It accepts a write address and write data in any order and holds each until the write has been answered, with its ready low meanwhile.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are high while the slave holds nothing of their channel, so a read address can be taken while a write is served.
 When a write and a read are both complete in the same ``cfg_clk`` cycle, the write is served first.
 ``s_axi_bvalid`` and ``s_axi_rvalid`` stay high until their ready is high.
 
 The address is a byte address and the lowest two bits are ignored.
 A write with ``s_axi_wstrb`` other than 4'hF completes with SLVERR and changes nothing.
-An access to an unmapped address completes with SLVERR, and a read of it returns 0.
-An access to a register of the ``core_clk`` domain (every register except ``ID`` and ``STATUS``) completes with SLVERR and changes nothing while the core is not ready.
+An access to an unmapped address completes with SLVERR.
+An access to a register of the ``core_clk`` domain (every register except ``ID`` and ``STATUS``) completes with SLVERR and changes nothing when ``core_ready`` is low at edge ``e + 1``, where ``e`` is the edge that completes the access, and it completes with SLVERR when ``core_ready`` falls before the core domain has answered it.
+Every read that completes with SLVERR returns 0.
 A write to a read-only register completes with OKAY and changes nothing, except where the table gives another effect.
 
 Top registers
@@ -374,18 +378,19 @@ Every other offset in a window is unmapped.
 Register access latency
 -----------------------
 
-Latencies are counted in ``cfg_clk`` cycles from the edge at which the slave holds a complete access (the read address, or both the write address and the write data).
+The table gives each latency ``N`` in ``cfg_clk`` cycles.
+With the access complete at edge ``e`` (the handshake of its last channel), ``s_axi_bvalid`` or ``s_axi_rvalid`` is high after edge ``e + N``.
 
 .. list-table:: Response latency
    :header-rows: 1
 
    * - Access
      - ``s_axi_bvalid`` or ``s_axi_rvalid`` high after
-   * - ``ID``, ``STATUS``, unmapped address, partial write, core register while the core is not ready
+   * - ``ID``, ``STATUS``, unmapped address outside the slice windows, partial write, core register while the core is not ready
      - 1 cycle
    * - Other top registers
      - 2 cycles
-   * - Slice registers
+   * - Every offset of a slice window, unmapped ones included
      - 5 cycles
 
 The effect of a write takes place in the ``core_clk`` domain before its response is given.

@@ -107,7 +107,7 @@ An output that falls after edge 4 can still take part in a transfer at edge 4, a
    * - ``core_ready`` high after release edge
      - 10
      -
-   * - Ready outputs high after release edge
+   * - Ready outputs and ``occ_valid`` high after release edge
      - 11
      - 5
 
@@ -280,7 +280,7 @@ Up to five descriptors must stay free for the enqueues in the slice pipeline, so
    P = floor((256 - 5 - 4 x QUEUES_PER_PORT) / 4)
 
 packets without exhaustion, which is 46 at 16 queues per port and 54 at 8.
-A packet counts against its port from the cycle it is offered until its response, so admission adds the packets sent since the last occupancy word of the port to the packets field of that word.
+A packet counts against its port from the cycle it is offered until its response, so admission adds to the packets field of the port's last occupancy word every packet that it has sent to the port since 16 cycles before that word was taken.
 A port that has a poisoned queue reports all ones in its packets field, so admission stops sending to it (see Errors and poisoning).
 
 Errors and poisoning
@@ -292,6 +292,7 @@ An uncorrectable error in the head state, tail state, a next pointer, a descript
 A poisoned queue answers every request with length 0 and drops its enqueues, which are counted in ``POISON_DROPS``.
 Its descriptors are not freed, because a corrupted next pointer or tail index could free a descriptor of another queue.
 They stay allocated until the next core reset, which is the only way to clear a poisoned flag.
+The enqueue whose tail-state read finds the error is dropped and counted in ``POISON_DROPS``, and the request whose head-state read finds it is answered with length 0.
 
 A poisoned queue would drop packets without limit while the occupancy of its port stays low, and the buffer pages of the dropped packets would be lost.
 While a port has at least one poisoned queue, the packets field of its occupancy reads all ones (14'h3FFF), and the admission contract requires that admission stop sending to that port.
@@ -511,7 +512,7 @@ Throughput and latency
 
 Each slice takes one enqueue and one dequeue per cycle, so the block takes four enqueues and four dequeues per cycle over spread traffic, 4.4 Gpps at 1.1 GHz.
 This is line rate for 3.2 Tb/s at 80-byte packets and longer.
-A same-queue merge every cycle and back-to-back dequeues of one queue run at full rate, because both loops close in one cycle.
+A same-queue merge every cycle and back-to-back dequeues within one run of a queue run at full rate, because both loops close in one cycle, and a request that follows the last pop of a run waits for the refill of the next run.
 
 A dequeue request without contention is answered eight cycles after it is accepted at the east port, within the nine cycles allowed.
 The stations are listed below, where cycle 1 is the cycle after the request handshake.
