@@ -72,7 +72,7 @@ Admission contract
 ==================
 
 Every slice has 256 descriptors, and a queue that runs empty keeps its last descriptor until a new packet is linked behind it.
-A slice stops taking enqueues while fewer than five descriptors are free.
+A slice takes an enqueue only while at least five descriptors are free beyond those that its accepted enqueues can still take, so it takes none while fewer than five are free.
 Its skid FIFO then fills and ``enq_ready`` falls on all four enqueue lanes of the block, so one slice out of descriptors stalls the enqueues of every slice.
 Nothing is dropped, because the block has no path to return a page, and the stall ends when dequeues free descriptors.
 
@@ -83,7 +83,7 @@ Admission avoids this by keeping the packets of each port within
 which is 46 packets per port at 16 queues per port and 54 at 8.
 A port stays within ``P`` in every case, including one-packet runs and every queue of the slice holding a kept descriptor.
 Admission counts a packet against its port from the cycle it is offered until its response, so it adds to the packets field of the port's last occupancy word every packet that it has sent to the port since 16 cycles before that word was taken.
-The ``EXHAUSTION`` register of each slice counts the times that the slice stopped taking enqueues, so a count above zero shows a breach of the contract.
+The ``EXHAUSTION`` register of each slice counts every fall of its ready for lack of descriptors once, so a count above zero shows a breach of the contract.
 
 Enqueues with a queue field at or above ``QUEUES_PER_PORT`` are dropped and counted in ``ENQ_RANGE_DROPS``, and their pages are not returned either.
 Admission must never send them.

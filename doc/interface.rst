@@ -206,17 +206,19 @@ Occupancy lanes
    * - 39:38
      - port of slice ``i``
    * - 37:24
-     - stored packets of the port, 14'h3FFF while the port has a poisoned queue
+     - packets of the port, 14'h3FFF while the port has a poisoned queue
    * - 23:0
-     - stored bytes of the port
+     - bytes of the port
 
-Lane ``i`` reports the four ports of slice ``i`` in turn.
-``occ_valid`` is high in every cycle while the core is ready, and a lane holds its word unchanged while ``occ_ready`` is low.
-While ``occ_ready`` is high a lane gives a new word every cycle, so every port is reported at least once in every four cycles.
+Lane ``i`` reports the four ports of slice ``i`` in turn, advancing one port with each transfer of the lane, so any four consecutive transfers name all four ports.
+``occ_valid`` is high in every cycle while the core is ready.
+While ``occ_ready`` is high a lane gives a new word every cycle, and while ``occ_ready`` is low it holds its word unchanged.
 
-The sums count packets that were stored and not yet answered, and their bytes.
-With ``occ_ready`` high, the word of a port includes a stored packet at most 16 cycles after its enqueue handshake and drops an answered packet at most 13 cycles after its request handshake, plus the cycles for which the request is held behind a pending refill.
-Dropped enqueues and responses with length 0 change no sum.
+The sums count packets accepted and not yet answered (or dropped), and their bytes.
+With ``occ_ready`` high, the word of a port includes an accepted enqueue at most 16 cycles after its enqueue handshake, however long it waits in the skid FIFO, and drops an answered packet at most 13 cycles after its request handshake, plus the cycles for which the request is held behind a pending refill.
+Enqueues dropped by the range check never change a sum.
+An enqueue that a poisoned queue drops counts from its handshake until the slice drops it, while the port reads 14'h3FFF in its packets field.
+Responses with length 0 change no sum.
 A slice holds at most 1,024 packets of at most 16,383 bytes, so neither field can overflow, and the packets field reads 14'h3FFF only for a port with a poisoned queue.
 
 AXI4-Lite slave
@@ -452,7 +454,7 @@ Every output of the slice comes from a register.
    * - ``occ_enq_valid``, ``occ_enq_port``, ``occ_enq_bytes``
      - out
      - 1, 2, 14
-     - a packet was stored
+     - an enqueue was dropped by a poisoned queue, with its port and length
    * - ``occ_deq_valid``, ``occ_deq_port``, ``occ_deq_bytes``
      - out
      - 1, 2, 14
@@ -484,7 +486,7 @@ Every output of the slice comes from a register.
 
 The slice takes an enqueue or a request at an edge where its valid and its registered ready are both high.
 The top holds only one register access to a slice at a time and keeps room for every response, so ``deq_rsp_valid`` and ``reg_rsp_valid`` have no ready.
-The slice keeps ``enq_ready`` high only while the free descriptors cover every enqueue in its pipeline and one more, which is at most five, and while its queue of eight refills posted by enqueues holds at most three entries.
+The slice raises ``enq_ready`` only while the free descriptors less the enqueues that it has accepted and not yet given a descriptor are at least five, and while its queue of eight refills posted by enqueues holds at most three entries.
 It lowers ``deq_req_ready`` while a request waits in its skid entry, which happens while a request is held for a pending refill, and while its queue of eight refills posted by dequeues holds more than two entries.
 
 Requests that meet

@@ -180,7 +180,7 @@ A merge cannot meet a last pop, because a head descriptor is sealed when it is l
 An enqueue becomes visible to requests in the cycle after it decides, so a request sees the packet only if it reaches the slice after that cycle.
 The edges, counted from the enqueue handshake at the block ports, are given in the Indigobird-QM interface manual, Dequeue lanes.
 
-A descriptor is taken for an enqueue only if one is free after the allocations of the cycle, and the slice stops taking enqueues while fewer than five are free (see Descriptor accounting and exhaustion), so no enqueue ever finds the free list empty.
+A descriptor is taken for an enqueue only if one is free after the allocations of the cycle, and the slice takes no enqueue while fewer than five are free (see Descriptor accounting and exhaustion), so no enqueue ever finds the free list empty.
 
 Color in the merge compare
 --------------------------
@@ -264,10 +264,10 @@ That exception is either the kept descriptor of a drained queue or an exhausted 
 Up to ``4 x QUEUES_PER_PORT`` descriptors of a slice (64 at 16 queues per port) can therefore be held without a packet.
 
 A slice that runs out of descriptors stops taking enqueues.
-It keeps its ``enq_ready`` high only while the free descriptors cover every enqueue already in its pipeline and one more, which is at most five, so the slice lowers it at the latest when fewer than five are free.
+It raises its ``enq_ready`` only while the free descriptors less the enqueues that it has accepted and not yet given a descriptor are at least five, so it takes no enqueue while fewer than five are free.
 Its skid FIFO then fills, and ``enq_ready`` falls on all four lanes of the block, because the ready of a lane must not depend on its data within the 450 ps input budget.
 Nothing is dropped, because the interfaces have no path to return a page to the buffer.
-Every fall of the slice's ready for lack of descriptors is counted in its ``EXHAUSTION`` register.
+Every fall of the slice's ready for lack of descriptors is counted once in its ``EXHAUSTION`` register.
 Traffic resumes without loss once dequeues have freed descriptors.
 
 Admission contract
@@ -275,7 +275,7 @@ Admission contract
 
 Admission keeps every port within a number of packets for which its slice never runs out of descriptors, so exhaustion never stalls the other lanes.
 In the worst case every packet takes its own descriptor and every queue slot holds one descriptor without a packet.
-Up to five descriptors must stay free for the enqueues in the slice pipeline, so every port can hold
+Five descriptors must stay free beyond those that the accepted enqueues of the slice can still take, so every port can hold
 
    P = floor((256 - 5 - 4 x QUEUES_PER_PORT) / 4)
 
@@ -561,7 +561,7 @@ Top level
      - Function
      - Place
    * - ``top_enqueue_distributor``
-     - decodes the slice of each lane, checks the queue range, writes the skid FIFOs and drives ``enq_ready`` from credit counters
+     - decodes the slice of each lane, checks the queue range, writes the skid FIFOs, drives ``enq_ready`` from credit counters and gives the occupancy sums the accepted lanes in range
      - west cap, FIFOs in the spine beside their slices
    * - ``top_skid_fifo``
      - per-slice FIFO with up to four writes and one read per cycle, deep enough to cover the credit loop, with an output register that drives the slice
@@ -573,8 +573,8 @@ Top level
      - request and response stations of the eight lanes, range check of requests
      - east cap and spine
    * - ``top_occupancy``
-     - byte and packet sums of the 32 ports from each slice's reports of stored packets and responses
-     - spine beside each slice, lanes to the west cap
+     - byte and packet sums of the 32 ports, which add every accepted enqueue in range from its handshake and take out the answered packets and the enqueues dropped by a poisoned queue that each slice reports over its lane
+     - sums at the west end beside the occupancy port registers, event registers beside each slice, one spine station on the lanes of slices 2, 3, 6 and 7
    * - ``top_axi_registers``
      - AXI4-Lite slave on ``cfg_clk``, register file, access to slice registers and counters
      - spine centre
@@ -725,6 +725,7 @@ The cell libraries are RVT, LVT and SLVT, and SLVT cells are at most 35% of the 
 A budget covers both directions of its interface.
 The slice boundary is registered on both sides except for the ready outputs, so the budgets of the slice ports follow from the spine wire lengths.
 Flat timing of the top with all eight slices and their parasitics is run in addition to the partition budgets.
+It derates the register files by 10% (0.90 early, 1.10 late) in both modes and at both corners, as the slice's own constraints do, because the register files have a typical view only.
 The macro read data arrives 218 ps after the read clock in a typical-only model, so every figure that rests on it is an estimate.
 
 Size plan
