@@ -139,7 +139,7 @@ The tail run and the head run themselves are kept in the tail-state and head-sta
 Enqueue
 -------
 
-An enqueue reads the tail state of its queue and either merges the packet into the open run or opens a new descriptor.
+An enqueue reads the tail state of its queue while its run is open, and either merges the packet into the open run or opens a new descriptor.
 A packet merges when all of these hold in the merge cycle:
 
 - ``open`` is set for the queue,
@@ -293,6 +293,7 @@ A poisoned queue answers every request with length 0 and drops its enqueues, whi
 Its descriptors are not freed, because a corrupted next pointer or tail index could free a descriptor of another queue.
 They stay allocated until the next core reset, which is the only way to clear a poisoned flag.
 The enqueue whose tail-state read finds the error is dropped and counted in ``POISON_DROPS``, and the request whose head-state read finds it is answered with length 0.
+An error in the tail-state word of a closed run is not seen, because that word is written again before it is read.
 
 A poisoned queue would drop packets without limit while the occupancy of its port stays low, and the buffer pages of the dropped packets would be lost.
 While a port has at least one poisoned queue, the packets field of its occupancy reads all ones (14'h3FFF), and the admission contract requires that admission stop sending to that port.
@@ -501,7 +502,7 @@ With one-packet runs every pop exhausts its head, so the refill of one pop takes
 A request is held in the slice input register while its queue has ``head_valid`` clear, ``tail_valid`` set and ``drained`` clear, which means that a refill of its head is pending.
 The next request then waits in a skid entry, ``deq_req_ready`` falls while that entry is full, and it also falls while the queue of refills posted by dequeues holds more than two entries.
 A request that is held is answered once the refill has written the head, so it never receives length 0 for a queue that holds packets.
-Behind two refills at two queues a request waits about 10 cycles, and the wait grows with the refills queued ahead of its own.
+A held request waits for every refill queued ahead of its own, and the length of that wait is free.
 
 A next-pointer field is written alone by byte mask, but the macro returns X for the whole word when any part of it is written in the cycle it is read.
 Forwarding cannot serve such a read, because the written field is not the one read.
