@@ -219,7 +219,7 @@ With ``occ_ready`` high, the word of a port includes an accepted enqueue at most
 Enqueues dropped by the range check never change a sum.
 An enqueue that a poisoned queue drops counts from its handshake until the slice drops it, while the port reads 14'h3FFF in its packets field.
 Responses with length 0 change no sum.
-A slice holds at most 1,024 packets of at most 16,383 bytes, so neither field can overflow, and the packets field reads 14'h3FFF only for a port with a poisoned queue.
+A port counts at most 1,024 packets of at most 16,383 bytes, 1,008 in the 252 descriptors that its slice can fill and 16 in the skid FIFO, so neither field can overflow, and the packets field reads 14'h3FFF only for a port with a poisoned queue.
 
 AXI4-Lite slave
 ===============
