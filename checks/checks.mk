@@ -22,8 +22,12 @@ TARGET_TOP_DEF ?= $(lastword $(wildcard $(foreach stage,$(STAGES),$(TOP)/$(stage
 TARGET_CLOCKS ?= $(FLAT_OUT)/boundary.txt
 TARGET_BENCH ?= $(BUILD)/signoff/qm_top/report.json
 
+# the slice's constraints give the register files their own derate, which the top's lack
+FLAT_SLICE_SDC ?= $(SLICE_SDC)
+FLAT_SLICE_SHIFT_SDC ?= $(SLICE_SHIFT_SDC)
+
 FLAT_COMMON = --pnr "$(PNR_RUN)" --libs-ss "$(LIBS_SS)" --libs-ff "$(LIBS_FF)" --slices $(FLAT_SLICES) \
-  --sdc-func $(TOP_SDC) --sdc-shift $(TOP_SHIFT_SDC)
+  --sdc-func $(TOP_SDC) --sdc-shift $(TOP_SHIFT_SDC) --slice-sdc-func $(FLAT_SLICE_SDC) --slice-sdc-shift $(FLAT_SLICE_SHIFT_SDC)
 
 .PHONY: flat-timing flat-timing-estimate budgets budgets-estimate targets own-checks
 

@@ -33,6 +33,25 @@ if {$::env(CLOCKS) eq "propagated"} {
 }
 read_sdc $::env(SDC)
 
+# the top's constraints derate every cell by 5%, so the slice's own factors for cells with a typical view
+# only (the register files) are applied here as well
+set derated {}
+foreach {side value pattern} $::env(CELL_DERATES) {
+  set lib_cells [get_lib_cells -quiet $pattern]
+  if {![llength $lib_cells]} {
+    error "derate of $pattern matches no library cell"
+  }
+  set_timing_derate -$side $value -cell_delay $lib_cells
+  foreach lib_cell $lib_cells {
+    set name [get_name $lib_cell]
+    set factor($name,$side) $value
+    if {![info exists instances($name)]} {
+      set instances($name) [get_cells -quiet -hierarchical -filter "ref_name == $name" *]
+      lappend derated {*}$instances($name)
+    }
+  }
+}
+
 read_spef $::env(TOP_SPEF)
 foreach instance $::env(SLICES) {
   read_spef -path $instance $::env(SLICE_SPEF)
@@ -48,6 +67,53 @@ if {$::env(CHECK_SETUP)} {
 puts $summary "hold_wns [worst_slack -min]"
 puts $summary "hold_tns [total_negative_slack -min]"
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded > $out.hold.txt
+
+# derate in effect on each derated cell: the timed delay of its first output arc over the library delay
+set arcs [open $out.derate.txt w]
+puts $arcs "instance arc library_ps late_ps early_ps late_ratio early_ratio late_factor early_factor"
+set timed 0
+foreach cell $derated {
+  set name [get_property $cell ref_name]
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set edge [lindex [get_timing_edges -to $pin] 0]
+    if {$edge eq ""} continue
+    set from [get_property $edge from_pin]
+    set library [get_property $edge delay_max_rise]
+    set late [expr {[get_property $pin arrival_max_rise] - [get_property $from arrival_max_rise]}]
+    set early [expr {[get_property $pin arrival_min_rise] - [get_property $from arrival_min_rise]}]
+    if {$library <= 0 || abs($late) > 1e6 || abs($early) > 1e6} continue
+    set line [list [get_full_name $cell] "[get_property $from name]->[get_property $pin name]"]
+    lappend line [format %.2f $library] [format %.2f $late] [format %.2f $early]
+    lappend line [format %.4f [expr {$late / $library}]] [format %.4f [expr {$early / $library}]]
+    lappend line $factor($name,late) $factor($name,early)
+    puts $arcs [join $line]
+    incr timed
+    break
+  }
+}
+close $arcs
+puts $summary "derated_instances [llength $derated]"
+puts $summary "derated_arcs $timed"
+
+# worst paths launched by a register file read and captured at a register file input
+close [open $out.derated_paths.txt w]
+set checks [expr {$::env(CHECK_SETUP) ? {max min} : {min}}]
+foreach delay_type $checks {
+  set check [expr {$delay_type eq "max" ? "setup" : "hold"}]
+  foreach {end option} {launch -from capture -to} {
+    set worst ""
+    foreach path_end [find_timing_paths $option $derated -path_delay $delay_type] {
+      set slack [get_property $path_end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst ne ""} {
+      puts $summary "derated_${end}_${check} $worst"
+    }
+    report_checks $option $derated -path_delay $delay_type -format full_clock_expanded >> $out.derated_paths.txt
+  }
+}
 
 # unannotated drivers count only where they have loads and are not tie cells, whose nets never switch
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}

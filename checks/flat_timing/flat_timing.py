@@ -18,7 +18,8 @@ SESSIONS = [
     ("shift", "ss", True),
     ("shift", "ff", False),
 ]
-SUMMARY_KEYS = ["hold_wns", "hold_tns", "unannotated", "partially_annotated"]
+SUMMARY_KEYS = ["hold_wns", "hold_tns", "unannotated", "partially_annotated", "derated_instances", "derated_arcs"]
+RATIO_TOLERANCE = 0.001
 
 
 def parse_args():
@@ -34,6 +35,9 @@ def parse_args():
     parser.add_argument("--slice-spef-ff", type=Path, required=True)
     parser.add_argument("--sdc-func", type=Path, required=True)
     parser.add_argument("--sdc-shift", type=Path, required=True)
+    parser.add_argument("--slice-sdc-func", type=Path, required=True,
+                        help="slice constraints whose library cell derates the func sessions apply")
+    parser.add_argument("--slice-sdc-shift", type=Path, required=True)
     parser.add_argument("--slices", nargs="+", default=SLICES)
     parser.add_argument("--clocks", choices=["propagated", "ideal"], default="propagated")
     parser.add_argument("--estimate", metavar="REASON",
@@ -52,7 +56,39 @@ def read_summary(path):
     return figures
 
 
-def run_session(args, mode, corner, setup):
+def cell_derates(path):
+    """Cell delay derates of library cells in the slice constraints, as a flat list of side, factor, pattern."""
+    derates = []
+    for number, raw in enumerate(path.read_text().splitlines(), 1):
+        line = raw.strip()
+        if not line.startswith("set_timing_derate") or "get_lib_cells" not in line:
+            continue
+        match = re.fullmatch(r"set_timing_derate\s+-(early|late)\s+([\d.]+)\s+-cell_delay\s+\[get_lib_cells\s+(\S+)\]", line)
+        if not match:
+            raise ValueError(f"{path}:{number}: unparsed library cell derate: {line}")
+        derates.append(match.groups())
+    for pattern in {pattern for _, _, pattern in derates}:
+        sides = sorted(side for side, _, other in derates if other == pattern)
+        if sides != ["early", "late"]:
+            raise ValueError(f"{path}: {pattern} needs exactly one early and one late cell derate, has {sides}")
+    if not derates:
+        raise ValueError(f"{path}: no library cell derate, so the register files would be timed at the top's")
+    return [word for derate in derates for word in derate]
+
+
+def read_arcs(path):
+    """Arcs of the derated cells whose timed delay over library delay differs from the factor, and a first line."""
+    lines = path.read_text().splitlines()[1:] if path.exists() else []
+    wrong = []
+    for line in lines:
+        fields = line.split()
+        late, early, late_factor, early_factor = (float(field) for field in fields[5:9])
+        if abs(late - late_factor) > RATIO_TOLERANCE or abs(early - early_factor) > RATIO_TOLERANCE:
+            wrong.append(line)
+    return wrong, lines[0] if lines else None
+
+
+def run_session(args, mode, corner, setup, derates):
     name = f"{mode}_{corner}"
     prefix = args.out / name
     log = args.out / f"{name}.log"
@@ -70,6 +106,7 @@ def run_session(args, mode, corner, setup):
         "SLICES": " ".join(args.slices),
         "CLOCKS": args.clocks,
         "CHECK_SETUP": "1" if setup else "0",
+        "CELL_DERATES": " ".join(derates),
         "BOUNDARY": str(args.out / "boundary.txt") if name == "func_ss" else "",
         "OUT": str(prefix),
     })
@@ -101,6 +138,13 @@ def run_session(args, mode, corner, setup):
     if absent:
         problems.append(f"{summary} lacks {', '.join(absent)}")
         return None, problems
+    wrong, sample = read_arcs(Path(f"{prefix}.derate.txt"))
+    if not figures["derated_instances"] or figures["derated_arcs"] != figures["derated_instances"]:
+        problems.append(f"{int(figures['derated_arcs'])} of {int(figures['derated_instances'])} derated instances "
+                        f"have a timed arc, listed in {prefix}.derate.txt")
+    if wrong:
+        problems.append(f"{len(wrong)} derated arcs timed off their factor, first: {wrong[0]}")
+    figures["sample"] = sample
     if figures["unannotated"] or figures["partially_annotated"]:
         problems.append(f"{int(figures['unannotated'])} drivers without parasitics and "
                         f"{int(figures['partially_annotated'])} in part, listed in {prefix}.unannotated.txt")
@@ -110,7 +154,7 @@ def run_session(args, mode, corner, setup):
 def main():
     args = parse_args()
     inputs = [args.top_netlist, args.slice_netlist, args.top_spef_ss, args.top_spef_ff, args.slice_spef_ss,
-              args.slice_spef_ff, args.sdc_func, args.sdc_shift]
+              args.slice_spef_ff, args.sdc_func, args.sdc_shift, args.slice_sdc_func, args.slice_sdc_shift]
     inputs += [Path(library) for library in (args.libs_ss + " " + args.libs_ff).split()]
     missing = [str(path) for path in inputs if not path.is_file() or path.stat().st_size == 0]
     kind = "estimated parasitics" if args.estimate else "extracted parasitics"
@@ -124,21 +168,36 @@ def main():
             print(f"missing input: {path}")
         print("FLAT TIMING FAIL: inputs missing, nothing timed")
         return 1
+    try:
+        derates = {mode: cell_derates(path) for mode, path in (("func", args.slice_sdc_func),
+                                                                  ("shift", args.slice_sdc_shift))}
+    except ValueError as error:
+        print(f"fail: {error}")
+        print("FLAT TIMING FAIL: library cell derates not read, nothing timed")
+        return 1
+    for mode, path in (("func", args.slice_sdc_func), ("shift", args.slice_sdc_shift)):
+        print(f"cell derates of {mode} from {path}: {' '.join(derates[mode])}")
     args.out.mkdir(parents=True, exist_ok=True)
 
     failures = []
     rows = []
+    derated_rows = []
+    samples = []
     for mode, corner, setup in SESSIONS:
-        figures, problems = run_session(args, mode, corner, setup)
+        figures, problems = run_session(args, mode, corner, setup, derates[mode])
         source = args.out / f"{mode}_{corner}.summary"
         failures += [f"{mode} {corner}: {problem}" for problem in problems]
         if figures is None:
             continue
         checks = ["setup", "hold"] if setup else ["hold"]
+        if figures["sample"]:
+            samples.append((mode, corner, figures["sample"].split()))
         for check in checks:
             wns = figures[f"{check}_wns"]
             tns = figures[f"{check}_tns"]
             rows.append((mode, corner, check, wns, tns, source))
+            derated_rows.append((mode, corner, check, figures.get(f"derated_launch_{check}"),
+                                 figures.get(f"derated_capture_{check}"), args.out / f"{mode}_{corner}.derated_paths.txt"))
             if wns < 0:
                 failures.append(f"{mode} {corner}: {check} slack {wns:.1f} ps, total {tns:.1f} ps, "
                                 f"paths in {args.out / f'{mode}_{corner}.{check}.txt'}")
@@ -146,6 +205,15 @@ def main():
     print(f"{'mode':6} {'corner':6} {'check':6} {'WNS ps':>9} {'TNS ps':>11}  source")
     for mode, corner, check, wns, tns, source in rows:
         print(f"{mode:6} {corner:6} {check:6} {wns:9.1f} {tns:11.1f}  {source}")
+    print("register files: worst slack of paths launched by a read and of paths captured at an input")
+    print(f"{'mode':6} {'corner':6} {'check':6} {'launch ps':>9} {'capture ps':>11}  paths")
+    for mode, corner, check, launch, capture, paths in derated_rows:
+        launch, capture = ("none" if value is None else f"{value:.1f}" for value in (launch, capture))
+        print(f"{mode:6} {corner:6} {check:6} {launch:>9} {capture:>11}  {paths}")
+    for mode, corner, fields in samples:
+        instance, arc, library, late, early, late_ratio, early_ratio, late_factor, early_factor = fields
+        print(f"{mode} {corner} derate on {instance} {arc}: {library} ps in the library, timed {late} ps late "
+              f"and {early} ps early ({late_ratio} and {early_ratio}, slice constraints {late_factor} and {early_factor})")
     for failure in failures:
         print(f"fail: {failure}")
     if args.estimate:
