@@ -176,3 +176,113 @@ The physical effect does not depend on how the design is linked, so the flat fig
 term and the slice's own layout figures are the optimistic side. Nothing in the released or the grade's
 flow was changed for this finding.
 
+
+Register-file derate in the flat sessions
+-----------------------------------------
+
+The slice's constraints give the register files (``fakeregfile_128x64`` and ``fakeregfile_64x64``, which
+have a typical view only) a cell delay derate of 0.90 early and 1.10 late. The flat sessions read only the
+top's func and shift constraints, whose one derate is 0.95 and 1.05, so the 72 register files were timed
+at 5% in the one run that times them together with the top's paths. A read arc of 218 ps in the library was
+timed at 228.9 ps late and 207.1 ps early, in place of 239.8 ps and 196.2 ps.
+
+The flat check now reads the library cell derates from the slice's own func and shift constraints (for the
+grade, from its own func constraints) and applies them after the top's constraints in every mode and
+corner. Each session divides the timed delay of every register file's read arc by its library delay and
+fails unless the ratio equals the slice's factor on all 72 instances. It also reports the worst paths
+launched by a register-file read and captured at a register-file input (``*.derate.txt`` and
+``*.derated_paths.txt`` beside each session's summary). From the frozen design's run:
+
+.. code-block:: text
+
+  cell derates of func from constraints/qm_slice_func.sdc: early 0.90 */fakeregfile_* late 1.10 */fakeregfile_*
+  func ss derate on u_slice_0/u_descriptor_hi.u_macro rclk->rdata_out[0]: 218.00 ps in the library,
+    timed 239.80 ps late and 196.20 ps early (1.1000 and 0.9000, slice constraints 1.10 and 0.90)
+
+     Delay    Time   Description
+      6.22  574.17 ^ u_slice_5/u_tail_state_1.u_macro/rclk (fakeregfile_64x64)
+    239.80  813.97 ^ u_slice_5/u_tail_state_1.u_macro/rdata_out[49] (fakeregfile_64x64)
+             40.92   slack (MET)
+
+With the derate command taken out of a scratch copy of the session script, the same run timed the arc at
+1.0500 and 0.9500 and failed in all four sessions (``72 derated arcs timed off their factor``). With a
+scratch copy of the slice's constraints at 0.95 and 1.05, the check passed and gave the 5% figures of the
+register files below, and the same figures as the old check for the whole design.
+
+The runs were made on the released layouts (``df58d0f``) rebuilt in a clean clone, before the RTL changes
+to the occupancy lanes and the descriptor stop. The figures of the whole design and the budgets do not
+change, and the flat boundary times that the budgets read are byte-equal before and after. No design
+misses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - register files
+     - func setup SS (ps)
+     - func hold SS (ps)
+     - func hold FF (ps)
+     - shift setup SS (ps)
+     - shift hold SS / FF (ps)
+     - tightest budget pin, margin (ps)
+   * - frozen
+     - 5% and 10%
+     - +14.5
+     - +26.2
+     - +5.9
+     - +317.7
+     - +26.2 / +5.9
+     - ``u_slice_2/reg_rsp_rdata[22]``, 26.2
+   * - after the late change
+     - 5% and 10%
+     - +14.6
+     - +26.2
+     - +5.9
+     - +317.7
+     - +26.2 / +5.9
+     - ``u_slice_2/reg_rsp_rdata[22]``, 26.2
+   * - 1.2 GHz grade
+     - 5% and 10%
+     - +11.1
+     - +22.2
+     - +6.2
+     - +262.6
+     - +22.2 / +6.2
+     - ``u_slice_1/occ_enq_bytes[4]``, 6.6
+
+The worst paths of the register files in the func mode follow. Paths captured at a register-file input do
+not pass through a register file, so the derate leaves them as they were. Read paths lose 10.9 ps of setup
+and hold, which is 5% of 218 ps. The shift mode has more than 9 ns of setup on both kinds of path and the
+same hold figures as the func mode.
+
+.. code-block:: text
+
+  design   check      path                                                              5%        10%
+  frozen   setup SS   u_slice_5/u_tail_state_1 read to u_enqueue.e2_double             +51.82    +40.92
+  frozen   setup SS   u_slice_1/u_enqueue.e3_run[37] to u_descriptor_hi input          +32.95    +32.95
+  frozen   hold SS    u_head_state_1 read to u_dequeue.d2_head[89]                      +216.65   +205.75
+  frozen   hold SS    u_slice_0/u_dequeue.d2_head[28] to u_head_state_0 input          +98.62    +98.62
+  frozen   hold FF    u_head_state_1 read to u_dequeue.d2_head[81]                      +205.80   +194.90
+  frozen   hold FF    u_slice_3/u_enqueue.e3_run[41] to u_descriptor_lo input          +19.62    +19.62
+  ECO      setup SS   u_tail_state_1 read to u_enqueue.e2_double                        +51.81    +40.91
+  ECO      setup SS   u_slice_5/u_enqueue.e3_run[37] to u_descriptor_hi input          +32.95    +32.95
+  ECO      hold SS    u_head_state_1 read to u_dequeue.d2_head[89]                      +216.65   +205.75
+  ECO      hold SS    u_slice_0/u_dequeue.d2_head[28] to u_head_state_0 input          +98.62    +98.62
+  ECO      hold FF    u_head_state_1 read to u_dequeue.d2_head[81]                      +205.80   +194.90
+  ECO      hold FF    u_slice_3/u_enqueue.e3_run[41] to u_descriptor_lo input          +19.62    +19.62
+  grade    setup SS   u_slice_3/u_head_state_0 read to event_valid[3]                  +55.83    +44.93
+  grade    setup SS   u_slice_4/u_enqueue.e3_run[42] to u_tail_state_0 input           +17.00    +17.00
+  grade    hold SS    u_slice_3/u_tail_state_1 read to u_enqueue.e2_memory[51]         +204.91   +194.01
+  grade    hold SS    u_slice_6/u_dequeue.d2_head[84] to u_head_state_1 input          +95.13    +95.13
+  grade    hold FF    u_slice_4/u_tail_state_1 read to u_enqueue.e2_memory[51]         +204.24   +193.34
+  grade    hold FF    u_slice_2/u_dequeue.d2_head[84] to u_head_state_1 input          +19.20    +19.20
+
+At the two derates the worst read path of a kind can lie in different slices, which share one layout, so
+a slice is named only where both runs agree. The runs were ``make own-checks``,
+``make eco-flat-timing eco-budgets`` and ``make grade-own-checks``, each before and after the change, on
+four threads. In all of them the targets part of the own checks failed on the missing sign-off report of
+the testbench (``build/signoff/qm_top/report.json`` and the grade's), because sign-off was not run in that
+clone, and flat timing and the budgets passed. Sign-off, ``make handoff`` and the placement estimate
+(``make flat-timing-estimate``) were not run. The hand-off's flat report is remade when the check's scripts
+change, but its rule does not name the slice's constraints, so a change of their derate alone does not
+remake it.
