@@ -120,7 +120,8 @@ the longest request input of the rebuilt release 1.0 layout took 256 ps for 462 
 buffers, 0.55 ps/um, so 470 um takes about 260 ps and leaves about 480 ps for the credit logic. Its port
 side keeps 357 ps for at most 162 um. The request registers carry their wire on the output side in the
 same way, towards the station at the slice's column, with the same 737 ps. The occupancy lane registers
-take their words from the sums beside them at the west end.
+take their words from the band beside each slice, at most about 460 um from the west cap, with the same
+time.
 
 The 1.2 GHz grade
 -----------------

@@ -217,7 +217,7 @@ While ``occ_ready`` is high a lane gives a new word every cycle, and while ``occ
 The sums count packets accepted and not yet answered (or dropped), and their bytes.
 With ``occ_ready`` high, the word of a port includes an accepted enqueue at most 16 cycles after its enqueue handshake, however long it waits in the skid FIFO, and drops an answered packet at most 13 cycles after its request handshake, plus the cycles for which the request is held behind a pending refill.
 Enqueues dropped by the range check never change a sum.
-An enqueue that a poisoned queue drops counts from its handshake until the slice drops it, while the port reads 14'h3FFF in its packets field.
+An enqueue that a poisoned queue drops counts from its write into the skid FIFO until the slice drops it, while the port reads 14'h3FFF in its packets field.
 Responses with length 0 change no sum.
 A port counts at most 1,024 packets of at most 16,383 bytes, 1,008 in the 252 descriptors that its slice can fill and 16 in the skid FIFO, so neither field can overflow, and the packets field reads 14'h3FFF only for a port with a poisoned queue.
 

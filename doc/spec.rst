@@ -562,7 +562,7 @@ Top level
      - Function
      - Place
    * - ``top_enqueue_distributor``
-     - decodes the slice of each lane, checks the queue range, writes the skid FIFOs, drives ``enq_ready`` from credit counters and gives the occupancy sums the accepted lanes in range
+     - decodes the slice of each lane, checks the queue range, writes the skid FIFOs and drives ``enq_ready`` from credit counters
      - west cap, FIFOs in the spine beside their slices
    * - ``top_skid_fifo``
      - per-slice FIFO with up to four writes and one read per cycle, deep enough to cover the credit loop, with an output register that drives the slice
@@ -574,8 +574,8 @@ Top level
      - request and response stations of the eight lanes, range check of requests
      - east cap and spine
    * - ``top_occupancy``
-     - byte and packet sums of the 32 ports, which add every accepted enqueue in range from its handshake and take out the answered packets and the enqueues dropped by a poisoned queue that each slice reports over its lane
-     - sums at the west end beside the occupancy port registers, event registers beside each slice, one spine station on the lanes of slices 2, 3, 6 and 7
+     - byte and packet sums of the 32 ports, which add every enqueue written into a skid FIFO and take out the answered packets and the enqueues dropped by a poisoned queue that each slice reports, and the lane output registers, which take the ports in turn at each transfer and keep the last word of each port
+     - sums beside each slice, lanes to the west cap, one spine station on the lanes of slices 2, 3, 6 and 7
    * - ``top_axi_registers``
      - AXI4-Lite slave on ``cfg_clk``, register file, access to slice registers and counters
      - spine centre
@@ -659,8 +659,8 @@ The spine is sized from the wire count of the RTL, which is 803 wires across its
      - Wires
    * - Enqueue broadcast, write enables and credits of the eastern slices
      - 200
-   * - Occupancy events of the eastern slices
-     - 152
+   * - Occupancy lanes of the eastern slices and their returns
+     - 164
    * - Dequeue requests to the western slices
      - 32
    * - Dequeue responses of the western slices
@@ -908,13 +908,13 @@ Its runs are listed below.
    * - ``workload``
      - four enqueues and four requests offered per cycle over spread traffic, a same-queue merge every cycle, a phase of one-packet runs on four slices, the figures ``enqueues_per_cycle`` and ``dequeues_per_cycle``, and the activity for power
    * - ``latency``
-     - requests without contention and the figure ``dequeue_latency_cycles``
+     - requests without contention and the figure ``dequeue_latency_cycles``, then 16 enqueues in four cycles to one queue of a slice, each counted in the words of its port from 16 cycles after its handshake
    * - ``hazards``
      - A, B, A and A, B, C, A on one slice, a two-queue random interleave, an enqueue against the last pop at offsets of -3 to +3 cycles, descriptor reuse across queues, next-pointer word collisions, the pending-refill stall, descriptors per burst in a deep and a shallow queue, and the protocol-model counterexamples; after the late change also every ordered pair of colors on one page of a queue in every slice, 1 to 4 cycles apart, with the descriptors taken and the colors answered, and pages P, Q, P of one color on one queue with the second P two or three cycles after Q
    * - ``ecc``
      - single and double errors in each of the five memories, counts, first-error capture, poisoning, length-0 answers, counted drops, the rate of other queues and the occupancy of a poisoned port, and errors of all eight slices read in one cycle, three times over
    * - ``exhaust``
-     - one slice out of descriptors, ``enq_ready`` on every lane, no loss, recovery and occupancy back to zero, then 248 descriptors held at once in every slice
+     - one slice out of descriptors, ``enq_ready`` on every lane, no loss, recovery and occupancy back to zero, then 248 descriptors held at once in every slice, then one-packet runs ten cycles apart until the slice stops at four free descriptors with one exhaustion counted
    * - ``range``
      - queue fields from ``QUEUES_PER_PORT`` to 15 on every lane
    * - ``registers``
@@ -926,7 +926,7 @@ Its runs are listed below.
    * - ``reset_both``
      - both resets at their minimum length, asserted in each cycle of an AXI transfer between the clocks
    * - ``backpressure``
-     - ``deq_rsp_ready`` and ``occ_ready`` held low at random
+     - ``deq_rsp_ready`` and ``occ_ready`` held low at random, then ``occ_ready`` high at every second, third, fourth and fifth edge, with each transfer of a lane naming the next port
    * - ``random``
      - a random mix of all traffic
    * - ``shift``
