@@ -17,7 +17,8 @@ foreach inst [$block getInsts] {
 
 # tree on m5 wires with rvt buffers
 set_wire_rc -clock -layer M5
-flow_clock_tree 30 -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+flow_clock_tree 30 -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -sink_clustering_size 40
 
 # each register file gets its own buffer beside its clock pins, which load 25 fF each; it is fed from the net
 # above the leaf of its nearest flop, so that the read data, 240 ps after the clock, launches no later than the flops
