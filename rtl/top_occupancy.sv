@@ -192,10 +192,12 @@ module top_occupancy (
       .gated_clk   (output_clk)
     );
 
-    always_ff @(posedge output_clk)
+    // next_port stays on the free clock, so that the gate's clock tree holds the port registers alone and can
+    // be delayed for occ_ready
+    always_ff @(posedge core_clk)
       if (reset)
         next_port <= '0;
-      else
+      else if (~occ_valid[slice] | occ_ready[slice] | scan_en)
         next_port <= next_port + 1'b1;
 
     always_ff @(posedge output_clk)

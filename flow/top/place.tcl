@@ -18,7 +18,7 @@ foreach slice [get_cells -filter "ref_name == qm_slice"] {
   set third [expr {[$outline getDX] / 3}]
 
   set occupancy [list "u_reset.slice_rst_n\\\[$index\\\]" "u_reset.slice_reset_stage\\\[$index\\\]"]
-  foreach part {gen_port report drop_ deq_ cooldown} {
+  foreach part {gen_port report cooldown} {
     lappend occupancy "u_occupancy.gen_lane\\\[$index\\\].$part"
   }
   set bands [list \
