@@ -71,6 +71,8 @@ module qm_top (
   logic [15:0]  occ_deq_port;
   logic [111:0] occ_deq_bytes;
   logic [31:0]  poisoned_ports;
+  logic [31:0]  fifo_written;
+  logic [1439:0] fifo_written_data;
 
   logic [7:0]   reg_req_valid;
   logic         reg_req_write;
@@ -157,15 +159,17 @@ module qm_top (
       .WIDTH (45),
       .DEPTH (FIFO_DEPTH)
     ) u_skid_fifo (
-      .clk         (core_clk),
-      .reset_early (core_reset_early),
-      .scan_en     (scan_en),
-      .write_valid (fifo_write_valid[4*slice +: 4]),
-      .write_data  (FAR ? far_write_data : near_write_data),
-      .read_valid  (slice_enq_valid[slice]),
-      .read_data   (slice_enq_data[45*slice +: 45]),
-      .read_ready  (slice_enq_ready[slice]),
-      .pop         (fifo_pop[slice])
+      .clk          (core_clk),
+      .reset_early  (core_reset_early),
+      .scan_en      (scan_en),
+      .write_valid  (fifo_write_valid[4*slice +: 4]),
+      .write_data   (FAR ? far_write_data : near_write_data),
+      .read_valid   (slice_enq_valid[slice]),
+      .read_data    (slice_enq_data[45*slice +: 45]),
+      .read_ready   (slice_enq_ready[slice]),
+      .pop          (fifo_pop[slice]),
+      .written      (fifo_written[4*slice +: 4]),
+      .written_data (fifo_written_data[180*slice +: 180])
     );
   end
 
@@ -196,9 +200,8 @@ module qm_top (
     .reset_early      (core_reset_early),
     .core_ready       (core_ready),
     .scan_en          (scan_en),
-    .write_valid      (fifo_write_valid),
-    .near_write_data  (near_write_data),
-    .far_write_data   (far_write_data),
+    .written          (fifo_written),
+    .written_data     (fifo_written_data),
     .drop_event_valid (occ_enq_valid),
     .drop_event_port  (occ_enq_port),
     .drop_event_bytes (occ_enq_bytes),

@@ -4,9 +4,8 @@ module top_occupancy (
   input  logic         core_ready,
   input  logic         scan_en,
 
-  input  logic [31:0]  write_valid,
-  input  logic [179:0] near_write_data,
-  input  logic [179:0] far_write_data,
+  input  logic [31:0]   written,
+  input  logic [1439:0] written_data,
   input  logic [7:0]   drop_event_valid,
   input  logic [15:0]  drop_event_port,
   input  logic [111:0] drop_event_bytes,
@@ -33,12 +32,13 @@ module top_occupancy (
   // Per port sums beside each slice. An enqueue counts from its write into the skid fifo, so a wait in the
   // fifo does not delay it, and an answered packet or an enqueue that a poisoned queue drops leaves when
   // the slice reports it. The reports are taken into flops first, since a slice output reaches the spine
-  // late in the cycle. The fifo writes are added as they arrive, without registers of their own, to keep
-  // the top's flops within its 32 scan chains of 500.
+  // late in the cycle. The fifo writes are read back from the fifo's entries, a cycle after the write, so
+  // that they need no registers of their own and the top's flops stay within its 32 scan chains of 500.
   for (genvar slice = 0; slice < 8; slice++) begin : gen_lane
     localparam bit FAR = FAR_SLICES[slice];
 
     logic [179:0]    write_data;
+    logic [3:0]      write_valid;
     logic            drop_valid;
     logic [1:0]      drop_port;
     logic [13:0]     drop_bytes;
@@ -48,7 +48,8 @@ module top_occupancy (
     wire [3:0][13:0] port_packets;
     wire [3:0][23:0] port_bytes;
 
-    assign write_data = FAR ? far_write_data : near_write_data;
+    assign write_valid = written[4*slice +: 4];
+    assign write_data = written_data[180*slice +: 180];
 
     always_ff @(posedge core_clk) begin
       if (reset) begin
@@ -79,7 +80,7 @@ module top_occupancy (
       // fifo writes of this port
       always_comb
         for (int lane = 0; lane < 4; lane++) begin
-          hit[lane] = write_valid[4*slice + lane] & (write_data[45*lane + 4 +: 2] == 2'(port));
+          hit[lane] = write_valid[lane] & (write_data[45*lane + 4 +: 2] == 2'(port));
           lane_add[lane] = hit[lane] ? write_data[45*lane + 29 +: 14] : 14'd0;
         end
 
@@ -109,7 +110,7 @@ module top_occupancy (
     // a port once, which brings them one port closer. A lane that transfers every cycle thus takes every word
     // as it arrives, and no port waits more than five cycles for its report. The cooldown covers the cycles
     // until a repeat shows at the west end and its report comes back.
-    localparam int COOLDOWN = FAR ? 5 : 3;
+    localparam int COOLDOWN = FAR ? 6 : 4;
 
     logic [1:0]  report_port;
     logic [2:0]  cooldown;
@@ -158,15 +159,19 @@ module top_occupancy (
   // Each lane loads the word of the next port in turn at every transfer, so the rotation follows the
   // transfers and not the cycles. It takes the arriving word when that is of the port due, and otherwise
   // the last word of that port to arrive, kept in one register a port. occ_ready reaches only the gate
-  // enables, not the 40 data bits.
+  // enables, not the 40 data bits, and the port due follows from the port of the word held.
   for (genvar slice = 0; slice < 8; slice++) begin : gen_output
     logic             output_clk;
+    logic [1:0]       held_port;
     logic [1:0]       next_port;
     logic [1:0]       arriving_port;
     wire [3:0][37:0]  kept;
+    logic [1:0]       port_seen;
     logic [1:0]       moved;
 
     assign arriving_port = lane_word[slice][39:38];
+    assign held_port = occ_data[40*slice + 38 +: 2];
+    assign next_port = held_port + 1'b1;
 
     for (genvar port = 0; port < 4; port++) begin : gen_kept
       logic        kept_clk;
@@ -192,24 +197,20 @@ module top_occupancy (
       .gated_clk   (output_clk)
     );
 
-    // next_port stays on the free clock, so that the gate's clock tree holds the port registers alone and can
-    // be delayed for occ_ready
-    always_ff @(posedge core_clk)
-      if (reset)
-        next_port <= '0;
-      else if (~occ_valid[slice] | occ_ready[slice] | scan_en)
-        next_port <= next_port + 1'b1;
+    always_ff @(posedge output_clk) begin
+      occ_data[40*slice + 38 +: 2] <= reset ? 2'd3 : next_port;
+      occ_data[40*slice +: 38] <= arriving_port == next_port ? lane_word[slice][37:0] : kept[next_port];
+    end
 
-    always_ff @(posedge output_clk)
-      occ_data[40*slice +: 40] <= {next_port, arriving_port == next_port ? lane_word[slice][37:0] : kept[next_port]};
-
-    // ports arriving off the port due, sent east after two transfers running
+    // ports arriving off the port due, sent east after two transfers running, seen as changes of the held port
     always_ff @(posedge core_clk)
       if (reset) begin
+        port_seen <= 2'd3;
         moved <= '0;
         fix[slice] <= 1'b0;
       end else begin
-        moved <= {moved[0], occ_valid[slice] & occ_ready[slice]};
+        port_seen <= held_port;
+        moved <= {moved[0], held_port != port_seen};
         fix[slice] <= &moved & (arriving_port != next_port);
       end
   end

@@ -10,7 +10,10 @@ module top_skid_fifo #(
   output logic               read_valid,
   output logic [WIDTH-1:0]   read_data,
   input  logic               read_ready,
-  output logic               pop
+  output logic               pop,
+
+  output logic [3:0]         written,
+  output logic [4*WIDTH-1:0] written_data
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -71,6 +74,30 @@ module top_skid_fifo #(
 
     assign storage[entry] = word;
   end
+
+  // the words written at the last edge, one a bank, for the occupancy sums beside the slice
+  logic [POINTER_BITS-1:0] written_first;
+  logic [2:0]              written_count;
+
+  always_ff @(posedge clk)
+    if (reset)
+      written_count <= '0;
+    else begin
+      written_first <= write_pointer;
+      written_count <= write_count;
+    end
+
+  always_comb
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [1:0]              offset;
+      logic [POINTER_BITS-3:0] row;
+
+      // the entry of this bank in the written run lies in the next row where the run wrapped past it
+      offset = 2'(bank) - written_first[1:0];
+      row = written_first[POINTER_BITS-1:2] + (POINTER_BITS-2)'(2'(bank) < written_first[1:0]);
+      written[bank] = {1'b0, offset} < written_count;
+      written_data[WIDTH*bank +: WIDTH] = storage[{row, 2'(bank)}];
+    end
 
   // output register beside the slice, so that the slice pins see a register and not the read mux.
   // It takes the oldest entry whenever it is empty or the slice takes its word.
