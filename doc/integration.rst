@@ -7,7 +7,7 @@ The chip places one copy per pipe, 16 in all.
 The ports, registers and their timing in cycles are given in the Indigobird-QM interface manual, and the function in the Indigobird-QM specification.
 These notes list what the chip must provide and what it can expect.
 
-They describe release 1.0, commit ``7629383``, which passed sign-off at both levels and flat timing, as frozen and after the late change, in one run from a clean clone.
+They describe release 1.3, whose release run and figures the README gives.
 
 Clocks
 ======

@@ -777,7 +777,7 @@ The slice chains take top scan ports 32 and up.
 RTL freeze
 ==========
 
-The RTL of both levels is frozen at commit ``90e9f97``, the last change to ``rtl/``.
+The RTL of both levels was frozen at commit ``90e9f97``. It has since changed only to mend faults seen at the ports, each named with its failing case in its commit: the descriptor stop of ``slice_enqueue`` (``e207473``), and the occupancy sums, the lane rotation and the skid FIFO's written words (``076bcec``, ``6c15358`` and ``06475fd``).
 The changes made on the way there after the first full layout pass are in the design review (LR-1, LR-2) and in the runs.
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.
 The slice outline above is fixed from the same point.
