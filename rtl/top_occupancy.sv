@@ -74,8 +74,12 @@ module top_occupancy (
       logic        answer;
       logic [1:0]  removed_packets;
       logic [14:0] removed_bytes;
+      logic [16:0] delta;
+      logic [12:0] low_sum;
       logic [13:0] packets;
-      logic [23:0] bytes;
+      logic [11:0] bytes_low;
+      logic [11:0] bytes_high;
+      logic        carry;
 
       // fifo writes of this port
       always_comb
@@ -92,17 +96,27 @@ module top_occupancy (
       assign removed_packets = 2'(drop) + 2'(answer);
       assign removed_bytes = (drop ? 15'(drop_bytes) : 15'd0) + (answer ? 15'(deq_bytes) : 15'd0);
 
+      // The byte sum is kept in two halves, and the carry out of the low half enters the high half a cycle
+      // later, so that no carry runs through all 24 bits in the cycle of the additions. The reported sum
+      // takes the pending carry in.
+      assign delta = 17'(added_bytes) - 17'(removed_bytes);
+      assign low_sum = {1'b0, bytes_low} + {1'b0, delta[11:0]};
+
       always_ff @(posedge core_clk)
         if (reset) begin
           packets <= '0;
-          bytes <= '0;
+          bytes_low <= '0;
+          bytes_high <= '0;
+          carry <= 1'b0;
         end else begin
           packets <= packets + 14'(added_packets) - 14'(removed_packets);
-          bytes <= bytes + 24'(added_bytes) - 24'(removed_bytes);
+          bytes_low <= low_sum[11:0];
+          carry <= low_sum[12];
+          bytes_high <= bytes_high + {{7{delta[16]}}, delta[16:12]} + 12'(carry);
         end
 
       assign port_packets[port] = packets;
-      assign port_bytes[port] = bytes;
+      assign port_bytes[port] = {bytes_high + 12'(carry), bytes_low};
     end
 
     // Report one port a cycle, in turn. Once its lane has moved on two edges running, the west end reports

@@ -17,13 +17,14 @@ foreach slice [get_cells -filter "ref_name == qm_slice"] {
   set outline [[$block findInst $name] getBBox]
   set third [expr {[$outline getDX] / 3}]
 
-  set occupancy [list "u_reset.slice_rst_n\\\[$index\\\]" "u_reset.slice_reset_stage\\\[$index\\\]"]
+  set occupancy [list "u_reset.slice_rst_n\\\[$index\\\]" "u_reset.slice_reset_stage\\\[$index\\\]" \
+    "gen_station\\\[$index\\\]."]
   foreach part {gen_port report cooldown} {
     lappend occupancy "u_occupancy.gen_lane\\\[$index\\\].$part"
   }
   set bands [list \
     fifo 0 10.5 [list "gen_fifo\\\[$index\\\]."] \
-    occupancy 1 8.0 $occupancy \
+    occupancy 1 9.0 $occupancy \
     station 2 4.0 [list "u_dequeue_router.gen_lane\\\[$index\\\].u_station."]]
 
   foreach {unit column depth prefixes} $bands {
