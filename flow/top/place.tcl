@@ -24,7 +24,7 @@ foreach slice [get_cells -filter "ref_name == qm_slice"] {
   }
   set bands [list \
     fifo 0 10.5 [list "gen_fifo\\\[$index\\\]."] \
-    occupancy 1 9.0 $occupancy \
+    occupancy 1 8.0 $occupancy \
     station 2 4.0 [list "u_dequeue_router.gen_lane\\\[$index\\\].u_station."]]
 
   foreach {unit column depth prefixes} $bands {
