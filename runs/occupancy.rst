@@ -1,0 +1,80 @@
+Occupancy lanes and the descriptor stop
+=======================================
+
+Three faults of the RTL showed at the block's ports, in the RTL that the frozen design, the late change and the 1.2 GHz grade share.
+They were mended in the RTL, tested in the bench, and all six levels were laid out again (runs O1 to O9 below).
+
+Faults and cases
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - fault
+     - case (bench run that now ends with it)
+     - message of the bench on the RTL before the change
+   * - the lane rotation advanced every cycle, so a lane sampled it at the rate of ``occ_ready``
+     - ``occ_ready`` high every 2nd, 3rd, 4th and 5th edge, and at random (``backpressure``)
+     - ``occupancy lane 0: port 0 taken after port 2, expected port 3``
+   * - a packet entered its port's sums from the slice's store event, late by every enqueue ahead of it in the skid FIFO
+     - 16 enqueues to one queue of a slice in four cycles, no requests (``latency``)
+     - ``occupancy port 6 taken at edge 59: 6 packets and 64623 bytes, expected 8 to 16 packets and 85500 to 146951 bytes for enqueues at edges 42 to 45``
+   * - the slice took enqueues down to no free descriptor, and its ready fell and rose in alternate cycles, each fall counted
+     - one-packet runs ten cycles apart to one queue until the slice stops (``exhaust``)
+     - ``slice 2 took enqueues down to 0 free descriptors, expected the stop at 4``; ``EXHAUSTION`` read 6 where 1 was expected
+
+The first message of the third case on the old RTL is the occupancy one, since the sums then missed the packets waiting in the FIFO; its own messages show with ``+mismatch_limit=400``.
+Sign-off takes at most 12 bench runs, so each case ends one of the existing runs after a core reset; it also runs alone as ``+test=occupancy_rotation``, ``occupancy_fresh`` and ``descriptor_stop``.
+The bench's occupancy checks were tightened for all runs: a packet must be counted 16 cycles after its handshake (24 plus the FIFO's backlog before), every transfer must name the next port, and a held word must not change.
+
+Mends
+-----
+
+- ``slice_enqueue`` raises its ready only while the free descriptors less the enqueues in flight, counting the one accepted in this cycle, are at least five.
+- The sums beside each slice add the enqueues written into its skid FIFO, read back from the FIFO's entries a cycle after the write, and take out the answered packets and the enqueues that a poisoned queue drops, which the slice now reports on its ``occ_enq_*`` pins.
+- Each lane's output register loads the word of the next port in turn at every transfer, from the arriving word where it is of that port and otherwise from one register a port at the west end, which keeps the last word of that port to arrive.
+  After two transfers running, the west end tells the slice's report stage when the arriving ports are off the port due, and the stage repeats a port once, so that a lane that transfers every cycle takes every word as it arrives.
+
+Layout runs
+-----------
+
+Setup and hold are the final stage's figures of the top at SS and FF (layout timing, slices read through their budget views), unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - run
+     - change
+     - result
+   * - O1
+     - the 32 sums at the west end, from the enqueue port registers, with the slices' events sent west
+     - top at the tree: -333.6 ps, occ_ready to the lane's output gate. The sums spread up to 370 um along the spine, and the lane's next-port register with them, so the output gate's tree spanned 226 um and the layout delayed it by 8 buffers
+   * - O2
+     - O1 with the sums' registers held in a region at the west end
+     - global routing overflowed up to 7.8 times around the region, since the sums' adders (17,000 cells in all) found no room beside it
+   * - O3
+     - sums beside the slices, with registers for the FIFO writes and for the per-port additions; west-end words kept per port
+     - placement stopped: 16,992 flops at the top, 531 a chain on its 32 chains, over the 500 allowed
+   * - O4
+     - O3 without those registers, the FIFO writes added as they arrive
+     - frozen top -25.2 ps, slice outputs to their stations: the slice's new tree had 311 to 320 ps of latency (232 to 249 ps released), 580 buffers in six levels
+   * - O5
+     - slice tree with leaf clusters of up to 40 registers
+     - frozen top +5.88 ps, +5.67 ps hold; the grade's top -106.3 ps: the slices' event registers in the band's middle third, between their pins, and occ_ready to the lanes' gates (-103.0 ps)
+   * - O6
+     - the next-port register on the free clock, the event registers placed freely
+     - frozen top -6.73 ps; grade -83.3 ps, with the FIFO writes into the sums (-69.4 ps, 190 um from the broadcast registers) and occ_ready into the next-port register (-67.8 ps)
+   * - O7
+     - FIFO writes read back from the FIFO's entries beside the slice; the port due taken from the held word
+     - frozen top +4.65 ps, +6.10 ps hold; grade top +9.72 ps, +5.36 ps. Flat timing (register files at 10%) missed: frozen -14.8 ps at ``deq_rsp_ready[0]``, grade -12.6 ps at ``enq_data[171]``, because the top balanced to a slice insertion 31 ps short of the flat one
+   * - O8
+     - the slice's mean insertion read with a driver on its clock port (250.7 ps against 224.9 ps)
+     - frozen top -13.5 ps and budgets -3.8 ps at ``u_slice_4/reg_req_valid``, both at slice 4's station, which the rewritten band list had dropped; flat +5.2 ps setup, +5.6 ps hold. Grade top -112.7 ps, through some twelve full adders of the 24-bit byte sum
+   * - O9
+     - the byte sum in two 12-bit halves with the low half's carry a cycle late; the slice stations back in the band, 9.0 um deep
+     - frozen top -142.1 ps, lane 5's dequeue station to its response buffer through 31 slew buffers over 306 um; grade top -29.9 ps
+   * - O10
+     - the band back at 8.0 um
+     - frozen top +8.58 ps, +6.53 ps hold; flat +8.6 ps setup at SS, +6.5 ps hold at FF, shift +310.4 ps; budgets pass, tightest 12.1 ps at ``u_slice_7/enq_data[10]``
