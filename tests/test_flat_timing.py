@@ -34,6 +34,8 @@ def run_flat(tool, out, extra=(), **changes):
         "slice-spef-ff": CASES / "qm_slice.spef",
         "sdc-func": CASES / "func.sdc",
         "sdc-shift": CASES / "shift.sdc",
+        "slice-sdc-func": CASES / "slice_func.sdc",
+        "slice-sdc-shift": CASES / "slice_shift.sdc",
     }
     files.update(changes)
     arguments = [sys.executable, str(ROOT / "checks/flat_timing/flat_timing.py"), "--pnr", command,
@@ -90,3 +92,9 @@ def test_unannotated_input_port_fails(timing_tool, tmp_path):
     result = run_flat(timing_tool, tmp_path, **{"top-spef-ff": CASES / "qm_top_unannotated_port.spef"})
     assert result.returncode == 1
     assert "func ff: 1 drivers without parasitics" in result.stdout, result.stdout
+
+
+def test_slice_constraints_without_cell_derate_fail(timing_tool, tmp_path):
+    result = run_flat(timing_tool, tmp_path, **{"slice-sdc-func": CASES / "slice_no_derate.sdc"})
+    assert result.returncode != 0
+    assert "no library cell derate" in result.stdout + result.stderr

@@ -78,13 +78,15 @@ foreach cell $derated {
     set edge [lindex [get_timing_edges -to $pin] 0]
     if {$edge eq ""} continue
     set from [get_property $edge from_pin]
+    # the early arrival takes the arc's shorter library delay, which differs where the slews differ
     set library [get_property $edge delay_max_rise]
+    set library_early [get_property $edge delay_min_rise]
     set late [expr {[get_property $pin arrival_max_rise] - [get_property $from arrival_max_rise]}]
     set early [expr {[get_property $pin arrival_min_rise] - [get_property $from arrival_min_rise]}]
-    if {$library <= 0 || abs($late) > 1e6 || abs($early) > 1e6} continue
+    if {$library <= 0 || $library_early <= 0 || abs($late) > 1e6 || abs($early) > 1e6} continue
     set line [list [get_full_name $cell] "[get_property $from name]->[get_property $pin name]"]
     lappend line [format %.2f $library] [format %.2f $late] [format %.2f $early]
-    lappend line [format %.4f [expr {$late / $library}]] [format %.4f [expr {$early / $library}]]
+    lappend line [format %.4f [expr {$late / $library}]] [format %.4f [expr {$early / $library_early}]]
     lappend line $factor($name,late) $factor($name,early)
     puts $arcs [join $line]
     incr timed
