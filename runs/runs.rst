@@ -618,5 +618,165 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 0
      - 
      - grade-1g2.rst
+   * - qm_top
+     - O1, occupancy sums at the west end
+     - clock tree
+     - -333.6
+     - 
+     - 
+     - 
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top
+     - O2, O1 with the sums' registers in a west region
+     - global routing, overflow
+     - 
+     - 
+     - 
+     - up to 7.8 times
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top
+     - O3, sums beside the slices with registers for FIFO writes and additions
+     - placement, 531 flops a scan chain
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top
+     - O4, FIFO writes added as they arrive
+     - detailed routing and GDS
+     - -25.2
+     - -360.0
+     - +6.4
+     - 
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top
+     - O5, slice tree with leaf clusters of 40
+     - detailed routing and GDS
+     - +5.9
+     - 0
+     - +5.7
+     - 
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top_1g2
+     - O5
+     - detailed routing and GDS
+     - -106.3
+     - -2,842
+     - +8.3
+     - 
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top
+     - O6, next-port register on the free clock, event registers free
+     - detailed routing and GDS
+     - -6.7
+     - -7.0
+     - +6.1
+     - 
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top_1g2
+     - O6
+     - detailed routing and GDS
+     - -83.3
+     - -5,858
+     - +4.9
+     - 
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top
+     - O7, FIFO writes from the FIFO's entries, port due from the held word
+     - detailed routing and GDS, flat -14.8
+     - +4.7
+     - 0
+     - +6.1
+     - 
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top_1g2
+     - O7
+     - detailed routing and GDS, flat -12.6
+     - +9.7
+     - 0
+     - +5.4
+     - 
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top
+     - O8, slice insertion read with a driver on its clock port
+     - detailed routing and GDS, flat +5.2
+     - -13.5
+     - -13.5
+     - +5.6
+     - 
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top_1g2
+     - O8
+     - detailed routing and GDS
+     - -112.7
+     - -32,389
+     - +7.5
+     - 
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top
+     - O9, byte sum in two halves, slice stations in a 9.0 um band
+     - detailed routing and GDS
+     - -142.1
+     - -4,695
+     - +5.4
+     - 
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top_1g2
+     - O9
+     - detailed routing and GDS
+     - -29.9
+     - -1,372
+     - +6.0
+     - 
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top
+     - O10, band at 8.0 um
+     - detailed routing and GDS, flat +8.6
+     - +8.6
+     - 0
+     - +6.5
+     - 
+     - 0
+     - 101,356
+     - occupancy.rst
+   * - qm_top_1g2
+     - O10
+     - detailed routing and GDS
+     - -96.5
+     - -9,076
+     - +6.5
+     - 
+     - 
+     - 101,677
+     - occupancy.rst
 
 The top's area is the die area counted by the layout tool's design-area report, slices included.

@@ -8,6 +8,8 @@ It is built in ASAP7 at two levels: the slice `qm_slice`, hardened once and plac
 
 The RTL is frozen at the commit named under RTL freeze below, and the late change (the merge also matches color) is applied to copies of it from `eco/`.
 
+**The design on this branch is not signed off.** Since release 1.2 it mends three faults seen at the ports (below, Occupancy and descriptor stop), and all six levels were laid out again. The frozen design and its late change meet their layout timing, flat timing and budgets, but no release run has been made of it, and the 1.2 GHz grade's top misses setup by 96.5 ps (`signoff/pending`). Releases 1.0 to 1.2 below stay signed off at their own commits.
+
 **Release 1.0 is commit `7629383`.**
 Its release run, `make signoff` in a clean clone of that commit, rebuilt both levels to GDS with the late change and gave SIGNOFF PASS with the release bars on `qm_slice`, `qm_top`, `qm_slice_eco` and `qm_top_eco`, and flat timing, the partition budgets, the targets check, the scan shift and the four-state reset check all passed (EXIT 0 in 5,676 s, runs/release.rst).
 The design is signed off as frozen and after the late change. What stays open is listed under Status.
@@ -61,6 +63,25 @@ Its release run, `make signoff` in a clean clone with an empty HOME, gave SIGNOF
 
 Of the 12.2 mW that the block draws more, 9.2 mW follow from the clock alone: the released logic power of the top (27.4 mW) and of eight slices (8 x 9.21 mW) times 1.2/1.1. The register files count at the specification's fixed estimate in both.
 The grade's sign-off setup margins are thin (+10.3 ps at the top, +11.1 ps flat), and the slice's budgets keep 6.6 ps.
+
+**Occupancy and descriptor stop (after release 1.2, not released).**
+Three faults of the RTL that the three designs share were mended, each with a bench case that fails on the RTL before (runs/occupancy.rst):
+- the slice took enqueues down to no free descriptor, and counted a fall of its ready every other cycle; it now stops while fewer than five would stay free and counts each stop once;
+- an occupancy lane advanced its port every cycle, so with `occ_ready` high at every second edge it named two ports only; it now names the next port at every transfer;
+- a packet entered its port's sums only when the slice stored it, late by every enqueue waiting ahead of it in the skid FIFO; the sums now count it from its write into the FIFO, at most 12 cycles after its handshake.
+
+Flat timing now gives the register files the slice's 10% derate in both modes and corners, as the specification's sign-off rule asks; on the layouts of release 1.2 this moved no figure (runs/flat-timing.rst).
+All six levels were laid out again from the changed RTL (runs O1 to O10). The layout changes it took: the slice's clock tree with leaf clusters of up to 40 registers, the slice's mean insertion read with a driver on its clock port, the slice stations back in the band beside each slice, the FIFO writes read back from the FIFO's entries, and the byte sums in two halves.
+
+| figure | frozen (O10) | after the late change (O10) | grade (O10) |
+|---|---|---|---|
+| top setup, hold (layout, final stage) | +8.58, +6.53 ps | +8.64, +6.54 ps | -96.5, +6.5 ps |
+| flat setup at SS, hold at FF, shift setup | +8.6, +6.5, +310.4 ps | +8.6, +6.5, +310.4 ps | -96.4, +6.3, +263.5 ps |
+| partition budgets | pass, tightest 12.1 ps (`u_slice_7/enq_data[10]`) | the same | not run (flat failed) |
+| late change in the slice | | 16 cells added, 0 removed, resized or moved, 43 nets rerouted; EQUIVALENT | |
+| top flops, longest scan chain | 15,923, 498 | | |
+
+No release run was made: `signoff` refuses `--record` together with `--release`, so the figures must first be recorded in runs of their own, and the time left allowed only those of the slices (see Status).
 
 ## Targets and measured results
 
