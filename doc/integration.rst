@@ -7,7 +7,7 @@ The chip places one copy per pipe, 16 in all.
 The ports, registers and their timing in cycles are given in the Indigobird-QM interface manual, and the function in the Indigobird-QM specification.
 These notes list what the chip must provide and what it can expect.
 
-They describe release 1.3, whose release run and figures the README gives.
+They describe the design after the occupancy and descriptor-stop change, which the README gives with its state; it has not yet had a release run.
 
 Clocks
 ======
@@ -227,7 +227,7 @@ Both designs pass sign-off at both levels, flat timing and the partition budgets
 These items remain open for chip integration:
 
 - The timing and the IR drop rest on the kit's register-file views, which are typical-only, and on the specification's register-file power of 1.5 mW per 128x64 and 1.0 mW per 64x64 macro, so both are estimates until real memory views replace them.
-- Flat setup keeps 14.5 ps at SS (14.6 ps after the late change), on a path inside the slices, and the top's sign-off with the slices' views 48.5 ps, so the block leaves little margin for a slower memory view.
-- Hold at FF keeps 3.3 ps in the top's sign-off and 5.6 ps in flat timing.
+- Flat setup keeps 8.6 ps at SS, as frozen and after the late change, with the register files derated by 10%, so the block leaves little margin for a slower memory view.
+- Hold at FF keeps 6.5 ps in flat timing.
 - Sign-off's rule check samples 260 of the block's 1,298 windows.
 - The block holds 10,455 hold buffers, most on scan shift paths. A version with the chains in clock-tree order has 3,187, but it misses setup at one east port, so it is not delivered.

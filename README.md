@@ -116,7 +116,7 @@ After the late change the top's layout is the frozen one, with the changed slice
 
 ## RTL freeze
 
-The RTL of both levels was frozen at commit `90e9f97`, and it has since changed only to mend the faults at the ports named under Release 1.3, as the specification states under RTL freeze.
+The RTL of both levels was frozen at commit `90e9f97`, and it has since changed only to mend the faults at the ports named under Occupancy and descriptor stop, as the specification states under RTL freeze.
 From then on an RTL change needs a reason from a report, a review or a failing test, named in its commit.
 The freeze fixes the slice outline: die 132.624 x 82.89 um, core 130.464 x 80.73 um, 1.6:1, filled to 66.2% after the clock tree and repair.
 The top die that follows is 581.472 x 212.76 um.
