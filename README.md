@@ -130,6 +130,8 @@ Its grid and bump map were redesigned for the drop, every south pin has a buffer
 A final stage on the routed top (`flow/top/final.tcl`) removes the buffers that successive repairs stacked on the slice outputs that run straight to top ports; that closed the last budget miss (T36).
 
 Open:
+- the occupancy and descriptor-stop change has had no release run: `signoff` compares a release run's figures with runs/signoff.csv and refuses to record in the same run, so the figures of the new layouts must first be recorded in runs of their own (see the closing lines of runs/occupancy.rst for those made), and then `make signoff` made from a clean clone;
+- the 1.2 GHz grade's top misses setup by 96.5 ps in layout timing and 96.4 ps flat (run O10), on the per-port additions of the occupancy sums of slices 5 and 7 from the skid FIFO's written words; four layouts gave +9.7, -112.7, -29.9 and -96.5 ps, the top has 24 flops to spare within its scan chains, and the grade's records are those of release 1.2 (`signoff/pending`);
 - hold buffers: 3,499 in release 1.1's top (10,455 in release 1.0), counted by class in runs/hold-buffers.rst by net structure, not by worst hold path;
 - two mutants survive the bench at the top: the saturation of the corrected-error count, a long counter that a run reaches only by counting about 2^32 errors through the ports, which the mutant bars allow for; and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`). At a release a third one counts, the test enable of a clock gate held at 0, since only the shift run catches it and the release counts the design's own bench alone (93.3% against the bar of 85%);
 - the merge cycle of the slice keeps 52.1 ps at SS on a refill path into the drained flag, which the late change does not touch, while the loop of the open-tail register keeps 108.1 ps (`runs/eco.rst`);
