@@ -3,18 +3,18 @@ qm_slice,bench_dequeue_latency_cycles,8
 qm_slice,bench_dequeues_per_cycle,4
 qm_slice,bench_enqueues_per_cycle,4
 qm_slice,bench_single_run_dequeues_per_cycle,4
-qm_slice,cell_area_um2,4763.58
+qm_slice,cell_area_um2,4786.41
 qm_slice,core_area_um2,10532.4
 qm_slice,die_area_um2,10993.2
 qm_slice,excepted_endpoints,0
 qm_slice,exceptions,2
-qm_slice,hold_slack_ns,0.013691
+qm_slice,hold_slack_ns,0.011919
 qm_slice,period_ns,0.909
-qm_slice,power_mw,75.0448
-qm_slice,setup_slack_ns,0.03773
-qm_slice,synth_cells,26368
+qm_slice,power_mw,74.9878
+qm_slice,setup_slack_ns,0.034025
+qm_slice,synth_cells,26452
 qm_slice,timed_endpoints,23690
-qm_slice,wire_length_um,238771
+qm_slice,wire_length_um,232380
 qm_slice_1g2,bench_dequeue_latency_cycles,8
 qm_slice_1g2,bench_dequeues_per_cycle,4
 qm_slice_1g2,bench_enqueues_per_cycle,4
@@ -35,18 +35,18 @@ qm_slice_eco,bench_dequeue_latency_cycles,8
 qm_slice_eco,bench_dequeues_per_cycle,4
 qm_slice_eco,bench_enqueues_per_cycle,4
 qm_slice_eco,bench_single_run_dequeues_per_cycle,4
-qm_slice_eco,cell_area_um2,4765.59
+qm_slice_eco,cell_area_um2,4788.66
 qm_slice_eco,core_area_um2,10532.4
 qm_slice_eco,die_area_um2,10993.2
 qm_slice_eco,excepted_endpoints,0
 qm_slice_eco,exceptions,2
-qm_slice_eco,hold_slack_ns,0.013662
+qm_slice_eco,hold_slack_ns,0.011919
 qm_slice_eco,period_ns,0.909
-qm_slice_eco,power_mw,74.8017
-qm_slice_eco,setup_slack_ns,0.037765
-qm_slice_eco,synth_cells,26295
+qm_slice_eco,power_mw,74.9956
+qm_slice_eco,setup_slack_ns,0.034025
+qm_slice_eco,synth_cells,26300
 qm_slice_eco,timed_endpoints,23694
-qm_slice_eco,wire_length_um,239151
+qm_slice_eco,wire_length_um,232906
 qm_top,bench_dequeue_latency_cycles,8
 qm_top,bench_dequeues_per_cycle,4
 qm_top,bench_enqueues_per_cycle,4
