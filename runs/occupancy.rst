@@ -78,3 +78,27 @@ Setup and hold are the final stage's figures of the top at SS and FF (layout tim
    * - O10
      - the band back at 8.0 um
      - frozen top +8.58 ps, +6.53 ps hold; flat +8.6 ps setup at SS, +6.5 ps hold at FF, shift +310.4 ps; budgets pass, tightest 12.1 ps at ``u_slice_7/enq_data[10]``
+
+Sign-off of run O10
+-------------------
+
+The layouts of O10 were rebuilt in a clean clone of ``a41d0ae`` (``make signoff``, whose flows rebuilt all six levels), and each level then had a sign-off run of its own with ``--record``.
+A release run with ``--record`` stopped at once on every level with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``, so no release run was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result
+     - setup at SS, hold at FF
+     - power
+   * - ``qm_slice``
+     - SIGNOFF PASS, 27 passed
+     - +34.0 ps, +11.9 ps
+     - 74.99 mW
+   * - ``qm_slice_eco``
+     - SIGNOFF PASS, 28 passed
+     - +34.0 ps, +11.9 ps
+     - 75.00 mW
+
+The project's own checks on the same layouts in the working build: flat timing of the frozen design and after the late change +8.6 ps setup at SS, +6.5 ps hold at FF, +310.4 ps in shift, budgets pass with 12.1 ps; the grade -96.4 ps flat, so its budgets were not run.
