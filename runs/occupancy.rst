@@ -84,6 +84,7 @@ Sign-off of run O10
 
 The layouts of O10 were rebuilt in a clean clone of ``a41d0ae`` (``make signoff``, whose flows rebuilt all six levels), and each level then had a sign-off run of its own with ``--record``.
 A release run with ``--record`` stopped at once on every level with ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``, so no release run was made.
+The clean clone's final DEF of all six levels is byte-equal to that of the working build in which O10 was laid out.
 
 .. list-table::
    :header-rows: 1
