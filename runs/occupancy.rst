@@ -103,3 +103,8 @@ The clean clone's final DEF of all six levels is byte-equal to that of the worki
      - 75.00 mW
 
 The project's own checks on the same layouts in the working build: flat timing of the frozen design and after the late change +8.6 ps setup at SS, +6.5 ps hold at FF, +310.4 ps in shift, budgets pass with 12.1 ps; the grade -96.4 ps flat, so its budgets were not run.
+
+The tops' runs (``qm_top`` and ``qm_top_eco``, begun once the slices passed) were stopped with the session after about an hour.
+By then ``qm_top`` had passed slack (+9.8 ps setup at SS, +7.3 ps hold at FF, +23.1 ps at SS), lvs, power, ir and gatesim, and failed clocks: port skew 160.2 ps at SS against 45.45 ps, 40 of 1,058 port registers over, all output registers of lane 0's response buffer, whose output clock gate the layout had delayed by five buffers for ``deq_rsp_ready``.
+Their figures were not recorded.
+

@@ -8,7 +8,7 @@ It is built in ASAP7 at two levels: the slice `qm_slice`, hardened once and plac
 
 The RTL is frozen at the commit named under RTL freeze below, and the late change (the merge also matches color) is applied to copies of it from `eco/`.
 
-**The design on this branch is not signed off.** Since release 1.2 it mends three faults seen at the ports (below, Occupancy and descriptor stop), and all six levels were laid out again. The frozen design and its late change meet their layout timing, flat timing and budgets, but no release run has been made of it, and the 1.2 GHz grade's top misses setup by 96.5 ps (`signoff/pending`). Releases 1.0 to 1.2 below stay signed off at their own commits.
+**The design on this branch is not signed off.** Since release 1.2 it mends three faults seen at the ports (below, Occupancy and descriptor stop), and all six levels were laid out again. The frozen design and its late change meet their layout timing, flat timing and budgets, and both slices pass sign-off, but the top's sign-off fails its port skew check (160 ps at lane 0's response output registers, whose clock gate the layout delayed), no release run has been made, and the 1.2 GHz grade's top misses setup by 96.5 ps (`signoff/pending`). Releases 1.0 to 1.2 below stay signed off at their own commits.
 
 **Release 1.0 is commit `7629383`.**
 Its release run, `make signoff` in a clean clone of that commit, rebuilt both levels to GDS with the late change and gave SIGNOFF PASS with the release bars on `qm_slice`, `qm_top`, `qm_slice_eco` and `qm_top_eco`, and flat timing, the partition budgets, the targets check, the scan shift and the four-state reset check all passed (EXIT 0 in 5,676 s, runs/release.rst).
@@ -131,6 +131,7 @@ A final stage on the routed top (`flow/top/final.tcl`) removes the buffers that 
 
 Open:
 - the occupancy and descriptor-stop change has had no release run: `signoff` compares a release run's figures with runs/signoff.csv and refuses to record in the same run, so the figures of the new layouts must first be recorded in runs of their own (see the closing lines of runs/occupancy.rst for those made), and then `make signoff` made from a clean clone;
+- the top's sign-off on run O10 fails port skew: 160.2 ps at SS against 45.45 ps, 40 of 1,058 port registers over, all at lane 0's response output registers, whose output clock gate the layout delayed by five buffers for deq_rsp_ready; its timing passed (+9.8 ps setup at SS, +7.3 ps hold at FF), and the run was stopped before it ended (`signoff/pending`);
 - the 1.2 GHz grade's top misses setup by 96.5 ps in layout timing and 96.4 ps flat (run O10), on the per-port additions of the occupancy sums of slices 5 and 7 from the skid FIFO's written words; four layouts gave +9.7, -112.7, -29.9 and -96.5 ps, the top has 24 flops to spare within its scan chains, and the grade's records are those of release 1.2 (`signoff/pending`);
 - hold buffers: 3,499 in release 1.1's top (10,455 in release 1.0), counted by class in runs/hold-buffers.rst by net structure, not by worst hold path;
 - two mutants survive the bench at the top: the saturation of the corrected-error count, a long counter that a run reaches only by counting about 2^32 errors through the ports, which the mutant bars allow for; and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`). At a release a third one counts, the test enable of a clock gate held at 0, since only the shift run catches it and the release counts the design's own bench alone (93.3% against the bar of 85%);
