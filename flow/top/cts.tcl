@@ -36,17 +36,17 @@ puts "cfg_clk delayed by $stages buffers: mean latency $cfg_mean against $core_m
 
 # a clock gate sits one or two tree levels ahead of its registers, and the gates of the response buffers
 # take their enable from deq_rsp_ready late in the cycle. Each gate that misses its check gets buffers on its
-# clock pin, as far as the paths that its registers launch can give up the time. With GATE_SKEW=data the
-# enable and its registers' inputs aim at twice the repairs' setup margin, which flat timing and the routes
-# take away again (runs/grade-1g2.rst), and the registers go up to 20 ps after the mean clock arrival, half
-# of what the port skew check allows at 833 ps. The response buffers' gates and output registers take
-# deq_rsp_ready and the far stations' data, and drive their ports with some 280 ps to spare.
+# clock pin, as far as the paths that its registers launch can give up the time, and never past 20 ps after
+# the mean clock arrival, half of what the port skew check allows at 833 ps. With GATE_SKEW=data the enable and its registers' inputs aim at twice the repairs' setup
+# margin, which flat timing and the routes take away again (runs/grade-1g2.rst). The response buffers' gates
+# and output registers take deq_rsp_ready and the far stations' data, and drive their ports with some 280 ps
+# to spare.
 set data_skew [expr {[info exists ::env(GATE_SKEW)] && $::env(GATE_SKEW) eq "data"}]
 set gate_aim 0
 if {$data_skew} {
   set gate_aim [expr {2 * $::env(SETUP_MARGIN)}]
-  set latest_allowed [expr {[mean_clock_arrival core_clk ss] + 20}]
 }
+set latest_allowed [expr {[mean_clock_arrival core_clk ss] + 20}]
 proc gate_need {enable inputs aim} {
   set need [expr {$aim - [get_property $enable slack_max]}]
   foreach pin $inputs {
@@ -76,9 +76,9 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
       } elseif {[string match *DF* $master]} {
         set register [get_cells [$load getName]]
         lappend outputs {*}[get_pins -of_objects $register -filter "direction == output"]
+        lappend clocks [get_pins [$load getName]/CLK]
         if {$data_skew} {
           lappend inputs [get_pins [$load getName]/D]
-          lappend clocks [get_pins [$load getName]/CLK]
         }
       }
     }
@@ -89,7 +89,7 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   # a gate whose registers already clock too late to be delayed, and which drives them through one buffer of
   # its own, takes that buffer's place at a larger size, so that its registers clock earlier (about 40 ps on
   # the response buffers) and the delay below goes to its enable
-  if {$data_skew && [latest_clock $clocks] >= $latest_allowed} {
+  if {[latest_clock $clocks] >= $latest_allowed} {
     set gated [[[$block findInst $name] findITerm GCLK] getNet]
     set loads [lmap iterm [$gated getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
@@ -108,7 +108,7 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   lassign [[$block findInst $name] getLocation] x y
   set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   set stages 0
-  while {$need > 0 && $spare > 40 && $stages < 8 && (!$data_skew || [latest_clock $clocks] < $latest_allowed)} {
+  while {$need > 0 && $spare > 40 && $stages < 8 && [latest_clock $clocks] < $latest_allowed} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $name/CLK] -location $location \
       -buffer_name gate_clock_delay -net_name gate_clock_delay
     incr stages
