@@ -75,29 +75,23 @@ module top_skid_fifo #(
     assign storage[entry] = word;
   end
 
-  // the words written at the last edge, one a bank, for the occupancy sums beside the slice
-  logic [POINTER_BITS-1:0] written_first;
-  logic [2:0]              written_count;
+  // The words written at the last edge, one a bank, for the occupancy sums beside the slice. Each bank's
+  // row and flag are taken at the write, so that the read-back selects an entry with no pointer arithmetic.
+  logic [POINTER_BITS-3:0] written_row [4];
 
   always_ff @(posedge clk)
-    if (reset)
-      written_count <= '0;
-    else begin
-      written_first <= write_pointer;
-      written_count <= write_count;
+    for (int bank = 0; bank < 4; bank++) begin
+      // the entry of this bank in the run lies in the next row where the run wraps past it
+      if (reset)
+        written[bank] <= 1'b0;
+      else
+        written[bank] <= {1'b0, 2'(2'(bank) - write_pointer[1:0])} < write_count;
+      written_row[bank] <= write_pointer[POINTER_BITS-1:2] + (POINTER_BITS-2)'(2'(bank) < write_pointer[1:0]);
     end
 
   always_comb
-    for (int bank = 0; bank < 4; bank++) begin
-      logic [1:0]              offset;
-      logic [POINTER_BITS-3:0] row;
-
-      // the entry of this bank in the written run lies in the next row where the run wrapped past it
-      offset = 2'(bank) - written_first[1:0];
-      row = written_first[POINTER_BITS-1:2] + (POINTER_BITS-2)'(2'(bank) < written_first[1:0]);
-      written[bank] = {1'b0, offset} < written_count;
-      written_data[WIDTH*bank +: WIDTH] = storage[{row, 2'(bank)}];
-    end
+    for (int bank = 0; bank < 4; bank++)
+      written_data[WIDTH*bank +: WIDTH] = storage[{written_row[bank], 2'(bank)}];
 
   // output register beside the slice, so that the slice pins see a register and not the read mux.
   // It takes the oldest entry whenever it is empty or the slice takes its word.
