@@ -121,6 +121,52 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   }
 }
 
+# Useful skew, with GATE_SKEW=data: a register that misses setup at its input while the paths that it
+# launches have time to spare is clocked later, by a buffer on the clock pins of such registers on its leaf
+# net, a round at a time. Registers on port paths keep their clock for the port skew check. At 833 ps the
+# occupancy sums need it, where the skid FIFO's written words reach them through the entry select and a
+# sum of five terms.
+if {$data_skew} {
+  set outside [get_ports [lsearch -all -inline -not -glob [lmap port [all_inputs -no_clocks] { get_full_name $port }] scan_*]]
+  set port_registers [dict create]
+  foreach path_end [concat \
+      [find_timing_paths -from $outside -path_delay max -group_path_count 100000 -endpoint_path_count 1] \
+      [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 100]] {
+    foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+      if {![get_property $pin is_port]} {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+  }
+  puts "useful skew: [dict size $port_registers] registers on port paths keep their clock"
+  for {set round 0} {$round < 3} {incr round} {
+    set groups [dict create]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                        -slack_max $gate_aim] {
+      set pin [get_property $path_end endpoint]
+      if {[get_property $pin is_port]} continue
+      set register [get_cells -of_objects $pin]
+      set name [get_full_name $register]
+      if {[dict exists $port_registers $name] || ![string match SDF* [get_property $register ref_name]]} continue
+      set outputs [get_pins -of_objects $register -filter "direction == output"]
+      set spare [tcl::mathfunc::min {*}[lmap output $outputs { get_property $output slack_max }]]
+      if {$spare < $gate_aim + 60} continue
+      set clock_pin [get_pins $name/CLK]
+      dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+    if {![dict size $groups]} break
+    dict for {leaf pins} $groups {
+      set xs [lmap pin $pins { lindex [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] 0 }]
+      set ys [lmap pin $pins { lindex [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] 1 }]
+      set location [list [expr {[tcl::mathfunc::min {*}$xs] / 1000.0}] [expr {[tcl::mathfunc::min {*}$ys] / 1000.0}]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location $location \
+        -buffer_name useful_skew -net_name useful_skew
+    }
+    estimate_parasitics -placement
+    puts "useful skew round $round: [dict size $groups] leaf nets, [llength [concat {*}[dict values $groups]]] registers"
+  }
+}
+
 if {$::env(SCAN_ORDER)} {
   source flow/top/scan_order.tcl
 }
