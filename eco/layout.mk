@@ -16,9 +16,11 @@ $(ECO_SLICE)/synth.v: $(ECO)/rtl.stamp $(SYNTH_SCRIPT) $(SLICE_SDC) flow/common/
 	SYNTH_REPORT=$(ECO_SLICE)/synth.counts.txt SYNTH_STAGES=$(ECO_SLICE)/stages \
 	$(SYNTH_RUN) > $(ECO_SLICE)/synth.log 2>&1
 
-# the logic patch: the frozen routed netlist compared with the new one, the patched netlist proved against it
+# The logic patch: the frozen routed netlist compared with the new one, the patched netlist proved against it.
+# The patch search walks sets of net names, whose order follows Python's string hash, so the hash seed is fixed
+# for the patch to repeat exactly; seed 2 gives the patch signed off in runs/occupancy.rst.
 $(ECO_SLICE)/edits.tcl: $(ECO_SLICE)/synth.v $(SLICE)/final.odb eco/slice_eco.py
-	python3 eco/slice_eco.py patch --frozen $(SLICE)/final.v --new $(ECO_SLICE)/synth.v --def $(SLICE)/final.def \
+	PYTHONHASHSEED=2 python3 eco/slice_eco.py patch --frozen $(SLICE)/final.v --new $(ECO_SLICE)/synth.v --def $(SLICE)/final.def \
 	  --liberty $(LIBS_SS) --compare "$(NETLIST_COMPARE)" --tcl $@ --summary $(ECO_SLICE)/edits.json \
 	  > $(ECO_SLICE)/edits.log 2>&1
 
