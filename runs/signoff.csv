@@ -19,18 +19,18 @@ qm_slice_1g2,bench_dequeue_latency_cycles,8
 qm_slice_1g2,bench_dequeues_per_cycle,4
 qm_slice_1g2,bench_enqueues_per_cycle,4
 qm_slice_1g2,bench_single_run_dequeues_per_cycle,4
-qm_slice_1g2,cell_area_um2,4784.46
+qm_slice_1g2,cell_area_um2,4752.18
 qm_slice_1g2,core_area_um2,10532.4
 qm_slice_1g2,die_area_um2,10993.2
 qm_slice_1g2,excepted_endpoints,0
 qm_slice_1g2,exceptions,2
-qm_slice_1g2,hold_slack_ns,0.015318
+qm_slice_1g2,hold_slack_ns,0.012708
 qm_slice_1g2,period_ns,0.833
-qm_slice_1g2,power_mw,80.8502
-qm_slice_1g2,setup_slack_ns,0.023259
-qm_slice_1g2,synth_cells,26324
+qm_slice_1g2,power_mw,80.6113
+qm_slice_1g2,setup_slack_ns,0.015266
+qm_slice_1g2,synth_cells,26391
 qm_slice_1g2,timed_endpoints,23694
-qm_slice_1g2,wire_length_um,235654
+qm_slice_1g2,wire_length_um,224113
 qm_slice_eco,bench_dequeue_latency_cycles,8
 qm_slice_eco,bench_dequeues_per_cycle,4
 qm_slice_eco,bench_enqueues_per_cycle,4
