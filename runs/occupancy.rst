@@ -2,7 +2,7 @@ Occupancy lanes and the descriptor stop
 =======================================
 
 Three faults of the RTL showed at the block's ports, in the RTL that the frozen design, the late change and the 1.2 GHz grade share.
-They were mended in the RTL, tested in the bench, and all six levels were laid out again (runs O1 to O9 below).
+They were mended in the RTL, tested in the bench, and all six levels were laid out again (runs O1 to O12 below).
 
 Faults and cases
 ----------------
@@ -77,7 +77,13 @@ Setup and hold are the final stage's figures of the top at SS and FF (layout tim
      - frozen top -142.1 ps, lane 5's dequeue station to its response buffer through 31 slew buffers over 306 um; grade top -29.9 ps
    * - O10
      - the band back at 8.0 um
-     - frozen top +8.58 ps, +6.53 ps hold; flat +8.6 ps setup at SS, +6.5 ps hold at FF, shift +310.4 ps; budgets pass, tightest 12.1 ps at ``u_slice_7/enq_data[10]``
+     - frozen top +8.58 ps, +6.53 ps hold; flat +8.6 ps setup at SS, +6.5 ps hold at FF, shift +310.4 ps; budgets pass, tightest 12.1 ps at ``u_slice_7/enq_data[10]``; grade top -96.5 ps on the sums of slices 5 and 7, from the FIFO's start register through the pointer arithmetic, the entry select and the five-term sum. The top's sign-off failed port skew at lane 0's response output registers (below)
+   * - O11
+     - each bank's written flag and row registered in the skid FIFO at the write (12 flops a FIFO in place of 7: 15,963 top flops, longest chain 499); no clock gate delayed past 20 ps after the mean clock arrival, in every design
+     - frozen top +18.37 ps, +5.27 ps hold, lane 0's output gate not delayed (the repair after the tree rebuffered its enable, whose chain had run east and back west); late change +18.42 ps, +5.28 ps; flat +8.9 ps setup at SS (``scan_out[15]`` in mode func), +6.4 ps hold at FF, +23.4 ps at SS, shift +315.7 ps; budgets pass, tightest 12.9 ps at ``u_slice_0/deq_req_queue[4]``. Grade top -80.25 ps, TNS -9,981 ps, still on the sums: the select is gone from the path, and the five-term sum with a launch clocked 75 ps after its capture is left
+   * - O12
+     - the grade's tree with useful skew: registers that miss setup while their outputs have time to spare get a buffer on their clock pins (677 registers on 125 leaf nets in the first of three rounds); registers on port paths keep their clock
+     - the frozen design and the late change byte-equal to O11. Grade top -98.38 ps, +5.59 ps hold, TNS -2,277 ps over 106 endpoints: the sums at -66.7 ps (24 carry registers), spine crossings from the east end to slice 1's request station (-98.4 ps, 30 buffers over 320 um, launched 73 ps after its capture) and slice 5's response data (-55.8 ps), the occupancy reset into the lane output registers (-71.3 ps), and the AXI registers' core side (-33.0 ps)
 
 Sign-off of run O10
 -------------------
