@@ -198,7 +198,7 @@ A packet that follows on the open page with another color closes the open run an
 Packets of one color are stored and answered exactly as in the frozen design, with the same throughput and latency.
 A stream that alternates colors on one page takes one descriptor per packet, which the admission contract above already allows for, since it counts one-packet runs.
 
-The change is made in the slice alone: 17 cells added, none removed, resized or moved, and 50 nets routed again, in the slice master and so in each of the eight instances.
+The change is made in the slice alone: 16 cells added, none removed, resized or moved, and 43 nets routed again, in the slice master and so in each of the eight instances.
 The slice keeps its outline, pins, pin order and clock tree, and its LEF is the frozen one.
 The top's layout and netlist are the frozen ones, and the top timed with the changed slice's views gives the same reports as with the frozen views, so the block's ports, pin map, bump map, constraints and timing at the ports are unchanged.
 The slice's GDS, netlist, SPEF and Liberty views change, and so do the block's GDS and Liberty views, which include them.
@@ -223,11 +223,13 @@ file names of the table above. Its functional constraints are ``qm_top_1g2_func.
 Open items
 ==========
 
-Both designs pass sign-off at both levels, flat timing and the partition budgets, on the layouts named in the repository's run records.
+The frozen design and the design after the late change pass sign-off at both levels, flat timing and the partition budgets, on the layouts named in the repository's run records.
 These items remain open for chip integration:
 
+- The 1.2 GHz grade is not signed off. Its slice passes sign-off, but its top misses setup by 98.4 ps at SS (flat timing by 98.5 ps) on long spine crossings, the occupancy sums and the occupancy reset, so its views describe a block that does not run at 833 ps.
+
 - The timing and the IR drop rest on the kit's register-file views, which are typical-only, and on the specification's register-file power of 1.5 mW per 128x64 and 1.0 mW per 64x64 macro, so both are estimates until real memory views replace them.
-- Flat setup keeps 8.6 ps at SS, as frozen and after the late change, with the register files derated by 10%, so the block leaves little margin for a slower memory view.
-- Hold at FF keeps 6.5 ps in flat timing.
+- Flat setup keeps 8.9 ps at SS, as frozen and after the late change, with the register files derated by 10%, so the block leaves little margin for a slower memory view.
+- Hold at FF keeps 6.4 ps in flat timing.
 - Sign-off's rule check samples 260 of the block's 1,298 windows.
-- The block holds 10,455 hold buffers, most on scan shift paths. A version with the chains in clock-tree order has 3,187, but it misses setup at one east port, so it is not delivered.
+- The top holds 5,474 hold buffers, with its scan chains stitched in clock-tree order.
