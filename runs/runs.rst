@@ -778,5 +778,35 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 
      - 101,677
      - occupancy.rst
+   * - qm_top
+     - O11, FIFO written-word selects registered, no gate delayed past the mean plus 20 ps
+     - detailed routing and GDS, flat +8.9
+     - +18.4
+     - 0
+     - +5.3
+     - 
+     - 0
+     - 101,189
+     - occupancy.rst
+   * - qm_top_1g2
+     - O11
+     - detailed routing and GDS
+     - -80.3
+     - -9,981
+     - +6.4
+     - 
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top_1g2
+     - O12, useful skew in the grade's tree
+     - detailed routing and GDS, flat -98.5
+     - -98.4
+     - -2,277
+     - +5.6
+     - 
+     - 0
+     - 101,615
+     - occupancy.rst
 
 The top's area is the die area counted by the layout tool's design-area report, slices included.
