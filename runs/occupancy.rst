@@ -114,3 +114,40 @@ The tops' runs (``qm_top`` and ``qm_top_eco``, begun once the slices passed) wer
 By then ``qm_top`` had passed slack (+9.8 ps setup at SS, +7.3 ps hold at FF, +23.1 ps at SS), lvs, power, ir and gatesim, and failed clocks: port skew 160.2 ps at SS against 45.45 ps, 40 of 1,058 port registers over, all output registers of lane 0's response buffer, whose output clock gate the layout had delayed by five buffers for ``deq_rsp_ready``.
 Their figures were not recorded.
 
+
+Sign-off of runs O11 and O12
+----------------------------
+
+The slices' layouts of O11 are byte-equal to O10's, so the rows of ``qm_slice`` and ``qm_slice_eco`` recorded on O10 stand.
+In the working build of O11, ``qm_slice`` gave SIGNOFF PASS (29 passed) and ``qm_slice_eco`` SIGNOFF PASS (30 passed), without ``--record``.
+``qm_slice_1g2`` was recorded (``--record``): 28 checks passed, and the record check failed only on the pending row that still named it, which was then taken out (setup +15.3 ps, hold +12.7 ps, 80.61 mW).
+
+The first ``--record`` runs of the tops did not end.
+``qm_top`` passed every check it reached, clocks included (its only failing item was the pending row ``qm_top:clocks``, which its run had read before the row was taken out), and mutants (93.3%); it was stopped in its rule check.
+``qm_top_eco`` was killed by the kernel for lack of memory after its grid check, with a release run's flows and two other top runs beside it, and ``qm_top_1g2`` (without ``--record``) was stopped after passing every check it had reached, slack not among them.
+
+A release run, ``make signoff`` in a clean clone of ``ac5fe5a`` with an empty HOME, rebuilt the slice, the top, the changed slice, the top after the late change and the grade's slice with DEF and GDS byte-equal to the working build of O11.
+Its grade flow was stopped in the top's route stage by a kill meant for the grade's sign-off run, and the whole run was ended in the slices' sign-off when the shell that ran it was restarted, so no release run has ended on these layouts.
+
+The second ``--record`` runs of the tops, alone on the machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result
+     - setup at SS, hold at FF
+     - cell area, power
+   * - ``qm_top``
+     - SIGNOFF FAIL, 28 passed, failed goals only; 17 figures recorded
+     - +27.6 ps, +6.4 ps
+     - 13,107 um2 (goal 11,299.9), 191.74 mW (goal 189.4)
+   * - ``qm_top_eco``
+     - SIGNOFF FAIL, 29 passed, failed goals only; figures recorded
+     - +27.6 ps, +6.4 ps
+     - the same
+
+Port skew and every other clock check passed.
+The goals of area and power were set on release 1.1's top, before the occupancy mend added the read-back of the skid FIFOs' written words, the lanes' kept words and the sums beside each slice, and they stand in ``signoff/pending``.
+
+``make handoff`` in the working build wrote the views of all three designs; flat timing and the budgets passed for the frozen design and after the late change, and flat timing failed for the grade (-98.5 ps), so it ended with exit 2.

@@ -8,7 +8,7 @@ It is built in ASAP7 at two levels: the slice `qm_slice`, hardened once and plac
 
 The RTL is frozen at the commit named under RTL freeze below, and the late change (the merge also matches color) is applied to copies of it from `eco/`.
 
-**The design on this branch is not signed off.** Since release 1.2 it mends three faults seen at the ports (below, Occupancy and descriptor stop), and all six levels were laid out again. The frozen design and its late change meet their layout timing, flat timing and budgets, and both slices pass sign-off, but the top's sign-off fails its port skew check (160 ps at lane 0's response output registers, whose clock gate the layout delayed), no release run has been made, and the 1.2 GHz grade's top misses setup by 96.5 ps (`signoff/pending`). Releases 1.0 to 1.2 below stay signed off at their own commits.
+**The design on this branch is not signed off.** Since release 1.2 it mends three faults seen at the ports (below, Occupancy and descriptor stop), and all six levels were laid out again (runs O1 to O12). The frozen design and its late change meet layout timing, flat timing and the budgets, and pass sign-off at both levels in runs of their own with `--record`, except that the top misses the goals of cell area and power set on release 1.1 (13,107 um2 against 11,299.9, and 191.74 against 189.4 mW; setup +27.6 ps, hold +6.4 ps), but no release run has ended on these layouts: a clean clone of `ac5fe5a` rebuilt five of the six levels with DEF and GDS byte-equal to them before the run was lost (runs/occupancy.rst). The 1.2 GHz grade's top misses setup by 98.4 ps after three attempts, so the grade is not signed off (`signoff/pending`). Releases 1.0 to 1.2 below stay signed off at their own commits.
 
 **Release 1.0 is commit `7629383`.**
 Its release run, `make signoff` in a clean clone of that commit, rebuilt both levels to GDS with the late change and gave SIGNOFF PASS with the release bars on `qm_slice`, `qm_top`, `qm_slice_eco` and `qm_top_eco`, and flat timing, the partition budgets, the targets check, the scan shift and the four-state reset check all passed (EXIT 0 in 5,676 s, runs/release.rst).
@@ -71,17 +71,20 @@ Three faults of the RTL that the three designs share were mended, each with a be
 - a packet entered its port's sums only when the slice stored it, late by every enqueue waiting ahead of it in the skid FIFO; the sums now count it from its write into the FIFO, at most 12 cycles after its handshake.
 
 Flat timing now gives the register files the slice's 10% derate in both modes and corners, as the specification's sign-off rule asks; on the layouts of release 1.2 this moved no figure (runs/flat-timing.rst).
-All six levels were laid out again from the changed RTL (runs O1 to O10). The layout changes it took: the slice's clock tree with leaf clusters of up to 40 registers, the slice's mean insertion read with a driver on its clock port, the slice stations back in the band beside each slice, the FIFO writes read back from the FIFO's entries, and the byte sums in two halves.
+All six levels were laid out again from the changed RTL (runs O1 to O12). The layout changes it took: the slice's clock tree with leaf clusters of up to 40 registers, the slice's mean insertion read with a driver on its clock port, the slice stations back in the band beside each slice, the FIFO writes read back from the FIFO's entries, the byte sums in two halves, the FIFO's written-word flags and rows registered at the write, no clock gate delayed past 20 ps after the mean clock arrival, and in the grade useful skew for registers with time to spare at their outputs.
 
-| figure | frozen (O10) | after the late change (O10) | grade (O10) |
+![The routed top of run O11](runs/qm_top_o11.png)
+
+| figure | frozen (O11) | after the late change (O11) | grade (O12) |
 |---|---|---|---|
-| top setup, hold (layout, final stage) | +8.58, +6.53 ps | +8.64, +6.54 ps | -96.5, +6.5 ps |
-| flat setup at SS, hold at FF, shift setup | +8.6, +6.5, +310.4 ps | +8.6, +6.5, +310.4 ps | -96.4, +6.3, +263.5 ps |
-| partition budgets | pass, tightest 12.1 ps (`u_slice_7/enq_data[10]`) | the same | not run (flat failed) |
+| top setup, hold (layout, final stage) | +18.37, +5.27 ps | +18.42, +5.28 ps | -98.38, +5.59 ps (TNS -2,277 ps) |
+| flat setup at SS, hold at FF, shift setup | +8.9, +6.4, +315.7 ps | +8.9, +6.4, +315.7 ps | -98.5, +5.6, +301.8 ps |
+| partition budgets | pass, tightest 12.9 ps (`u_slice_0/deq_req_queue[4]`) | the same | pass, tightest 17.3 ps |
+| slice sign-off (own run, `--record`) | SIGNOFF PASS, +34.0 ps setup, +11.9 ps hold, 74.99 mW | SIGNOFF PASS, 75.00 mW | 28 checks passed, and the record check failed only on its pending row, since removed; +15.3 ps, +12.7 ps, 80.61 mW |
 | late change in the slice | | 16 cells added, 0 removed, resized or moved, 43 nets rerouted; EQUIVALENT | |
-| top flops, longest scan chain | 15,923, 498 | | |
+| top flops, longest scan chain | 15,963, 499 | | |
 
-No release run was made: `signoff` refuses `--record` together with `--release`, so the figures must first be recorded in runs of their own, and the time left allowed only those of the slices (see Status).
+The top's figures above are from the layout and the project's own checks; the sign-off of the tops is under Status.
 
 ## Targets and measured results
 
@@ -130,10 +133,9 @@ Its grid and bump map were redesigned for the drop, every south pin has a buffer
 A final stage on the routed top (`flow/top/final.tcl`) removes the buffers that successive repairs stacked on the slice outputs that run straight to top ports; that closed the last budget miss (T36).
 
 Open:
-- the occupancy and descriptor-stop change has had no release run: `signoff` compares a release run's figures with runs/signoff.csv and refuses to record in the same run, so the figures of the new layouts must first be recorded in runs of their own (see the closing lines of runs/occupancy.rst for those made), and then `make signoff` made from a clean clone;
-- the top's sign-off on run O10 fails port skew: 160.2 ps at SS against 45.45 ps, 40 of 1,058 port registers over, all at lane 0's response output registers, whose output clock gate the layout delayed by five buffers for deq_rsp_ready; its timing passed (+9.8 ps setup at SS, +7.3 ps hold at FF), and the run was stopped before it ended (`signoff/pending`);
-- the 1.2 GHz grade's top misses setup by 96.5 ps in layout timing and 96.4 ps flat (run O10), on the per-port additions of the occupancy sums of slices 5 and 7 from the skid FIFO's written words; four layouts gave +9.7, -112.7, -29.9 and -96.5 ps, the top has 24 flops to spare within its scan chains, and the grade's records are those of release 1.2 (`signoff/pending`);
-- hold buffers: 3,499 in release 1.1's top (10,455 in release 1.0), counted by class in runs/hold-buffers.rst by net structure, not by worst hold path;
+- no release run has ended on the layouts of the occupancy and descriptor-stop change: one in a clean clone of `ac5fe5a` rebuilt five levels byte-equal to the recorded layouts, and then its grade flow was stopped by a kill meant for another run and the whole run ended when its shell was restarted (runs/occupancy.rst), so `make signoff` from a clean clone is still to be made;
+- the 1.2 GHz grade is not signed off: its top misses setup by 98.4 ps in layout timing and 98.5 ps flat (run O12, TNS -2,277 ps over 106 endpoints) on spine crossings from the east end to slice 1's request station and slice 5's response data, the occupancy reset into the lane output registers, the occupancy sums and the AXI registers' core side. Three attempts on the sums since the occupancy change gave -96.5 ps (O10, the byte sum in halves), -80.3 ps (O11, the FIFO's written-word selects registered) and -98.4 ps (O12, useful skew on the sums, which cut TNS from -9,981 to -2,277 ps but left the crossings); the top has 37 flops to spare within its scan chains, and its records are those of release 1.2 (`signoff/pending`);
+- hold buffers: 5,474 in the top of run O11 (3,499 in release 1.1's top, 10,455 in release 1.0's), counted by class in runs/hold-buffers.rst by net structure, not by worst hold path;
 - two mutants survive the bench at the top: the saturation of the corrected-error count, a long counter that a run reaches only by counting about 2^32 errors through the ports, which the mutant bars allow for; and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`). At a release a third one counts, the test enable of a clock gate held at 0, since only the shift run catches it and the release counts the design's own bench alone (93.3% against the bar of 85%);
 - the merge cycle of the slice keeps 52.1 ps at SS on a refill path into the drained flag, which the late change does not touch, while the loop of the open-tail register keeps 108.1 ps (`runs/eco.rst`);
 - flat setup keeps 14.5 ps at SS in both releases, against the 20 ps that the top's repairs aim at, on a path inside the slices (`u_refill.c_valid` to `u_enqueue.drained_now`). That path has 52.1 ps in the slice's own timing; the 37.6 ps between them are the flat timer's term for inputs that switch together, which is added only where the slices' netlists are linked (+52.6 ps with it switched off), so the slice's own layout timing is the optimistic side on this path (runs/flat-timing.rst);
