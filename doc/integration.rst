@@ -82,7 +82,7 @@ Admission avoids this by keeping the packets of each port within
 
 which is 46 packets per port at 16 queues per port and 54 at 8.
 A port stays within ``P`` in every case, including one-packet runs and every queue of the slice holding a kept descriptor.
-Admission counts a packet against its port from the cycle it is offered until its response, so it adds to the packets field of the port's last occupancy word every packet that it has sent to the port since 16 cycles before that word was taken.
+Admission counts a packet against its port from the cycle it is offered until its response, so it adds to the packets field of the port's last occupancy word every packet that it has sent to the port since 16 cycles before the cycle in which that word was first shown.
 The ``EXHAUSTION`` register of each slice counts every fall of its ready for lack of descriptors once, so a count above zero shows a breach of the contract.
 
 Enqueues with a queue field at or above ``QUEUES_PER_PORT`` are dropped and counted in ``ENQ_RANGE_DROPS``, and their pages are not returned either.

@@ -216,6 +216,8 @@ While ``occ_ready`` is high a lane gives a new word every cycle, and while ``occ
 
 The sums count packets accepted and not yet answered (or dropped), and their bytes.
 With ``occ_ready`` high, the word of a port includes an accepted enqueue at most 16 cycles after its enqueue handshake, however long it waits in the skid FIFO, and drops an answered packet at most 13 cycles after its request handshake, plus the cycles for which the request is held behind a pending refill.
+Both bounds count to the cycle in which a word is first shown, the cycle after the transfer that loaded it, whatever the pattern of ``occ_ready`` before that transfer.
+A word held while ``occ_ready`` is low is not updated, so it is older by the cycles for which it is held.
 Enqueues dropped by the range check never change a sum.
 An enqueue that a poisoned queue drops counts from its write into the skid FIFO until the slice drops it, while the port reads 14'h3FFF in its packets field.
 Responses with length 0 change no sum.

@@ -280,7 +280,7 @@ Five descriptors must stay free beyond those that the accepted enqueues of the s
    P = floor((256 - 5 - 4 x QUEUES_PER_PORT) / 4)
 
 packets without exhaustion, which is 46 at 16 queues per port and 54 at 8.
-A packet counts against its port from the cycle it is offered until its response, so admission adds to the packets field of the port's last occupancy word every packet that it has sent to the port since 16 cycles before that word was taken.
+A packet counts against its port from the cycle it is offered until its response, so admission adds to the packets field of the port's last occupancy word every packet that it has sent to the port since 16 cycles before the cycle in which that word was first shown (Indigobird-QM interface manual, Occupancy lanes).
 A port that has a poisoned queue reports all ones in its packets field, so admission stops sending to it (see Errors and poisoning).
 
 Errors and poisoning
@@ -574,7 +574,7 @@ Top level
      - request and response stations of the eight lanes, range check of requests
      - east cap and spine
    * - ``top_occupancy``
-     - byte and packet sums of the 32 ports, which add every enqueue written into a skid FIFO and take out the answered packets and the enqueues dropped by a poisoned queue that each slice reports, and the lane output registers, which take the ports in turn at each transfer and keep the last word of each port
+     - byte and packet sums of the 32 ports, which add every enqueue written into a skid FIFO and take out the answered packets and the enqueues dropped by a poisoned queue that each slice reports, a report register per lane, which takes the ports of its slice in a fixed turn of one a cycle, and the lane output registers, which take the ports in turn at each transfer from the arriving word or the last word kept of each port
      - sums beside each slice, lanes to the west cap, one spine station on the lanes of slices 2, 3, 6 and 7
    * - ``top_axi_registers``
      - AXI4-Lite slave on ``cfg_clk``, register file, access to slice registers and counters
@@ -650,7 +650,7 @@ Channels between slices are 6 um wide and hold no slice logic.
 
 The slices block M1 to M6 and M7 runs north to south, so every east-west wire of the top runs in the spine on M2, M4 and M6.
 A first estimate of about 580 wires across the centre of the spine needed a spine of about 36 um rather than 24 um.
-The spine is sized from the wire count of the RTL, which is 803 wires across its centre.
+The spine is sized from the wire count of the RTL, which is 799 wires across its centre.
 
 .. list-table:: Wires across the centre of the spine
    :header-rows: 1
@@ -659,8 +659,8 @@ The spine is sized from the wire count of the RTL, which is 803 wires across its
      - Wires
    * - Enqueue broadcast, write enables and credits of the eastern slices
      - 200
-   * - Occupancy lanes of the eastern slices and their returns
-     - 164
+   * - Occupancy lanes of the eastern slices
+     - 160
    * - Dequeue requests to the western slices
      - 32
    * - Dequeue responses of the western slices
@@ -672,10 +672,10 @@ The spine is sized from the wire count of the RTL, which is 803 wires across its
    * - Reset and reset done of one half
      - 8
    * - Total
-     - 803
+     - 799
 
 After the power straps, M4 and M6 give 34.33 tracks per um of spine height, and the crossing wires may take half of them, because the rest serves local wiring, slice pin access and repeaters.
-803 wires at 17.2 tracks per um need 46.8 um, so the spine is 46.98 um high (174 placement rows).
+799 wires at 17.2 tracks per um need 46.5 um, and the spine is 46.98 um high (174 placement rows).
 It ends in a west cap and an east cap of about 16 um, which hold the port registers, so the west and east pins lie along the caps.
 The AXI, clock, reset and scan pins lie on the south edge and reach the spine through the channels or over the lower slices on M7.
 With the slice outline of RTL freeze, four slices, three channels of 6.0 um and caps of 16.4 and 16.6 um make the die 581.472 um wide, and two rows of 82.89 um around the 46.98 um spine make it 212.760 um high.
@@ -909,7 +909,7 @@ Its runs are listed below.
    * - ``workload``
      - four enqueues and four requests offered per cycle over spread traffic, a same-queue merge every cycle, a phase of one-packet runs on four slices, the figures ``enqueues_per_cycle`` and ``dequeues_per_cycle``, and the activity for power
    * - ``latency``
-     - requests without contention and the figure ``dequeue_latency_cycles``, then 16 enqueues in four cycles to one queue of a slice, each counted in the words of its port from 16 cycles after its handshake
+     - requests without contention and the figure ``dequeue_latency_cycles``, then 16 enqueues in four cycles to one queue of a slice, each counted in the words of its port from 16 cycles after its handshake, then one packet alone in a port of every slice, enqueued and requested while ``occ_ready`` of its lane is low for one to five edges at offsets from -6 to +14 around each handshake and at random, with every word of the port held to both bounds of the occupancy lanes
    * - ``hazards``
      - A, B, A and A, B, C, A on one slice, a two-queue random interleave, an enqueue against the last pop at offsets of -3 to +3 cycles, descriptor reuse across queues, next-pointer word collisions, the pending-refill stall, descriptors per burst in a deep and a shallow queue, and the protocol-model counterexamples; after the late change also every ordered pair of colors on one page of a queue in every slice, 1 to 4 cycles apart, with the descriptors taken and the colors answered, and pages P, Q, P of one color on one queue with the second P two or three cycles after Q
    * - ``ecc``

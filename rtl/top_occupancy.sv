@@ -23,8 +23,6 @@ module top_occupancy (
 
   logic        reset;
   logic [39:0] lane_word [8];
-  logic        fix [8];
-  logic        fix_seen [8];
 
   always_ff @(posedge core_clk)
     reset <= reset_early;
@@ -119,50 +117,38 @@ module top_occupancy (
       assign port_bytes[port] = {bytes_high + 12'(carry), bytes_low};
     end
 
-    // Report one port a cycle, in turn. Once its lane has moved on two edges running, the west end reports
-    // whether the ports arriving there are off the port that its lane loads next, and the turn then repeats
-    // a port once, which brings them one port closer. A lane that transfers every cycle thus takes every word
-    // as it arrives, and no port waits more than five cycles for its report. The cooldown covers the cycles
-    // until a repeat shows at the west end and its report comes back.
-    localparam int COOLDOWN = FAR ? 6 : 4;
-
+    // Report one port a cycle, in turn. An answer leaves the report a cycle before it leaves the sums, so that
+    // a lane that gives a kept word of the port still drops it within its bound.
     logic [1:0]  report_port;
-    logic [2:0]  cooldown;
+    logic        report_answer;
+    logic [13:0] report_packets;
+    logic [23:0] report_bytes;
     logic [39:0] report;
 
     always_ff @(posedge core_clk)
-      if (reset) begin
+      if (reset)
         report_port <= '0;
-        cooldown <= '0;
-      end else if (fix_seen[slice] && cooldown == '0) begin
-        cooldown <= 3'(COOLDOWN);
-      end else begin
+      else
         report_port <= report_port + 1'b1;
-        if (cooldown != '0)
-          cooldown <= cooldown - 1'b1;
-      end
+
+    assign report_answer = deq_valid & (deq_port == report_port);
+    assign report_packets = port_packets[report_port] - 14'(report_answer);
+    assign report_bytes = port_bytes[report_port] - (report_answer ? 24'(deq_bytes) : 24'd0);
 
     // all ones in packets while the port has a poisoned queue
     always_ff @(posedge core_clk)
-      report <= {report_port,
-                 poisoned_ports[4*slice + report_port] ? 14'h3fff : port_packets[report_port],
-                 port_bytes[report_port]};
+      report <= {report_port, poisoned_ports[4*slice + report_port] ? 14'h3fff : report_packets, report_bytes};
 
-    // east half lanes pass a station at the spine centre, both ways
+    // east half lanes pass a station at the spine centre
     if (FAR) begin : gen_station
       logic [39:0] station;
-      logic        fix_station;
 
-      always_ff @(posedge core_clk) begin
+      always_ff @(posedge core_clk)
         station <= report;
-        fix_station <= ~reset & fix[slice];
-      end
 
       assign lane_word[slice] = station;
-      assign fix_seen[slice] = fix_station;
     end else begin : gen_direct
       assign lane_word[slice] = report;
-      assign fix_seen[slice] = fix[slice];
     end
   end
 
@@ -172,16 +158,14 @@ module top_occupancy (
 
   // Each lane loads the word of the next port in turn at every transfer, so the rotation follows the
   // transfers and not the cycles. It takes the arriving word when that is of the port due, and otherwise
-  // the last word of that port to arrive, kept in one register a port. occ_ready reaches only the gate
-  // enables, not the 40 data bits, and the port due follows from the port of the word held.
+  // the last word of that port to arrive, kept in one register a port and at most three cycles old, since
+  // the ports arrive in a fixed turn. occ_ready reaches only the gate enables, not the 40 data bits.
   for (genvar slice = 0; slice < 8; slice++) begin : gen_output
     logic             output_clk;
     logic [1:0]       held_port;
     logic [1:0]       next_port;
     logic [1:0]       arriving_port;
     wire [3:0][37:0]  kept;
-    logic [1:0]       port_seen;
-    logic [1:0]       moved;
 
     assign arriving_port = lane_word[slice][39:38];
     assign held_port = occ_data[40*slice + 38 +: 2];
@@ -215,18 +199,6 @@ module top_occupancy (
       occ_data[40*slice + 38 +: 2] <= reset ? 2'd3 : next_port;
       occ_data[40*slice +: 38] <= arriving_port == next_port ? lane_word[slice][37:0] : kept[next_port];
     end
-
-    // ports arriving off the port due, sent east after two transfers running, seen as changes of the held port
-    always_ff @(posedge core_clk)
-      if (reset) begin
-        port_seen <= 2'd3;
-        moved <= '0;
-        fix[slice] <= 1'b0;
-      end else begin
-        port_seen <= held_port;
-        moved <= {moved[0], held_port != port_seen};
-        fix[slice] <= &moved & (arriving_port != next_port);
-      end
   end
 
 endmodule

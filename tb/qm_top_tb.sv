@@ -20,6 +20,7 @@ module qm_top_tb;
   localparam int LATENCY_LIMIT = 9;
   localparam int REPORT_DELAY = 8;
   localparam int OCCUPANCY_DELAY = 16;
+  localparam int ANSWER_DELAY = 13;
   localparam int SETTLE_CYCLES = 24;
   localparam int AXI_TIMEOUT = 400;
 
@@ -212,6 +213,16 @@ module qm_top_tb;
   int            fresh_complete_words = 0;
   int            poisoned_since [PORTS];
 
+  // one packet alone in a port of each slice, timed against both bounds of the occupancy word
+  int            watch_queue [SLICES] = '{default: -1};
+  int            watch_length [SLICES];
+  int            watch_enqueued [SLICES];
+  int            watch_requested [SLICES];
+  int            watch_included [SLICES];
+  int            watch_cleared [SLICES];
+  int            occupancy_low [SLICES][$];
+  int            occupancy_shown [SLICES];
+
   // figures
   int            enqueue_handshakes = 0;
   int            dequeue_answers = 0;
@@ -238,6 +249,8 @@ module qm_top_tb;
       occupancy_count[s] = 0;
       occupancy_held[s] = 1'b0;
       occupancy_transfers[s] = 0;
+      watch_queue[s] = -1;
+      occupancy_low[s].delete();
       for (int p = 0; p < 4; p++) begin
         threshold[s][p] = 20'hFFFFF;
         occupancy_seen[s][p] = 0;
@@ -338,6 +351,8 @@ module qm_top_tb;
       fresh_time.push_back(cycle);
       fresh_length.push_back(int'(length));
     end
+    if (int'(queue) == watch_queue[port / 4])
+      watch_enqueued[port / 4] = cycle;
 
     // the sums count a packet from its handshake, whatever waits ahead of it in the skid FIFO
     visible_time[port].push_back(cycle + OCCUPANCY_DELAY - REPORT_DELAY - 1);
@@ -351,6 +366,8 @@ module qm_top_tb;
 
     request.queue = field;
     request.cycle = cycle;
+    if (int'(queue) == watch_queue[lane])
+      watch_requested[lane] = cycle;
     request.bytes_bound = 0;
     if (int'(field[3:0]) >= QUEUES) begin
       range_requests++;
@@ -461,6 +478,28 @@ module qm_top_tb;
     dequeue_answers++;
   endfunction
 
+  // The watched packet is in its port's word from OCCUPANCY_DELAY edges after its enqueue handshake until its
+  // request handshake, and out of it from ANSWER_DELAY edges after that. The bounds count to the first edge at
+  // which the word is shown, since a lane holds its word while occ_ready is low.
+  function automatic void check_watch(int lane, int packets, int bytes);
+    int enqueued = watch_enqueued[lane];
+    int requested = watch_requested[lane];
+    int shown = occupancy_shown[lane];
+
+    if (enqueued >= 0 && requested < 0 && shown >= enqueued + OCCUPANCY_DELAY) begin
+      watch_included[lane]++;
+      if (packets != 1 || bytes != watch_length[lane])
+        mismatch($sformatf("occupancy lane %0d: word of port %0d shown from edge %0d holds %0d packets and %0d bytes, expected 1 and %0d from the enqueue at edge %0d",
+                           lane, watch_queue[lane] / 16 % 4, shown, packets, bytes, watch_length[lane], enqueued));
+    end
+    if (requested >= 0 && shown >= requested + ANSWER_DELAY) begin
+      watch_cleared[lane]++;
+      if (packets != 0 || bytes != 0)
+        mismatch($sformatf("occupancy lane %0d: word of port %0d shown from edge %0d holds %0d packets and %0d bytes, expected none after the request at edge %0d",
+                           lane, watch_queue[lane] / 16 % 4, shown, packets, bytes, requested));
+    end
+  endfunction
+
   // occupancy report against the model's bounds over the report delay
   function automatic void model_occupancy(int lane, logic [39:0] word);
     int port = lane * 4 + int'(word[39:38]);
@@ -479,6 +518,8 @@ module qm_top_tb;
     end
     if (port == fresh_port)
       check_fresh(port, packets, bytes);
+    if (watch_queue[lane] >= 0 && port == int'(watch_queue[lane]) / 16)
+      check_watch(lane, packets, bytes);
 
     // every transfer is followed by the next port, whatever the cycles without a transfer between them
     occupancy_count[lane]++;
@@ -755,6 +796,8 @@ module qm_top_tb;
       if (occ_valid[l] === 1'b1 && occ_ready[l])
         model_occupancy(l, occ_data[40 * l +: 40]);
       occupancy_held[l] = occ_valid[l] === 1'b1 && !occ_ready[l] && !scan_en;
+      if (!occupancy_held[l])
+        occupancy_shown[l] = cycle + 1;
       occupancy_word[l] = occ_data[40 * l +: 40];
     end
 
@@ -825,6 +868,8 @@ module qm_top_tb;
       deq_rsp_ready[l] = chance(ready_percent);
       if (occupancy_period[l] > 0)
         occ_ready[l] = (cycle + 1 + occupancy_phase[l]) % occupancy_period[l] == 0;
+      else if (occupancy_period[l] < 0)
+        occ_ready[l] = !(cycle + 1 inside {occupancy_low[l]});
       else
         occ_ready[l] = chance(ready_percent);
     end
@@ -1272,6 +1317,8 @@ module qm_top_tb;
 
     case (test_name)
       "hazards":      watchdog_cycles = 36000;
+      "latency":      watchdog_cycles = 24000;
+      "occupancy_stall": watchdog_cycles = 20000;
       "exhaust":      watchdog_cycles = 14000;
       "ecc":          watchdog_cycles = 20000;
       "reset_both":   watchdog_cycles = 16000;
@@ -1288,6 +1335,8 @@ module qm_top_tb;
         test_latency();
         restart_core();
         test_occupancy_fresh();
+        restart_core();
+        test_occupancy_stall();
       end
       "hazards":      test_hazards();
       "ecc":          test_ecc();
@@ -1311,6 +1360,7 @@ module qm_top_tb;
       "shift":        test_shift();
       "occupancy_rotation": test_occupancy_rotation();
       "occupancy_fresh":    test_occupancy_fresh();
+      "occupancy_stall":    test_occupancy_stall();
       "descriptor_stop":    test_descriptor_stop();
       default:        mismatch($sformatf("unknown test %s", test_name));
     endcase
@@ -1331,5 +1381,6 @@ module qm_top_tb;
     end
     $finish;
   end
+
 
 endmodule

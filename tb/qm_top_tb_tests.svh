@@ -1361,6 +1361,87 @@
     check_all_descriptors();
   endtask
 
+  // One packet alone in a port of every slice, enqueued and then requested, while occ_ready of each lane is low
+  // for the given edges around each handshake. Every word of the port is held to both bounds.
+  task automatic occupancy_stall_case(int index, int enqueue_low [$], int request_low [$]);
+    int t = cycle + 8;
+    int waited = 0;
+    bit busy;
+
+    for (int s = 0; s < SLICES; s++) begin
+      watch_queue[s] = int'(queue_id(s, (s + index) % 4, index % QUEUES));
+      watch_length[s] = int'(new_length());
+      watch_enqueued[s] = -1;
+      watch_requested[s] = -1;
+      watch_included[s] = 0;
+      watch_cleared[s] = 0;
+      occupancy_period[s] = -1;
+      occupancy_low[s].delete();
+      foreach (enqueue_low[k])
+        occupancy_low[s].push_back(t + s / 4 + enqueue_low[k]);
+      enqueue(s % 4, 9'(watch_queue[s]), new_page(), 14'(watch_length[s]), t + s / 4);
+    end
+    step(OCCUPANCY_DELAY + 16);
+
+    t = cycle + 8;
+    for (int s = 0; s < SLICES; s++) begin
+      occupancy_low[s].delete();
+      foreach (request_low[k])
+        occupancy_low[s].push_back(t + request_low[k]);
+      request(9'(watch_queue[s]), t);
+    end
+    do begin
+      step(1);
+      waited++;
+      busy = 1'b0;
+      for (int s = 0; s < SLICES; s++)
+        if (watch_requested[s] < 0 || cycle < watch_requested[s] + ANSWER_DELAY + 12)
+          busy = 1'b1;
+    end while (busy && waited < 200);
+
+    for (int s = 0; s < SLICES; s++) begin
+      if (watch_enqueued[s] < 0 || watch_requested[s] < 0)
+        mismatch($sformatf("occupancy stall case %0d: lane %0d enqueue or request not taken", index, s));
+      else if (watch_included[s] == 0 || watch_cleared[s] == 0)
+        mismatch($sformatf("occupancy stall case %0d: lane %0d gave %0d words past the enqueue bound and %0d past the answer bound",
+                           index, s, watch_included[s], watch_cleared[s]));
+      watch_queue[s] = -1;
+      occupancy_period[s] = 1;
+    end
+  endtask
+
+  task automatic test_occupancy_stall();
+    int enqueue_low [$];
+    int request_low [$];
+    int index = 0;
+
+    // one to five low edges, starting from six edges before the handshake to fourteen after it
+    for (int length = 1; length <= 5; length++)
+      for (int offset = -6; offset <= 14; offset++) begin
+        enqueue_low.delete();
+        request_low.delete();
+        for (int k = 0; k < length; k++) begin
+          enqueue_low.push_back(offset + k);
+          request_low.push_back(offset + k);
+        end
+        occupancy_stall_case(index++, enqueue_low, request_low);
+      end
+
+    // short stalls at random, and occ_ready low at random in 30% to 50% of the edges
+    for (int round = 0; round < 24; round++) begin
+      enqueue_low.delete();
+      request_low.delete();
+      for (int edge_index = -8; edge_index <= 24; edge_index++) begin
+        if (chance(30 + round % 3 * 10))
+          enqueue_low.push_back(edge_index);
+        if (chance(30 + round % 3 * 10))
+          request_low.push_back(edge_index);
+      end
+      occupancy_stall_case(index++, enqueue_low, request_low);
+    end
+    check_all_descriptors();
+  endtask
+
   // one-packet runs offered slowly until the slice stops for lack of descriptors
   task automatic test_descriptor_stop();
     logic [8:0]  queue = queue_id(2, 1, 7);
