@@ -1185,7 +1185,6 @@
           moved[s] = 1'b1;
     end
     scan_en = 1'b0;
-    ready_percent = 100;
     for (int s = 0; s < SLICES; s++)
       if (!moved[s])
         mismatch($sformatf("occupancy lane %0d held its word with scan_en high", s));
@@ -1198,9 +1197,11 @@
           mismatch($sformatf("queue %0d packet counter kept %0d with scan_en high", q, data));
       end
 
-    // a core reset restores the empty state
+    // A core reset restores the empty state. occ_ready stays low until then, because the shift leaves the
+    // occupancy sums and the lanes' kept words undefined.
     core_reset_pulse(CORE_RESET_CYCLES);
     wait_core_open();
+    ready_percent = 100;
     step(4);
     for (int s = 0; s < SLICES; s++)
       fill_queue(s % 4, queue_id(s, s % 4, 3), 3, 2);
