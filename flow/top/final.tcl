@@ -71,6 +71,52 @@ set stacks [stacked_buffers $block [ord::microns_to_dbu 5.0]]
 set stacked [concat {*}[dict values $stacks]]
 puts "stacked buffers: [llength $stacked] in [dict size $stacks] stacks on output port chains"
 
+# Hold buffers on paths short of setup, where SETUP_ECO gives its margins. A path that no earlier one has
+# touched gives up its hold buffers, from the endpoint back, while the endpoint is short of the margin and
+# every path through the buffers given up keeps the hold margin without their delay at SS, which bounds
+# their delay at FF. Their nets are routed again with the others below.
+set loose {}
+if {[info exists ::env(SETUP_ECO)] && $::env(SETUP_ECO) ne ""} {
+  set margin [lindex $::env(SETUP_ECO) 0]
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                      -slack_max $margin -sort_by_slack] {
+    set startpoint [get_property $path_end startpoint]
+    set need [expr {$margin - [get_property $path_end slack]}]
+    set buffers {}
+    foreach pin [[$path_end path] pins] {
+      if {$pin eq $startpoint} break
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [get_cells -of_objects $pin]
+      if {[string match hold* [get_full_name $inst]]} {
+        lappend buffers $inst
+      }
+    }
+    set taken 0
+    foreach inst $buffers {
+      if {[lsearch -exact $loose [get_full_name $inst]] >= 0} {
+        set taken 1
+      }
+    }
+    if {$taken} continue
+    set room 1e9
+    set removed 0.0
+    foreach inst $buffers {
+      if {$need <= 0} break
+      set input [get_pins -of_objects $inst -filter "direction == input"]
+      set output [get_pins -of_objects $inst -filter "direction == output"]
+      set delay [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+      set next_room [expr {min($room, [worst_pin_slack $inst slack_min] - $::env(HOLD_MARGIN))}]
+      if {$removed + $delay > $next_room} continue
+      set room $next_room
+      set removed [expr {$removed + $delay}]
+      set need [expr {$need - $delay}]
+      lappend loose [get_full_name $inst]
+    }
+  }
+  puts "hold buffers given up on paths short of setup: [llength $loose]"
+  set stacked [concat $stacked $loose]
+}
+
 # the nets around the removed buffers and the smaller registers lose their wires and get new global routes
 set touched {}
 foreach name [concat $stacked $downsized] {
@@ -110,6 +156,61 @@ filler_placement {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL F
 global_connect
 check_placement -verbose
 flow_check_routes $out.drc_final.rpt
+
+# Setup ECO, where SETUP_ECO gives its margins. Cells on the paths of endpoints below the margin take the next
+# faster threshold, whose outline and pins are the same, so no wire changes. A swap stays only where its
+# endpoint gains and every pin of the cell keeps the hold margin. Output ports take a wider margin, because
+# flat timing refers their delays to the mean-arrival register of the whole block, which lies inside a slice
+# and arrives earlier than the top's own pick: scan_out[29] of the grade had +40.9 ps here and -3.5 ps flat.
+if {[info exists ::env(SETUP_ECO)] && $::env(SETUP_ECO) ne ""} {
+  lassign $::env(SETUP_ECO) margin port_margin
+  flow_extract $rules
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                      -slack_max $port_margin -sort_by_slack] {
+    set endpoint [get_property $path_end endpoint]
+    set startpoint [get_property $path_end startpoint]
+    set aim [expr {[get_property $endpoint is_port] ? $port_margin : $margin}]
+    if {[get_property $path_end slack] >= $aim} continue
+    set cells {}
+    # the pins run from the endpoint back to the launch; the clock tree behind the startpoint stays as it is
+    foreach pin [[$path_end path] pins] {
+      if {$pin eq $startpoint} break
+      if {[get_property $pin is_port]} continue
+      set inst [get_cells -of_objects $pin]
+      if {[string match {*SDF*} [get_property $inst ref_name]] || [string match {ICG*} [get_property $inst ref_name]]} continue
+      if {[lsearch -exact $cells $inst] < 0} {
+        lappend cells $inst
+      }
+    }
+    lappend candidates [list $endpoint $aim $cells]
+  }
+  set faster [dict create _ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL]
+  set eco_swaps 0
+  foreach candidate $candidates {
+    lassign $candidate endpoint aim cells
+    foreach inst $cells {
+      if {[get_property $endpoint slack_max] >= $aim} break
+      if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} continue
+      set old [get_property $inst ref_name]
+      if {![regexp {^(.*)(_ASAP7_75t_S?L|_ASAP7_75t_R)$} $old -> base flavor] || ![dict exists $faster $flavor]} continue
+      set master $base[dict get $faster $flavor]
+      if {[llength [get_lib_cells -quiet */$master]] == 0} continue
+      set before [get_property $endpoint slack_max]
+      replace_cell $inst $master
+      if {[get_property $endpoint slack_max] > $before && [worst_pin_slack $inst slack_min] >= $::env(HOLD_MARGIN)} {
+        incr eco_swaps
+      } else {
+        replace_cell $inst $old
+      }
+    }
+  }
+  puts "setup ECO: [llength $candidates] endpoints below their margin, $eco_swaps cells taken to a faster threshold"
+  foreach candidate $candidates {
+    lassign $candidate endpoint aim cells
+    puts [format "  %-70s %7.2f ps (aim %s)" [get_full_name $endpoint] [get_property $endpoint slack_max] $aim]
+  }
+}
 
 write_db $out.odb
 write_def $out.def

@@ -25,6 +25,8 @@ TOP_PORT_REACH = enq_ 116 occ_ 116 deq_req_ 162 deq_rsp_ 139 s_axi_ 370
 TOP_ROUTE_SECONDS = 3600
 # clock gates also delayed for their registers' inputs (data), or for their enables alone (empty)
 TOP_GATE_SKEW ?=
+# margins in ps of the final stage's threshold swaps, for endpoints and for output ports, empty for none
+TOP_SETUP_ECO ?=
 # layers for the spine crossings that global routes leave short of setup, empty for none
 TOP_CROSSING_LAYERS ?=
 SLICE_GDS = $(SLICE)/final.gds
@@ -114,6 +116,7 @@ $(TOP)/final.sha: $(TOP)/route.odb FORCE
 $(TOP)/final.odb: $(TOP)/final.sha
 	IN=$(TOP)/route OUT=$(TOP)/final SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" ROUTE_SECONDS=$(TOP_ROUTE_SECONDS) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) \
+	SETUP_ECO="$(TOP_SETUP_ECO)" \
 	$(PNR_RUN) flow/top/final.tcl > $(TOP)/final.log 2>&1
 
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
