@@ -118,14 +118,9 @@ module top_occupancy (
     end
 
     // Report one port a cycle, in turn. An answer leaves the report a cycle before it leaves the sums, so that
-    // a lane that gives a kept word of the port still drops it within its bound. The subtraction takes zero
-    // operands in cycles without an answer to the reported port, so that it does not switch with the turn.
+    // a lane that gives a kept word of the port still drops it within its bound.
     logic [1:0]  report_port;
     logic        report_answer;
-    logic [13:0] answer_packets;
-    logic [23:0] answer_bytes;
-    logic [13:0] left_packets;
-    logic [23:0] left_bytes;
     logic [13:0] report_packets;
     logic [23:0] report_bytes;
     logic [39:0] report;
@@ -137,12 +132,8 @@ module top_occupancy (
         report_port <= report_port + 1'b1;
 
     assign report_answer = deq_valid & (deq_port == report_port);
-    assign answer_packets = report_answer ? port_packets[report_port] : 14'd0;
-    assign answer_bytes = report_answer ? port_bytes[report_port] : 24'd0;
-    assign left_packets = answer_packets - 14'(report_answer);
-    assign left_bytes = answer_bytes - (report_answer ? 24'(deq_bytes) : 24'd0);
-    assign report_packets = report_answer ? left_packets : port_packets[report_port];
-    assign report_bytes = report_answer ? left_bytes : port_bytes[report_port];
+    assign report_packets = port_packets[report_port] - 14'(report_answer);
+    assign report_bytes = port_bytes[report_port] - (report_answer ? 24'(deq_bytes) : 24'd0);
 
     // all ones in packets while the port has a poisoned queue
     always_ff @(posedge core_clk)
