@@ -770,14 +770,14 @@ Scan plan
 Both levels use full scan with chains of at most 500 flops, shifted at 100 MHz in mode ``shift``.
 No chain ends on the first stage of a synchronizer.
 The slice has 5,455 scan flops in 12 chains of at most 455, and each slice chain leaves the block through its own top-level scan port pair.
-The top has 15,963 scan flops, more than twice the first estimate of 7,000 because of the skid FIFOs, the response buffers and the occupancy lanes' kept words, in 32 chains of at most 499 (scan ports 31 to 0).
-These figures are from the scan shift check (``make scan-shift``) on the frozen slice (run 7) and the top's layout O11.
+The top has 15,895 scan flops, more than twice the first estimate of 7,000 because of the skid FIFOs, the response buffers and the occupancy lanes' kept words, in 32 chains of at most 497 (scan ports 31 to 0).
+These figures are from the scan shift check (``make scan-shift``) on the frozen slice (run 7) and the top's layout O13.
 The slice chains take top scan ports 32 and up.
 
 RTL freeze
 ==========
 
-The RTL of both levels was frozen at commit ``90e9f97``. It has since changed only to mend faults seen at the ports, each named with its failing case in its commit: the descriptor stop of ``slice_enqueue`` (``e207473``), and the occupancy sums, the lane rotation and the skid FIFO's written words (``076bcec``, ``6c15358`` and ``06475fd``).
+The RTL of both levels was frozen at commit ``90e9f97``. It has since changed only to mend faults seen at the ports, each named with its failing case in its commit: the descriptor stop of ``slice_enqueue`` (``e207473``), and the occupancy sums, the lane rotation and the skid FIFO's written words (``076bcec``, ``6c15358`` and ``06475fd``), and the words that the lanes give after ``occ_ready`` stalls (``950adb2``).
 Two changes then shortened the sums' paths without changing what is seen at any port: the byte sum in two halves (``af7080e``), and the skid FIFO's written-word flags and rows registered at the write (``b3d1b16``).
 The changes made on the way there after the first full layout pass are in the design review (LR-1, LR-2) and in the runs.
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, and its commit names that reason.

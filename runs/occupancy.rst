@@ -3,6 +3,7 @@ Occupancy lanes and the descriptor stop
 
 Three faults of the RTL showed at the block's ports, in the RTL that the frozen design, the late change and the 1.2 GHz grade share.
 They were mended in the RTL, tested in the bench, and all six levels were laid out again (runs O1 to O12 below).
+A fourth fault, in the words given after ``occ_ready`` stalls, was mended on top of them (runs O13 to O15).
 
 Faults and cases
 ----------------
@@ -34,7 +35,7 @@ Mends
 - ``slice_enqueue`` raises its ready only while the free descriptors less the enqueues in flight, counting the one accepted in this cycle, are at least five.
 - The sums beside each slice add the enqueues written into its skid FIFO, read back from the FIFO's entries a cycle after the write, and take out the answered packets and the enqueues that a poisoned queue drops, which the slice now reports on its ``occ_enq_*`` pins.
 - Each lane's output register loads the word of the next port in turn at every transfer, from the arriving word where it is of that port and otherwise from one register a port at the west end, which keeps the last word of that port to arrive.
-  After two transfers running, the west end tells the slice's report stage when the arriving ports are off the port due, and the stage repeats a port once, so that a lane that transfers every cycle takes every word as it arrives.
+  The report register beside each slice takes the ports in a fixed turn, one a cycle, so a kept word is at most three cycles old, and it takes out an answer a cycle before the sums do (below, Words after a stall).
 
 Layout runs
 -----------
@@ -151,3 +152,40 @@ Port skew and every other clock check passed.
 The goals of area and power were set on release 1.1's top, before the occupancy mend added the read-back of the skid FIFOs' written words, the lanes' kept words and the sums beside each slice, and they stand in ``signoff/pending``.
 
 ``make handoff`` in the working build wrote the views of all three designs; flat timing and the budgets passed for the frozen design and after the late change, and flat timing failed for the grade (-98.5 ps), so it ended with exit 2.
+
+Words after a stall
+-------------------
+
+Case: one packet of 1,500 bytes alone in port 3 of slice 6, requested at edge r, with ``occ_ready[6]`` low at r+6, r+7 and r+8.
+The word of port 3 loaded at the transfer of r+12 still held the packet, where the interface manual allows 13 cycles from the request handshake.
+After a stall the report turn beside the slice repeated ports to come back into step with the lane, and until it had, every word was given from a kept word, up to four cycles older than the arriving one.
+
+Mend (``950adb2``): the report register takes the four ports in a fixed turn, one a cycle, without the repeat and its return signal from the west end, so a kept word is at most three cycles old.
+The answer that the sums take out at the next edge is taken out of the report word already, since a lane with a spine station is one cycle longer.
+The sums drop an answered packet at r+7, so a report taken at r+7 is clean, and a word shown from r+13 is clean on every lane, with no cycle to spare on the lanes of slices 2, 3, 6 and 7: with the bound set to 12 the bench fails there.
+
+The bench's new test (``test_occupancy_stall``, in the run ``latency``) puts one packet alone in a port of every slice, enqueues and requests it with ``occ_ready`` of every lane low for one to five edges at offsets from -6 to +14 around each handshake, and then at random in 30% to 50% of the edges, and holds every word of the port to the inclusion bound of 16 and the answer bound of 13.
+The bounds count to the cycle in which a word is first shown.
+With ``occ_ready`` low at r+8 to r+12, the word taken at r+13 is the one loaded at r+7, which no sum can have cleared, so the interface manual now says that a held word is older by the cycles for which it is held.
+On the RTL before the mend the test fails on lanes 3 and 7 (``occupancy lane 3: word of port 1 shown from edge 3601 holds 1 packets and 8633 bytes, expected none after the request at edge 3588``); after it, all twelve bench runs and the shift run pass.
+The shift run now keeps ``occ_ready`` low from the shift to the core reset, since a shift leaves the kept words undefined and the fixed turn no longer brings a lane back into step after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - run
+     - change
+     - result
+   * - O13
+     - the fixed report turn and the answer taken out of the report word (15,895 top flops, longest chain 497)
+     - frozen top +19.35 ps, +5.90 ps hold; late change +19.32 ps, +5.91 ps; flat +12.4 ps setup at SS, +5.9 ps hold at FF, +21.9 ps at SS, shift +276.9 ps, register files launch +67.5 ps and capture +51.5 ps; budgets pass, tightest 10.1 ps at ``u_slice_6/enq_data[22]``; cell area 13,056 um2. Its ``--record`` run read 192.09 mW, 0.35 mW over run O11, the 24-bit subtraction switching with the report turn on all eight lanes. Grade top -1.53 ps, a ``deq_rsp_ready`` input through eight hold buffers with 79 ps of hold to spare; sign-off's slack -3.62 ps on 7 endpoints, all such inputs; flat -3.5 ps at ``scan_out[29]`` in mode func, which the layout read at +40.9 ps, since flat timing refers the output delays to a register inside a slice
+   * - O14a
+     - the grade's final stage: cells on paths short of 10 ps (50 ps at output ports) take the next faster threshold, outline and pins kept (117 cells); clock-tree cells behind the startpoint left alone, after a first try that swapped them gave -6.79 ps
+     - grade top +0.69 ps, +5.87 ps hold; sign-off's slack +2.03 ps setup, +5.19 ps hold; flat +2.2 ps setup, +5.9 ps hold at FF; budgets pass, tightest 16.7 ps at ``u_slice_3/enq_ready``
+   * - O14
+     - O14a, and first the hold buffers on those paths given up wherever every path through them keeps the 10 ps hold margin without their delay at SS (42 buffers), with their nets routed again (61 cells swapped after)
+     - grade top +3.07 ps, +5.82 ps hold; the frozen design and the late change byte-equal to O13
+   * - O15
+     - the subtraction's operands held at zero in cycles without an answer to the reported port (``d217f70``)
+     - frozen top +8.30 ps, +6.84 ps hold, cell area 13,414 um2; grade top -55.02 ps (TNS -575 ps) on the sums' carry registers of lanes 6, 0 and 7, which the ECO cannot reach. Reverted (``80b0f98``), and O13 and O14 rebuilt byte-equal

@@ -808,5 +808,65 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 0
      - 101,615
      - occupancy.rst
+   * - qm_top
+     - O13, fixed report turn, answer taken out of the report word
+     - detailed routing and GDS, flat +12.4
+     - +19.4
+     - 0
+     - +5.9
+     - 
+     - 0
+     - 101,138
+     - occupancy.rst
+   * - qm_top_1g2
+     - O13
+     - detailed routing and GDS, flat -3.5
+     - -1.5
+     - -1.5
+     - +5.9
+     - 
+     - 0
+     - 101,514
+     - occupancy.rst
+   * - qm_top_1g2
+     - O14a, final-stage threshold swaps on paths short of setup
+     - detailed routing and GDS, flat +2.2
+     - +0.7
+     - 0
+     - +5.9
+     - 
+     - 0
+     - 101,514
+     - occupancy.rst
+   * - qm_top_1g2
+     - O14, O14a after hold buffers given up on those paths
+     - detailed routing and GDS, flat +2.7
+     - +3.1
+     - 0
+     - +5.8
+     - 
+     - 0
+     - 101,511
+     - occupancy.rst
+   * - qm_top
+     - O15, the subtraction's operands held at zero (reverted)
+     - detailed routing and GDS
+     - +8.3
+     - 0
+     - +6.8
+     - 
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top_1g2
+     - O15
+     - detailed routing and GDS
+     - -55.0
+     - -575
+     - +5.0
+     - 
+     - 
+     - 
+     - occupancy.rst
 
 The top's area is the die area counted by the layout tool's design-area report, slices included.

@@ -51,50 +51,50 @@ qm_top,bench_dequeue_latency_cycles,8
 qm_top,bench_dequeues_per_cycle,4
 qm_top,bench_enqueues_per_cycle,4
 qm_top,bench_single_run_dequeues_per_cycle,4
-qm_top,cell_area_um2,13106.9
+qm_top,cell_area_um2,13056.2
 qm_top,core_area_um2,123714
 qm_top,die_area_um2,123714
 qm_top,excepted_endpoints,8
 qm_top,exceptions,4
-qm_top,hold_slack_ns,0.00644
+qm_top,hold_slack_ns,0.006206
 qm_top,max_delays_ns,0.45
 qm_top,period_ns,0.909
-qm_top,power_mw,191.745
-qm_top,setup_slack_ns,0.027564
-qm_top,synth_cells,50576
-qm_top,timed_endpoints,67670
-qm_top,wire_length_um,940222
+qm_top,power_mw,192.09
+qm_top,setup_slack_ns,0.026252
+qm_top,synth_cells,51531
+qm_top,timed_endpoints,67398
+qm_top,wire_length_um,942661
 qm_top_1g2,bench_dequeue_latency_cycles,8
 qm_top_1g2,bench_dequeues_per_cycle,4
 qm_top_1g2,bench_enqueues_per_cycle,4
 qm_top_1g2,bench_single_run_dequeues_per_cycle,4
-qm_top_1g2,cell_area_um2,11215
+qm_top_1g2,cell_area_um2,13429.2
 qm_top_1g2,core_area_um2,123714
 qm_top_1g2,die_area_um2,123714
 qm_top_1g2,excepted_endpoints,8
 qm_top_1g2,exceptions,4
-qm_top_1g2,hold_slack_ns,0.005872
+qm_top_1g2,hold_slack_ns,0.005143
 qm_top_1g2,max_delays_ns,0.45
 qm_top_1g2,period_ns,0.833
-qm_top_1g2,power_mw,201.259
-qm_top_1g2,setup_slack_ns,0.010259
-qm_top_1g2,synth_cells,39257
-qm_top_1g2,timed_endpoints,61958
-qm_top_1g2,wire_length_um,910474
+qm_top_1g2,power_mw,206.433
+qm_top_1g2,setup_slack_ns,0.006812
+qm_top_1g2,synth_cells,53104
+qm_top_1g2,timed_endpoints,67398
+qm_top_1g2,wire_length_um,994717
 qm_top_eco,bench_dequeue_latency_cycles,8
 qm_top_eco,bench_dequeues_per_cycle,4
 qm_top_eco,bench_enqueues_per_cycle,4
 qm_top_eco,bench_single_run_dequeues_per_cycle,4
-qm_top_eco,cell_area_um2,13106.9
+qm_top_eco,cell_area_um2,13056.2
 qm_top_eco,core_area_um2,123714
 qm_top_eco,die_area_um2,123714
 qm_top_eco,excepted_endpoints,8
 qm_top_eco,exceptions,4
-qm_top_eco,hold_slack_ns,0.00644
+qm_top_eco,hold_slack_ns,0.006206
 qm_top_eco,max_delays_ns,0.45
 qm_top_eco,period_ns,0.909
-qm_top_eco,power_mw,191.745
-qm_top_eco,setup_slack_ns,0.027564
-qm_top_eco,synth_cells,50576
-qm_top_eco,timed_endpoints,67670
-qm_top_eco,wire_length_um,940222
+qm_top_eco,power_mw,192.09
+qm_top_eco,setup_slack_ns,0.026252
+qm_top_eco,synth_cells,51531
+qm_top_eco,timed_endpoints,67398
+qm_top_eco,wire_length_um,942661

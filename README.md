@@ -65,15 +65,16 @@ Of the 12.2 mW that the block draws more, 9.2 mW follow from the clock alone: th
 The grade's sign-off setup margins are thin (+10.3 ps at the top, +11.1 ps flat), and the slice's budgets keep 6.6 ps.
 
 **Occupancy and descriptor stop (after release 1.2, not released).**
-Three faults of the RTL that the three designs share were mended, each with a bench case that fails on the RTL before (runs/occupancy.rst):
+Four faults of the RTL that the three designs share were mended, each with a bench case that fails on the RTL before (runs/occupancy.rst):
 - the slice took enqueues down to no free descriptor, and counted a fall of its ready every other cycle; it now stops while fewer than five would stay free and counts each stop once;
 - an occupancy lane advanced its port every cycle, so with `occ_ready` high at every second edge it named two ports only; it now names the next port at every transfer;
-- a packet entered its port's sums only when the slice stored it, late by every enqueue waiting ahead of it in the skid FIFO; the sums now count it from its write into the FIFO, at most 12 cycles after its handshake.
+- a packet entered its port's sums only when the slice stored it, late by every enqueue waiting ahead of it in the skid FIFO; the sums now count it from its write into the FIFO, at most 12 cycles after its handshake;
+- after `occ_ready` had been low, a lane gave words from kept words up to four cycles older than the arriving ones until its report turn came back into step, so an answered packet stayed in its port's word past the 13-cycle bound; the report now takes the ports in a fixed turn and takes an answer out a cycle before the sums do.
 
 Flat timing now gives the register files the slice's 10% derate in both modes and corners, as the specification's sign-off rule asks; on the layouts of release 1.2 this moved no figure (runs/flat-timing.rst).
-All six levels were laid out again from the changed RTL (runs O1 to O12). The layout changes it took: the slice's clock tree with leaf clusters of up to 40 registers, the slice's mean insertion read with a driver on its clock port, the slice stations back in the band beside each slice, the FIFO writes read back from the FIFO's entries, the byte sums in two halves, the FIFO's written-word flags and rows registered at the write, no clock gate delayed past 20 ps after the mean clock arrival, and in the grade useful skew for registers with time to spare at their outputs.
+All six levels were laid out again from the changed RTL (runs O1 to O15). The layout changes it took: the slice's clock tree with leaf clusters of up to 40 registers, the slice's mean insertion read with a driver on its clock port, the slice stations back in the band beside each slice, the FIFO writes read back from the FIFO's entries, the byte sums in two halves, the FIFO's written-word flags and rows registered at the write, no clock gate delayed past 20 ps after the mean clock arrival, and in the grade useful skew for registers with time to spare at their outputs and a setup ECO in the top's final stage, which gives up hold buffers and takes cells to a faster threshold on the paths short of setup.
 
-![The routed top of run O11](runs/qm_top_o11.png)
+![The routed top of run O13](runs/qm_top_o13.png)
 
 | figure | frozen (O11) | after the late change (O11) | grade (O12) |
 |---|---|---|---|
