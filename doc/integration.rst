@@ -226,10 +226,10 @@ Open items
 The frozen design and the design after the late change pass sign-off at both levels, flat timing and the partition budgets, on the layouts named in the repository's run records.
 These items remain open for chip integration:
 
-- The 1.2 GHz grade is not signed off. Its slice passes sign-off, but its top misses setup by 98.4 ps at SS (flat timing by 98.5 ps) on long spine crossings, the occupancy sums and the occupancy reset, so its views describe a block that does not run at 833 ps.
+- The 1.2 GHz grade is not signed off. Its slice passes sign-off and its top meets setup and hold (+6.8 ps and +5.1 ps in sign-off, +2.7 ps and +5.8 ps flat), but the top fails sign-off's port skew at two port registers (91.8 ps at SS against 41.65 ps).
 
 - The timing and the IR drop rest on the kit's register-file views, which are typical-only, and on the specification's register-file power of 1.5 mW per 128x64 and 1.0 mW per 64x64 macro, so both are estimates until real memory views replace them.
-- Flat setup keeps 8.9 ps at SS, as frozen and after the late change, with the register files derated by 10%, so the block leaves little margin for a slower memory view.
-- Hold at FF keeps 6.4 ps in flat timing.
+- Flat setup keeps 12.4 ps at SS, as frozen and after the late change, with the register files derated by 10%, so the block leaves little margin for a slower memory view.
+- Hold at FF keeps 5.9 ps in flat timing.
 - Sign-off's rule check samples 260 of the block's 1,298 windows.
-- The top holds 5,474 hold buffers, with its scan chains stitched in clock-tree order.
+- The top holds 5,348 hold buffers, with its scan chains stitched in clock-tree order.

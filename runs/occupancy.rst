@@ -189,3 +189,42 @@ The shift run now keeps ``occ_ready`` low from the shift to the core reset, sinc
    * - O15
      - the subtraction's operands held at zero in cycles without an answer to the reported port (``d217f70``)
      - frozen top +8.30 ps, +6.84 ps hold, cell area 13,414 um2; grade top -55.02 ps (TNS -575 ps) on the sums' carry registers of lanes 6, 0 and 7, which the ECO cannot reach. Reverted (``80b0f98``), and O13 and O14 rebuilt byte-equal
+
+Sign-off of runs O13 and O14
+----------------------------
+
+The slices' layouts are byte-equal to those of O10 and O11, so the rows of ``qm_slice``, ``qm_slice_eco`` and ``qm_slice_1g2`` stand.
+The tops were recorded in ``--record`` runs of their own, side by side on four threads each, with the checks that give the recorded figures (lock, design, bench, size, placement, routing, power, parasitics, slack, corners, clocks, electrical, sdc, constrained, exceptions and goals); the release run below ran every check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - result
+     - setup at SS, hold at FF
+     - cell area, power
+   * - ``qm_top`` (O13)
+     - 15 passed, goals open; figures recorded
+     - +26.3 ps, +6.2 ps
+     - 13,056 um2 (goal 11,299.9), 192.09 mW (goal 189.4)
+   * - ``qm_top_eco`` (O13)
+     - the same
+     - +26.3 ps, +6.2 ps
+     - the same
+   * - ``qm_top_1g2`` (O14)
+     - 14 passed, clocks failed; figures recorded
+     - +6.8 ps, +5.1 ps
+     - 13,429 um2, 206.43 mW
+
+The grade's clocks check failed on port skew alone:
+
+.. code-block:: text
+
+   fail port_skew/func/SS/core_clk: 0.091845 ns (at most 0.04165), u_occupancy.gen_lane[7].gen_port[1].bytes_high[5]$_DFF_P_/CLK at 0.6881, mean 0.5963; 2 of 1058 port registers over
+
+That register is a sum register of lane 7, clocked through one of the grade's useful-skew buffers.
+The second register over was not identified in this run.
+
+The own checks on the same layouts: flat timing of the frozen design and after the late change +12.4 ps setup at SS, +5.9 ps hold at FF, +21.9 ps at SS, shift +276.9 ps, register files launch +67.5 ps and capture +51.5 ps; budgets pass, tightest 10.1 ps; targets, scan shift (15,895 top flops, longest chain 497), the four-state check, equivalence and the floorplan and scan check pass.
+The grade: flat +2.7 ps setup at SS, +5.8 ps hold at FF, +22.0 ps at SS, shift +264.7 ps; budgets pass, tightest 17.0 ps; scan shift, equivalence, the floorplan and scan check and the routed-level check pass.
+The top's sign-off bench, mutant and coverage checks on this RTL passed (mutants 93.3% over all modules and 95.0% in control, lines 99.6%, branches 99.2%).

@@ -76,16 +76,19 @@ All six levels were laid out again from the changed RTL (runs O1 to O15). The la
 
 ![The routed top of run O13](runs/qm_top_o13.png)
 
-| figure | frozen (O11) | after the late change (O11) | grade (O12) |
+| figure | frozen (O13) | after the late change (O13) | grade (O14) |
 |---|---|---|---|
-| top setup, hold (layout, final stage) | +18.37, +5.27 ps | +18.42, +5.28 ps | -98.38, +5.59 ps (TNS -2,277 ps) |
-| flat setup at SS, hold at FF, shift setup | +8.9, +6.4, +315.7 ps | +8.9, +6.4, +315.7 ps | -98.5, +5.6, +301.8 ps |
-| partition budgets | pass, tightest 12.9 ps (`u_slice_0/deq_req_queue[4]`) | the same | pass, tightest 17.3 ps |
-| slice sign-off (own run, `--record`) | SIGNOFF PASS, +34.0 ps setup, +11.9 ps hold, 74.99 mW | SIGNOFF PASS, 75.00 mW | 28 checks passed, and the record check failed only on its pending row, since removed; +15.3 ps, +12.7 ps, 80.61 mW |
+| top setup, hold (layout, final stage) | +19.35, +5.90 ps | +19.32, +5.91 ps | +3.07, +5.82 ps |
+| top setup at SS, hold at FF (sign-off, `--record`) | +26.3, +6.2 ps | +26.3, +6.2 ps | +6.8, +5.1 ps |
+| flat setup at SS, hold at FF, shift setup | +12.4, +5.9, +276.9 ps | +12.4, +5.9, +276.9 ps | +2.7, +5.8, +264.7 ps |
+| partition budgets | pass, tightest 10.1 ps (`u_slice_6/enq_data[22]`) | the same | pass, tightest 17.0 ps (`u_slice_3/enq_ready`) |
+| top cell area, power (sign-off) | 13,056 um2, 192.09 mW (goals 11,299.9 um2, 189.4 mW) | the same | 13,429 um2, 206.43 mW |
+| top port skew (sign-off, limit 5% of the period) | pass | pass | 91.8 ps at SS against 41.65 ps on 2 of 1,058 port registers |
+| slice sign-off (own run, `--record`) | SIGNOFF PASS, +34.0 ps setup, +11.9 ps hold, 74.99 mW | SIGNOFF PASS, 75.00 mW | +15.3 ps, +12.7 ps, 80.61 mW |
 | late change in the slice | | 16 cells added, 0 removed, resized or moved, 43 nets rerouted; EQUIVALENT | |
-| top flops, longest scan chain | 15,963, 499 | | |
+| top flops, longest scan chain, hold buffers | 15,895, 497, 5,348 | | 15,895, 497, 4,920 |
 
-The top's figures above are from the layout and the project's own checks; the sign-off of the tops is under Status.
+The layout, flat and budget figures are from runs O13 and O14 and the project's own checks (runs/occupancy.rst). The sign-off figures are from `--record` runs that took the checks giving recorded figures; the release run under Status ran every check.
 
 ## Targets and measured results
 
@@ -135,14 +138,15 @@ A final stage on the routed top (`flow/top/final.tcl`) removes the buffers that 
 
 Open:
 - no release run has ended on the layouts of the occupancy and descriptor-stop change: one in a clean clone of `ac5fe5a` rebuilt five levels byte-equal to the recorded layouts, and then its grade flow was stopped by a kill meant for another run and the whole run ended when its shell was restarted (runs/occupancy.rst), so `make signoff` from a clean clone is still to be made;
-- the 1.2 GHz grade is not signed off: its top misses setup by 98.4 ps in layout timing and 98.5 ps flat (run O12, TNS -2,277 ps over 106 endpoints) on spine crossings from the east end to slice 1's request station and slice 5's response data, the occupancy reset into the lane output registers, the occupancy sums and the AXI registers' core side. Three attempts on the sums since the occupancy change gave -96.5 ps (O10, the byte sum in halves), -80.3 ps (O11, the FIFO's written-word selects registered) and -98.4 ps (O12, useful skew on the sums, which cut TNS from -9,981 to -2,277 ps but left the crossings); the top has 37 flops to spare within its scan chains, and its records are those of release 1.2 (`signoff/pending`);
-- hold buffers: 5,474 in the top of run O11 (3,499 in release 1.1's top, 10,455 in release 1.0's), counted by class in runs/hold-buffers.rst by net structure, not by worst hold path;
+- the 1.2 GHz grade is not signed off: its top meets setup (+6.8 ps in sign-off, +2.7 ps flat, run O14, with the final stage's setup ECO) but fails port skew at 2 of 1,058 port registers, 91.8 ps at SS against 41.65 ps, the worst a sum register of lane 7 that the grade's useful skew clocks through a delay buffer (`signoff/pending`);
+- the top misses the goals of cell area and power set on release 1.1's top: 13,056 um2 against 11,299.9 and 192.09 mW against 189.4 (run O13). The power is 0.35 mW above run O11's 191.74 mW, because the subtraction that takes an answer out of each lane's report word switches with the report turn; holding its operands at zero (run O15) gave a top layout of 13,414 um2 with +8.3 ps and a grade at -55.0 ps, so it was reverted (`signoff/pending`);
+- hold buffers: 5,348 in the top of run O13 and 4,920 in the grade's top of run O14 (3,499 in release 1.1's top, 10,455 in release 1.0's), counted by class in runs/hold-buffers.rst by net structure, not by worst hold path;
 - two mutants survive the bench at the top: the saturation of the corrected-error count, a long counter that a run reaches only by counting about 2^32 errors through the ports, which the mutant bars allow for; and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`). At a release a third one counts, the test enable of a clock gate held at 0, since only the shift run catches it and the release counts the design's own bench alone (93.3% against the bar of 85%);
 - the merge cycle of the slice keeps 52.1 ps at SS on a refill path into the drained flag, which the late change does not touch, while the loop of the open-tail register keeps 108.1 ps (`runs/eco.rst`);
 - flat setup keeps 14.5 ps at SS in both releases, against the 20 ps that the top's repairs aim at, on a path inside the slices (`u_refill.c_valid` to `u_enqueue.drained_now`). That path has 52.1 ps in the slice's own timing; the 37.6 ps between them are the flat timer's term for inputs that switch together, which is added only where the slices' netlists are linked (+52.6 ps with it switched off), so the slice's own layout timing is the optimistic side on this path (runs/flat-timing.rst);
 - sign-off's DRC samples 260 of the top's 1,298 windows and 36 of the slice's 126, as it states. Further draws on the release GDS found 0 violations: five of the top, seven of the slice (92 windows in all) and six of the changed slice, which hold all 17 added cells (runs/release.rst);
 - the IR figures rest on the specification's register-file power, an estimate, and the timing on the kit's typical-only register-file views.
-- the 1.2 GHz grade keeps thin margins: +10.3 ps of setup at the top's sign-off, +11.1 ps flat and 6.6 ps in the slice's budgets, and the top's results moved by tens of ps between layouts that differed little (runs/grade-1g2.rst); its top holds 4,192 hold buffers;
+- the 1.2 GHz grade keeps thin margins: +6.8 ps of setup at the top's sign-off and +2.7 ps flat (run O14), and the top's results move by tens of ps between layouts that differ little (-1.5 ps in run O13 before the setup ECO, -55.0 ps in run O15; runs/occupancy.rst, runs/grade-1g2.rst);
 - the flat timer adds its term for inputs that switch together only in a session whose design holds a module instance and a constant set by case analysis, which the slice alone and the top alone with the slices' views never have (runs/flat-timing.rst, Where the term is added), so the slices' own layout timing stays the optimistic side; the slice's flow was not changed for it, and in the grade the term does not touch the slices' worst path (runs/grade-1g2.rst).
 
 ## Building and testing
