@@ -7,7 +7,7 @@ The chip places one copy per pipe, 16 in all.
 The ports, registers and their timing in cycles are given in the Indigobird-QM interface manual, and the function in the Indigobird-QM specification.
 These notes list what the chip must provide and what it can expect.
 
-They describe the design after the occupancy and descriptor-stop change, which the README gives with its state; it has not yet had a release run.
+They describe the design after the occupancy and descriptor-stop change, which the README gives with its state; no release run of it has ended.
 
 Clocks
 ======

@@ -228,3 +228,22 @@ The second register over was not identified in this run.
 The own checks on the same layouts: flat timing of the frozen design and after the late change +12.4 ps setup at SS, +5.9 ps hold at FF, +21.9 ps at SS, shift +276.9 ps, register files launch +67.5 ps and capture +51.5 ps; budgets pass, tightest 10.1 ps; targets, scan shift (15,895 top flops, longest chain 497), the four-state check, equivalence and the floorplan and scan check pass.
 The grade: flat +2.7 ps setup at SS, +5.8 ps hold at FF, +22.0 ps at SS, shift +264.7 ps; budgets pass, tightest 17.0 ps; scan shift, equivalence, the floorplan and scan check and the routed-level check pass.
 The top's sign-off bench, mutant and coverage checks on this RTL passed (mutants 93.3% over all modules and 95.0% in control, lines 99.6%, branches 99.2%).
+
+Release run on ``c6ccabc``
+--------------------------
+
+``make signoff`` (``SIGNOFF_CORES=14``) in a clean clone of ``c6ccabc`` with an empty HOME rebuilt every level from the RTL to GDS, with the final DEF of the slice, the top and the grade's top byte-equal to the working build's (SHA-256 ``323a6271``, ``a6574302`` and ``534c8f6a``).
+The flows took 52 minutes and the slices' sign-off 55.
+
+.. code-block:: text
+
+   SIGNOFF PASS qm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qm_slice_1g2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qm_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL qm_top (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL qm_top_eco (not signed off): 29 passed; failed: goals; not applicable: lock, antenna, rebuilt, faults
+
+The tops failed the release bars on their pending goals alone (``fail cell_area_um2: 13056 (at most 11300)``, ``fail power_mw: 192.09 (at most 189.4)``); DRC (260 of 1,298 windows), LVS, gatesim, mutants, equivalence, levels and the record passed.
+The run was stopped in the grade top's sign-off, so the grade's top was not signed off in it and the own checks and ``make handoff`` did not run there.
+A sign-off run of the grade's top with the release bars, started beside the tops on the same clone, was killed by the kernel for lack of memory after its equivalence check, with two top runs and ``make handoff`` beside it.
+``make handoff`` in the working build, on byte-equal layouts, ended with exit 0 in 526 s: flat timing and the budgets passed for all three designs.

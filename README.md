@@ -8,7 +8,7 @@ It is built in ASAP7 at two levels: the slice `qm_slice`, hardened once and plac
 
 The RTL is frozen at the commit named under RTL freeze below, and the late change (the merge also matches color) is applied to copies of it from `eco/`.
 
-**The design on this branch is not signed off.** Since release 1.2 it mends three faults seen at the ports (below, Occupancy and descriptor stop), and all six levels were laid out again (runs O1 to O12). The frozen design and its late change meet layout timing, flat timing and the budgets, and pass sign-off at both levels in runs of their own with `--record`, except that the top misses the goals of cell area and power set on release 1.1 (13,107 um2 against 11,299.9, and 191.74 against 189.4 mW; setup +27.6 ps, hold +6.4 ps), but no release run has ended on these layouts: a clean clone of `ac5fe5a` rebuilt five of the six levels with DEF and GDS byte-equal to them before the run was lost (runs/occupancy.rst). The 1.2 GHz grade's top misses setup by 98.4 ps after three attempts, so the grade is not signed off (`signoff/pending`). Releases 1.0 to 1.2 below stay signed off at their own commits.
+**The design on this branch is not signed off.** Since release 1.2 it mends four faults seen at the ports (below, Occupancy and descriptor stop), and all six levels were laid out again (runs O1 to O15). The frozen design and its late change meet layout timing, flat timing and the budgets, and pass sign-off at both levels except for the top's goals of cell area and power set on release 1.1 (13,056 um2 against 11,299.9, and 192.09 mW against 189.4; setup +26.3 ps, hold +6.2 ps). The 1.2 GHz grade's top now meets setup and hold (+6.8 ps and +5.1 ps in sign-off, +2.7 ps flat) with a setup ECO in its final stage, and fails only sign-off's port skew at two port registers, so the grade is not signed off either (`signoff/pending`). A release run, `make signoff` in a clean clone of `c6ccabc` with an empty HOME, rebuilt all six levels with DEF and GDS byte-equal to these layouts, gave SIGNOFF PASS with the release bars on the three slices, and failed `qm_top` and `qm_top_eco` on those goals alone (28 and 29 checks passed, DRC and LVS included); it was stopped while the grade's top was being signed off, so it did not end (runs/occupancy.rst). `make handoff` on the same layouts in the working build ended with exit 0. Releases 1.0 to 1.2 below stay signed off at their own commits.
 
 **Release 1.0 is commit `7629383`.**
 Its release run, `make signoff` in a clean clone of that commit, rebuilt both levels to GDS with the late change and gave SIGNOFF PASS with the release bars on `qm_slice`, `qm_top`, `qm_slice_eco` and `qm_top_eco`, and flat timing, the partition budgets, the targets check, the scan shift and the four-state reset check all passed (EXIT 0 in 5,676 s, runs/release.rst).
@@ -137,7 +137,7 @@ Its grid and bump map were redesigned for the drop, every south pin has a buffer
 A final stage on the routed top (`flow/top/final.tcl`) removes the buffers that successive repairs stacked on the slice outputs that run straight to top ports; that closed the last budget miss (T36).
 
 Open:
-- no release run has ended on the layouts of the occupancy and descriptor-stop change: one in a clean clone of `ac5fe5a` rebuilt five levels byte-equal to the recorded layouts, and then its grade flow was stopped by a kill meant for another run and the whole run ended when its shell was restarted (runs/occupancy.rst), so `make signoff` from a clean clone is still to be made;
+- no release run has ended on these layouts: the one on `c6ccabc` passed the three slices with the release bars, failed the two tops on the goals alone, and was stopped during the grade top's sign-off, before the own checks, which passed in the working build on byte-equal layouts (runs/occupancy.rst);
 - the 1.2 GHz grade is not signed off: its top meets setup (+6.8 ps in sign-off, +2.7 ps flat, run O14, with the final stage's setup ECO) but fails port skew at 2 of 1,058 port registers, 91.8 ps at SS against 41.65 ps, the worst a sum register of lane 7 that the grade's useful skew clocks through a delay buffer (`signoff/pending`);
 - the top misses the goals of cell area and power set on release 1.1's top: 13,056 um2 against 11,299.9 and 192.09 mW against 189.4 (run O13). The power is 0.35 mW above run O11's 191.74 mW, because the subtraction that takes an answer out of each lane's report word switches with the report turn; holding its operands at zero (run O15) gave a top layout of 13,414 um2 with +8.3 ps and a grade at -55.0 ps, so it was reverted (`signoff/pending`);
 - hold buffers: 5,348 in the top of run O13 and 4,920 in the grade's top of run O14 (3,499 in release 1.1's top, 10,455 in release 1.0's), counted by class in runs/hold-buffers.rst by net structure, not by worst hold path;
