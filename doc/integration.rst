@@ -223,7 +223,7 @@ file names of the table above. Its functional constraints are ``qm_top_1g2_func.
 Open items
 ==========
 
-The frozen design and the design after the late change pass sign-off at both levels, flat timing and the partition budgets, on the layouts named in the repository's run records.
+In the frozen design and the design after the late change, the slices pass sign-off, and the top passes every check of its sign-off except the goals of cell area and power set on release 1.1 (13,056 um2 against 11,299.9 um2, 192.09 mW against 189.4 mW), so the top is not signed off; both designs pass flat timing and the partition budgets, on the layouts named in the repository's run records.
 These items remain open for chip integration:
 
 - The 1.2 GHz grade is not signed off. Its slice passes sign-off and its top meets setup and hold (+6.8 ps and +5.1 ps in sign-off, +2.7 ps and +5.8 ps flat), but the top fails sign-off's port skew at two port registers (91.8 ps at SS against 41.65 ps).
