@@ -21,6 +21,14 @@ proc is_buffer {inst} {
   string match BUF* [[$inst getMaster] getName]
 }
 
+proc fit_for_end {inst tail} {
+  if {$tail && [string match *stage_first* [$inst getName]]} {
+    return 0
+  }
+  set parent [clock_parent $inst]
+  expr {[string match port:* $parent] || ![string match useful_skew* [$parent getName]]}
+}
+
 # tree above every scan flop, and the centre of the flops below each node
 set paths {}
 set children {}
@@ -128,9 +136,19 @@ set long_hops {}
 foreach chain $chains {
   set members [lrange $flops 0 $length-1]
   set flops [lrange $flops $length end]
-  set last [lindex $members end]
-  if {[string match *stage_first* [$last getName]]} {
-    set members [linsert [lrange $members 0 end-1] end-1 $last]
+  # The chain's first and last flops are port registers, so neither may be clocked late by a useful-skew
+  # buffer, and the chain does not end on a synchroniser's first stage. An end flop unfit for its place
+  # trades places with the nearest fit flop of its chain.
+  set count [llength $members]
+  foreach {end step tail} [list 0 1 0 [expr {$count - 1}] -1 1] {
+    for {set index $end} {$index >= 0 && $index < $count} {incr index $step} {
+      if {[fit_for_end [lindex $members $index] $tail]} break
+    }
+    if {$index != $end && $index >= 0 && $index < $count} {
+      set unfit [lindex $members $end]
+      lset members $end [lindex $members $index]
+      lset members $index $unfit
+    }
   }
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
