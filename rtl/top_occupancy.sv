@@ -100,18 +100,7 @@ module top_occupancy (
       assign delta = 17'(added_bytes) - 17'(removed_bytes);
       assign low_sum = {1'b0, bytes_low} + {1'b0, delta[11:0]};
 
-      // The sums change only in a cycle with a write, a drop or an answer of the port, or with a carry
-      // pending; in any other cycle the next value equals the present one, so their clock is gated off.
-      logic sums_clk;
-
-      qm_clock_gate u_clock_gate (
-        .clk         (core_clk),
-        .enable      (reset | (|hit) | drop | answer | carry),
-        .test_enable (scan_en),
-        .gated_clk   (sums_clk)
-      );
-
-      always_ff @(posedge sums_clk)
+      always_ff @(posedge core_clk)
         if (reset) begin
           packets <= '0;
           bytes_low <= '0;
