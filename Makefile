@@ -323,7 +323,7 @@ GRADE_SETTINGS = SLICE_LEVEL=qm_slice_1g2 TOP_LEVEL=qm_top_1g2 SLICE=$(GRADE_SLI
   SLICE_SDC=constraints/qm_slice_1g2_func.sdc TOP_SDC=constraints/qm_top_1g2_func.sdc \
   SLICE_SYNTH_FILES=$(ECO)/files.f TOP_SYNTH_FILES=$(ECO)/files.f \
   TOP_PORT_REACH="enq_ 82 occ_ 82 deq_req_ 128 deq_rsp_ 105 s_axi_ 302" \
-  TARGET_BENCH=$(BUILD)/signoff/qm_top_1g2/report.json PORT_REFERENCE=tree TOP_CLOCK_SKEW=20 TOP_GATE_SKEW=data TOP_REBUFFER= TOP_CROSSING_LAYERS=M6-M7 TOP_SETUP_ECO="10 50" \
+  TARGET_BENCH=$(BUILD)/signoff/qm_top_1g2/report.json PORT_REFERENCE=tree TOP_CLOCK_SKEW=20 TOP_GATE_SKEW=data TOP_CROSSING_LAYERS=M6-M7 TOP_SETUP_ECO="10 50" \
   HANDOFF=$(BUILD)/handoff_1g2 HANDOFF_VARIANTS=grade HANDOFF_GRADE=
 
 grade-%: $(ECO)/rtl.stamp FORCE

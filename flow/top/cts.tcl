@@ -180,17 +180,6 @@ read_port_reference
 flow_close_reachable
 repair_clock_nets
 estimate_parasitics -placement
-# The placement's setup buffers were placed against ideal clocks, and the repair below takes out only those
-# on paths that it works on, so thousands stay where the built tree no longer needs them. With REBUFFER=1 they
-# all go first, and the repair buffers again where the propagated clocks need it.
-if {[info exists ::env(REBUFFER)] && $::env(REBUFFER) eq "1"} {
-  set placed_buffers [get_cells -quiet rebuffer*]
-  puts "setup buffers of the placement taken out: [llength $placed_buffers]"
-  if {[llength $placed_buffers]} {
-    remove_buffers $placed_buffers
-  }
-  estimate_parasitics -placement
-}
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
 detailed_placement

@@ -25,8 +25,6 @@ TOP_PORT_REACH = enq_ 116 occ_ 116 deq_req_ 162 deq_rsp_ 139 s_axi_ 370
 TOP_ROUTE_SECONDS = 3600
 # clock gates also delayed for their registers' inputs (data), or for their enables alone (empty)
 TOP_GATE_SKEW ?=
-# setup buffers of the placement rebuilt against the built tree (1), or kept (empty)
-TOP_REBUFFER ?= 1
 # margins in ps of the final stage's threshold swaps, for endpoints and for output ports, empty for none
 TOP_SETUP_ECO ?=
 # layers for the spine crossings that global routes leave short of setup, empty for none
@@ -96,7 +94,7 @@ $(TOP)/cts.sha: $(TOP)/place.odb FORCE
 $(TOP)/cts.odb: $(TOP)/cts.sha
 	IN=$(TOP)/place OUT=$(TOP)/cts SDC=$(TOP_SDC) LIBS="$(TOP_LIBS_SS)" LIBS_FF="$(TOP_LIBS_FF)" \
 	MACRO_LEFS="$(TOP_MACRO_LEFS)" CLOCK_SKEW=$(TOP_CLOCK_SKEW) HOLD_MARGIN=$(TOP_HOLD_MARGIN) SETUP_MARGIN=$(TOP_SETUP_MARGIN) SCAN_ORDER=$(TOP_SCAN_ORDER) \
-	GATE_SKEW=$(TOP_GATE_SKEW) REBUFFER=$(TOP_REBUFFER) \
+	GATE_SKEW=$(TOP_GATE_SKEW) \
 	$(PNR_RUN) flow/top/cts.tcl > $(TOP)/cts.log 2>&1
 
 $(TOP)/route.sha: $(TOP)/cts.odb FORCE
