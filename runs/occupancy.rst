@@ -189,6 +189,15 @@ The shift run now keeps ``occ_ready`` low from the shift to the core reset, sinc
    * - O15
      - the subtraction's operands held at zero in cycles without an answer to the reported port (``d217f70``)
      - frozen top +8.30 ps, +6.84 ps hold, cell area 13,414 um2; grade top -55.02 ps (TNS -575 ps) on the sums' carry registers of lanes 6, 0 and 7, which the ECO cannot reach. Reverted (``80b0f98``), and O13 and O14 rebuilt byte-equal
+   * - O16
+     - a clock gate on each port's sums (32 gates), enabled by a write, a drop or an answer of the port, a pending carry or reset (``3e2d8dc``)
+     - bench, coverage and mutants pass (93.3%); frozen top +7.30 ps, +5.05 ps hold, design area 101,490 um2 (O13 101,138); sign-off's power check 191.69 mW (sequential 9.42 mW against 10.66, combinational 14.81 against 13.95); grade top -83.52 ps after routing (TNS -3,011 ps). Reverted (``92837dc``)
+   * - O17
+     - the frozen top's clock-tree stage takes out the placement's 12,893 setup buffers before its setup repair (``ba584ab``)
+     - frozen top +14.31 ps, +4.82 ps hold, design area 101,212 um2. Reverted (``3883990``)
+   * - O18
+     - no scan chain begins or ends on a flop behind a useful-skew buffer (``bb12b59``)
+     - frozen top and late change byte-equal to O13; grade top +6.50 ps, +5.88 ps hold, design area 101,501 um2, 5,025 hold buffers
 
 Sign-off of runs O13 and O14
 ----------------------------
@@ -247,3 +256,49 @@ The tops failed the release bars on their pending goals alone (``fail cell_area_
 The run was stopped in the grade top's sign-off, so the grade's top was not signed off in it and the own checks and ``make handoff`` did not run there.
 A sign-off run of the grade's top with the release bars, started beside the tops on the same clone, was killed by the kernel for lack of memory after its equivalence check, with two top runs and ``make handoff`` beside it.
 ``make handoff`` in the working build, on byte-equal layouts, ended with exit 0 in 526 s: flat timing and the budgets passed for all three designs.
+
+Power of the report turn (runs O16 and O17)
+-------------------------------------------
+
+The subtraction that takes an answer out of each lane's report word added 0.35 mW to the frozen top (192.09 mW against run O11's 191.74 mW), and run O15's isolation of its operands came out larger and slower.
+Sign-off's power figures of run O13 put 10.66 mW in the top's sequential cells, most of it the clock pins of flops that load at every edge, so run O16 gated the clock of each port's sums (1,216 flops), whose next value equals the present one in every cycle without a write, drop or answer of the port and without a pending carry.
+
+.. code-block:: text
+
+   O13  power_mw 192.09  sequential 10.663  combinational 13.946  clock 5.801
+   O16  power_mw 191.69  sequential  9.415  combinational 14.808  clock 5.786
+
+The gate took 1.25 mW out of the flops, but the 32 new gates moved the tree (1,769 clock buffers against 1,592, built skew 47.0 ps against 31.0 ps), and the setup repair after it took out 1,036 of the placement's buffers where run O13's took out 3,331, so the top kept 2,920 more cells (design area +352 um2) and its combinational power rose by 0.86 mW.
+The grade's top missed setup by 83.52 ps after routing, on the enables of lane 0's response-buffer gates and on the sums' carry registers, beyond what its final-stage ECO reaches, so the gate was reverted.
+
+Run O17 tested the cause of the area on the frozen top alone: its clock-tree stage took out all 12,893 setup buffers of the placement before the setup repair, so that the repair buffered again only where the built tree needs it.
+The top was 101 um2 smaller after the tree (99,022 um2 against 99,123, +14.18 ps), but the route stage's hold repair then added 3,035 buffers (run O13's 2,906), and the final top came out at 101,212 um2 and +14.31 ps against run O13's 101,138 um2 and +19.35 ps, so it was reverted as well.
+With run O15 these are three attempts at the report turn's 0.35 mW; the power and the area stay in ``signoff/pending`` at run O13's figures.
+
+Port skew of the grade (run O18)
+--------------------------------
+
+The grade's top failed sign-off's port skew at ``u_occupancy.gen_lane[7].gen_port[1].bytes_high[5]``, a sum register that the grade's useful skew clocks through a delay buffer.
+It is a port register because it begins the chain of ``scan_in[29]``: the useful-skew step keeps the registers on functional port paths at their clock, but the scan chains are stitched again in clock-tree order after it, and the stitching took any flop for a chain's end.
+
+.. code-block:: text
+
+   SI  net63249 <- hold63248 <- hold61338 <- hold61337 <- load_slew51459 ... <- south_buffer17668 <- scan_in[29]
+   CLK useful_skew20569
+
+The stitching now trades a chain's first or last flop for the nearest flop of its chain that no useful-skew buffer clocks, and that rule also keeps the chain's end off a synchronizer's first stage, as before.
+The frozen top has no useful skew, so its tree stage and final DEF are byte-equal to run O13's.
+The grade's top gave -60.23 ps after the tree on two lane-5 response paths, +2.89 ps after routing (O14 +2.61 ps), and +6.50 ps with +5.88 ps of hold after its final stage (O14 +3.07 ps and +5.82 ps), with 136 endpoints in its setup ECO, 153 cells taken to a faster threshold and 22 hold buffers given up.
+
+Sign-off's clocks and slack checks on this layout (``--only clocks,slack``, run while the pending row still stood):
+
+.. code-block:: text
+
+   pass port_skew/func/SS/core_clk 0.023866 ns (at most 0.04165), u_occupancy.gen_lane[3].deq_bytes[6]$_DFF_P_/CLK at 0.5707, mean 0.5945; 0 of 1058 port registers over
+   pass port_skew/func/TT/core_clk 0.016721 ns (at most 0.04165), ...; 0 of 1058 port registers over
+   pass port_skew/func/FF/core_clk 0.012564 ns (at most 0.04165), ...; 0 of 1058 port registers over
+   fail pending/* nothing fails under the pending row qm_top_1g2:clocks: remove the row
+   figures: period_ns=0.833 setup_slack_ns=0.002856 hold_slack_ns=0.005678
+
+The port skew fell from 91.8 ps to 23.9 ps at SS, and the row was taken out of ``signoff/pending``.
+Sign-off's setup slack of the grade's top is +2.9 ps, against +6.8 ps on run O14, although the layout reads +6.50 ps against +3.07.

@@ -868,5 +868,45 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 
      - 
      - occupancy.rst
+   * - qm_top
+     - O16, a clock gate on each port's sums (reverted)
+     - detailed routing and final stage
+     - +7.3
+     - 0
+     - +5.1
+     - 
+     - 
+     - 101,490
+     - occupancy.rst
+   * - qm_top_1g2
+     - O16
+     - detailed routing
+     - -83.5
+     - -3,011
+     - +6.2
+     - 
+     - 
+     - 
+     - occupancy.rst
+   * - qm_top
+     - O17, the placement's setup buffers rebuilt after the tree (reverted)
+     - detailed routing and final stage
+     - +14.3
+     - 0
+     - +4.8
+     - 
+     - 
+     - 101,212
+     - occupancy.rst
+   * - qm_top_1g2
+     - O18, no scan chain ends on a late-clocked flop
+     - detailed routing and final stage
+     - +6.5
+     - 0
+     - +5.9
+     - 
+     - 0
+     - 101,501
+     - occupancy.rst
 
 The top's area is the die area counted by the layout tool's design-area report, slices included.
