@@ -226,7 +226,7 @@ Open items
 In the frozen design and the design after the late change, the slices pass sign-off, and the top passes every check of its sign-off except the goals of cell area and power set on release 1.1 (13,056 um2 against 11,299.9 um2, 192.09 mW against 189.4 mW), so the top is not signed off; both designs pass flat timing and the partition budgets, on the layouts named in the repository's run records.
 These items remain open for chip integration:
 
-- The 1.2 GHz grade is not signed off. Its slice passes sign-off and its top meets setup and hold (+6.8 ps and +5.1 ps in sign-off, +2.7 ps and +5.8 ps flat), but the top fails sign-off's port skew at two port registers (91.8 ps at SS against 41.65 ps).
+- The 1.2 GHz grade passes sign-off at both levels, and its top keeps thin setup margins (+2.9 ps in sign-off, +6.5 ps flat, hold +5.7 ps and +5.9 ps).
 
 - The timing and the IR drop rest on the kit's register-file views, which are typical-only, and on the specification's register-file power of 1.5 mW per 128x64 and 1.0 mW per 64x64 macro, so both are estimates until real memory views replace them.
 - Flat setup keeps 12.4 ps at SS, as frozen and after the late change, with the register files derated by 10%, so the block leaves little margin for a slower memory view.

@@ -302,3 +302,27 @@ Sign-off's clocks and slack checks on this layout (``--only clocks,slack``, run 
 
 The port skew fell from 91.8 ps to 23.9 ps at SS, and the row was taken out of ``signoff/pending``.
 Sign-off's setup slack of the grade's top is +2.9 ps, against +6.8 ps on run O14, although the layout reads +6.50 ps against +3.07.
+
+Release run on ``228db3b``
+--------------------------
+
+``make signoff`` (``SIGNOFF_CORES=14``) in a clean clone of ``228db3b`` with an empty HOME rebuilt every level from the RTL to GDS in 50 minutes.
+The final DEF of the slice, the top and the grade's top, and the GDS of the grade's top, are byte-equal to the working build's (SHA-256 ``323a6271``, ``a6574302``, ``4ec604e0`` and ``8de249cb``).
+
+.. code-block:: text
+
+   SIGNOFF PASS qm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qm_slice_1g2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qm_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL qm_top_eco (not signed off): 29 passed; failed: goals; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF PASS qm_top_1g2: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+While the two tops were being signed off, a sign-off run of the grade's top in the working build still ran beside them.
+The kernel ran out of memory, killed that run first and then the run of ``qm_top``, ten minutes in (size, placement, structure, design, crossings and grid had passed).
+The loop of ``make signoff`` was then stopped, and ``qm_top_eco``'s run went on alone.
+The grade's top was signed off in the same clone with the command line that ``make signoff`` gives it (``--release``, seven jobs), and the remaining steps of ``make signoff`` were run there by hand.
+``qm_top`` was not signed off again: its layout is byte-equal to run O13's, whose release-run sign-off on ``c6ccabc`` gave 28 passed and failed the goals alone.
+For the targets check, its lock, design and bench checks were run again in the clone (bench passed).
+The grade's top: setup +2.9 ps at SS, hold +5.7 ps at FF, cell area 13,420 um2, power 206.48 mW, port skew 23.9 ps at SS against 41.65 ps.
+
+The remaining steps of ``make signoff`` in the clone passed: the own checks of the frozen design and after the late change (flat timing +12.4 ps setup at SS, +5.9 ps hold at FF, +21.9 ps at SS, shift +276.9 ps; budgets pass, tightest 10.1 ps; targets), the scan shift, the four-state checks, and the grade's flat timing, budgets, targets, scan shift, equivalence, floorplan and scan check, routed-level check and early sign-off. ``make handoff`` then ended with exit 0, with flat timing and budgets passing for all three designs.

@@ -8,7 +8,7 @@ It is built in ASAP7 at two levels: the slice `qm_slice`, hardened once and plac
 
 The RTL is frozen at the commit named under RTL freeze below, and the late change (the merge also matches color) is applied to copies of it from `eco/`.
 
-**The design on this branch is not signed off.** Since release 1.2 it mends four faults seen at the ports (below, Occupancy and descriptor stop), and all six levels were laid out again (runs O1 to O15). The frozen design and its late change meet layout timing, flat timing and the budgets, and pass sign-off at both levels except for the top's goals of cell area and power set on release 1.1 (13,056 um2 against 11,299.9, and 192.09 mW against 189.4; setup +26.3 ps, hold +6.2 ps). The 1.2 GHz grade's top now meets setup and hold (+6.8 ps and +5.1 ps in sign-off, +2.7 ps flat) with a setup ECO in its final stage, and fails only sign-off's port skew at two port registers, so the grade is not signed off either (`signoff/pending`). A release run, `make signoff` in a clean clone of `c6ccabc` with an empty HOME, rebuilt all six levels with DEF and GDS byte-equal to these layouts, gave SIGNOFF PASS with the release bars on the three slices, and failed `qm_top` and `qm_top_eco` on those goals alone (28 and 29 checks passed, DRC and LVS included); it was stopped while the grade's top was being signed off, so it did not end (runs/occupancy.rst). `make handoff` on the same layouts in the working build ended with exit 0. Releases 1.0 to 1.2 below stay signed off at their own commits.
+**The design on this branch is not signed off.** Since release 1.2 it mends four faults seen at the ports (below, Occupancy and descriptor stop), and all six levels were laid out again (runs O1 to O18). The frozen design and its late change meet layout timing, flat timing and the budgets, and pass sign-off at both levels except for the top's goals of cell area and power set on release 1.1 (13,056 um2 against 11,299.9, and 192.09 mW against 189.4; setup +26.3 ps, hold +6.2 ps). The 1.2 GHz grade passes sign-off at both levels with the release bars (top setup +2.9 ps and hold +5.7 ps in sign-off, +6.5 ps flat, run O18), since its scan chains no longer end on flops that its useful skew clocks late. A release run, `make signoff` in a clean clone of `228db3b` with an empty HOME, rebuilt all six levels with DEF and GDS byte-equal to these layouts and gave SIGNOFF PASS with the release bars on the three slices and failed `qm_top_eco` on the goals alone (29 checks passed, DRC and LVS included); the run of `qm_top` was killed by the kernel for lack of memory, with a sign-off run of the grade's top in the working build beside the two tops, so the grade's top was signed off after it in the same clone and the remaining steps were run there by hand: the own checks of all three designs passed and `make handoff` ended with exit 0 (runs/occupancy.rst). `qm_top`'s layout is byte-equal to run O13's, which the release run on `c6ccabc` failed on the goals alone. Releases 1.0 to 1.2 below stay signed off at their own commits.
 
 **Release 1.0 is commit `7629383`.**
 Its release run, `make signoff` in a clean clone of that commit, rebuilt both levels to GDS with the late change and gave SIGNOFF PASS with the release bars on `qm_slice`, `qm_top`, `qm_slice_eco` and `qm_top_eco`, and flat timing, the partition budgets, the targets check, the scan shift and the four-state reset check all passed (EXIT 0 in 5,676 s, runs/release.rst).
@@ -76,19 +76,21 @@ All six levels were laid out again from the changed RTL (runs O1 to O15). The la
 
 ![The routed top of run O13](runs/qm_top_o13.png)
 
-| figure | frozen (O13) | after the late change (O13) | grade (O14) |
+![The routed top of the grade, run O18](runs/qm_top_1g2_o18.png)
+
+| figure | frozen (O13) | after the late change (O13) | grade (O18) |
 |---|---|---|---|
-| top setup, hold (layout, final stage) | +19.35, +5.90 ps | +19.32, +5.91 ps | +3.07, +5.82 ps |
-| top setup at SS, hold at FF (sign-off, `--record`) | +26.3, +6.2 ps | +26.3, +6.2 ps | +6.8, +5.1 ps |
-| flat setup at SS, hold at FF, shift setup | +12.4, +5.9, +276.9 ps | +12.4, +5.9, +276.9 ps | +2.7, +5.8, +264.7 ps |
-| partition budgets | pass, tightest 10.1 ps (`u_slice_6/enq_data[22]`) | the same | pass, tightest 17.0 ps (`u_slice_3/enq_ready`) |
-| top cell area, power (sign-off) | 13,056 um2, 192.09 mW (goals 11,299.9 um2, 189.4 mW) | the same | 13,429 um2, 206.43 mW |
-| top port skew (sign-off, limit 5% of the period) | pass | pass | 91.8 ps at SS against 41.65 ps on 2 of 1,058 port registers |
+| top setup, hold (layout, final stage) | +19.35, +5.90 ps | +19.32, +5.91 ps | +6.50, +5.88 ps |
+| top setup at SS, hold at FF (sign-off) | +26.3, +6.2 ps (`--record`) | +26.3, +6.2 ps (`--record`) | +2.9, +5.7 ps (release clone of `228db3b`) |
+| flat setup at SS, hold at FF, shift setup | +12.4, +5.9, +276.9 ps | +12.4, +5.9, +276.9 ps | +6.5, +5.9, +271.4 ps |
+| partition budgets | pass, tightest 10.1 ps (`u_slice_6/enq_data[22]`) | the same | pass, tightest 16.5 ps (`u_slice_3/enq_ready`) |
+| top cell area, power (sign-off) | 13,056 um2, 192.09 mW (goals 11,299.9 um2, 189.4 mW) | the same | 13,420 um2, 206.48 mW |
+| top port skew (sign-off, limit 5% of the period) | pass | pass | pass, 23.9 ps at SS against 41.65 ps |
 | slice sign-off (own run, `--record`) | SIGNOFF PASS, +34.0 ps setup, +11.9 ps hold, 74.99 mW | SIGNOFF PASS, 75.00 mW | +15.3 ps, +12.7 ps, 80.61 mW |
 | late change in the slice | | 16 cells added, 0 removed, resized or moved, 43 nets rerouted; EQUIVALENT | |
-| top flops, longest scan chain, hold buffers | 15,895, 497, 5,348 | | 15,895, 497, 4,920 |
+| top flops, longest scan chain, hold buffers | 15,895, 497, 5,348 | | 15,895, 497, 5,025 |
 
-The layout, flat and budget figures are from runs O13 and O14 and the project's own checks (runs/occupancy.rst). The sign-off figures are from `--record` runs that took the checks giving recorded figures; the release run under Status ran every check.
+The layout, flat and budget figures are from runs O13 and O18 and the project's own checks (runs/occupancy.rst). The frozen design's sign-off figures are from `--record` runs that took the checks giving recorded figures, and the grade's from its full sign-off in the release clone of `228db3b`.
 
 ## Targets and measured results
 
@@ -137,16 +139,15 @@ Its grid and bump map were redesigned for the drop, every south pin has a buffer
 A final stage on the routed top (`flow/top/final.tcl`) removes the buffers that successive repairs stacked on the slice outputs that run straight to top ports; that closed the last budget miss (T36).
 
 Open:
-- no release run has ended on these layouts: the one on `c6ccabc` passed the three slices with the release bars, failed the two tops on the goals alone, and was stopped during the grade top's sign-off, before the own checks, which passed in the working build on byte-equal layouts (runs/occupancy.rst);
-- the 1.2 GHz grade is not signed off: its top meets setup (+6.8 ps in sign-off, +2.7 ps flat, run O14, with the final stage's setup ECO) but fails port skew at 2 of 1,058 port registers, 91.8 ps at SS against 41.65 ps, the worst a sum register of lane 7 that the grade's useful skew clocks through a delay buffer (`signoff/pending`);
-- the top misses the goals of cell area and power set on release 1.1's top: 13,056 um2 against 11,299.9 and 192.09 mW against 189.4 (run O13). The power is 0.35 mW above run O11's 191.74 mW, because the subtraction that takes an answer out of each lane's report word switches with the report turn; holding its operands at zero (run O15) gave a top layout of 13,414 um2 with +8.3 ps and a grade at -55.0 ps, so it was reverted (`signoff/pending`);
-- hold buffers: 5,348 in the top of run O13 and 4,920 in the grade's top of run O14 (3,499 in release 1.1's top, 10,455 in release 1.0's), counted by class in runs/hold-buffers.rst by net structure, not by worst hold path;
+- no release run has ended in one piece on these layouts: the one on `228db3b` lost its sign-off of `qm_top` to the kernel's lack of memory, and its later steps were run by hand in the same clone (runs/occupancy.rst);
+- the top misses the goals of cell area and power set on release 1.1's top: 13,056 um2 against 11,299.9 and 192.09 mW against 189.4 (run O13). The power is 0.35 mW above run O11's 191.74 mW, because the subtraction that takes an answer out of each lane's report word switches with the report turn. Three attempts to take it back missed and were reverted: its operands held at zero (run O15: 13,414 um2, +8.3 ps, grade -55.0 ps); a clock gate on each port's sums (run O16: 191.69 mW, but 352 um2 more, +7.30 ps, and the grade's top -83.5 ps after routing); and the placement's setup buffers rebuilt after the clock tree (run O17: 74 um2 more, +14.31 ps) (`signoff/pending`, runs/occupancy.rst);
+- hold buffers: 5,348 in the top of run O13 and 5,025 in the grade's top of run O18 (3,499 in release 1.1's top, 10,455 in release 1.0's), counted by class in runs/hold-buffers.rst by net structure, not by worst hold path;
 - two mutants survive the bench at the top: the saturation of the corrected-error count, a long counter that a run reaches only by counting about 2^32 errors through the ports, which the mutant bars allow for; and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`). At a release a third one counts, the test enable of a clock gate held at 0, since only the shift run catches it and the release counts the design's own bench alone (93.3% against the bar of 85%);
 - the merge cycle of the slice keeps 52.1 ps at SS on a refill path into the drained flag, which the late change does not touch, while the loop of the open-tail register keeps 108.1 ps (`runs/eco.rst`);
 - flat setup keeps 14.5 ps at SS in both releases, against the 20 ps that the top's repairs aim at, on a path inside the slices (`u_refill.c_valid` to `u_enqueue.drained_now`). That path has 52.1 ps in the slice's own timing; the 37.6 ps between them are the flat timer's term for inputs that switch together, which is added only where the slices' netlists are linked (+52.6 ps with it switched off), so the slice's own layout timing is the optimistic side on this path (runs/flat-timing.rst);
 - sign-off's DRC samples 260 of the top's 1,298 windows and 36 of the slice's 126, as it states. Further draws on the release GDS found 0 violations: five of the top, seven of the slice (92 windows in all) and six of the changed slice, which hold all 17 added cells (runs/release.rst);
 - the IR figures rest on the specification's register-file power, an estimate, and the timing on the kit's typical-only register-file views.
-- the 1.2 GHz grade keeps thin margins: +6.8 ps of setup at the top's sign-off and +2.7 ps flat (run O14), and the top's results move by tens of ps between layouts that differ little (-1.5 ps in run O13 before the setup ECO, -55.0 ps in run O15; runs/occupancy.rst, runs/grade-1g2.rst);
+- the 1.2 GHz grade keeps thin margins: +2.9 ps of setup in sign-off's timing of the top and +6.5 ps flat (run O18), and the top's results move by tens of ps between layouts that differ little (-1.5 ps in run O13 before the setup ECO, -55.0 ps in run O15, -83.5 ps in run O16; runs/occupancy.rst, runs/grade-1g2.rst);
 - the flat timer adds its term for inputs that switch together only in a session whose design holds a module instance and a constant set by case analysis, which the slice alone and the top alone with the slices' views never have (runs/flat-timing.rst, Where the term is added), so the slices' own layout timing stays the optimistic side; the slice's flow was not changed for it, and in the grade the term does not touch the slices' worst path (runs/grade-1g2.rst).
 
 ## Building and testing
