@@ -108,9 +108,9 @@ max = 189.4
 # about the spine (integration notes, bump map). Each bump feeds the two m9 straps under it along its pad.
 [power]
 # each slice draws what the specification gives its register files for IR analysis (4 x 1.5 mW and 5 x 1.0 mW)
-# and its own run's logic power (74.79 mW less the 65.58 mW of its register files, 9.21 mW); the slice's own
-# run adds those figures to the kit register files' Liberty power, so its 74.79 mW counts them twice
-macro_mw.qm_slice = 20.21
+# and its own run's logic power (74.99 mW less the 65.59 mW of its register files, 9.40 mW); the slice's own
+# run adds those figures to the kit register files' Liberty power, so its 74.99 mW counts them twice
+macro_mw.qm_slice = 20.40
 # bump sources, written by flow/top/bumps.py
 sources.VDD = [
   ["M9", 21.50, 25.38], ["M9", 21.50, 31.38], ["M9", 21.50, 37.38], ["M9", 28.50, 25.38], ["M9", 28.50, 31.38], ["M9", 28.50, 37.38],

@@ -99,8 +99,8 @@ reason = "both resets are asserted asynchronously at their pins and enter a two-
 # about the spine (integration notes, bump map). Each bump feeds the three m9 straps under it along its pad.
 [power]
 # each slice draws what the specification gives its register files for IR analysis (4 x 1.5 mW and 5 x 1.0 mW)
-# and its own run's logic power at 833 ps: 10.40 mW, the grade slice's sign-off power less its register files
-macro_mw.qm_slice = 21.40
+# and its own run's logic power at 833 ps (80.61 mW less the 70.45 mW of its register files, 10.16 mW)
+macro_mw.qm_slice = 21.16
 # bump sources, written by flow/top/bumps.py
 sources.VDD = [
   ["M9", 21.50, 25.38], ["M9", 21.50, 31.38], ["M9", 21.50, 37.38], ["M9", 28.50, 25.38], ["M9", 28.50, 31.38], ["M9", 28.50, 37.38],
