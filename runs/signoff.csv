@@ -59,7 +59,7 @@ qm_top,exceptions,4
 qm_top,hold_slack_ns,0.006206
 qm_top,max_delays_ns,0.45
 qm_top,period_ns,0.909
-qm_top,power_mw,192.09
+qm_top,power_mw,193.61
 qm_top,setup_slack_ns,0.026252
 qm_top,synth_cells,51531
 qm_top,timed_endpoints,67398
@@ -68,19 +68,19 @@ qm_top_1g2,bench_dequeue_latency_cycles,8
 qm_top_1g2,bench_dequeues_per_cycle,4
 qm_top_1g2,bench_enqueues_per_cycle,4
 qm_top_1g2,bench_single_run_dequeues_per_cycle,4
-qm_top_1g2,cell_area_um2,13429.2
+qm_top_1g2,cell_area_um2,13419.5
 qm_top_1g2,core_area_um2,123714
 qm_top_1g2,die_area_um2,123714
 qm_top_1g2,excepted_endpoints,8
 qm_top_1g2,exceptions,4
-qm_top_1g2,hold_slack_ns,0.005143
+qm_top_1g2,hold_slack_ns,0.005678
 qm_top_1g2,max_delays_ns,0.45
 qm_top_1g2,period_ns,0.833
-qm_top_1g2,power_mw,206.433
-qm_top_1g2,setup_slack_ns,0.006812
+qm_top_1g2,power_mw,204.56
+qm_top_1g2,setup_slack_ns,0.002856
 qm_top_1g2,synth_cells,53104
 qm_top_1g2,timed_endpoints,67398
-qm_top_1g2,wire_length_um,994717
+qm_top_1g2,wire_length_um,990404
 qm_top_eco,bench_dequeue_latency_cycles,8
 qm_top_eco,bench_dequeues_per_cycle,4
 qm_top_eco,bench_enqueues_per_cycle,4
@@ -93,7 +93,7 @@ qm_top_eco,exceptions,4
 qm_top_eco,hold_slack_ns,0.006206
 qm_top_eco,max_delays_ns,0.45
 qm_top_eco,period_ns,0.909
-qm_top_eco,power_mw,192.09
+qm_top_eco,power_mw,193.69
 qm_top_eco,setup_slack_ns,0.026252
 qm_top_eco,synth_cells,51531
 qm_top_eco,timed_endpoints,67398
