@@ -326,3 +326,33 @@ For the targets check, its lock, design and bench checks were run again in the c
 The grade's top: setup +2.9 ps at SS, hold +5.7 ps at FF, cell area 13,420 um2, power 206.48 mW, port skew 23.9 ps at SS against 41.65 ps.
 
 The remaining steps of ``make signoff`` in the clone passed: the own checks of the frozen design and after the late change (flat timing +12.4 ps setup at SS, +5.9 ps hold at FF, +21.9 ps at SS, shift +276.9 ps; budgets pass, tightest 10.1 ps; targets), the scan shift, the four-state checks, and the grade's flat timing, budgets, targets, scan shift, equivalence, floorplan and scan check, routed-level check and early sign-off. ``make handoff`` then ended with exit 0, with flat timing and budgets passing for all three designs.
+
+Slice power in the top's configurations
+---------------------------------------
+
+Each top's sign-off configuration counts a slice at the specification's register-file power (4 x 1.5 mW and 5 x 1.0 mW) plus the slice's own logic power, which is typed in from the slice's sign-off run.
+Those figures (9.21 mW, and 10.40 mW in the grade) were taken before the descriptor-stop mend changed the slice.
+On the current layouts, the slices' sign-off runs give 74.99 mW with 65.59 mW in the register files, 75.00 mW after the late change, and 80.61 mW with 70.45 mW in the grade, so the configurations now count 20.40, 20.41 and 21.16 mW a slice.
+The tops' power rows of ``runs/signoff.csv`` were written again by ``--record`` runs of the power check on the layout of run O13, and the grade's row by a ``--record`` run of the checks that give recorded figures, on run O18.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - slice (mW)
+     - top power before (mW)
+     - top power now (mW)
+   * - frozen
+     - 20.21 to 20.40
+     - 192.09
+     - 193.61
+   * - after the late change
+     - 20.21 to 20.41
+     - 192.09
+     - 193.69
+   * - grade
+     - 21.40 to 21.16
+     - 206.48
+     - 204.56
+
+The top's own logic is unchanged at 30.41 mW in the frozen design, so the 0.35 mW of the report turn against run O11 stands, and the figures of runs O11 to O17 above count the slices at 20.21 mW.
