@@ -223,7 +223,7 @@ file names of the table above. Its functional constraints are ``qm_top_1g2_func.
 Open items
 ==========
 
-In the frozen design and the design after the late change, the slices pass sign-off, and the top passes every check of its sign-off except the goals of cell area and power set on release 1.1 (13,056 um2 against 11,299.9 um2, 192.09 mW against 189.4 mW), so the top is not signed off; both designs pass flat timing and the partition budgets, on the layouts named in the repository's run records.
+In the frozen design and the design after the late change, the slices pass sign-off, and the top passes every check of its sign-off except the goals of cell area and power set on release 1.1 (13,056 um2 against 11,299.9 um2, 193.61 mW against 189.4 mW), so the top is not signed off; both designs pass flat timing and the partition budgets, on the layouts named in the repository's run records.
 These items remain open for chip integration:
 
 - The 1.2 GHz grade passes sign-off at both levels, and its top keeps thin setup margins (+2.9 ps in sign-off, +6.5 ps flat, hold +5.7 ps and +5.9 ps).

@@ -84,13 +84,13 @@ All six levels were laid out again from the changed RTL (runs O1 to O15). The la
 | top setup at SS, hold at FF (sign-off) | +26.3, +6.2 ps (`--record`) | +26.3, +6.2 ps (`--record`) | +2.9, +5.7 ps (release clone of `228db3b`) |
 | flat setup at SS, hold at FF, shift setup | +12.4, +5.9, +276.9 ps | +12.4, +5.9, +276.9 ps | +6.5, +5.9, +271.4 ps |
 | partition budgets | pass, tightest 10.1 ps (`u_slice_6/enq_data[22]`) | the same | pass, tightest 16.5 ps (`u_slice_3/enq_ready`) |
-| top cell area, power (sign-off) | 13,056 um2, 192.09 mW (goals 11,299.9 um2, 189.4 mW) | the same | 13,420 um2, 206.48 mW |
+| top cell area, power (sign-off) | 13,056 um2, 193.61 mW (goals 11,299.9 um2, 189.4 mW) | 13,056 um2, 193.69 mW | 13,420 um2, 204.56 mW |
 | top port skew (sign-off, limit 5% of the period) | pass | pass | pass, 23.9 ps at SS against 41.65 ps |
 | slice sign-off (own run, `--record`) | SIGNOFF PASS, +34.0 ps setup, +11.9 ps hold, 74.99 mW | SIGNOFF PASS, 75.00 mW | +15.3 ps, +12.7 ps, 80.61 mW |
 | late change in the slice | | 16 cells added, 0 removed, resized or moved, 43 nets rerouted; EQUIVALENT | |
 | top flops, longest scan chain, hold buffers | 15,895, 497, 5,348 | | 15,895, 497, 5,025 |
 
-The layout, flat and budget figures are from runs O13 and O18 and the project's own checks (runs/occupancy.rst). The frozen design's sign-off figures are from `--record` runs that took the checks giving recorded figures, and the grade's from its full sign-off in the release clone of `228db3b`.
+The layout, flat and budget figures are from runs O13 and O18 and the project's own checks (runs/occupancy.rst). The sign-off figures are from `--record` runs that took the checks giving recorded figures, with each slice's power counted as built (runs/occupancy.rst, Slice power in the top's configurations).
 
 ## Targets and measured results
 
@@ -140,7 +140,7 @@ A final stage on the routed top (`flow/top/final.tcl`) removes the buffers that 
 
 Open:
 - no release run has ended in one piece on these layouts: the one on `228db3b` lost its sign-off of `qm_top` to the kernel's lack of memory, and its later steps were run by hand in the same clone (runs/occupancy.rst);
-- the top misses the goals of cell area and power set on release 1.1's top: 13,056 um2 against 11,299.9 and 192.09 mW against 189.4 (run O13). The power is 0.35 mW above run O11's 191.74 mW, because the subtraction that takes an answer out of each lane's report word switches with the report turn. Three attempts to take it back missed and were reverted: its operands held at zero (run O15: 13,414 um2, +8.3 ps, grade -55.0 ps); a clock gate on each port's sums (run O16: 191.69 mW, but 352 um2 more, +7.30 ps, and the grade's top -83.5 ps after routing); and the placement's setup buffers rebuilt after the clock tree (run O17: 74 um2 more, +14.31 ps) (`signoff/pending`, runs/occupancy.rst);
+- the top misses the goals of cell area and power set on release 1.1's top: 13,056 um2 against 11,299.9 and 193.61 mW against 189.4 (run O13, with each slice counted at 20.40 mW as built). The top's own logic draws 0.35 mW more than in run O11, because the subtraction that takes an answer out of each lane's report word switches with the report turn. Three attempts to take it back missed and were reverted (their figures count each slice at 20.21 mW, as configured then): its operands held at zero (run O15: 13,414 um2, +8.3 ps, grade -55.0 ps); a clock gate on each port's sums (run O16: 191.69 mW, but 352 um2 more, +7.30 ps, and the grade's top -83.5 ps after routing); and the placement's setup buffers rebuilt after the clock tree (run O17: 74 um2 more, +14.31 ps) (`signoff/pending`, runs/occupancy.rst);
 - hold buffers: 5,348 in the top of run O13 and 5,025 in the grade's top of run O18 (3,499 in release 1.1's top, 10,455 in release 1.0's), counted by class in runs/hold-buffers.rst by net structure, not by worst hold path;
 - two mutants survive the bench at the top: the saturation of the corrected-error count, a long counter that a run reaches only by counting about 2^32 errors through the ports, which the mutant bars allow for; and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`). At a release a third one counts, the test enable of a clock gate held at 0, since only the shift run catches it and the release counts the design's own bench alone (93.3% against the bar of 85%);
 - the merge cycle of the slice keeps 52.1 ps at SS on a refill path into the drained flag, which the late change does not touch, while the loop of the open-tail register keeps 108.1 ps (`runs/eco.rst`);
