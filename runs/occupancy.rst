@@ -356,3 +356,27 @@ The tops' power rows of ``runs/signoff.csv`` were written again by ``--record`` 
      - 204.56
 
 The top's own logic is unchanged at 30.41 mW in the frozen design, so the 0.35 mW of the report turn against run O11 stands, and the figures of runs O11 to O17 above count the slices at 20.21 mW.
+
+Release run on ``7582fe1``
+--------------------------
+
+``make signoff`` (``SIGNOFF_CORES=14``) in a clean clone of ``7582fe1`` with an empty HOME, with nothing else running on the machine, took 5 h 11 min: the flows 54 minutes, the slices' sign-off 62, the two tops 109, the grade's top 57 and the own checks 29.
+The final DEF and GDS of all six levels are byte-equal to the working build's (DEF ``323a6271``, ``01f3c592``, ``d5dbf98b`` for the slices, ``a6574302`` for both tops and ``4ec604e0`` for the grade's top).
+
+.. code-block:: text
+
+   SIGNOFF PASS qm_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL qm_top (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS qm_slice_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL qm_top_eco (not signed off): 29 passed; failed: goals; not applicable: lock, antenna, rebuilt, faults
+   SIGNOFF PASS qm_slice_1g2: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS qm_top_1g2: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The tops failed on their pending goals alone (``fail cell_area_um2: 13056 (at most 11300)``, ``fail power_mw: 193.61 (at most 189.4)``, 193.69 after the late change); DRC on 260 of 1,298 windows, LVS, gatesim, mutants, equivalence, levels and the record passed, with IR drop at 1.54% on VDD and 1.51% on VSS.
+The grade's top gave setup +2.9 ps at SS, hold +5.7 ps at FF, port skew 23.9 ps at SS against 41.65 ps, 13,420 um2 and 204.56 mW, as its ``--record`` run did.
+The lock check is not applicable in a clone outside the project's folder; ``signoff lock`` in the working tree at the same files passed.
+The clone's ``runs/signoff.csv`` still held the grade's row from run O14 and the tops' power at 192.09 mW, and the record check passed within its 2%; the rows were written again by the ``--record`` runs above.
+
+Every own check passed: flat timing of the frozen design and after the late change (+12.4 ps setup at SS, +5.9 ps hold at FF, +21.9 ps at SS, shift +276.9 ps; register-file paths +51.5 ps), the budgets (tightest 10.1 ps at ``u_slice_6/enq_data[22]``), the targets, the scan shift, the four-state checks, and the grade's flat timing (+6.5 ps setup at SS, +5.9 ps hold at FF, shift +271.4 ps), budgets (tightest 16.5 ps at ``u_slice_3/enq_ready``), targets, scan shift, equivalence, floorplan and scan check, routed-level check and early sign-off.
+``make signoff`` therefore exited with the status of the two tops' goals.
+``make handoff`` then ended with exit 0 in the same clone in 9 minutes, with flat timing and the budgets passing for all three designs.

@@ -908,5 +908,25 @@ Figures at the routing stages are on extracted wires; hold there is at FF.
      - 0
      - 101,501
      - occupancy.rst
+   * - qm_top
+     - O13 rebuilt from a clean clone of 7582fe1, sign-off with the release bars
+     - sign-off, SIGNOFF FAIL on the pending goals alone (ECO top too)
+     - +26.3
+     - 0
+     - +6.2
+     - 
+     - 0
+     - 101,138
+     - occupancy.rst
+   * - qm_top_1g2
+     - O18 rebuilt from a clean clone of 7582fe1, sign-off with the release bars
+     - sign-off, SIGNOFF PASS
+     - +2.9
+     - 0
+     - +5.7
+     - 
+     - 0
+     - 101,501
+     - occupancy.rst
 
 The top's area is the die area counted by the layout tool's design-area report, slices included.

@@ -8,7 +8,7 @@ It is built in ASAP7 at two levels: the slice `qm_slice`, hardened once and plac
 
 The RTL is frozen at the commit named under RTL freeze below, and the late change (the merge also matches color) is applied to copies of it from `eco/`.
 
-**The design on this branch is not signed off.** Since release 1.2 it mends four faults seen at the ports (below, Occupancy and descriptor stop), and all six levels were laid out again (runs O1 to O18). The frozen design and its late change meet layout timing, flat timing and the budgets, and pass sign-off at both levels except for the top's goals of cell area and power set on release 1.1 (13,056 um2 against 11,299.9, and 192.09 mW against 189.4; setup +26.3 ps, hold +6.2 ps). The 1.2 GHz grade passes sign-off at both levels with the release bars (top setup +2.9 ps and hold +5.7 ps in sign-off, +6.5 ps flat, run O18), since its scan chains no longer end on flops that its useful skew clocks late. A release run, `make signoff` in a clean clone of `228db3b` with an empty HOME, rebuilt all six levels with DEF and GDS byte-equal to these layouts and gave SIGNOFF PASS with the release bars on the three slices and failed `qm_top_eco` on the goals alone (29 checks passed, DRC and LVS included); the run of `qm_top` was killed by the kernel for lack of memory, with a sign-off run of the grade's top in the working build beside the two tops, so the grade's top was signed off after it in the same clone and the remaining steps were run there by hand: the own checks of all three designs passed and `make handoff` ended with exit 0 (runs/occupancy.rst). `qm_top`'s layout is byte-equal to run O13's, which the release run on `c6ccabc` failed on the goals alone. Releases 1.0 to 1.2 below stay signed off at their own commits.
+**The design on this branch is not signed off.** Since release 1.2 it mends four faults seen at the ports (below, Occupancy and descriptor stop), and all six levels were laid out again (runs O1 to O18). The frozen design and its late change meet layout timing, flat timing and the budgets, and pass sign-off at both levels except for the top's goals of cell area and power set on release 1.1 (13,056 um2 against 11,299.9, and 193.61 mW against 189.4; setup +26.3 ps, hold +6.2 ps). The 1.2 GHz grade passes sign-off at both levels with the release bars (top setup +2.9 ps and hold +5.7 ps in sign-off, +6.5 ps flat, run O18). A release run, `make signoff` in a clean clone of `7582fe1` with an empty HOME, rebuilt all six levels with DEF and GDS byte-equal to these layouts and ended in one piece in 5 h 11 min: SIGNOFF PASS with the release bars on the three slices and the grade's top, SIGNOFF FAIL on `qm_top` and `qm_top_eco` on the goals alone (28 and 29 checks passed, DRC and LVS included), and every own check of the three designs passed, so make's exit status is that of the two goals; `make handoff` then ended with exit 0 in the same clone (runs/occupancy.rst). Releases 1.0 to 1.2 below stay signed off at their own commits.
 
 **Release 1.0 is commit `7629383`.**
 Its release run, `make signoff` in a clean clone of that commit, rebuilt both levels to GDS with the late change and gave SIGNOFF PASS with the release bars on `qm_slice`, `qm_top`, `qm_slice_eco` and `qm_top_eco`, and flat timing, the partition budgets, the targets check, the scan shift and the four-state reset check all passed (EXIT 0 in 5,676 s, runs/release.rst).
@@ -81,7 +81,7 @@ All six levels were laid out again from the changed RTL (runs O1 to O15). The la
 | figure | frozen (O13) | after the late change (O13) | grade (O18) |
 |---|---|---|---|
 | top setup, hold (layout, final stage) | +19.35, +5.90 ps | +19.32, +5.91 ps | +6.50, +5.88 ps |
-| top setup at SS, hold at FF (sign-off) | +26.3, +6.2 ps (`--record`) | +26.3, +6.2 ps (`--record`) | +2.9, +5.7 ps (release clone of `228db3b`) |
+| top setup at SS, hold at FF (sign-off) | +26.3, +6.2 ps (`--record`) | +26.3, +6.2 ps (`--record`) | +2.9, +5.7 ps (release clone of `7582fe1`) |
 | flat setup at SS, hold at FF, shift setup | +12.4, +5.9, +276.9 ps | +12.4, +5.9, +276.9 ps | +6.5, +5.9, +271.4 ps |
 | partition budgets | pass, tightest 10.1 ps (`u_slice_6/enq_data[22]`) | the same | pass, tightest 16.5 ps (`u_slice_3/enq_ready`) |
 | top cell area, power (sign-off) | 13,056 um2, 193.61 mW (goals 11,299.9 um2, 189.4 mW) | 13,056 um2, 193.69 mW | 13,420 um2, 204.56 mW |
@@ -139,7 +139,6 @@ Its grid and bump map were redesigned for the drop, every south pin has a buffer
 A final stage on the routed top (`flow/top/final.tcl`) removes the buffers that successive repairs stacked on the slice outputs that run straight to top ports; that closed the last budget miss (T36).
 
 Open:
-- no release run has ended in one piece on these layouts: the one on `228db3b` lost its sign-off of `qm_top` to the kernel's lack of memory, and its later steps were run by hand in the same clone (runs/occupancy.rst);
 - the top misses the goals of cell area and power set on release 1.1's top: 13,056 um2 against 11,299.9 and 193.61 mW against 189.4 (run O13, with each slice counted at 20.40 mW as built). The top's own logic draws 0.35 mW more than in run O11, because the subtraction that takes an answer out of each lane's report word switches with the report turn. Three attempts to take it back missed and were reverted (their figures count each slice at 20.21 mW, as configured then): its operands held at zero (run O15: 13,414 um2, +8.3 ps, grade -55.0 ps); a clock gate on each port's sums (run O16: 191.69 mW, but 352 um2 more, +7.30 ps, and the grade's top -83.5 ps after routing); and the placement's setup buffers rebuilt after the clock tree (run O17: 74 um2 more, +14.31 ps) (`signoff/pending`, runs/occupancy.rst);
 - hold buffers: 5,348 in the top of run O13 and 5,025 in the grade's top of run O18 (3,499 in release 1.1's top, 10,455 in release 1.0's), counted by class in runs/hold-buffers.rst by net structure, not by worst hold path;
 - two mutants survive the bench at the top: the saturation of the corrected-error count, a long counter that a run reaches only by counting about 2^32 errors through the ports, which the mutant bars allow for; and a clear of `DEQ_RANGE_REQUESTS`, a count that stays 0 at 16 queues per port (`runs/mutants.rst`). At a release a third one counts, the test enable of a clock gate held at 0, since only the shift run catches it and the release counts the design's own bench alone (93.3% against the bar of 85%);
